@@ -1,0 +1,640 @@
+Mailbox engine design plan
+==========================
+
+The mailbox engine ``mailbox_engine`` sits between the NIC transport and one
+coherent host link, and serves 128 host cores through a request line and a
+response line of 64 bytes each. A request comes in on the receive stream. We take
+ownership of the core's request line over the coherent port, write the request
+into it, and the core polls the line. When the core writes its answer into its
+response line, the write reaches us as a snoop. We give the line up, read it back,
+check its header against the connection and send it out on the transmit stream.
+
+The block is closed flat in ASAP7 at 850 MHz on the revised SRAM release, with
+eleven SRAM macros. What the ports and registers show is fixed in the Mailbox
+engine interface. This plan says how the engine does it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - unit
+     - module
+     - contents
+   * - coherent port adapter
+     - ``coherent_port``
+     - north-edge port registers, credits, message decode and encode, the
+       request address queue, the response read-data queue and the
+       snoop-response write-data queue (two deep each)
+   * - line-state tracker
+     - ``line_tracker``
+     - ``TRACKER_ENTRIES`` in-flight entries, the I, S or M state of all 256
+       lines, snoop match and update, entry allocation, the read-back picker
+   * - line buffer datapath
+     - ``line_buffer``
+     - eight 256x64 banks, access arbiter, byte merge, write stage and bypass
+   * - request path
+     - ``request_path``
+     - connection lookup, sequence stamping, header insertion, tracker requests
+   * - response parser and connection correlator
+     - ``response_parser``
+     - header parse of read-back lines, connection and sequence checks,
+       transmit scheduling
+   * - connection and line tables
+     - ``connection_table``, ``line_table``
+     - two 256x64 banks for the 128-bit connection entries, one 256x32 bank for
+       the line records
+   * - transport streams
+     - ``stream_receive``, ``stream_transmit``
+     - south-edge stream registers and skid buffers
+   * - AXI4-Lite registers
+     - ``register_file``
+     - configuration, status, counters and table commands, on ``clk_cfg``
+   * - wrappers
+     - ``sram_256x64``, ``sram_256x32``, ``clock_gate``,
+       ``reset_synchronizer``
+     - the only modules that name kit cells or macros
+
+The coherent port adapter follows the bridge split of the OCP to AXI bridge paper
+(section 3). Its protocol side speaks the link's channels and credits. Behind it
+the engine sees one neutral interface with an address channel for our requests, a
+read data channel for grant data and a write data channel for snoop-response data,
+each data channel behind its short queue.
+
+Once a line address has passed the window check, the line is named by its 8-bit
+index (address bits 13:6), and tracker entries, tables and banks all work on
+indices. Lines 0 to 127 are request lines and 128 to 255 are response lines, as in
+the Mailbox engine interface, section Lines and addresses.
+
+Data flows
+----------
+
+Request
+~~~~~~~
+
+``stream_receive`` registers a beat at the south edge. The request path checks the
+connection-valid bit of ``rx_tdest``, reads the connection entry from both
+connection banks in one access and takes the bound core from it. It then reads
+that core's request-line record, stamps the next sequence number and writes the
+record back. The header bytes 0 to 15 are replaced by the sequence word and the
+client word, the core's pending bit is set, and the tracker is asked for an entry.
+
+With an entry granted, the line buffer merges the beat into our copy of the
+request line by a read, a merge under the byte mask (the header plus ``rx_tkeep``)
+and a write. The entry keeps that 64-bit mask. The tracker then puts ``own`` into
+the address queue, and the adapter sends it once it holds a request credit. A
+``grant_m`` makes the line M and retires the entry. A ``grant_m_data`` also makes
+the line M, and the merge that follows fills the bytes outside the mask from the
+grant data before the entry retires.
+
+Poll
+~~~~
+
+The core spins on its request line, and each read that misses in its cache reaches
+us as ``snoop_data``. While the line is S we answer ``rsp_shared`` without data.
+Once the grant has made it M we answer ``rsp_modified`` with the line, the core
+sees the request, and the line drops to S. The snoop pipeline below does this
+without any help from the tracker entry.
+
+Response
+~~~~~~~~
+
+The core's first store to its response line invalidates our shared copy. We answer
+the ``snoop_invalidate`` with ``rsp_shared``, the line goes to I and is marked for
+read-back. The picker hands it an entry when one frees, and the tracker sends
+``read_shared``. On ``grant_s_data`` the line returns to S, the data is written
+into the line buffer, and the parser reads the header on the way. The correlator
+checks the connection, the core, the sequence number, the core's pending bit and
+the last forwarded sequence (Mailbox engine interface, section Responses). A line
+that passes is read from the banks again and sent on the transmit stream with its
+connection in ``tx_tdest``. Sending it clears the core's pending bit and records
+the sequence number as forwarded.
+
+The pending bits (one per core) sit in flops. A match, a ``PENDING_CLEAR`` and a
+``clk_core`` reset clear them, which keeps a late response from matching after
+software has cleared and rebound a core.
+
+Worked example
+~~~~~~~~~~~~~~
+
+With ``WINDOW_BASE`` at ``0x0004_0000`` the window starts at byte address
+``0x1_0000_0000``. Connection ``0x2A`` is bound to core 5, whose request-line
+record holds sequence ``0x0011``. Request line 5 has line address ``0x400_0005``
+and response line 133 has ``0x400_0085``. Both lines start in S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - where
+     - what happens
+   * - ``rx_*``, ``stream_receive``
+     - a beat with ``rx_tdest`` = ``0x2A`` and ``rx_tkeep`` all ones is taken
+   * - ``request_path``
+     - connection ``0x2A`` is valid and names core 5. Record 5 becomes
+       ``0x002A_0012`` (connection and sequence). Bytes 0 to 3 become
+       ``0x12``, ``0x00``, ``0x2A`` and ``0x05``, bytes 4 to 15 the client
+       word. Core 5 is pending
+   * - ``line_tracker``
+     - entry 3 is allocated for line 5 with a full mask
+   * - ``line_buffer``
+     - line 5 is read, merged and written through the write stage
+   * - ``coh_req_*``
+     - ``own`` (``2'b01``), tag 3, address ``0x400_0005``
+   * - ``coh_rsp_*``
+     - about 128 cycles later, ``grant_m`` (``2'b01``) with tag 3. Line 5
+       becomes M in the next cycle and entry 3 retires
+   * - ``coh_snp_*``, ``coh_snprsp_*``
+     - the core's poll arrives as ``snoop_data`` on ``0x400_0005``. Four cycles
+       later ``rsp_modified`` goes out with the line and its snoop tag, and
+       line 5 is S
+   * - ``coh_snp_*``, ``coh_snprsp_*``
+     - the core writes line 133. ``snoop_invalidate`` on ``0x400_0085`` gets
+       ``rsp_shared``, line 133 becomes I and is marked
+   * - ``line_tracker``, ``coh_req_*``
+     - entry 7 is picked for line 133, ``read_shared`` (``2'b10``), tag 7
+   * - ``coh_rsp_*``, ``response_parser``
+     - ``grant_s_data`` (``2'b11``) with tag 7. Line 133 becomes S and its data
+       is written. The header reads sequence ``0x0012``, connection ``0x2A``,
+       core 5. Record 5 agrees, core 5 is pending and record 133 holds
+       ``0x0011``. The line is accepted
+   * - ``tx_*``, ``stream_transmit``
+     - the line leaves with ``tx_tdest`` = ``0x2A``. Record 133 becomes
+       ``0x0012`` and core 5 is no longer pending
+
+Snoop pipeline
+--------------
+
+Snoops take a fixed path of four cycles from the north pins back to the north
+pins, one snoop a cycle in arrival order. Cycle 0 is the cycle in which
+``coh_snp_valid`` is high at the pin.
+
+=====  ===================================================================
+cycle  work
+=====  ===================================================================
+0      snoop at the pins, captured in the north port register at the end
+1      window check and line decode. For a window hit on a request line,
+       the line buffer read is issued with top priority
+2      match against all tracker entries, state read, decision and state
+       update in this one cycle. The banks return the data, which is
+       registered next to the banks
+3      opcode, tag and data (from the bank registers, the write stage or a
+       merge) move into the snoop-response register at the north edge
+4      ``coh_snprsp_valid`` at the pins
+=====  ===================================================================
+
+Response lines are not answered with data, and their snoops do not read the banks.
+Cycle 2 is where the design is tightest. The snoop's line index fans out to all
+entry comparators, and the match, the 256-way state read and the update of the
+state and of the matching entry all close within the cycle, because the next snoop
+to the same line can be in cycle 2 one cycle later. The tracker is placed right
+under the snoop pins to keep that loop short.
+
+A grant is applied in the cycle after its capture. So a grant and a snoop for one
+line that arrive in the same cycle reach the state table one cycle apart, grant
+first. A snoop that arrived one cycle before the grant meets it in the same cycle
+of the state table. It is answered from the old state, and the grant is then
+applied as if the snoop had reached the line while the grant was outstanding.
+
+The bound
+~~~~~~~~~
+
+The normal case takes 4 cycles. The snoop response then needs its credit, and the
+bound is stated and measured with a credit available. Before the snoop-response
+register sits the two-deep write-data queue. When credits run short, older
+responses can be waiting there, and ours leaves behind them, one a cycle. Two
+queue slots add at most two cycles, which gives the bound of 4 + 2 = 6 cycles.
+Snoops enter cycle 1 only while that queue has room for all snoops already in the
+pipeline. Otherwise they wait in the snoop queue, whose four slots match the
+agent's four snoop credits.
+
+Nothing else can add a cycle. The snoop read outranks all other bank accesses, and
+neither a pending grant nor a merged line that waits for its write makes a snoop
+wait.
+
+* A snoop that finds a ``grant_m_data`` not yet merged on its line uses its
+  cycle-1 read as the merge read. In cycle 3 each byte comes from the bank data or
+  the queued grant data under the entry's mask, and the merged line can also go to
+  the write stage (see Line buffer).
+* A snoop that finds its merged line still in the write stage takes the line from
+  the write stage through the bypass.
+
+Without this, a core's first poll after reset that meets ``grant_m_data`` would
+wait for the merge read and write and leave the pins in cycle 7.
+
+Line-state tracker
+------------------
+
+The tracker holds the state of all 256 lines in flops and ``TRACKER_ENTRIES``
+entries for lines in transition. An entry holds its line index, its kind (request
+or read-back), a start-up flag, its phase, the 64-bit byte mask of a request and a
+read-again bit. The entry number is the tag on ``coh_req_tag`` and
+``coh_rsp_tag``, and its 6 bits carry up to 48 entries. A line has at most one
+entry, so a request for a core whose line still holds one waits.
+
+=========  ===========  ==========================================================
+phase      kind         the entry waits for
+=========  ===========  ==========================================================
+merge      request      the request's read, merge and write in the line buffer
+send       both         its ``own`` or ``read_shared`` to leave the address queue
+wait       both         a grant with its tag
+granted    both         the ``grant_m_data`` merge to be written, or the read-back
+                        data to be written and checked
+=========  ===========  ==========================================================
+
+A read-back entry starts in send. A ``grant_m`` retires a request entry straight
+from wait, and so does the grant of a start-up read, whose data is dropped. A
+response whose tag names no entry in wait, or an entry of the other kind, is
+dropped and counted. A ``snoop_invalidate`` on a line with a read-back in flight
+sets the read-again bit, and on its grant the line is left I and marked for
+read-back again.
+
+Allocation
+~~~~~~~~~~
+
+Requests come from the request path, read-backs from the picker. The picker holds
+one mark for each response line and offers the lowest marked line that is not
+waiting for the transmit stream. When both wait for an entry, allocation
+alternates between them. One entry is allocated in a cycle, the lowest free one.
+A read-back goes into the address queue as it is allocated, and a request after
+its merge is written. The queue takes one entry a cycle, and the request goes
+first.
+
+After a ``clk_core`` reset all 128 response lines are marked, which sends a
+``read_shared`` for each and drops the data. With 36 entries that is four rounds
+of about 135 cycles, and ``rx_tready`` first rises about 550 cycles after the
+start.
+
+Size and rate
+~~~~~~~~~~~~~
+
+An entry is busy for the agent's 128-cycle round trip at the port plus e cycles
+spent in the engine. For a request we count about 10.
+
+=============================================  ======
+stage                                          cycles
+=============================================  ======
+merge read, bank register, merge, write        4
+push into the address queue and leave it       2
+north output register                          1
+north input register, grant applied, retire    3
+=============================================  ======
+
+A read-back skips the merge and is shorter. The rate is entries over occupancy.
+To reach one line in 4 cycles we need::
+
+    TRACKER_ENTRIES >= (128 + e) / 4 = (128 + 10) / 4 = 34.5, rounded up to 35
+
+That rate is shared by requests and read-backs. With 32 entries we would get one
+line in 138 / 32 = 4.3 cycles. The default of 36 covers e up to 16. The
+testbench's workload run measures cycles per line against the goal of 4.0, which
+checks this count.
+
+Within the range from that floor to 48, the value is the one whose synthesized
+size comes nearest 50,000 cells. Our estimate before synthesis (35,000 cells at 32
+entries, about 170 cells an entry, most of it the byte masks) gives about 37,500
+at 48, and by that estimate the rule lands on 48. The tracker is then timed and
+placed at whatever size is chosen, because the snoop match in cycle 2 grows with
+it.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The counts come from run synth-1 in the runs table.
+
+==================================  =========
+figure                              value
+==================================  =========
+cells at 36 entries                 TBD
+cells per tracker entry             TBD
+chosen ``TRACKER_ENTRIES``          TBD
+cells at the chosen size            TBD
+cell area at the chosen size (um2)  TBD
+==================================  =========
+
+The placed slack of the snoop match at the chosen size comes from run place-1
+(TBD).
+
+Line buffer
+-----------
+
+The line buffer holds all 256 lines in eight ``fakeram_256x64`` banks. Bank k
+holds bytes 8k to 8k+7 of each line. A line access addresses all eight banks with
+the line index, and each bank carries one 64-bit slice. The macros have no write
+mask, and a partial write is a read, a byte merge and a write.
+
+The single port of each bank is shared in this order of priority:
+
+1. snoop reads (cycle 1 of the snoop pipeline),
+2. the write stage,
+3. merge reads (request merge and grant merge),
+4. transmit reads.
+
+All writes go through one write stage, which holds a whole line, its index and its
+origin. A read of the line that sits in the write stage takes the data from it
+rather than from the banks. Because snoop reads outrank the write stage, a run of
+snoops can keep a merged line waiting there for several cycles.
+
+Snoop merge
+~~~~~~~~~~~
+
+A snoop that meets a ``grant_m_data`` not yet merged answers from the merged
+bytes. It loads its merged line into the write stage only when the stage is free
+and the grant's normal merge has not started. Otherwise it leaves the grant to its
+normal merge. Consider three snoops in consecutive cycles, each to a request line
+with a grant pending. The first loads the write stage with line A. The second
+snoop's read holds the port in the next cycle, and line A cannot be written.
+Without the rule, the third would load line B over line A and A's grant data would
+be lost.
+
+Occupancy
+~~~~~~~~~
+
+A request costs a merge read, a write and at least one poll read, and a read-back
+a write and a transmit read. That averages about 2.5 accesses a line. At one line
+in 4 cycles the port is busy about 2.5 / 4 = 62% of cycles (an estimate from this
+traffic mix). Grant merges and repeated polls add to it.
+
+Connection table and line records
+---------------------------------
+
+The connection table holds 256 entries of 128 bits in two ``fakeram_256x64``
+banks, the low and the high 64 bits of each entry at the same index. Both banks
+are always accessed together. An entry holds the bound core and the client word
+(Mailbox engine interface, section Table commands). A 256-bit connection-valid
+vector in flops, cleared by reset, guards the table. A connection that was not
+written since the reset is not read as data.
+
+The line records take one ``fakeram7_256x32``. Record c holds the last sequence
+number stamped for core c and its connection, and record 128 + c the last sequence
+number forwarded for core c. The request path reads and writes the request
+records, the correlator reads the request record of the core and the response
+record of the line, and writes the response record on a forward. Table commands
+from the register file use the same ports. A table command and a request on the
+same connection may be served in either order.
+
+Memories
+--------
+
+=================  =====================  =====  ============  =======================
+use                macro                  count  size (um)     contents
+=================  =====================  =====  ============  =======================
+line buffer        ``fakeram_256x64``     8      16.72 x 42.0  one 64-bit slice each
+connection table   ``fakeram_256x64``     2      16.72 x 42.0  low and high entry half
+line records       ``fakeram7_256x32``    1      8.36 x 42.0   one record a line
+=================  =====================  =====  ============  =======================
+
+The macros take 10 x 702.24 + 351.12 = 7,373.5 um2. All signal pins are on the
+left edge in M4, and the supply pins are M4 stripes across the macro.
+
+The original architecture used ``fakeram_256x128`` four times for the line buffer
+and once for the connection table. The revised release withdraws that macro, and
+the five instances are replaced by the ten 256x64 banks above. The 64x256 macro
+was considered for the line buffer at the same count and rejected. One is 33.25 x
+46.8 um. Eight take 12,449 um2, 2.2 times the 5,618 um2 of eight 256x64 banks, and
+a row of them would be 266 um long. Each also puts 523 pins, 521 of them signals,
+on one 46.8 um edge.
+
+Each ``sram_*`` wrapper gates its macro's clock with the chip enable through a
+``clock_gate``. We do this because the Liberty view charges 1.345 pJ on each clock
+edge whether the macro is enabled or not. That is 2.69 pJ a cycle, or 2.3 mW for a
+macro clocked at 850 MHz. The kit's simulation models store the OR of the old and
+new word and start at X. Simulation uses the project's macro models instead, in
+which a write replaces the word.
+
+The build makes its macro list from the installed platform and drops the 256x128
+views by script, and an instance of it cannot link. A separate check fails the
+build on any 256x128 instance.
+
+Clocks, resets and test
+-----------------------
+
+=============  ===================================  ========  ================================
+clock          source                               period    registers
+=============  ===================================  ========  ================================
+``clk_core``   port                                 1,176 ps  all but the register file
+``clk_cfg``    ``clock_gate`` on ``clk_core``,      2,352 ps  register file and AXI4-Lite port
+               enabled by ``clk_cfg_en``
+=============  ===================================  ========  ================================
+
+``clk_cfg_en`` is the phase of the divided clock, given at the boundary by the
+clock controller. It is high in alternate ``clk_core`` cycles, and the rising edge
+that ends such a cycle is a ``clk_cfg`` edge. The constraints put a generated
+clock with edges 1, 2 and 5 of ``clk_core`` on the gate output. Each ``clk_cfg``
+edge is also a ``clk_core`` edge, and the crossings between the two domains are
+timed as ordinary single-cycle paths. For the same reason the clock tree balances
+the ``clk_cfg`` branch with ``clk_core``.
+
+A clock gate's enable includes its domain's synchronized reset, so that gated
+registers see the clock while reset is asserted and take their synchronous reset.
+The divider gate is the exception. Its enable is ``clk_cfg_en`` alone, with
+``scan_en`` on the test enable. With the reset term added, ``clk_cfg`` would run
+at the full rate during a core reset, while the register port must go on working
+at the phase that its master sees on ``clk_cfg_en``.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous at the pin. Each
+passes a two-stage ``reset_synchronizer`` clocked in its domain, and the registers
+behind it reset synchronously. No flop has an asynchronous clear, and a reset
+takes effect only while its clock runs. A ``clk_core`` reset is a link reset. The
+agent drops its state for our lines with it, the adapter starts with no transmit
+credits, and the tracker drops all entries. The last section gives what each reset
+alone does.
+
+``coh_link_ready`` is low while the core domain is in reset and rises in its first
+cycle out of reset. We send the initial four snoop credits and two response
+credits only once ``coh_agent_ready`` is high, and the agent does the same with
+its credits. A credit pulse sent to a side still in reset would be lost and the
+link would run one credit short for good, which the two levels prevent.
+
+Scan
+~~~~
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` opens all
+clock gates, the divider gate included, and ``clk_core`` at 10 ns clocks all
+registers. Flops are swapped to scan flops after the floorplan and stitched into
+16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) by location after global
+placement, balanced within one flop. The kit's scan flop (``SDFHx1_ASAP7_75t_R``
+and its sizes) has only a QN output, so data inverts along a chain. The chain
+length comes from synth-1 (TBD flops, TBD a chain).
+
+Budgets
+-------
+
+Port delays count from the mean clock arrival at the port registers, which is how
+sign-off measures them. The integrator balances the agent's clock to that point
+from the insertion delay that the block's timing view publishes. The port
+registers on each interface are held within 30 ps of their mean, the kit's port
+skew limit.
+
+The coherent agent sits across the die, and the coherent port keeps 765 ps outside
+in each direction.
+
+====================================  ========
+coherent output budget                    ps
+====================================  ========
+period                                   1,176
+outside                                   -765
+inside                                     411
+setup uncertainty                          -35
+port register skew                         -30
+scan flop clock-to-output at SS            -110
+left for wire and buffering                ~235
+====================================  ========
+
+The clock-to-output is for ``SDFHx1`` at a realistic load with the OCV derate. On
+the input side the flop's setup time, about 40 ps at SS, takes the place of the
+clock-to-output. In both directions about 235 ps covers one wire from the pin to a
+flop and nothing more. Each coherent input and output therefore has a register of
+its own at the north edge, with nothing else on that path. Over a thousand such
+registers line the north edge.
+
+The transport streams keep 530 ps outside, leaving 1,176 - 530 - 35 = 611 ps
+inside, and also get registers at the south edge. The AXI4-Lite port
+keeps 940 ps of its 2,352 ps period outside, which leaves it 1,377 ps inside after
+uncertainty.
+
+The macro clock-to-output is 218 ps in its view, 240 ps with the 10% derate that a
+typical-only view gets. Bank outputs are therefore registered next to the banks
+(cycle 2 of the snoop pipeline), and cycle 3 carries only the source select and
+the wire to the north edge. Figures that rest on the SRAM views are estimates,
+because the views exist only at the typical corner.
+
+Pins
+----
+
+Pins on the north and south edges use the vertical layers M5 and M7 (pitch 48 nm
+and 64 nm), and pins on the west edge the horizontal M4 and M6 (48 nm and 64 nm).
+
+=====  ======  =======  =====  ==============  ======================
+edge   inputs  outputs  total  tracks (est.)   pins per track (est.)
+=====  ======  =======  =====  ==============  ======================
+north  575     575      1,150  7,105           0.16
+south  587     587      1,174  7,105           0.17
+west   86      57       143    5,075           0.03
+=====  ======  =======  =====  ==============  ======================
+
+Tracks are counted at the estimated outline of 194.9 x 139.2 um (see Floorplan) on
+both layers of each edge. On the north edge, 1,024 of the pins are the two 512-bit
+data buses and 126 are control. On the south edge, 1,152 are data and byte enables
+and 22 are control. Even with a pin on every second M5 track and no M7, the north
+edge needs 1,150 x 0.096 = 110 um and the south edge 113 um, well under the width.
+
+Data bits 64k to 64k+63 of each bus and their byte enables are placed over or
+under bank k, and each slice runs straight from the south pins through its bank's
+pin channel to the north pins. A slice is about 194.9 / 8 = 24.4 um wide and
+carries 128 pins on the north edge and 144 on the south. The control pins of the
+coherent port take the middle 40% of the north edge above the tracker, and the
+stream control the middle of the south edge. The densest stretch is the middle of
+the north edge, at about 6.9 pins a micron, or one pin in three M5 tracks. The
+west edge takes the AXI4-Lite port next to the register file, the clocks and
+resets above it, and each chain's scan ports beside the band that the chain
+covers.
+
+Floorplan
+---------
+
+The core is a rectangle 1.4 times as wide as tall, sized for 53% starting
+utilization of cells and macros together::
+
+    core area = (cell area + 7,373.5 um2) / 0.53, height = sqrt(core area / 1.4)
+
+The cell area at the chosen tracker size comes from synth-1 (TBD um2), and the
+outline is TBD until then. With the 7,000 um2 of cells estimated before synthesis,
+the core is (7,000 + 7,373.5) / 0.53 = 27,120 um2, or 194.9 x 139.2 um. The
+figures on this page that use that outline are estimates.
+
+The core is cut into three bands from north to south.
+
+* The north band, about 40 um, holds the coherent port registers and queues along
+  the edge, and the tracker and line state in the middle under the snoop pins.
+* The bank row holds the eight line-buffer banks in one row, as four facing pairs.
+  The left bank of each pair is MY and the right one R0, and both face one pin
+  channel. The channel holds the capture, merge, bypass and write-stage registers
+  of its two slices. Pairs stand back to back.
+* The south band, about 50 um, holds the request path, the parser and the stream
+  registers along the south edge. The two connection banks and the line-record
+  bank sit in the south-west corner, east of the register file column on the west
+  edge.
+
+Each macro has a 2 um halo, and macros are placed by script from the data flow,
+found by query. Each pair spans two slices, which makes its channel::
+
+    channel = 2 x slice - 2 x 16.72 - 2 x 2 = 48.7 - 37.4 = 11.3 um (estimate)
+
+of which 7.3 um lies between the halos. The channel's two capture slices and two
+write-stage slices come to about 256 scan flops, about 93 um2 of the 307 um2
+there. If synth-1 gives much less cell area than the estimate, the outline narrows
+and the channels with it (at 6,000 um2 of cells, 5.5 um between the halos). The
+banks block M1 to M4, and the slices cross the bank row on M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rows get M1 and M2 rails, tied up through M5 straps to a mesh on
+M8 and M9. The M5 straps run over the banks and pick up their M4 supply stripes.
+The block's supply pins are its M9 straps. Static IR drop stays within 3% on each
+rail, measured from those pins. The drop in the chip grid above them comes on top
+and is the integrator's share.
+
+Sign-off computes the power at the workload's activity and adds 1.2 mW for each
+SRAM macro. The view's clock energy at that activity counts too. At the 62% bank
+occupancy estimated above, each line-buffer bank draws 0.62 x 2.69 pJ x 850 MHz =
+1.4 mW from its clock pin, about 2.6 mW with the allowance, and about 21 mW over
+the row (estimates from a typical-only view). The grid is therefore densest over
+the bank row.
+
+Layers and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. The router starts at M2, clock nets at M4, and M8 and M9
+carry only the grid. RVT is the base flavor, LVT and SLVT serve timing repair, and
+SLVT stays within 32% of instances. The SLVT share is known from place-1 (TBD).
+
+Protocol models
+---------------
+
+The line states, the tracker, the snoop pipeline and the bypass are checked in two
+Murphi models, one of the messages and one of the pipeline cycle by cycle. The
+chapter Protocol models describes them, what they leave out, and what they
+decided.
+
+Reset of one domain
+-------------------
+
+The Mailbox engine interface, section Reset and start-up, gives the port-level
+rules. Inside the engine, each reset alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 24 30
+
+   * - domain reset
+     - what is cleared
+     - what keeps running
+     - what the ports show
+   * - ``rst_core_n``
+     - line states (to I), tracker entries, read-back marks, queues, credits,
+       pending bits, connection-valid bits, core-domain counters, the running
+       copy of ``WINDOW_BASE`` and the enable. Requests and snoops in flight are
+       lost, and the agent drops its side of them. The memories keep their
+       contents
+     - the register file and ``clk_cfg``, at its phase. A table command written
+       during the reset gets SLVERR. With ``CONTROL.enable`` still 1 the engine
+       restarts afterwards and reads back all 128 response lines
+     - ``rx_tready``, ``tx_tvalid``, ``coh_link_ready`` and all coherent valid
+       and credit outputs low. A transmit beat not yet taken is withdrawn.
+       ``rx_tready`` rises again about 550 cycles after the restart
+   * - ``rst_cfg_n``
+     - the register port and all registers in the map. ``HOLD_LIMIT`` returns
+       to ``0x1000``. A write or read in flight on the AXI4-Lite port is lost
+     - the whole core domain on its running copy of ``WINDOW_BASE`` and the
+       enable, counters included. A table command already passed to the core
+       domain completes there and its result is lost
+     - AXI4-Lite ready and valid outputs low. Afterwards ``CONTROL.enable``
+       reads 0 while ``STATUS.running`` reads 1
+

@@ -1,0 +1,46 @@
+# Sign-off configuration of the mailbox engine, one flat level.
+include = "signoff/mailbox_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mailbox_engine/1_synth.v"
+odb = "build/mailbox_engine/6_final.odb"
+gds = "build/mailbox_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros, with the project's own models: the kit's OR each write into the old word
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pin and pass a two-stage synchronizer in their own domain"
+
+# Stream framing
+[[allow]]
+what = "constant_output"
+names = ["tx_tkeep", "tx_tlast"]
+reason = "the transmit stream always carries one whole line per beat"
