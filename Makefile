@@ -1,0 +1,37 @@
+# Guyandotte-MBX mailbox engine
+SHELL := /bin/bash
+DESIGN := mailbox_engine
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+export TMPDIR := /tmp
+
+.PHONY: all test bench mutants fourstate early signoff views model clean
+
+all: test
+
+include flow/flow.mk
+-include model/model.mk
+
+# CI: function checks on the RTL, the flow through global placement, and the early constraint checks
+test:
+	tests/run_ci.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+
+fourstate:
+	tests/fourstate.sh
+
+early: build/$(DESIGN)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/$(DESIGN)/3_place.odb --out build/signoff-early
+
+# Full sign-off from a clean checkout: every stage, then the command and the project's own scripts
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	$(MAKE) own-checks
+
+clean:
+	rm -rf build/$(DESIGN) build/signoff-*

@@ -1,0 +1,1148 @@
+// Self-checking top-level testbench of mailbox_engine
+
+// Wait on the falling edge until a condition of the models holds
+`define WAIT_UNTIL(CONDITION, LIMIT, WHAT) \
+  begin \
+    int waited_cycles; \
+    waited_cycles = 0; \
+    while (!(CONDITION)) begin \
+      @(negedge clk_core); \
+      waited_cycles++; \
+      if (waited_cycles > (LIMIT)) \
+        bench_fail($sformatf("cycle %0d: timed out after %0d cycles waiting for %s", cycle, LIMIT, WHAT)); \
+    end \
+  end
+
+module mailbox_engine_tb;
+  import mailbox_tb_types::*;
+  import bench_random_pkg::*;
+  import mailbox_model_pkg::*;
+  import coherence_agent_pkg::*;
+  import host_cores_pkg::*;
+  import stream_transport_pkg::*;
+  import register_master_pkg::*;
+
+  // Clocks, resets and scan
+  logic clk_core = 1'b0;
+  logic clk_cfg_en = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // Register port
+  logic cfg_awvalid = 1'b0;
+  wire cfg_awready;
+  logic [11:0] cfg_awaddr = '0;
+  logic cfg_wvalid = 1'b0;
+  wire cfg_wready;
+  logic [31:0] cfg_wdata = '0;
+  logic [3:0] cfg_wstrb = '0;
+  wire cfg_bvalid;
+  logic cfg_bready = 1'b0;
+  wire [1:0] cfg_bresp;
+  logic cfg_arvalid = 1'b0;
+  wire cfg_arready;
+  logic [11:0] cfg_araddr = '0;
+  wire cfg_rvalid;
+  logic cfg_rready = 1'b0;
+  wire [31:0] cfg_rdata;
+  wire [1:0] cfg_rresp;
+
+  // Coherent port
+  wire coh_req_valid;
+  wire [1:0] coh_req_opcode;
+  wire [5:0] coh_req_tag;
+  wire [45:6] coh_req_addr;
+  logic coh_req_credit = 1'b0;
+  logic coh_snp_valid = 1'b0;
+  logic [1:0] coh_snp_opcode = '0;
+  logic [7:0] coh_snp_tag = '0;
+  logic [45:6] coh_snp_addr = '0;
+  wire coh_snp_credit;
+  logic coh_rsp_valid = 1'b0;
+  logic [1:0] coh_rsp_opcode = '0;
+  logic [5:0] coh_rsp_tag = '0;
+  logic [511:0] coh_rsp_data = '0;
+  wire coh_rsp_credit;
+  wire coh_snprsp_valid;
+  wire [1:0] coh_snprsp_opcode;
+  wire [7:0] coh_snprsp_tag;
+  wire [511:0] coh_snprsp_data;
+  logic coh_snprsp_credit = 1'b0;
+  wire coh_link_ready;
+  logic coh_agent_ready = 1'b0;
+
+  // Transport streams
+  logic rx_tvalid = 1'b0;
+  wire rx_tready;
+  logic [511:0] rx_tdata = '0;
+  logic [63:0] rx_tkeep = '0;
+  logic rx_tlast = 1'b0;
+  logic [7:0] rx_tdest = '0;
+  wire tx_tvalid;
+  logic tx_tready = 1'b0;
+  wire [511:0] tx_tdata;
+  wire [63:0] tx_tkeep;
+  wire tx_tlast;
+  wire [7:0] tx_tdest;
+
+  mailbox_engine dut (
+    .clk_core(clk_core),
+    .clk_cfg_en(clk_cfg_en),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cfg_awvalid(cfg_awvalid),
+    .cfg_awready(cfg_awready),
+    .cfg_awaddr(cfg_awaddr),
+    .cfg_wvalid(cfg_wvalid),
+    .cfg_wready(cfg_wready),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_bvalid(cfg_bvalid),
+    .cfg_bready(cfg_bready),
+    .cfg_bresp(cfg_bresp),
+    .cfg_arvalid(cfg_arvalid),
+    .cfg_arready(cfg_arready),
+    .cfg_araddr(cfg_araddr),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rready(cfg_rready),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rresp(cfg_rresp),
+    .coh_req_valid(coh_req_valid),
+    .coh_req_opcode(coh_req_opcode),
+    .coh_req_tag(coh_req_tag),
+    .coh_req_addr(coh_req_addr),
+    .coh_req_credit(coh_req_credit),
+    .coh_snp_valid(coh_snp_valid),
+    .coh_snp_opcode(coh_snp_opcode),
+    .coh_snp_tag(coh_snp_tag),
+    .coh_snp_addr(coh_snp_addr),
+    .coh_snp_credit(coh_snp_credit),
+    .coh_rsp_valid(coh_rsp_valid),
+    .coh_rsp_opcode(coh_rsp_opcode),
+    .coh_rsp_tag(coh_rsp_tag),
+    .coh_rsp_data(coh_rsp_data),
+    .coh_rsp_credit(coh_rsp_credit),
+    .coh_snprsp_valid(coh_snprsp_valid),
+    .coh_snprsp_opcode(coh_snprsp_opcode),
+    .coh_snprsp_tag(coh_snprsp_tag),
+    .coh_snprsp_data(coh_snprsp_data),
+    .coh_snprsp_credit(coh_snprsp_credit),
+    .coh_link_ready(coh_link_ready),
+    .coh_agent_ready(coh_agent_ready),
+    .rx_tvalid(rx_tvalid),
+    .rx_tready(rx_tready),
+    .rx_tdata(rx_tdata),
+    .rx_tkeep(rx_tkeep),
+    .rx_tlast(rx_tlast),
+    .rx_tdest(rx_tdest),
+    .tx_tvalid(tx_tvalid),
+    .tx_tready(tx_tready),
+    .tx_tdata(tx_tdata),
+    .tx_tkeep(tx_tkeep),
+    .tx_tlast(tx_tlast),
+    .tx_tdest(tx_tdest)
+  );
+
+  // Bench state
+  bench_random random;
+  mailbox_model model;
+  coherence_agent agent;
+  host_cores cores;
+  stream_transport transport;
+  register_master master;
+  bit objects_ready = 1'b0;
+
+  real period_ns = 1.176;
+  longint cycle = 0;
+  longint cycle_limit = 400000;
+  bit core_reset_pin = 1'b0;
+  bit cfg_reset_pin = 1'b0;
+  int core_reset_age = 0;
+  int cfg_reset_age = 0;
+  bit last_edge_cfg = 1'b0;
+  register_outputs_t last_register_outputs;
+  bit register_outputs_valid = 1'b0;
+  longint link_ready_rise = -1;
+  bit last_link_ready = 1'b0;
+  longint occupancy_sum = 0;
+
+  // Clock from the plusarg, and the clk_cfg phase
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // Cycle loop: sample the engine's outputs of the cycle that ends at this
+  // edge, step every model, drive the inputs of the next cycle.
+  always @(posedge clk_core) begin
+    coherent_outputs_t coherent;
+    coherent_inputs_t coherent_drive;
+    stream_outputs_t stream;
+    stream_inputs_t stream_drive;
+    register_outputs_t registers;
+    register_inputs_t register_drive;
+    bit cfg_edge;
+    bit core_judged;
+    bit cfg_judged;
+    bit core_active;
+
+    coherent = '0;
+    coherent_drive = '0;
+    stream = '0;
+    stream_drive = '0;
+    cycle++;
+    cfg_edge = clk_cfg_en;
+    clk_cfg_en <= ~clk_cfg_en;
+
+    if (core_reset_pin)
+      core_reset_age = 0;
+    else
+      core_reset_age++;
+    if (cfg_reset_pin)
+      cfg_reset_age = 0;
+    else
+      cfg_reset_age++;
+
+    // Outputs are judged once the reset of their domain has acted
+    core_judged = objects_ready && (core_reset_pin || core_reset_age > RESET_REACH_CYCLES) &&
+                  !(cycle < 2 * RESET_REACH_CYCLES);
+    cfg_judged = objects_ready && (cfg_reset_pin || cfg_reset_age > 2 * RESET_REACH_CYCLES) &&
+                 !(cycle < 4 * RESET_REACH_CYCLES);
+    core_active = core_judged && core_reset_pin;
+
+    if (core_judged)
+      check_known_core();
+    if (cfg_judged)
+      check_known_cfg();
+
+    // Quiet ports while a domain is in reset
+    if (core_judged && !core_reset_pin) begin
+      if (rx_tready || tx_tvalid || coh_req_valid || coh_snp_credit || coh_rsp_credit || coh_snprsp_valid ||
+          coh_link_ready)
+        bench_fail($sformatf("cycle %0d: a core-domain port is active while rst_core_n is low", cycle));
+    end
+    if (cfg_judged && !cfg_reset_pin) begin
+      if (cfg_awready || cfg_wready || cfg_bvalid || cfg_arready || cfg_rvalid)
+        bench_fail($sformatf("cycle %0d: a register port output is active while rst_cfg_n is low", cycle));
+    end
+
+    // Register port outputs move only on clk_cfg edges
+    registers.awready = cfg_awready;
+    registers.wready = cfg_wready;
+    registers.bvalid = cfg_bvalid;
+    registers.bresp = cfg_bresp;
+    registers.arready = cfg_arready;
+    registers.rvalid = cfg_rvalid;
+    registers.rdata = cfg_rdata;
+    registers.rresp = cfg_rresp;
+    if (cfg_judged && register_outputs_valid && !last_edge_cfg && registers != last_register_outputs)
+      bench_fail($sformatf("cycle %0d: register port outputs changed between clk_cfg edges", cycle));
+    last_register_outputs = registers;
+    register_outputs_valid = cfg_judged;
+    last_edge_cfg = cfg_edge;
+
+    if (core_judged) begin
+      if (coh_link_ready && !last_link_ready)
+        link_ready_rise = cycle;
+      last_link_ready = coh_link_ready;
+      if (rx_tready && !model.ready)
+        bench_fail($sformatf("cycle %0d: rx_tready high before start-up has read every response line", cycle));
+    end
+
+    if (core_active) begin
+      coherent.req_valid = coh_req_valid;
+      coherent.req_opcode = coh_req_opcode;
+      coherent.req_tag = coh_req_tag;
+      coherent.req_addr = coh_req_addr;
+      coherent.snp_credit = coh_snp_credit;
+      coherent.rsp_credit = coh_rsp_credit;
+      coherent.snprsp_valid = coh_snprsp_valid;
+      coherent.snprsp_opcode = coh_snprsp_opcode;
+      coherent.snprsp_tag = coh_snprsp_tag;
+      coherent.snprsp_data = coh_snprsp_data;
+      coherent.link_ready = coh_link_ready;
+      stream.rx_tready = rx_tready;
+      stream.tx_tvalid = tx_tvalid;
+      stream.tx_tdata = tx_tdata;
+      stream.tx_tkeep = tx_tkeep;
+      stream.tx_tlast = tx_tlast;
+      stream.tx_tdest = tx_tdest;
+      cores.step(cycle);
+      coherent_drive = agent.step(cycle, coherent);
+      stream_drive = transport.step(cycle, stream, 1'b0);
+      model.tick(cycle, agent.engine_has_snoop_response_credit());
+    end else if (objects_ready) begin
+      coherent_drive = agent.step(cycle, coherent);
+      stream_drive = transport.step(cycle, stream, 1'b1);
+    end
+
+    if (objects_ready) begin
+      coh_req_credit <= coherent_drive.req_credit;
+      coh_snp_valid <= coherent_drive.snp_valid;
+      coh_snp_opcode <= coherent_drive.snp_opcode;
+      coh_snp_tag <= coherent_drive.snp_tag;
+      coh_snp_addr <= coherent_drive.snp_addr;
+      coh_rsp_valid <= coherent_drive.rsp_valid;
+      coh_rsp_opcode <= coherent_drive.rsp_opcode;
+      coh_rsp_tag <= coherent_drive.rsp_tag;
+      coh_rsp_data <= coherent_drive.rsp_data;
+      coh_snprsp_credit <= coherent_drive.snprsp_credit;
+      coh_agent_ready <= coherent_drive.agent_ready;
+      rx_tvalid <= stream_drive.rx_tvalid;
+      rx_tdata <= stream_drive.rx_tdata;
+      rx_tkeep <= stream_drive.rx_tkeep;
+      rx_tlast <= stream_drive.rx_tlast;
+      rx_tdest <= stream_drive.rx_tdest;
+      tx_tready <= stream_drive.tx_tready;
+    end
+
+    // Register master, on clk_cfg edges only
+    if (objects_ready && cfg_edge) begin
+      if (cfg_reset_pin && cfg_judged) begin
+        register_drive = master.step(cycle, registers, random.chance(master.response_ready_percent));
+      end else begin
+        master.abort();
+        register_drive = master.drive;
+      end
+      cfg_awvalid <= register_drive.awvalid;
+      cfg_awaddr <= register_drive.awaddr;
+      cfg_wvalid <= register_drive.wvalid;
+      cfg_wdata <= register_drive.wdata;
+      cfg_wstrb <= register_drive.wstrb;
+      cfg_bready <= register_drive.bready;
+      cfg_arvalid <= register_drive.arvalid;
+      cfg_araddr <= register_drive.araddr;
+      cfg_rready <= register_drive.rready;
+    end
+
+    if (objects_ready && transport.window_open)
+      occupancy_sum += model.tags_outstanding;
+
+    if (cycle > cycle_limit)
+      bench_fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+  end
+
+  // Unknown control outputs. These bite in a four-state simulator only.
+  function automatic void check_known_core();
+    if ($isunknown({coh_req_valid, coh_snp_credit, coh_rsp_credit, coh_snprsp_valid, coh_link_ready, rx_tready,
+                    tx_tvalid, scan_out}))
+      bench_fail($sformatf("cycle %0d: unknown control output on the coherent port or streams", cycle));
+    if (coh_req_valid && $isunknown({coh_req_opcode, coh_req_tag, coh_req_addr}))
+      bench_fail($sformatf("cycle %0d: unknown request fields", cycle));
+    if (coh_snprsp_valid && $isunknown({coh_snprsp_opcode, coh_snprsp_tag, coh_snprsp_data}))
+      bench_fail($sformatf("cycle %0d: unknown snoop response fields", cycle));
+    if (tx_tvalid && $isunknown({tx_tdata, tx_tkeep, tx_tlast, tx_tdest}))
+      bench_fail($sformatf("cycle %0d: unknown tx beat", cycle));
+  endfunction
+
+  function automatic void check_known_cfg();
+    if ($isunknown({cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid}))
+      bench_fail($sformatf("cycle %0d: unknown register port control output", cycle));
+    if ((cfg_bvalid && $isunknown(cfg_bresp)) || (cfg_rvalid && $isunknown({cfg_rdata, cfg_rresp})))
+      bench_fail($sformatf("cycle %0d: unknown register port response", cycle));
+  endfunction
+
+  // Test steps run on the falling edge, between the model steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic register_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                 output bit [31:0] read_data, output bit [1:0] response);
+    int id;
+    int waited;
+    id = write ? master.write(address, data, strobe) : master.read(address);
+    waited = 0;
+    while (!master.done.exists(id)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 400)
+        bench_fail($sformatf("cycle %0d: register access to %03h did not finish", cycle, address));
+    end
+    response = master.result_response[id];
+    read_data = master.result_data.exists(id) ? master.result_data[id] : 32'd0;
+  endtask
+
+  // A write checked against the model's response
+  task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    bit [31:0] ignored;
+    bit [1:0] response;
+    bit [1:0] expected;
+    register_access(1, address, data, strobe, ignored, response);
+    expected = model.register_write(cycle, address, data, strobe);
+    if (response != expected)
+      bench_fail($sformatf("cycle %0d: write of %08h to %03h answered %b, expected %b", cycle, data, address,
+                           response, expected));
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] value, output bit [1:0] response);
+    register_access(0, address, 0, 0, value, response);
+  endtask
+
+  // A read checked against the model, for a quiet engine
+  task automatic check_register(bit [11:0] address);
+    bit [31:0] value;
+    bit [1:0] response;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit [1:0] expected_response;
+    longint low;
+    longint high;
+    read_register(address, value, response);
+    model.expected_read(address, agent.link_up, expected, mask, expected_response, low, high);
+    if (response != expected_response)
+      bench_fail($sformatf("cycle %0d: read of %03h answered %b, expected %b", cycle, address, response,
+                           expected_response));
+    if ((value & mask) != (expected & mask))
+      bench_fail($sformatf("cycle %0d: register %03h reads %08h, expected %08h (mask %08h)", cycle, address, value,
+                           expected, mask));
+    if (low >= 0 && (longint'(value) < low || longint'(value) > high))
+      bench_fail($sformatf("cycle %0d: register %03h reads %0d, expected %0d to %0d", cycle, address, value, low,
+                           high));
+  endtask
+
+  task automatic check_counters();
+    for (int k = 0; k < COUNTERS; k++)
+      check_register(REG_REQUESTS + 12'(4 * k));
+    for (int k = 0; k < 8; k++)
+      check_register(REG_CONN_VALID0 + 12'(4 * k));
+  endtask
+
+  task automatic check_status_field(int bit_index, bit expected, string what);
+    bit [31:0] value;
+    bit [1:0] response;
+    read_register(REG_STATUS, value, response);
+    if (response != RESP_OKAY || value[bit_index] != expected)
+      bench_fail($sformatf("cycle %0d: STATUS reads %08h (%b), expected %s = %0d", cycle, value, response, what,
+                           expected));
+  endtask
+
+  // Resets at the pins. The models drop their link state with rst_core_n.
+  task automatic core_reset_begin();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_reset_pin = 1'b0;
+    model.core_reset_assert(cycle);
+    agent.link_reset_assert();
+    transport.abandon_all();
+    cores.abandon_all();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_reset_pin = 1'b1;
+    agent.link_reset_release();
+    model.core_reset_release(cycle);
+  endtask
+
+  task automatic cfg_reset_begin();
+    @(negedge clk_core);
+    rst_cfg_n = 1'b0;
+    cfg_reset_pin = 1'b0;
+    model.cfg_reset_assert(cycle);
+  endtask
+
+  task automatic cfg_reset_end();
+    @(negedge clk_core);
+    rst_cfg_n = 1'b1;
+    cfg_reset_pin = 1'b1;
+    model.cfg_reset_release(cycle);
+  endtask
+
+  // Bring-up: resets, link, window, enable, start-up reads
+  task automatic bring_up(bit [31:0] window_value);
+    bit [31:0] value;
+    bit [1:0] response;
+    int waited;
+    wait_cycles(12);
+    cfg_reset_end();
+    wait_cycles(3);
+    core_reset_end();
+    wait_cycles(20);
+    agent.set_agent_ready(1);
+    write_register(REG_WINDOW_BASE, window_value);
+    check_register(REG_WINDOW_BASE);
+
+    // A table command before start-up is refused
+    write_register(REG_TABLE_INDEX, 1);
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_WRITE);
+    check_status_field(5, 1, "last command refused");
+
+    write_register(REG_CONTROL, 1);
+    waited = 0;
+    value = 0;
+    while (!value[1]) begin
+      read_register(REG_STATUS, value, response);
+      waited++;
+      if (waited > 1000)
+        bench_fail("STATUS.ready never rose after enable");
+    end
+    if (!model.ready)
+      bench_fail($sformatf("cycle %0d: STATUS.ready rose with %0d start-up reads outstanding", cycle,
+                           model.startup_remaining));
+    if (!value[0] || !value[2] || value[3])
+      bench_fail($sformatf("cycle %0d: STATUS reads %08h after start-up", cycle, value));
+    $display("cycle %0d: engine ready, start-up reads took %0d cycles", cycle,
+             model.startup_finished - model.startup_began);
+  endtask
+
+  // Writes only the table registers that change, to keep set-up short
+  task automatic set_table(int index, bit [127:0] entry);
+    if (model.table_index[7:0] != index[7:0])
+      write_register(REG_TABLE_INDEX, index);
+    for (int k = 0; k < 4; k++)
+      if (model.table_data[k] != entry[32*k +: 32] || model.table_data_mask[k] != '1)
+        write_register(REG_TABLE_DATA0 + 12'(4 * k), entry[32*k +: 32]);
+  endtask
+
+  task automatic program_connection(int connection, int core, bit [95:0] client_word);
+    set_table(connection, {client_word, 25'd0, core[6:0]});
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_WRITE);
+    if (model.refused)
+      bench_fail($sformatf("cycle %0d: connection %0d could not be programmed", cycle, connection));
+    transport.bind_connection(connection, core);
+  endtask
+
+  // Connection k is bound to a scattered core, so that connection and core
+  // numbers differ in the header.
+  function automatic int core_for(int connection);
+    return (connection * 37 + 11) % 128;
+  endfunction
+
+  // Client words share their upper bits in groups of eight connections
+  task automatic program_connections(int count);
+    bit [63:0] upper;
+    upper = random.next();
+    for (int k = 0; k < count; k++) begin
+      if (k % 8 == 0)
+        upper = random.next();
+      program_connection(k, core_for(k), {upper, random.next() & 64'h0000_0000_FFFF_FFFF});
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (!(model.quiet() && agent.idle() && transport.idle() && !any_core_busy())) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("cycle %0d: engine not quiet after %0d cycles: %s, agent idle %0d, transport %s",
+                             cycle, limit, model.busy_text(), agent.idle(), transport.busy_text()));
+    end
+    wait_cycles(16);
+  endtask
+
+  function automatic bit any_core_busy();
+    for (int c = 0; c < 128; c++)
+      if (cores.busy(c) && !cores.deaf[c])
+        return 1;
+    return 0;
+  endfunction
+
+  // Closing checks of every run
+  task automatic finish_run();
+    wait_quiet(20000);
+    check_counters();
+    check_register(REG_STATUS);
+    check_register(REG_HOLD_FLAG);
+    if (agent.snoop_credits != ENGINE_SNOOP_CREDITS || agent.response_credits != ENGINE_RESPONSE_CREDITS)
+      bench_fail($sformatf("cycle %0d: agent holds %0d snoop and %0d response credits when quiet, expected %0d and %0d",
+                           cycle, agent.snoop_credits, agent.response_credits, ENGINE_SNOOP_CREDITS,
+                           ENGINE_RESPONSE_CREDITS));
+    if (model.worst_snoop_latency == 0)
+      bench_fail("no data response was measured, so the snoop latency figure cannot be given");
+    $display("summary: %0d requests, %0d forwarded, %0d dropped, %0d snoops, %0d grants with data, most tags out %0d",
+             agent.requests_seen, model.forwarded_total, model.dropped_total, agent.snoops_sent,
+             model.grants_with_data, model.tags_outstanding_max);
+    $display("races: same cycle %0d, snoop first %0d, grant first %0d, merged poll %0d, response line %0d, reread %0d",
+             model.race_same_cycle, model.race_snoop_first, model.race_grant_first, model.race_merged_poll,
+             model.race_response_same_cycle, model.reread_events);
+    if (model.round_trip_count > 0)
+      $display("requests wait %0.1f cycles for their grant on average; in %0d cycles a grant waited for a credit",
+               real'(model.round_trip_total) / real'(model.round_trip_count), agent.grant_credit_waits);
+    $display("longest wait for a read-back: %0d cycles (line %0d)", model.worst_readback_wait,
+             model.worst_readback_line);
+    $display("FIGURE snoop_latency_cycles %0d", model.worst_snoop_latency);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Requests from the transport to every core with a connection
+  task automatic start_traffic();
+    transport.generate_requests = 1;
+  endtask
+
+  task automatic stop_traffic();
+    transport.generate_requests = 0;
+  endtask
+
+  // Tests
+
+  task automatic wait_until_core_saw(int core, int limit);
+    int waited;
+    waited = 0;
+    while (cores.handled[core] != model.stamp_count[core]) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("cycle %0d: core %0d never saw its request", cycle, core));
+    end
+  endtask
+
+  function automatic int busy_tag_of(int line);
+    for (int t = 0; t < 64; t++)
+      if (model.tag_busy[t] && model.tag_line[t] == line[7:0])
+        return t;
+    return -1;
+  endfunction
+
+  // Sustained traffic to all 128 cores under the transport rule. The steady
+  // window gives the throughput figure and the activity for power.
+  task automatic test_workload();
+    real per_line;
+    bring_up(32'h0004_2A6C);
+    program_connections(128);
+    for (int k = 128; k < 160; k++)
+      program_connection(k, (k - 128) * 4, {random.next(), random.next()});
+    transport.ready_percent = 95;
+    start_traffic();
+    wait_cycles(3000);
+    transport.open_window(cycle);
+    wait_cycles(12000);
+    transport.close_window(cycle);
+    stop_traffic();
+    if (transport.window_lines == 0)
+      bench_fail("no line moved in the steady window");
+    per_line = real'(transport.window_end - transport.window_start) / real'(transport.window_lines);
+    $display("steady window: cycles %0d to %0d, %0d lines, %0.1f tags waiting for grants on average",
+             transport.window_start, transport.window_end, transport.window_lines,
+             real'(occupancy_sum) / real'(transport.window_end - transport.window_start));
+    $display("FIGURE cycles_per_line %0.2f", per_line);
+    $display("FIGURE window_start_ns %0d", longint'(real'(transport.window_start) * period_ns));
+    $display("FIGURE window_end_ns %0d", longint'(real'(transport.window_end) * period_ns));
+  endtask
+
+  // rst_core_n alone in mid-traffic, with a credit, a snoop and a request
+  // beat waiting for the first cycle after it
+  task automatic test_reset_core();
+    longint released;
+    bring_up(32'h0000_1F00);
+    program_connections(128);
+    cores.split_percent = 20;
+    start_traffic();
+    wait_cycles(3000);
+    if (model.forwarded_total < 100)
+      bench_fail("too little traffic before the reset");
+
+    core_reset_begin();
+    wait_cycles(12);
+    check_status_field(3, 1, "core domain in reset");
+    check_status_field(0, 0, "running");
+    check_status_field(1, 0, "ready");
+    write_register(REG_TABLE_INDEX, 2);
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_READ);
+    check_register(REG_CONTROL);
+    check_register(REG_WINDOW_BASE);
+    transport.send_raw(5);
+
+    core_reset_end();
+    released = cycle;
+    agent.inject_snoop(cycle, 3, SNOOP_DATA, 0);
+    agent.inject_snoop(cycle, 100, SNOOP_INVALIDATE, 0);
+    `WAIT_UNTIL(agent.link_up, 40, "coh_link_ready after the reset")
+    wait_cycles(4);
+    if (link_ready_rise < released || agent.first_credit_cycle != link_ready_rise + 1)
+      bench_fail($sformatf("first request credit in cycle %0d, link ready rose in cycle %0d",
+                           agent.first_credit_cycle, link_ready_rise));
+    `WAIT_UNTIL(model.ready, 3000, "start-up after the reset")
+    wait_quiet(3000);
+    if (model.counters[COUNT_UNPROGRAMMED_DROPS] != 1 || model.counters[COUNT_SNOOPS] != 2)
+      bench_fail("the beat or the snoops waiting across the reset were not seen by the model");
+    check_counters();
+    check_register(REG_STATUS);
+
+    program_connections(128);
+    start_traffic();
+    wait_cycles(3000);
+    stop_traffic();
+    if (model.forwarded_total < 100)
+      bench_fail("traffic did not resume after the reset");
+  endtask
+
+  // rst_cfg_n alone in mid-traffic, with an access in the first clk_cfg
+  // cycle after it
+  task automatic test_reset_cfg();
+    bit [31:0] value;
+    bit [1:0] response;
+    int responses_before;
+    bring_up(32'h0123_4567);
+    program_connections(96);
+    write_register(REG_HOLD_LIMIT, 32'h0000_0800);
+    start_traffic();
+    wait_cycles(2500);
+
+    void'(master.read(REG_REQUESTS));
+    cfg_reset_begin();
+    responses_before = model.forwarded_total;
+    wait_cycles(20);
+    cfg_reset_end();
+    read_register(REG_STATUS, value, response);
+    if (response != RESP_OKAY || !value[0] || !value[1] || value[3])
+      bench_fail($sformatf("cycle %0d: first access after rst_cfg_n read STATUS %08h (%b)", cycle, value, response));
+    check_register(REG_CONTROL);
+    check_register(REG_WINDOW_BASE);
+    check_register(REG_HOLD_LIMIT);
+    check_register(REG_TABLE_INDEX);
+    for (int k = 0; k < 4; k++)
+      check_register(REG_TABLE_DATA0 + 12'(4 * k));
+    if (model.forwarded_total <= responses_before)
+      bench_fail("traffic stopped during rst_cfg_n");
+
+    // The window cannot move under held lines
+    write_register(REG_WINDOW_BASE, 32'h0765_4321);
+    check_register(REG_WINDOW_BASE);
+    write_register(REG_CONTROL, 1);
+    check_register(REG_CONTROL);
+    check_status_field(0, 1, "running");
+
+    // Strobes, address decoding, unmapped addresses, with cfg_bready and
+    // cfg_rready held low at random
+    master.response_ready_percent = 50;
+    write_register(REG_TABLE_DATA0 + 12'h4, 32'h1122_3344);
+    write_register(REG_TABLE_DATA0 + 12'h4, 32'hAABB_CCDD, 4'b0101);
+    check_register(REG_TABLE_DATA0 + 12'h4);
+    write_register(REG_HOLD_LIMIT, 32'h0000_1234, 4'b0001);
+    check_register(REG_HOLD_LIMIT);
+    check_register(REG_HOLD_LIMIT + 12'h2);
+    check_register(12'h018);
+    check_register(12'h028);
+    check_register(12'h080);
+    check_register(12'hFFC);
+    write_register(12'h01C, 32'hFFFF_FFFF);
+    write_register(12'h0F0, 32'h1);
+    check_register(REG_PENDING_CLEAR);
+    check_register(REG_TABLE_COMMAND);
+    master.response_ready_percent = 100;
+    wait_cycles(1500);
+    stop_traffic();
+  endtask
+
+  // Long transmit back-pressure and withheld credits
+  task automatic test_backpressure();
+    int starved;
+    bring_up(32'h0000_0800);
+    program_connections(128);
+    start_traffic();
+    wait_cycles(2000);
+
+    transport.stall_until = cycle + 3000;
+    wait_cycles(3200);
+    if (transport.stalled_cycles < 2000)
+      bench_fail($sformatf("tx back-pressure held a beat for only %0d cycles", transport.stalled_cycles));
+
+    starved = agent.request_credit_starved;
+    agent.withhold_request_credits = 1;
+    wait_cycles(2000);
+    agent.withhold_request_credits = 0;
+    if (agent.request_credit_starved - starved < 1000)
+      bench_fail("withheld request credits did not starve the engine");
+    wait_cycles(1000);
+
+    starved = agent.snoop_response_starved;
+    agent.withhold_snoop_response_credits = 1;
+    wait_cycles(1500);
+    agent.withhold_snoop_response_credits = 0;
+    if (agent.snoop_response_starved - starved < 500)
+      bench_fail("withheld snoop response credits did not hold any snoop");
+    wait_cycles(1000);
+
+    agent.withhold_request_credits = 1;
+    agent.withhold_snoop_response_credits = 1;
+    transport.ready_percent = 15;
+    wait_cycles(800);
+    agent.withhold_request_credits = 0;
+    agent.withhold_snoop_response_credits = 0;
+    wait_cycles(2000);
+    transport.ready_percent = 90;
+    wait_cycles(1000);
+    stop_traffic();
+  endtask
+
+  // Error cases
+  task automatic test_errors();
+    int baseline;
+    int tag;
+    bit [15:0] sequence_number;
+    bit [127:0] old_entry;
+    bring_up(32'h00AB_CDE0);
+    for (int k = 0; k < 32; k++)
+      program_connection(k, k, {random.next(), random.next()});
+    transport.ready_percent = 100;
+
+    // Unprogrammed and invalidated connections
+    transport.send_raw(200);
+    write_register(REG_TABLE_INDEX, 31);
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_INVALIDATE);
+    transport.unbind_connection(31);
+    transport.send_raw(31);
+    wait_quiet(2000);
+    if (model.unprogrammed_events != 2)
+      bench_fail("beats for unprogrammed connections were not both seen");
+    check_counters();
+
+    // Some traffic before the error cases
+    start_traffic();
+    wait_cycles(1500);
+    stop_traffic();
+    wait_quiet(3000);
+
+    // Stray grants: unknown tags, and the wrong kind for a waiting entry
+    agent.inject_grant(cycle, GRANT_M_DATA, 63, random.line());
+    wait_cycles(3);
+    agent.inject_grant(cycle, GRANT_S_DATA, 62, random.line());
+    transport.send_request(2);
+    `WAIT_UNTIL(model.own_outstanding[2], 500, "own of core 2")
+    tag = busy_tag_of(2);
+    agent.inject_grant(cycle, GRANT_S_DATA, tag[5:0], random.line());
+    wait_quiet(3000);
+    if (model.stray_events != 3)
+      bench_fail($sformatf("model saw %0d stray grants, expected 3", model.stray_events));
+    check_counters();
+
+    // Connection rewrite while its core is pending
+    cores.deaf[3] = 1;
+    transport.send_request(3);
+    wait_until_core_saw(3, 2000);
+    transport.core_busy[3] = 0;
+    old_entry = model.conn_entry[3];
+    set_table(3, {random.next(), random.next()} & ~128'h7F | 128'd3);
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_WRITE);
+    if (!model.refused)
+      bench_fail("model did not expect the rewrite to be refused");
+    check_status_field(5, 1, "last command refused");
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_READ);
+    for (int k = 0; k < 4; k++)
+      check_register(REG_TABLE_DATA0 + 12'(4 * k));
+    if ({model.table_data[3], model.table_data[2], model.table_data[1], model.table_data[0]} != old_entry)
+      bench_fail("connection entry changed by a refused write");
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_INVALIDATE);
+    check_status_field(5, 1, "last command refused");
+
+    // Hold limit expiry on a beat that breaks the transport rule
+    write_register(REG_HOLD_LIMIT, 300);
+    transport.send_raw(3);
+    `WAIT_UNTIL(model.hold_drop_events >= 1, 1500, "hold-limit drop")
+    wait_cycles(20);
+    check_register(REG_HOLD_FLAG);
+    check_register(REG_HOLD_DROPS);
+    check_register(REG_HOLD_CYCLES);
+    write_register(REG_HOLD_FLAG, 32'h0000_0100);
+    check_register(REG_HOLD_FLAG);
+
+    // A held beat that goes on when the core's response leaves
+    write_register(REG_HOLD_LIMIT, 2000);
+    cores.deaf[4] = 1;
+    transport.send_request(4);
+    wait_until_core_saw(4, 2000);
+    cores.deaf[4] = 0;
+    transport.send_raw(4);
+    wait_cycles(100);
+    cores.answer_late(cycle, 4, model.last_stamped[4], model.last_stamped_connection[4]);
+    baseline = model.stamp_count[4];
+    `WAIT_UNTIL(model.stamp_count[4] >= baseline + 1, 1500, "release of the held beat")
+    wait_quiet(3000);
+    if (model.hold_drop_events != 1)
+      bench_fail("the held beat was dropped");
+    check_register(REG_HOLD_CYCLES);
+    check_register(REG_HOLD_DROPS);
+
+    // Late response after PENDING_CLEAR and a rebinding of the connection
+    sequence_number = model.last_stamped[3];
+    write_register(REG_PENDING_CLEAR, 3);
+    program_connection(3, 9, {random.next(), random.next()});
+    cores.deaf[3] = 0;
+    baseline = model.drops_for_core[3];
+    cores.answer_late(cycle, 3, sequence_number, 8'd3);
+    `WAIT_UNTIL(model.drops_for_core[3] >= baseline + 1, 2000, "drop of the late response")
+    if (model.last_drop_reason[3] != "core not pending")
+      bench_fail($sformatf("late response dropped for '%s'", model.last_drop_reason[3]));
+    transport.send_request(3);
+    wait_quiet(3000);
+
+    // PENDING_CLEAR while the request is still outstanding
+    cores.deaf[6] = 0;
+    transport.send_request(6);
+    `WAIT_UNTIL(model.own_outstanding[6], 500, "own of core 6")
+    write_register(REG_PENDING_CLEAR, 6);
+    baseline = model.drops_for_core[6];
+    `WAIT_UNTIL(model.drops_for_core[6] >= baseline + 1, 3000, "drop of the cleared response")
+    transport.core_busy[6] = 0;
+
+    // Stale response: an old sequence written after the current one left
+    transport.send_request(5);
+    wait_quiet(3000);
+    baseline = model.drops_for_core[5];
+    cores.answer_late(cycle, 5, model.last_stamped[5] - 16'd1, model.last_stamped_connection[5]);
+    `WAIT_UNTIL(model.drops_for_core[5] >= baseline + 1, 2000, "drop of the stale response")
+    if (model.last_drop_reason[5] != "sequence differs from the request record")
+      bench_fail($sformatf("stale response dropped for '%s'", model.last_drop_reason[5]));
+
+    // Window and command codes refused
+    write_register(REG_WINDOW_BASE, 32'h1);
+    check_register(REG_WINDOW_BASE);
+    write_register(REG_TABLE_COMMAND, 3'd4);
+    check_status_field(5, 1, "last command refused");
+    write_register(REG_TABLE_COMMAND, 3'd7);
+    write_register(REG_TABLE_COMMAND, 3'd0);
+
+    // Record write, read-back and sequence wrap
+    set_table(7, {96'd0, 8'h5A, 8'd7, 16'hFFFE});
+    write_register(REG_TABLE_COMMAND, COMMAND_RECORD_WRITE);
+    write_register(REG_TABLE_DATA0, 0);
+    write_register(REG_TABLE_COMMAND, COMMAND_RECORD_READ);
+    check_register(REG_TABLE_DATA0);
+    transport.send_request(7);
+    wait_quiet(3000);
+    transport.send_request(7);
+    wait_quiet(3000);
+    if (model.last_stamped[7] != 16'h0000 || model.forwards_for_core[7] < 2)
+      bench_fail("sequence wrap was not exercised");
+    write_register(REG_TABLE_COMMAND, COMMAND_RECORD_READ);
+    check_register(REG_TABLE_DATA0);
+    set_table(135, {96'd0, 32'd0});
+    write_register(REG_TABLE_COMMAND, COMMAND_RECORD_READ);
+    check_register(REG_TABLE_DATA0);
+    set_table(12, {96'd0, 32'd0});
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_READ);
+    for (int k = 0; k < 4; k++)
+      check_register(REG_TABLE_DATA0 + 12'(4 * k));
+  endtask
+
+  // Responses written in several stores, sequence word last, and responses
+  // read back more than once
+  task automatic test_responses();
+    bring_up(32'h0000_5A00);
+    program_connections(128);
+    cores.split_percent = 50;
+    cores.split_gap_low = 20;
+    cores.split_gap_high = 400;
+    for (int c = 0; c < 128; c += 5)
+      cores.request_duplicate(c);
+    start_traffic();
+    wait_cycles(6000);
+    for (int c = 1; c < 128; c += 5)
+      cores.request_duplicate(c);
+    wait_cycles(4000);
+    stop_traffic();
+    wait_quiet(8000);
+    if (cores.split_responses < 100 || cores.duplicates_written < 20)
+      bench_fail($sformatf("only %0d split and %0d repeated responses were exercised", cores.split_responses,
+                           cores.duplicates_written));
+    for (int c = 0; c < 128; c++)
+      if (cores.duplicate_due[c])
+        bench_fail($sformatf("core %0d never wrote its repeated response", c));
+    if (model.dropped_total < cores.duplicates_written)
+      bench_fail("repeated responses were not all dropped");
+  endtask
+
+  // Races at the coherent port
+  task automatic test_races();
+    int baseline;
+    bring_up(32'h0F0F_0F00);
+    for (int k = 0; k < 64; k++)
+      program_connection(k, k, {random.next(), random.next()});
+    transport.ready_percent = 100;
+
+    // First request after reset: grant_m_data and the poll in one cycle
+    cores.polling[10] = 0;
+    agent.arm_race(10, 10, SNOOP_DATA, 0);
+    baseline = model.race_merged_poll;
+    transport.send_request(10);
+    `WAIT_UNTIL(model.race_merged_poll >= baseline + 1, 1000, "grant_m_data with a poll in the same cycle")
+    cores.polling[10] = 1;
+    wait_quiet(2000);
+
+    // grant_m and snoop_data in one cycle
+    cores.polling[10] = 0;
+    agent.arm_race(10, 10, SNOOP_DATA, 0);
+    baseline = model.race_same_cycle;
+    transport.send_request(10);
+    `WAIT_UNTIL(model.race_same_cycle >= baseline + 1, 1000, "grant_m with a snoop in the same cycle")
+    if (model.last_grant_opcode[10] != GRANT_M)
+      bench_fail("second request of core 10 was not granted without data");
+    cores.polling[10] = 1;
+    wait_quiet(2000);
+
+    // Snoop one cycle baseline the grant, on an S line and on an I line
+    transport.send_request(11);
+    wait_quiet(2000);
+    cores.polling[11] = 0;
+    agent.arm_race(11, 11, SNOOP_DATA, -1);
+    baseline = model.race_snoop_first;
+    transport.send_request(11);
+    `WAIT_UNTIL(model.race_snoop_first >= baseline + 1, 1000, "snoop one cycle before grant_m")
+    cores.polling[11] = 1;
+    cores.polling[13] = 0;
+    agent.arm_race(13, 13, SNOOP_DATA, -1);
+    transport.send_request(13);
+    `WAIT_UNTIL(model.race_snoop_first >= baseline + 2, 1000, "snoop one cycle before grant_m_data")
+    cores.polling[13] = 1;
+    wait_quiet(2000);
+
+    // Snoop one cycle after the grant, with and without data
+    cores.polling[12] = 0;
+    cores.polling[14] = 0;
+    agent.arm_race(12, 12, SNOOP_DATA, 1);
+    baseline = model.race_grant_first;
+    transport.send_request(12);
+    `WAIT_UNTIL(model.race_grant_first >= baseline + 1, 1000, "snoop one cycle after grant_m_data")
+    cores.polling[12] = 1;
+    wait_quiet(2000);
+    cores.polling[12] = 0;
+    agent.arm_race(12, 12, SNOOP_INVALIDATE, 1);
+    transport.send_request(12);
+    `WAIT_UNTIL(model.race_grant_first >= baseline + 2, 1000, "snoop one cycle after grant_m")
+    cores.polling[12] = 1;
+    cores.polling[14] = 1;
+    wait_quiet(2000);
+
+    // Response read-back: snoop_invalidate while the read is outstanding,
+    // in the grant's cycle and one cycle after it
+    baseline = model.reread_events;
+    agent.arm_race(128 + 20, 128 + 20, SNOOP_INVALIDATE, -1);
+    transport.send_request(20);
+    `WAIT_UNTIL(model.reread_events >= baseline + 1, 2000, "snoop_invalidate during a read-back")
+    wait_quiet(3000);
+    if (model.forwards_for_core[20] != 1 || model.drops_for_core[20] != 1)
+      bench_fail($sformatf("core 20: %0d forwarded, %0d dropped; the line must be sent once and read again",
+                           model.forwards_for_core[20], model.drops_for_core[20]));
+    baseline = model.race_response_same_cycle;
+    agent.arm_race(128 + 21, 128 + 21, SNOOP_INVALIDATE, 0);
+    transport.send_request(21);
+    `WAIT_UNTIL(model.race_response_same_cycle >= baseline + 1, 2000, "snoop_invalidate with grant_s_data")
+    agent.arm_race(128 + 22, 128 + 22, SNOOP_INVALIDATE, 1);
+    transport.send_request(22);
+    wait_quiet(3000);
+    if (model.forwards_for_core[21] != 1 || model.forwards_for_core[22] != 1)
+      bench_fail("a response raced by a snoop was not forwarded exactly once");
+
+    // Three snoops to held lines in consecutive cycles while a merged line
+    // waits to be written, then the merged line itself
+    for (int c = 30; c < 34; c++)
+      cores.polling[c] = 0;
+    for (int c = 30; c < 33; c++)
+      transport.send_request(c);
+    wait_cycles(400);
+    for (int c = 30; c < 33; c++)
+      if (model.state[c] != LINE_M)
+        bench_fail($sformatf("line %0d is not held in M before the burst", c));
+    agent.arm_race(33, 30, SNOOP_CURRENT, 0);
+    agent.arm_race(33, 31, SNOOP_CURRENT, 1);
+    agent.arm_race(33, 32, SNOOP_CURRENT, 2);
+    agent.arm_race(33, 33, SNOOP_CURRENT, 3);
+    agent.arm_race(33, 33, SNOOP_DATA, 40);
+    transport.send_request(33);
+    wait_cycles(300);
+    if (model.last_snoop_cycle[31] != model.last_snoop_cycle[30] + 1 ||
+        model.last_snoop_cycle[32] != model.last_snoop_cycle[30] + 2 ||
+        model.last_grant_cycle[33] != model.last_snoop_cycle[30] || model.last_grant_opcode[33] != GRANT_M_DATA)
+      bench_fail("the snoop burst did not meet the merged line as planned");
+    for (int c = 30; c < 34; c++)
+      cores.polling[c] = 1;
+    wait_quiet(3000);
+
+    // A snoop_invalidate shortly after the grant_s_data of a line that the
+    // checks drop: the line must be read again
+    for (int k = 0; k < 8; k++) begin
+      transport.send_request(40 + k);
+      wait_quiet(2000);
+      agent.arm_race(168 + k, 168 + k, SNOOP_INVALIDATE, k + 1);
+      cores.write_again(40 + k);
+      `WAIT_UNTIL(model.drops_for_core[40 + k] >= 2, 1500,
+                  $sformatf("line %0d to be read again after a snoop_invalidate %0d cycles after its dropped read",
+                            168 + k, k + 1))
+    end
+
+    // Snoops outside the window and a mixed storm on idle lines
+    agent.inject_outside_snoop(cycle, {model.window ^ 32'h1, 8'd5}, SNOOP_INVALIDATE);
+    wait_cycles(2);
+    agent.inject_outside_snoop(cycle, {model.window + 32'h100, 8'd200}, SNOOP_DATA);
+    for (int c = 0; c < 40; c++)
+      transport.core_allowed[c] = 0;
+    start_traffic();
+    for (int k = 0; k < 150; k++) begin
+      int line;
+      line = random.below(256);
+      if (line % 128 >= 40 || random.chance(50))
+        agent.inject_snoop(cycle, line, 2'(random.range(1, 3)), 0);
+      wait_cycles(random.range(2, 30));
+    end
+    stop_traffic();
+  endtask
+
+  // Everything at once, with random back-pressure and credits
+  task automatic test_mixed();
+    bring_up(32'h0000_3C00 ^ (32'(random.next()) & 32'hFFFF_FF00));
+    program_connections(128);
+    cores.split_percent = 30;
+    transport.ready_percent = 60;
+    start_traffic();
+    for (int k = 0; k < 60; k++) begin
+      int line;
+      if (random.chance(30))
+        cores.request_duplicate(random.below(128));
+      line = random.below(256);
+      agent.inject_snoop(cycle, line, 2'(random.range(1, 3)), 0);
+      agent.withhold_request_credits = random.chance(15);
+      agent.withhold_snoop_response_credits = random.chance(15);
+      wait_cycles(random.range(50, 250));
+    end
+    agent.withhold_request_credits = 0;
+    agent.withhold_snoop_response_credits = 0;
+    stop_traffic();
+  endtask
+
+  initial begin
+    string test_name;
+    bit [63:0] seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed);
+    model = new();
+    agent = new(model, random);
+    cores = new(model, agent, random);
+    transport = new(model, random);
+    master = new();
+    objects_ready = 1'b1;
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "responses": test_responses();
+      "races": test_races();
+      "mixed": test_mixed();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

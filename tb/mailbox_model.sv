@@ -1,0 +1,1035 @@
+// Transaction-level reference model and scoreboard of the mailbox engine
+package mailbox_model_pkg;
+  import mailbox_tb_types::*;
+
+  typedef struct packed {
+    bit [7:0] connection;
+    line_data_t data;
+    byte_mask_t keep;
+    longint arrival;
+    bit held;
+    longint hold_start;
+  } request_beat_t;
+
+  // Read-back bookkeeping of one response line
+  typedef struct packed {
+    line_state_t state;
+    bit due;
+    bit outstanding;
+    bit reread;
+    bit maybe;
+    longint due_since;
+  } readback_t;
+
+  typedef struct packed {
+    bit [7:0] tag;
+    bit [7:0] line;
+    bit [1:0] snoop;
+    bit [1:0] answer;
+    bit [1:0] alternate_answer;
+    bit resolves;
+    int candidates;
+    line_data_t data0;
+    line_data_t data1;
+    longint arrival;
+    bit credit_available;
+    longint credit_cycles;
+  } snoop_expect_t;
+
+  typedef struct packed {
+    line_data_t data;
+    bit [7:0] connection;
+    longint decided;
+  } transmit_expect_t;
+
+  // The model follows the interface specification only. Every input reaches it
+  // in the cycle in which the engine captures it at the port, with grants of a
+  // cycle ahead of its snoop, so line states and snoop answers are exact.
+  // Register and table effects are applied when their AXI4-Lite response
+  // arrives, and tests keep them apart from traffic on the same core.
+  class mailbox_model;
+
+    // Tolerances for events whose exact cycle inside the engine is not specified
+    localparam int HOLD_MARGIN = 24;
+    localparam int HOLD_COUNT_SLACK = 16;
+    localparam int SNOOP_ANSWER_LIMIT = 64;
+    localparam int REQUEST_SEND_LIMIT = 4000;
+    localparam int READBACK_SEND_LIMIT = 6000;
+    localparam int TRANSMIT_LIMIT = 6000;
+
+    // Start-up reads drop their data before the response checks, so they are
+    // not counted as mismatches. Set to 1 for the other reading.
+    localparam bit STARTUP_READS_COUNTED = 0;
+
+    // A snoop_invalidate that finds a response line marked for read-back but
+    // not yet read is not covered by the specification. Reading 0 takes no
+    // second read, 1 takes one, 2 accepts either and follows both until the
+    // engine's answers or requests show which it chose.
+    localparam int MARKED_INVALIDATE_READING = 2;
+    localparam int UNCERTAIN_SETTLE = 400;
+
+    // Register domain
+    bit [31:0] control;
+    bit [31:0] window_register;
+    bit [31:0] hold_limit;
+    bit hold_flag_known;
+    bit hold_flag_valid;
+    bit [7:0] hold_flag_connection;
+    bit [31:0] table_index;
+    bit [31:0] table_data[4];
+    bit [31:0] table_data_mask[4];
+    bit refused;
+    bit refused_known;
+
+    // Core domain
+    bit core_in_reset;
+    bit cfg_in_reset;
+    bit running;
+    bit ready;
+    bit [31:0] window;
+    line_state_t state[256];
+    line_data_t copy[256];
+    bit conn_valid[256];
+    bit [127:0] conn_entry[256];
+    bit conn_known[256];
+    bit [31:0] record[256];
+    bit [31:0] record_mask[256];
+    bit pending[128];
+    bit [31:0] counters[COUNTERS];
+    longint hold_cycles_low;
+    longint hold_cycles_high;
+
+    // Requests in flight
+    request_beat_t rx_queue[$];
+    bit merge_active[128];
+    line_data_t merge_data[128];
+    byte_mask_t merge_mask[128];
+    bit own_due[128];
+    longint own_due_since[128];
+    bit own_outstanding[128];
+
+    // Read-backs in flight
+    bit startup_due[128];
+    int startup_remaining;
+    longint startup_began;
+    longint startup_finished;
+    readback_t readback[128];
+    readback_t alternate[128];
+    bit uncertain[128];
+    longint uncertain_since[128];
+
+    // Tags seen at the port
+    bit tag_busy[64];
+    bit tag_is_read[64];
+    bit tag_startup[64];
+    bit [7:0] tag_line[64];
+    int tags_outstanding;
+    int tags_outstanding_max;
+    longint tag_request_cycle[64];
+    longint round_trip_total;
+    longint round_trip_count;
+
+    snoop_expect_t snoop_queue[$];
+    transmit_expect_t transmit_expected[$];
+
+    // Figures and coverage
+    int worst_snoop_latency;
+    longint worst_readback_wait;
+    int worst_readback_line;
+    longint last_grant_cycle[256];
+    bit [1:0] last_grant_opcode[256];
+    longint last_snoop_cycle[256];
+    bit [1:0] last_snoop_opcode[256];
+    int race_same_cycle;
+    int race_snoop_first;
+    int race_grant_first;
+    int race_merged_poll;
+    int race_response_same_cycle;
+    int reread_events;
+    int grants_with_data;
+    int forwarded_total;
+    int dropped_total;
+    string last_drop_reason[128];
+    int drops_for_core[128];
+    int forwards_for_core[128];
+    bit [15:0] last_stamped[128];
+    bit [7:0] last_stamped_connection[128];
+    int stamp_count[128];
+    int unprogrammed_events;
+    int trace_line;
+    int hold_drop_events;
+    int stray_events;
+
+    function new();
+      control = 0;
+      window_register = 0;
+      hold_limit = 32'h1000;
+      hold_flag_known = 1;
+      hold_flag_valid = 0;
+      hold_flag_connection = 0;
+      table_index = 0;
+      foreach (table_data[k]) begin
+        table_data[k] = 0;
+        table_data_mask[k] = '1;
+      end
+      refused = 0;
+      refused_known = 1;
+      core_in_reset = 1;
+      cfg_in_reset = 1;
+      foreach (conn_known[k]) begin
+        conn_known[k] = 0;
+        conn_entry[k] = 0;
+      end
+      foreach (copy[k])
+        copy[k] = 0;
+      worst_snoop_latency = 0;
+      worst_readback_wait = 0;
+      worst_readback_line = 0;
+      tags_outstanding_max = 0;
+      round_trip_total = 0;
+      round_trip_count = 0;
+      race_same_cycle = 0;
+      race_snoop_first = 0;
+      race_grant_first = 0;
+      race_merged_poll = 0;
+      race_response_same_cycle = 0;
+      reread_events = 0;
+      grants_with_data = 0;
+      forwarded_total = 0;
+      dropped_total = 0;
+      unprogrammed_events = 0;
+      trace_line = -1;
+      if (!$value$plusargs("trace_line=%d", trace_line))
+        trace_line = -1;
+      hold_drop_events = 0;
+      stray_events = 0;
+      foreach (stamp_count[c])
+        stamp_count[c] = 0;
+      clear_core_domain(0);
+    endfunction
+
+    // Resets
+
+    function void clear_core_domain(longint cycle);
+      running = 0;
+      ready = 0;
+      window = 0;
+      foreach (state[k]) begin
+        state[k] = LINE_I;
+        conn_valid[k] = 0;
+        record[k] = 0;
+        record_mask[k] = '1;
+        last_grant_cycle[k] = -10;
+        last_snoop_cycle[k] = -10;
+        last_grant_opcode[k] = 0;
+        last_snoop_opcode[k] = 0;
+      end
+      for (int c = 0; c < 128; c++) begin
+        pending[c] = 0;
+        merge_active[c] = 0;
+        merge_data[c] = 0;
+        merge_mask[c] = 0;
+        own_due[c] = 0;
+        own_due_since[c] = 0;
+        own_outstanding[c] = 0;
+        startup_due[c] = 0;
+        readback[c] = idle_readback();
+        alternate[c] = idle_readback();
+        uncertain[c] = 0;
+        uncertain_since[c] = 0;
+        last_drop_reason[c] = "";
+        drops_for_core[c] = 0;
+        forwards_for_core[c] = 0;
+        last_stamped[c] = 0;
+        last_stamped_connection[c] = 0;
+      end
+      foreach (counters[k])
+        counters[k] = 0;
+      hold_cycles_low = 0;
+      hold_cycles_high = 0;
+      startup_remaining = 0;
+      startup_began = 0;
+      startup_finished = 0;
+      foreach (tag_busy[k]) begin
+        tag_busy[k] = 0;
+        tag_is_read[k] = 0;
+        tag_startup[k] = 0;
+        tag_line[k] = 0;
+        tag_request_cycle[k] = -1;
+      end
+      tags_outstanding = 0;
+      rx_queue.delete();
+      snoop_queue.delete();
+      transmit_expected.delete();
+    endfunction
+
+    function void core_reset_assert(longint cycle);
+      core_in_reset = 1;
+      clear_core_domain(cycle);
+    endfunction
+
+    function void core_reset_release(longint cycle);
+      core_in_reset = 0;
+      try_start(cycle);
+    endfunction
+
+    function void cfg_reset_assert(longint cycle);
+      cfg_in_reset = 1;
+      control = 0;
+      window_register = 0;
+      hold_limit = 32'h1000;
+      // HOLD_FLAG may live on either side of the crossing, so its value is
+      // not predicted until software clears it.
+      hold_flag_known = 0;
+      table_index = 0;
+      foreach (table_data[k]) begin
+        table_data[k] = 0;
+        table_data_mask[k] = '1;
+      end
+      refused_known = 0;
+    endfunction
+
+    function void cfg_reset_release(longint cycle);
+      cfg_in_reset = 0;
+    endfunction
+
+    function void try_start(longint cycle);
+      if (control[0] && !core_in_reset && !running) begin
+        running = 1;
+        ready = 0;
+        window = window_register;
+        foreach (record[k]) begin
+          record[k] = 0;
+          record_mask[k] = '1;
+        end
+        for (int c = 0; c < 128; c++)
+          startup_due[c] = 1;
+        startup_remaining = 128;
+        startup_began = cycle;
+      end
+    endfunction
+
+    // Response-line read-back steps, the same for either reading
+
+    function readback_t idle_readback();
+      readback_t value;
+      value.state = LINE_I;
+      value.due = 0;
+      value.outstanding = 0;
+      value.reread = 0;
+      value.maybe = 0;
+      value.due_since = 0;
+      return value;
+    endfunction
+
+    function readback_t readback_snoop(readback_t value, bit [1:0] opcode, longint cycle, output bit [1:0] answer);
+      if (value.state == LINE_S) begin
+        answer = RSP_SHARED;
+        if (opcode == SNOOP_INVALIDATE) begin
+          value.state = LINE_I;
+          value.due = 1;
+          value.due_since = cycle;
+        end
+      end else begin
+        answer = RSP_INVALID;
+        if (opcode == SNOOP_INVALIDATE) begin
+          if (value.outstanding)
+            value.reread = 1;
+          else if (value.due && MARKED_INVALIDATE_READING == 1)
+            value.reread = 1;
+          else if (value.due && MARKED_INVALIDATE_READING == 2)
+            value.maybe = 1;
+        end
+      end
+      return value;
+    endfunction
+
+    function readback_t readback_grant(readback_t value, longint cycle, output bit split);
+      split = 0;
+      value.outstanding = 0;
+      if (value.reread) begin
+        value.state = LINE_I;
+        value.due = 1;
+        value.due_since = cycle;
+      end else begin
+        value.state = LINE_S;
+        split = value.maybe;
+      end
+      value.reread = 0;
+      value.maybe = 0;
+      return value;
+    endfunction
+
+    // One reading proved right: queued answers follow it from now on
+    function void settle(int core, bit take_alternate);
+      if (take_alternate)
+        readback[core] = alternate[core];
+      uncertain[core] = 0;
+      foreach (snoop_queue[k])
+        if (snoop_queue[k].resolves && snoop_queue[k].line == 8'(128 + core)) begin
+          if (take_alternate)
+            snoop_queue[k].answer = snoop_queue[k].alternate_answer;
+          snoop_queue[k].resolves = 0;
+        end
+      if (128 + core == trace_line)
+        $display("trace: core %0d read-back settled on the %s reading", core, take_alternate ? "second" : "first");
+    endfunction
+
+    // Receive stream
+
+    function void on_rx_beat(longint cycle, bit [7:0] connection, line_data_t data, byte_mask_t keep);
+      request_beat_t beat;
+      beat.connection = connection;
+      beat.data = data;
+      beat.keep = keep;
+      beat.arrival = cycle;
+      beat.held = 0;
+      beat.hold_start = 0;
+      rx_queue.push_back(beat);
+      service_rx(cycle);
+    endfunction
+
+    function void service_rx(longint cycle);
+      while (rx_queue.size() > 0) begin
+        request_beat_t beat;
+        bit [6:0] core;
+        longint held;
+        beat = rx_queue[0];
+        if (!conn_valid[beat.connection]) begin
+          counters[COUNT_UNPROGRAMMED_DROPS]++;
+          unprogrammed_events++;
+          void'(rx_queue.pop_front());
+          continue;
+        end
+        core = conn_entry[beat.connection][6:0];
+        if (pending[core]) begin
+          if (!beat.held) begin
+            rx_queue[0].held = 1;
+            rx_queue[0].hold_start = cycle;
+            break;
+          end
+          held = cycle - beat.hold_start;
+          if (held >= longint'(hold_limit[15:0]) + HOLD_MARGIN) begin
+            counters[COUNT_HOLD_DROPS]++;
+            hold_drop_events++;
+            hold_cycles_low += longint'(hold_limit[15:0]) - 2;
+            hold_cycles_high += longint'(hold_limit[15:0]) + 2;
+            hold_flag_known = 1;
+            hold_flag_valid = 1;
+            hold_flag_connection = beat.connection;
+            void'(rx_queue.pop_front());
+            continue;
+          end
+          break;
+        end
+        if (beat.held) begin
+          held = cycle - beat.hold_start;
+          if (held > longint'(hold_limit[15:0]) - HOLD_MARGIN)
+            bench_fail($sformatf("cycle %0d: test timing leaves a held beat within %0d cycles of the hold limit",
+                                 cycle, HOLD_MARGIN));
+          hold_cycles_low += (held > HOLD_COUNT_SLACK) ? held - HOLD_COUNT_SLACK : 0;
+          hold_cycles_high += held + HOLD_COUNT_SLACK;
+        end
+        accept_request(cycle, beat, core);
+        void'(rx_queue.pop_front());
+      end
+    endfunction
+
+    function void accept_request(longint cycle, request_beat_t beat, bit [6:0] core);
+      bit [15:0] sequence_number;
+      line_data_t header;
+      line_data_t data;
+      if (merge_active[core])
+        bench_fail($sformatf("cycle %0d: testbench let two requests of core %0d overlap", cycle, core));
+      sequence_number = record[core][15:0] + 16'd1;
+      record[core][15:0] = sequence_number;
+      record[core][23:16] = beat.connection;
+      if (record[core][31:24] != 0)
+        record_mask[core][31:24] = 0;
+      header = 0;
+      header[15:0] = sequence_number;
+      header[23:16] = beat.connection;
+      header[30:24] = core;
+      header[127:32] = conn_entry[beat.connection][127:32];
+      data = beat.data;
+      data[127:0] = header[127:0];
+      merge_active[core] = 1;
+      merge_data[core] = data;
+      merge_mask[core] = beat.keep | 64'hFFFF;
+      own_due[core] = 1;
+      own_due_since[core] = cycle;
+      pending[core] = 1;
+      last_stamped[core] = sequence_number;
+      last_stamped_connection[core] = beat.connection;
+      stamp_count[core]++;
+      counters[COUNT_REQUESTS]++;
+    endfunction
+
+    // Requests from the engine
+
+    function void on_request(longint cycle, bit [1:0] opcode, bit [5:0] tag, bit [39:0] address);
+      bit [7:0] line;
+      int core;
+      line = address[7:0];
+      core = line[6:0];
+      if (opcode != OP_OWN && opcode != OP_READ_SHARED)
+        bench_fail($sformatf("cycle %0d: request opcode %b is not allowed", cycle, opcode));
+      if (address[39:8] != window || !running)
+        bench_fail($sformatf("cycle %0d: request for address %h outside the running window %h", cycle,
+                             address, window));
+      if (tag_busy[tag])
+        bench_fail($sformatf("cycle %0d: request tag %0d reused while it waits for its grant", cycle, tag));
+      if (opcode == OP_OWN) begin
+        if (line[7])
+          bench_fail($sformatf("cycle %0d: own for response line %0d", cycle, line));
+        if (!own_due[core])
+          bench_fail($sformatf("cycle %0d: own for line %0d with no accepted request", cycle, line));
+        own_due[core] = 0;
+        own_outstanding[core] = 1;
+        tag_is_read[tag] = 0;
+        tag_startup[tag] = 0;
+      end else begin
+        if (!line[7])
+          bench_fail($sformatf("cycle %0d: read_shared for request line %0d", cycle, line));
+        if (readback[core].outstanding)
+          bench_fail($sformatf("cycle %0d: second read_shared of line %0d while one is outstanding", cycle,
+                               line));
+        tag_is_read[tag] = 1;
+        tag_startup[tag] = 0;
+        if (startup_due[core]) begin
+          startup_due[core] = 0;
+          tag_startup[tag] = 1;
+        end else if (uncertain[core] && !(readback[core].due && alternate[core].due)) begin
+          if (alternate[core].due)
+            settle(core, 1);
+          else if (readback[core].due)
+            settle(core, 0);
+        end
+        if (!tag_startup[tag] && readback[core].due && cycle - readback[core].due_since > worst_readback_wait) begin
+          worst_readback_wait = cycle - readback[core].due_since;
+          worst_readback_line = line;
+        end
+        if (!tag_startup[tag]) begin
+          if (!readback[core].due)
+            bench_fail($sformatf("cycle %0d: read_shared of line %0d that nothing marked for read-back", cycle,
+                                 line));
+          readback[core].due = 0;
+          if (uncertain[core])
+            alternate[core].due = 0;
+        end
+        readback[core].outstanding = 1;
+        if (uncertain[core])
+          alternate[core].outstanding = 1;
+      end
+      if (int'(line) == trace_line)
+        $display("trace %0d: line %0d request %b tag %0d", cycle, line, opcode, tag);
+      tag_request_cycle[tag] = cycle;
+      tag_busy[tag] = 1;
+      tag_line[tag] = line;
+      tags_outstanding++;
+      if (tags_outstanding > tags_outstanding_max)
+        tags_outstanding_max = tags_outstanding;
+    endfunction
+
+    // Grants, applied ahead of the snoops of their cycle
+
+    function void on_grant(longint cycle, bit [1:0] opcode, bit [5:0] tag, line_data_t data);
+      bit [7:0] line;
+      int core;
+      bit stray;
+      line = tag_line[tag];
+      stray = !tag_busy[tag] || !running;
+      if (!stray && tag_is_read[tag] && opcode != GRANT_S_DATA)
+        stray = 1;
+      if (!stray && !tag_is_read[tag] && opcode == GRANT_S_DATA)
+        stray = 1;
+      if (opcode == 2'b00)
+        stray = 1;
+      if (stray) begin
+        counters[COUNT_STRAY_GRANTS]++;
+        stray_events++;
+        return;
+      end
+      core = line[6:0];
+      if (int'(line) == trace_line)
+        $display("trace %0d: line %0d grant %b tag %0d", cycle, line, opcode, tag);
+      tag_busy[tag] = 0;
+      tags_outstanding--;
+      round_trip_total += cycle - tag_request_cycle[tag];
+      round_trip_count++;
+      last_grant_cycle[line] = cycle;
+      last_grant_opcode[line] = opcode;
+      if (last_snoop_cycle[line] == cycle - 1)
+        race_snoop_first++;
+      if (opcode != GRANT_M)
+        grants_with_data++;
+      if (!tag_is_read[tag]) begin
+        line_data_t base;
+        base = (opcode == GRANT_M_DATA) ? data : copy[line];
+        copy[line] = merge_bytes(base, merge_data[core], merge_mask[core]);
+        state[line] = LINE_M;
+        merge_active[core] = 0;
+        own_outstanding[core] = 0;
+      end else begin
+        bit split;
+        bit alternate_split;
+        readback[core] = readback_grant(readback[core], cycle, split);
+        if (uncertain[core]) begin
+          alternate[core] = readback_grant(alternate[core], cycle, alternate_split);
+          if (split || alternate_split)
+            bench_fail($sformatf("cycle %0d: line %0d needs more than two readings, which the model does not follow",
+                                 cycle, line));
+          if (alternate[core] == readback[core])
+            uncertain[core] = 0;
+        end else if (split) begin
+          // Second reading: the early snoop_invalidate made the engine read again
+          alternate[core] = readback[core];
+          alternate[core].state = LINE_I;
+          alternate[core].due = 1;
+          alternate[core].due_since = cycle;
+          uncertain[core] = 1;
+          uncertain_since[core] = cycle;
+        end
+        if (tag_startup[tag]) begin
+          startup_remaining--;
+          if (STARTUP_READS_COUNTED)
+            counters[COUNT_MISMATCH_DROPS]++;
+          if (startup_remaining == 0) begin
+            ready = 1;
+            startup_finished = cycle;
+          end
+        end else begin
+          response_check(cycle, core, data);
+        end
+      end
+    endfunction
+
+    function void response_check(longint cycle, int core, line_data_t data);
+      bit [15:0] sequence_number;
+      bit [7:0] connection;
+      string reason;
+      transmit_expect_t expect_line;
+      sequence_number = data[15:0];
+      connection = data[23:16];
+      reason = "";
+      if (!conn_valid[connection])
+        reason = "connection not programmed";
+      else if (data[30:24] != core[6:0])
+        reason = "core field differs";
+      else if (record[core][23:16] != connection)
+        reason = "connection differs from the request record";
+      else if (record[core][15:0] != sequence_number)
+        reason = "sequence differs from the request record";
+      else if (!pending[core])
+        reason = "core not pending";
+      else if (record[128 + core][15:0] == sequence_number)
+        reason = "sequence already forwarded";
+      if (core + 128 == trace_line || core == trace_line)
+        $display("trace %0d: core %0d response %s: %s", cycle, core, line_text(data), reason == "" ? "forwarded" : reason);
+      if (reason == "") begin
+        pending[core] = 0;
+        record[128 + core][15:0] = sequence_number;
+        if (record[128 + core][31:16] != 0)
+          record_mask[128 + core][31:16] = 0;
+        counters[COUNT_RESPONSES]++;
+        forwarded_total++;
+        forwards_for_core[core]++;
+        expect_line.data = data;
+        expect_line.connection = connection;
+        expect_line.decided = cycle;
+        transmit_expected.push_back(expect_line);
+        service_rx(cycle);
+      end else begin
+        counters[COUNT_MISMATCH_DROPS]++;
+        dropped_total++;
+        drops_for_core[core]++;
+        last_drop_reason[core] = reason;
+      end
+    endfunction
+
+    // Snoops
+
+    function void on_snoop(longint cycle, bit [1:0] opcode, bit [7:0] tag, bit [39:0] address,
+                           bit credit_available);
+      snoop_expect_t expect_answer;
+      bit [7:0] line;
+      int core;
+      line = address[7:0];
+      core = line[6:0];
+      expect_answer.tag = tag;
+      expect_answer.line = line;
+      expect_answer.snoop = opcode;
+      expect_answer.alternate_answer = 0;
+      expect_answer.resolves = 0;
+      expect_answer.candidates = 0;
+      expect_answer.data0 = 0;
+      expect_answer.data1 = 0;
+      expect_answer.arrival = cycle;
+      expect_answer.credit_available = credit_available;
+      expect_answer.credit_cycles = 0;
+      if (address[39:8] != window || !running) begin
+        expect_answer.answer = RSP_INVALID;
+      end else begin
+        if (last_grant_cycle[line] == cycle) begin
+          race_same_cycle++;
+          if (last_grant_opcode[line] == GRANT_M_DATA && opcode == SNOOP_DATA)
+            race_merged_poll++;
+          if (line[7])
+            race_response_same_cycle++;
+        end
+        if (last_grant_cycle[line] == cycle - 1)
+          race_grant_first++;
+        if (line[7]) begin
+          if (opcode == SNOOP_INVALIDATE && readback[core].outstanding)
+            reread_events++;
+          readback[core] = readback_snoop(readback[core], opcode, cycle, expect_answer.answer);
+          if (uncertain[core]) begin
+            alternate[core] = readback_snoop(alternate[core], opcode, cycle, expect_answer.alternate_answer);
+            expect_answer.resolves = 1;
+          end
+        end else case (state[line])
+          LINE_I:
+            expect_answer.answer = RSP_INVALID;
+          LINE_S: begin
+            expect_answer.answer = RSP_SHARED;
+            if (opcode == SNOOP_INVALIDATE)
+              state[line] = LINE_I;
+          end
+          default: begin
+            expect_answer.answer = RSP_MODIFIED;
+            expect_answer.candidates = 1;
+            expect_answer.data0 = copy[line];
+            if (!line[7] && merge_active[core]) begin
+              expect_answer.candidates = 2;
+              expect_answer.data1 = merge_bytes(copy[line], merge_data[core], merge_mask[core]);
+            end
+            if (opcode == SNOOP_DATA)
+              state[line] = LINE_S;
+            else if (opcode == SNOOP_INVALIDATE)
+              state[line] = LINE_I;
+          end
+        endcase
+      end
+      if (int'(line) == trace_line)
+        $display("trace %0d: line %0d snoop %b tag %0d expects %b", cycle, line, opcode, tag, expect_answer.answer);
+      last_snoop_cycle[line] = cycle;
+      last_snoop_opcode[line] = opcode;
+      snoop_queue.push_back(expect_answer);
+    endfunction
+
+    function void on_snoop_response(longint cycle, bit [1:0] opcode, bit [7:0] tag, line_data_t data);
+      snoop_expect_t expect_answer;
+      int latency;
+      if (snoop_queue.size() == 0)
+        bench_fail($sformatf("cycle %0d: snoop response (tag %0d) with no snoop waiting for an answer", cycle,
+                             tag));
+      expect_answer = snoop_queue.pop_front();
+      if (tag != expect_answer.tag)
+        bench_fail($sformatf("cycle %0d: snoop response tag %0d, but the oldest snoop waiting has tag %0d", cycle,
+                             tag, expect_answer.tag));
+      if (expect_answer.resolves && uncertain[expect_answer.line[6:0]]) begin
+        if (opcode == expect_answer.alternate_answer && opcode != expect_answer.answer) begin
+          settle(expect_answer.line[6:0], 1);
+          expect_answer.answer = opcode;
+        end else if (opcode == expect_answer.answer && opcode != expect_answer.alternate_answer) begin
+          settle(expect_answer.line[6:0], 0);
+        end
+      end
+      if (opcode != expect_answer.answer)
+        bench_fail($sformatf("cycle %0d: snoop %b to line %0d answered %b, expected %b", cycle,
+                             expect_answer.snoop, expect_answer.line, opcode, expect_answer.answer));
+      if (opcode != RSP_MODIFIED && data != 0)
+        bench_fail($sformatf("cycle %0d: snoop response without data carries nonzero data", cycle));
+      if (opcode == RSP_MODIFIED) begin
+        bit match;
+        match = (data == expect_answer.data0) || (expect_answer.candidates > 1 && data == expect_answer.data1);
+        if (!match)
+          bench_fail($sformatf("cycle %0d: line %0d answered with wrong data\n  got      %s\n  expected %s",
+                               cycle, expect_answer.line, line_text(data), line_text(expect_answer.data0)));
+      end
+      latency = int'(cycle - expect_answer.arrival);
+      if (opcode == RSP_MODIFIED && expect_answer.credit_available) begin
+        if (latency > worst_snoop_latency)
+          worst_snoop_latency = latency;
+        if (latency > SNOOP_BOUND_CYCLES)
+          bench_fail($sformatf("cycle %0d: snoop to line %0d answered with data after %0d cycles (bound %0d)", cycle,
+                               expect_answer.line, latency, SNOOP_BOUND_CYCLES));
+      end
+      counters[COUNT_SNOOPS]++;
+    endfunction
+
+    // Transmit stream
+
+    function void on_transmit(longint cycle, line_data_t data, bit [7:0] destination, bit [63:0] keep, bit last);
+      int found;
+      found = -1;
+      if (keep != '1 || !last)
+        bench_fail($sformatf("cycle %0d: tx beat with tkeep %h tlast %b", cycle, keep, last));
+      foreach (transmit_expected[k])
+        if (found < 0 && transmit_expected[k].data == data && transmit_expected[k].connection == destination)
+          found = k;
+      if (found < 0)
+        bench_fail($sformatf("cycle %0d: unexpected tx line tdest %02h: %s (%0d lines expected)", cycle,
+                             destination, line_text(data), transmit_expected.size()));
+      transmit_expected.delete(found);
+    endfunction
+
+    // Per-cycle bookkeeping
+
+    function void tick(longint cycle, bit engine_has_snoop_response_credit);
+      try_start(cycle);
+      if (rx_queue.size() > 0)
+        service_rx(cycle);
+      if (snoop_queue.size() > 0) begin
+        if (engine_has_snoop_response_credit)
+          snoop_queue[0].credit_cycles++;
+        if (snoop_queue[0].credit_cycles > SNOOP_ANSWER_LIMIT)
+          bench_fail($sformatf("cycle %0d: snoop to line %0d (tag %0d) left unanswered since cycle %0d", cycle,
+                               snoop_queue[0].line, snoop_queue[0].tag, snoop_queue[0].arrival));
+      end
+      if (cycle % 64 == 0) begin
+        for (int c = 0; c < 128; c++) begin
+          if (own_due[c] && cycle - own_due_since[c] > REQUEST_SEND_LIMIT)
+            bench_fail($sformatf("cycle %0d: no own for core %0d since its request at cycle %0d", cycle, c,
+                                 own_due_since[c]));
+          if (readback[c].due && !(uncertain[c] && !alternate[c].due) &&
+              cycle - readback[c].due_since > READBACK_SEND_LIMIT)
+            bench_fail($sformatf("cycle %0d: response line of core %0d marked at cycle %0d is not read back (%s)",
+                                 cycle, c, readback[c].due_since, busy_text()));
+          // With the engine idle, a second read that has not come is not coming
+          if (uncertain[c] && tags_outstanding == 0 && cycle - uncertain_since[c] > UNCERTAIN_SETTLE) begin
+            if (alternate[c].due && !readback[c].due)
+              settle(c, 0);
+            else if (readback[c].due && !alternate[c].due)
+              settle(c, 1);
+          end
+        end
+        if (transmit_expected.size() > 0 && cycle - transmit_expected[0].decided > TRANSMIT_LIMIT)
+          bench_fail($sformatf("cycle %0d: response forwarded at cycle %0d never left on tx: %s", cycle,
+                               transmit_expected[0].decided, line_text(transmit_expected[0].data)));
+        if (running && startup_remaining > 0 && cycle - startup_began > READBACK_SEND_LIMIT)
+          bench_fail($sformatf("cycle %0d: start-up reads incomplete, %0d left", cycle, startup_remaining));
+      end
+    endfunction
+
+    // Nothing in flight that the engine still owes
+    function bit quiet();
+      bit busy;
+      busy = rx_queue.size() > 0 || snoop_queue.size() > 0 || transmit_expected.size() > 0 || tags_outstanding > 0;
+      for (int c = 0; c < 128; c++)
+        busy |= own_due[c] | readback[c].due | readback[c].outstanding | uncertain[c];
+      return !busy;
+    endfunction
+
+    function string busy_text();
+      int own_count;
+      int read_count;
+      own_count = 0;
+      read_count = 0;
+      for (int c = 0; c < 128; c++) begin
+        own_count += own_due[c];
+        read_count += readback[c].due + readback[c].outstanding + uncertain[c];
+      end
+      for (int c = 0; c < 128; c++)
+        if (readback[c].due || readback[c].outstanding || uncertain[c])
+          return $sformatf("rx %0d, snoops %0d, tx %0d, tags %0d, own due %0d, read-backs %0d (line %0d)",
+                           rx_queue.size(), snoop_queue.size(), transmit_expected.size(), tags_outstanding, own_count,
+                           read_count, 128 + c);
+      return $sformatf("rx %0d, snoops %0d, tx %0d, tags %0d, own due %0d, read-backs %0d", rx_queue.size(),
+                       snoop_queue.size(), transmit_expected.size(), tags_outstanding, own_count, read_count);
+    endfunction
+
+    // Register port
+
+    function bit [31:0] apply_strobes(bit [31:0] old_value, bit [31:0] data, bit [3:0] strobe);
+      bit [31:0] result;
+      result = old_value;
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          result[8*b +: 8] = data[8*b +: 8];
+      return result;
+    endfunction
+
+    function bit mapped(bit [11:0] address);
+      bit [11:0] word;
+      word = {address[11:2], 2'b00};
+      if (word <= 12'h014)
+        return 1;
+      if (word == 12'h020 || word == 12'h024)
+        return 1;
+      if (word >= 12'h030 && word <= 12'h07C)
+        return 1;
+      return 0;
+    endfunction
+
+    function bit slow_write(bit [11:0] address);
+      bit [11:0] word;
+      word = {address[11:2], 2'b00};
+      return word == REG_TABLE_COMMAND || word == REG_PENDING_CLEAR || word == REG_HOLD_FLAG;
+    endfunction
+
+    // Predicts and applies one write; returns the expected response.
+    function bit [1:0] register_write(longint cycle, bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+      bit [11:0] word;
+      word = {address[11:2], 2'b00};
+      if (!mapped(address))
+        return RESP_SLVERR;
+      case (word)
+        REG_CONTROL: begin
+          control = apply_strobes(control, data, strobe);
+          try_start(cycle);
+        end
+        REG_WINDOW_BASE: begin
+          if (running)
+            return RESP_SLVERR;
+          window_register = apply_strobes(window_register, data, strobe);
+        end
+        REG_HOLD_LIMIT:
+          hold_limit = apply_strobes(hold_limit, data, strobe) & 32'hFFFF;
+        REG_HOLD_FLAG:
+          if (strobe[1] && data[8]) begin
+            hold_flag_known = 1;
+            hold_flag_valid = 0;
+            hold_flag_connection = 0;
+          end
+        REG_PENDING_CLEAR:
+          if (strobe[0]) begin
+            pending[data[6:0]] = 0;
+            service_rx(cycle);
+          end
+        REG_TABLE_INDEX:
+          table_index = apply_strobes(table_index, data, strobe) & 32'hFF;
+        REG_TABLE_COMMAND:
+          return table_command(cycle, data[2:0]);
+        REG_TABLE_DATA0, REG_TABLE_DATA0 + 12'h4, REG_TABLE_DATA0 + 12'h8, REG_TABLE_DATA0 + 12'hC: begin
+          int k;
+          k = (word - REG_TABLE_DATA0) / 4;
+          table_data[k] = apply_strobes(table_data[k], data, strobe);
+          for (int b = 0; b < 4; b++)
+            if (strobe[b])
+              table_data_mask[k][8*b +: 8] = 8'hFF;
+        end
+        default: ;
+      endcase
+      return RESP_OKAY;
+    endfunction
+
+    function bit [1:0] table_command(longint cycle, bit [2:0] code);
+      bit [7:0] index;
+      bit refuse;
+      index = table_index[7:0];
+      refuse = core_in_reset || !ready;
+      case (code)
+        COMMAND_CONNECTION_WRITE, COMMAND_CONNECTION_INVALIDATE:
+          if (conn_valid[index] && pending[conn_entry[index][6:0]])
+            refuse = 1;
+        COMMAND_CONNECTION_READ, COMMAND_RECORD_WRITE, COMMAND_RECORD_READ: ;
+        default:
+          refuse = 1;
+      endcase
+      refused = refuse;
+      refused_known = 1;
+      if (refuse)
+        return RESP_SLVERR;
+      case (code)
+        COMMAND_CONNECTION_WRITE: begin
+          conn_entry[index] = {table_data[3], table_data[2], table_data[1], table_data[0]};
+          conn_known[index] = (table_data_mask[0] & table_data_mask[1] & table_data_mask[2] & table_data_mask[3])
+                              == '1;
+          conn_valid[index] = 1;
+          service_rx(cycle);
+        end
+        COMMAND_CONNECTION_READ: begin
+          for (int k = 0; k < 4; k++) begin
+            table_data[k] = conn_entry[index][32*k +: 32];
+            table_data_mask[k] = conn_known[index] ? '1 : '0;
+          end
+        end
+        COMMAND_CONNECTION_INVALIDATE: begin
+          conn_valid[index] = 0;
+        end
+        COMMAND_RECORD_WRITE: begin
+          record[index] = table_data[0];
+          record_mask[index] = table_data_mask[0];
+        end
+        COMMAND_RECORD_READ: begin
+          table_data[0] = record[index];
+          table_data_mask[0] = record_mask[index];
+        end
+        default: ;
+      endcase
+      return RESP_OKAY;
+    endfunction
+
+    // Expected read value, with the bits that are predictable and the range
+    // allowed for HOLD_CYCLES. Only meaningful while the engine is quiet.
+    function void expected_read(bit [11:0] address, bit link_up, output bit [31:0] value, output bit [31:0] mask,
+                                output bit [1:0] response, output longint low, output longint high);
+      bit [11:0] word;
+      word = {address[11:2], 2'b00};
+      value = 0;
+      mask = '1;
+      response = RESP_OKAY;
+      low = -1;
+      high = -1;
+      if (!mapped(address)) begin
+        response = RESP_SLVERR;
+        return;
+      end
+      case (word)
+        REG_CONTROL:
+          value = control;
+        REG_STATUS: begin
+          value[0] = running;
+          value[1] = ready;
+          value[2] = link_up && !core_in_reset;
+          value[3] = core_in_reset;
+          value[4] = 0;
+          value[5] = refused;
+          if (!refused_known)
+            mask[5] = 0;
+          mask[31:6] = '1;
+        end
+        REG_WINDOW_BASE:
+          value = running ? window : window_register;
+        REG_HOLD_LIMIT: begin
+          value = hold_limit;
+          mask = 32'hFFFF;
+        end
+        REG_HOLD_FLAG: begin
+          value = {23'd0, hold_flag_valid, hold_flag_connection};
+          if (!hold_flag_known)
+            mask = 0;
+        end
+        REG_PENDING_CLEAR, REG_TABLE_COMMAND:
+          value = 0;
+        REG_TABLE_INDEX: begin
+          value = table_index;
+          mask = 32'hFF;
+        end
+        REG_HOLD_CYCLES: begin
+          mask = 0;
+          low = hold_cycles_low;
+          high = hold_cycles_high;
+        end
+        default: begin
+          if (word >= REG_TABLE_DATA0 && word < REG_TABLE_DATA0 + 12'h10) begin
+            value = table_data[(word - REG_TABLE_DATA0) / 4];
+            mask = table_data_mask[(word - REG_TABLE_DATA0) / 4];
+          end else if (word >= REG_REQUESTS && word < REG_CONN_VALID0) begin
+            value = counters[(word - REG_REQUESTS) / 4];
+          end else if (word >= REG_CONN_VALID0 && word < REG_CONN_VALID0 + 12'h20) begin
+            int group;
+            group = (word - REG_CONN_VALID0) / 4;
+            for (int b = 0; b < 32; b++)
+              value[b] = conn_valid[32 * group + b];
+          end else begin
+            mask = 0;
+          end
+        end
+      endcase
+    endfunction
+
+  endclass
+
+endpackage
