@@ -166,8 +166,9 @@ message             value   channel   meaning
 ``rsp_modified``    2'b11   snprsp    engine held the line M; data follows in the beat
 ==================  ======  ========  ==============================================
 
-Value 2'b00 is never sent. A request carries ``own`` only for a request line and
-``read_shared`` only for a response line. ``coh_snprsp_data`` is zero unless the
+Value 2'b00 is never sent. A request carries ``own`` only for a request line. After
+start-up, ``read_shared`` is sent only for response lines; the start-up reads
+cover every line. ``coh_snprsp_data`` is zero unless the
 opcode is ``rsp_modified``.
 
 Link start and credits
@@ -218,16 +219,19 @@ snoop                  answer from I  from S      from M      new state
 =====================  =============  ==========  ==========  =========================
 
 A ``snoop_invalidate`` that finds a response line in S also marks the line for
-read-back. A ``snoop_invalidate`` to a response line whose read-back is already
-outstanding makes the engine read the line again after the outstanding read-back
-completes.
+read-back. A snoop that arrives while the engine's read of the line is outstanding
+was ordered by the agent before that read, so it is answered from the line's
+present state (``rsp_invalid``) and changes nothing. The grant then leaves the line
+S, and a later write by the core snoops the engine again.
 
 Ordering between snoops and grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The agent orders all messages for one line. It must deliver a grant at the port no
 later than any snoop for the same line that it ordered after that grant; both in
-the same cycle is allowed. The engine applies a grant captured in a cycle before
+the same cycle is allowed. A snoop that it ordered before a grant for the same
+line must arrive in an earlier cycle than that grant. After a link reset the
+agent discards every message that it ordered before the reset. The engine applies a grant captured in a cycle before
 every snoop captured in that cycle or later. A snoop captured in an earlier cycle
 than the grant is answered from the state before the grant. So a poll and a
 ``grant_m_data`` in the same cycle give ``rsp_modified`` with the merged line.
@@ -245,9 +249,8 @@ grant               effect on the line named by the entry
 ``grant_m``         line becomes M; the request completes
 ``grant_m_data``    line becomes M; the grant's bytes fill every byte that the
                     request did not write, and the request completes
-``grant_s_data``    line becomes S (I if a ``snoop_invalidate`` arrived while the
-                    read was outstanding, in which case it is read again); the data
-                    goes to the response checks
+``grant_s_data``    line becomes S; the data goes to the response checks, or for a
+                    start-up read to the line records
 ==================  ================================================================
 
 A response whose tag names no tracker entry that waits for that kind of grant is
@@ -324,10 +327,14 @@ domain completes there, and its result is lost. After it, ``CONTROL.enable`` rea
 ``HOLD_LIMIT`` is back at its reset value.
 
 The engine starts when ``CONTROL.enable`` is 1, the core domain is out of reset and
-not yet running. It then loads its copy of ``WINDOW_BASE``, sets ``STATUS.running``,
-clears all 256 line records to zero, and reads all 128 response lines shared,
-dropping their data. When all of those reads are complete, ``STATUS.ready`` rises
-and ``rx_tready`` may rise, about 550 cycles after the start. An enable bit that is
+not yet running. It then loads its copy of ``WINDOW_BASE``, sets ``STATUS.running``, and reads all
+256 lines shared. Each request line's header gives the core's request-line record
+(sequence number and connection), and each response line's header gives the
+response-line record (its sequence number, taken as already forwarded). So
+numbering goes on across a link reset, and a response left in a line from before
+the reset never matches. When all 256 reads are complete, ``STATUS.ready`` rises
+and ``rx_tready`` may rise, about 1,100 cycles after the start. Every line is then
+S. An enable bit that is
 still 1 after a ``clk_core`` reset restarts the engine with no new write.
 Connections must be written again after a ``clk_core`` reset.
 
@@ -416,7 +423,8 @@ snoop captured one cycle before a grant            snoop answered from the old s
 poll and ``grant_m_data`` together                 ``rsp_modified`` with the merged line
 two snoops to one line in consecutive cycles       applied in order, each sees the other's
                                                    new state
-``snoop_invalidate`` during a response read-back   the line is read again afterwards
+``snoop_invalidate`` during a response read-back   ``rsp_invalid``; the read's data is checked
+                                                   as usual
 request beat for a pending core                    held, then dropped at the hold limit
 connection write while its core is pending         SLVERR, entry unchanged
 ``PENDING_CLEAR`` during an outstanding request    the request still completes; its
