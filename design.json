@@ -11,6 +11,7 @@
     "rtl/line_table.sv",
     "rtl/line_tracker.sv",
     "rtl/mailbox_engine.sv",
+    "rtl/priority_encoder.sv",
     "rtl/register_file.sv",
     "rtl/request_path.sv",
     "rtl/reset_synchronizer.sv",
@@ -64,6 +65,8 @@
       "+test=errors",
       "+test=responses",
       "+test=races",
+      "+test=startup",
+      "+test=protocol",
       "+test=mixed +seed=7"
     ]
   },

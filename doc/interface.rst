@@ -183,7 +183,7 @@ returned in a cycle.
 =================  ===============  ========  =============================================
 channel            credits held by  initial   returned when
 =================  ===============  ========  =============================================
-coh_snp            agent            4         the snoop leaves the engine's snoop queue
+coh_snp            agent            4         the engine has sent the snoop's answer
 coh_rsp            agent            2         the response leaves the engine's response queue
 coh_req            engine           agent's   the agent has taken the request
 coh_snprsp         engine           agent's   the agent has taken the snoop response

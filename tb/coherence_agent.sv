@@ -51,7 +51,8 @@ package coherence_agent_pkg;
   // delivery_latency cycles later, so an ownership round trip is their sum.
   // Messages for one line leave in the order in which they were ordered: a
   // snoop ordered after a grant may share its cycle, a grant ordered after a
-  // snoop goes at least one cycle later.
+  // snoop goes at least one cycle later. A link reset discards everything
+  // ordered before it.
   class coherence_agent;
     mailbox_model model;
     bench_random random;
@@ -79,6 +80,11 @@ package coherence_agent_pkg;
     bit core_read_pending[256];
     bit core_read_deferred[256];
     int core_read_epoch[256];
+
+    // Directed cases: core reads of an M line with snoop_current, so that the
+    // engine keeps M, and a stream of snoop_current to one line
+    bit read_with_current[256];
+    int current_stream_line;
 
     inbound_t inbound[$];
     core_access_t core_accesses[$];
@@ -133,7 +139,20 @@ package coherence_agent_pkg;
         blocked_stamp[k] = -1;
         line_epoch[k] = 0;
         core_read_epoch[k] = 0;
+        read_with_current[k] = 0;
       end
+
+      // Power-up headers as host software leaves them, with each response
+      // line answering its request line or the one before. A response word one
+      // above the request word would be taken as already forwarded and would
+      // block the core's first answer.
+      for (int c = 0; c < 128; c++) begin
+        memory[c][31] = 1'b0;
+        memory[128 + c][15:0] = memory[c][15:0] - 16'(random.below(2));
+        memory[128 + c][23:16] = memory[c][23:16];
+        memory[128 + c][31:24] = {1'b0, 7'(c)};
+      end
+      current_stream_line = -1;
       next_snoop_tag = 0;
       stamp = 0;
       requests_seen = 0;
@@ -165,6 +184,7 @@ package coherence_agent_pkg;
       outbound.delete();
       sent_snoops.delete();
       races.delete();
+      current_stream_line = -1;
       snoop_credits = 0;
       response_credits = 0;
       engine_request_credits = 0;
@@ -212,6 +232,13 @@ package coherence_agent_pkg;
       access.data = data;
       access.mask = mask;
       core_accesses.push_back(access);
+    endfunction
+
+    // Another cache of the host writes a line: the engine's copy is snooped
+    // away and the core's own copy is stale.
+    function void other_cache_write(int line, line_data_t data, byte_mask_t mask);
+      core_write(line, data, mask);
+      core_copy_valid[line] = 0;
     endfunction
 
     // Directed races: when the engine's request for the trigger line reaches
@@ -341,7 +368,7 @@ package coherence_agent_pkg;
         memory[line] = merge_bytes(memory[line], access.data, access.mask);
       end else if (directory[line] == LINE_M) begin
         core_read_epoch[line] = line_epoch[line];
-        order_snoop(cycle + delivery_latency, line, SNOOP_DATA, 1);
+        order_snoop(cycle + delivery_latency, line, read_with_current[line] ? SNOOP_CURRENT : SNOOP_DATA, 1);
       end else if (data_snoops_out[line] > 0) begin
         // The line's data is still on its way back from the engine
         core_read_epoch[line] = line_epoch[line];
@@ -454,6 +481,11 @@ package coherence_agent_pkg;
         snoop_response_credit_returns.push_back(cycle + snoop_response_credit_delay);
       end
 
+      // A snoop credit comes back with its answer or later, never before
+      if (snoop_credits + sent_snoops.size() > ENGINE_SNOOP_CREDITS)
+        bench_fail($sformatf("cycle %0d: snoop credit returned before its answer (%0d held, %0d unanswered)", cycle,
+                             snoop_credits, sent_snoops.size()));
+
       // Credit pulses driven last cycle are now held by the engine
       engine_request_credits += request_credit_in_flight;
       engine_snoop_response_credits += snoop_response_credit_in_flight;
@@ -470,6 +502,8 @@ package coherence_agent_pkg;
         order_request(cycle, inbound.pop_front());
       while (core_accesses.size() > 0)
         order_core_access(cycle, core_accesses.pop_front());
+      if (current_stream_line >= 0 && snoop_credits > outbound_snoops())
+        order_snoop(cycle + 1, current_stream_line, SNOOP_CURRENT, 0);
 
       // Deliveries for the next cycle
       if (link_up)
@@ -587,6 +621,14 @@ package coherence_agent_pkg;
         first_credit_cycle = next_cycle;
       request_credit_in_flight = drive.req_credit;
       snoop_response_credit_in_flight = drive.snprsp_credit;
+    endfunction
+
+    function int outbound_snoops();
+      int count;
+      count = 0;
+      foreach (outbound[k])
+        count += !outbound[k].is_grant;
+      return count;
     endfunction
 
     function bit engine_has_snoop_response_credit();

@@ -34,6 +34,7 @@ package host_cores_pkg;
     bit answer_split[128];
     bit second_store_due[128];
     longint second_store_time[128];
+    bit hold_second_store[128];
     bit duplicate_due[128];
     int duplicate_mark[128];
     line_data_t last_written[128];
@@ -65,6 +66,7 @@ package host_cores_pkg;
         answer_split[c] = 0;
         second_store_due[c] = 0;
         second_store_time[c] = 0;
+        hold_second_store[c] = 0;
         duplicate_due[c] = 0;
         duplicate_mark[c] = 0;
         last_written[c] = 0;
@@ -74,12 +76,14 @@ package host_cores_pkg;
       duplicates_written = 0;
     endfunction
 
-    // Requests in flight are abandoned by the host across a link reset
+    // Requests in flight are abandoned by the host across a link reset. A
+    // core whose sequence store is held by a test finishes it later.
     function void abandon_all();
       for (int c = 0; c < 128; c++) begin
         handled[c] = model.stamp_count[c];
         answer_due[c] = 0;
-        second_store_due[c] = 0;
+        if (!hold_second_store[c])
+          second_store_due[c] = 0;
         duplicate_due[c] = 0;
       end
     endfunction
@@ -104,7 +108,7 @@ package host_cores_pkg;
       for (int c = 0; c < 128; c++) begin
         if (answer_due[c] && cycle >= answer_time[c])
           write_answer(cycle, c);
-        if (second_store_due[c] && cycle >= second_store_time[c]) begin
+        if (second_store_due[c] && cycle >= second_store_time[c] && !hold_second_store[c]) begin
           // Sequence word last
           agent.core_write(128 + c, answer_line[c], 64'h0000_0000_0000_000F);
           second_store_due[c] = 0;

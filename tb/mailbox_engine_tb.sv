@@ -171,6 +171,7 @@ module mailbox_engine_tb;
   longint link_ready_rise = -1;
   bit last_link_ready = 1'b0;
   longint occupancy_sum = 0;
+  bit disturbing = 1'b0;
 
   // Clock from the plusarg, and the clk_cfg phase
   initial begin
@@ -256,7 +257,7 @@ module mailbox_engine_tb;
         link_ready_rise = cycle;
       last_link_ready = coh_link_ready;
       if (rx_tready && !model.ready)
-        bench_fail($sformatf("cycle %0d: rx_tready high before start-up has read every response line", cycle));
+        bench_fail($sformatf("cycle %0d: rx_tready high before start-up has read every line", cycle));
     end
 
     if (core_active) begin
@@ -461,13 +462,16 @@ module mailbox_engine_tb;
     model.cfg_reset_release(cycle);
   endtask
 
-  // Bring-up: resets, link, window, enable, start-up reads
-  task automatic bring_up(bit [31:0] window_value);
+  // Bring-up: resets, link, window, enable, start-up reads. The agent
+  // raises its ready level after the engine leaves reset, or before it.
+  task automatic bring_up(bit [31:0] window_value, bit agent_first = 0, bit disturb = 0);
     bit [31:0] value;
     bit [1:0] response;
     int waited;
     wait_cycles(12);
     cfg_reset_end();
+    if (agent_first)
+      agent.set_agent_ready(1);
     wait_cycles(3);
     core_reset_end();
     wait_cycles(20);
@@ -481,6 +485,8 @@ module mailbox_engine_tb;
     check_status_field(5, 1, "last command refused");
 
     write_register(REG_CONTROL, 1);
+    if (disturb)
+      disturb_startup();
     waited = 0;
     value = 0;
     while (!value[1]) begin
@@ -494,9 +500,46 @@ module mailbox_engine_tb;
                            model.startup_remaining));
     if (!value[0] || !value[2] || value[3])
       bench_fail($sformatf("cycle %0d: STATUS reads %08h after start-up", cycle, value));
-    $display("cycle %0d: engine ready, start-up reads took %0d cycles", cycle,
-             model.startup_finished - model.startup_began);
+    check_startup_time();
   endtask
+
+  // Snoops and core writes that meet the start-up reads. Only response
+  // lines are invalidated, so that every line ends S, and most of those
+  // invalidations go to a line whose start-up read is outstanding.
+  task automatic disturb_startup();
+    disturbing = 1;
+    fork
+      begin
+        for (int k = 0; k < 40; k++) begin
+          int line;
+          wait_cycles(random.range(10, 40));
+          line = random.below(256);
+          if (k % 2 == 0) begin
+            line = 128 + random.below(128);
+            for (int c = 0; c < 128; c++)
+              if (model.readback[c].outstanding)
+                line = 128 + c;
+            agent.inject_snoop(cycle, line, SNOOP_INVALIDATE, 0);
+          end else begin
+            agent.inject_snoop(cycle, line, random.chance(50) ? SNOOP_DATA : SNOOP_CURRENT, 0);
+          end
+          if (k % 4 == 0)
+            agent.core_write(128 + random.below(128), random.line(), ~64'hF);
+        end
+        disturbing = 0;
+      end
+    join_none
+  endtask
+
+  // The specification gives about 1,100 cycles. We fail only at twice
+  // that, which still catches reads that do not overlap.
+  function automatic void check_startup_time();
+    longint took;
+    took = model.startup_finished - model.startup_began;
+    $display("cycle %0d: engine ready, start-up reads took %0d cycles", cycle, took);
+    if (took > 2 * STARTUP_CYCLES)
+      bench_fail($sformatf("start-up took %0d cycles, about %0d expected", took, STARTUP_CYCLES));
+  endfunction
 
   // Writes only the table registers that change, to keep set-up short
   task automatic set_table(int index, bit [127:0] entry);
@@ -539,8 +582,8 @@ module mailbox_engine_tb;
       @(negedge clk_core);
       waited++;
       if (waited > limit)
-        bench_fail($sformatf("cycle %0d: engine not quiet after %0d cycles: %s, agent idle %0d, transport %s",
-                             cycle, limit, model.busy_text(), agent.idle(), transport.busy_text()));
+        bench_fail($sformatf("cycle %0d: engine not quiet after %0d cycles: %s, agent idle %0d, cores busy %0d, %s",
+                             cycle, limit, model.busy_text(), agent.idle(), any_core_busy(), transport.busy_text()));
     end
     wait_cycles(16);
   endtask
@@ -567,9 +610,9 @@ module mailbox_engine_tb;
     $display("summary: %0d requests, %0d forwarded, %0d dropped, %0d snoops, %0d grants with data, most tags out %0d",
              agent.requests_seen, model.forwarded_total, model.dropped_total, agent.snoops_sent,
              model.grants_with_data, model.tags_outstanding_max);
-    $display("races: same cycle %0d, snoop first %0d, grant first %0d, merged poll %0d, response line %0d, reread %0d",
-             model.race_same_cycle, model.race_snoop_first, model.race_grant_first, model.race_merged_poll,
-             model.race_response_same_cycle, model.reread_events);
+    $display({"races: same cycle %0d, snoop first %0d, grant first %0d, merged poll %0d, response line %0d, ",
+              "invalidate during read %0d"}, model.race_same_cycle, model.race_snoop_first, model.race_grant_first, model.race_merged_poll,
+             model.race_response_same_cycle, model.invalidate_during_read);
     if (model.round_trip_count > 0)
       $display("requests wait %0.1f cycles for their grant on average; in %0d cycles a grant waited for a credit",
                real'(model.round_trip_total) / real'(model.round_trip_count), agent.grant_credit_waits);
@@ -592,15 +635,60 @@ module mailbox_engine_tb;
 
   // Tests
 
-  task automatic wait_until_core_saw(int core, int limit);
+  // Waits for a request beyond the given count and for the core's poll of it
+  task automatic wait_until_core_saw(int core, int stamps_before, int limit);
     int waited;
     waited = 0;
-    while (cores.handled[core] != model.stamp_count[core]) begin
+    while (model.stamp_count[core] <= stamps_before || cores.handled[core] != model.stamp_count[core]) begin
       @(negedge clk_core);
       waited++;
       if (waited > limit)
         bench_fail($sformatf("cycle %0d: core %0d never saw its request", cycle, core));
     end
+  endtask
+
+  // Answered snoops of one line, oldest first, from a given arrival cycle
+  function automatic int answer_index(int line, longint from_cycle, int nth);
+    int seen;
+    seen = 0;
+    foreach (model.answered[k])
+      if (model.answered[k].line == line[7:0] && model.answered[k].arrival >= from_cycle) begin
+        if (seen == nth)
+          return k;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  function automatic snoop_record_t answer_of(int line, longint from_cycle, int nth, string what);
+    int index;
+    index = answer_index(line, from_cycle, nth);
+    if (index < 0)
+      bench_fail($sformatf("cycle %0d: no answer to %s", cycle, what));
+    return model.answered[index];
+  endfunction
+
+  // The latest answer for a line
+  task automatic expect_answer(int line, bit [1:0] snoop, bit [1:0] answer, string what);
+    int index;
+    index = -1;
+    foreach (model.answered[k])
+      if (model.answered[k].line == line[7:0])
+        index = k;
+    if (index < 0)
+      bench_fail($sformatf("cycle %0d: no answer to %s", cycle, what));
+    if (model.answered[index].snoop != snoop || model.answered[index].answer != answer)
+      bench_fail($sformatf("cycle %0d: %s: snoop %b answered %b, expected snoop %b answered %b", cycle, what,
+                           model.answered[index].snoop, model.answered[index].answer, snoop, answer));
+  endtask
+
+  // One answer, its kind and its cycle counted from the snoop's arrival
+  task automatic check_answer(snoop_record_t record, bit [1:0] answer, int latency, string what);
+    if (record.answer != answer)
+      bench_fail($sformatf("cycle %0d: %s answered %b, expected %b", cycle, what, record.answer, answer));
+    if (latency > 0 && record.answered - record.arrival != latency)
+      bench_fail($sformatf("cycle %0d: %s answered in cycle %0d, expected cycle %0d", cycle, what,
+                           record.answered - record.arrival, latency));
   endtask
 
   function automatic int busy_tag_of(int line);
@@ -637,18 +725,49 @@ module mailbox_engine_tb;
   endtask
 
   // rst_core_n alone in mid-traffic, with a credit, a snoop and a request
-  // beat waiting for the first cycle after it
+  // beat waiting for the first cycle after it. Core 11 (connection 0) is
+  // writing its response when the link resets, and core 48 (connection 1)
+  // has not yet seen its last request. Numbering must go on from the
+  // request lines, and no response from before the reset may leave.
   task automatic test_reset_core();
     longint released;
+    int forwarded_before;
+    bit [15:0] answered_number;
+    bit [15:0] unseen_number;
+    int baseline;
     bring_up(32'h0000_1F00);
     program_connections(128);
     cores.split_percent = 20;
+    transport.core_allowed[11] = 0;
+    transport.core_allowed[48] = 0;
     start_traffic();
-    wait_cycles(3000);
+    wait_cycles(1000);
+
+    // Core 11: request 1 to its forward, request 2 answered with the body only
+    transport.send_request(0);
+    `WAIT_UNTIL(!transport.core_busy[11], 2000, "forward of the first request of core 11")
+    cores.split_next[11] = 1;
+    cores.hold_second_store[11] = 1;
+    transport.send_request(0);
+    `WAIT_UNTIL(cores.second_store_due[11], 2000, "body store of core 11")
+    cores.deaf[11] = 1;
+    answered_number = model.last_stamped[11];
+
+    // Core 48: request 1 to its forward, request 2 left unseen in the engine
+    transport.send_request(1);
+    `WAIT_UNTIL(!transport.core_busy[48], 2000, "forward of the first request of core 48")
+    cores.polling[48] = 0;
+    transport.send_request(1);
+    `WAIT_UNTIL(model.state[48] == LINE_M && !model.merge_active[48], 2000, "grant of the second request of core 48")
+    unseen_number = model.last_stamped[48];
+    if (agent.core_copy[48][15:0] != unseen_number - 16'd1)
+      bench_fail("core 48 does not hold its first request");
+    wait_cycles(1000);
     if (model.forwarded_total < 100)
       bench_fail("too little traffic before the reset");
 
     core_reset_begin();
+    stop_traffic();
     wait_cycles(12);
     check_status_field(3, 1, "core domain in reset");
     check_status_field(0, 0, "running");
@@ -659,6 +778,7 @@ module mailbox_engine_tb;
     check_register(REG_WINDOW_BASE);
     transport.send_raw(5);
 
+    // The agent stays ready across the reset, so it is up before the engine
     core_reset_end();
     released = cycle;
     agent.inject_snoop(cycle, 3, SNOOP_DATA, 0);
@@ -669,17 +789,48 @@ module mailbox_engine_tb;
       bench_fail($sformatf("first request credit in cycle %0d, link ready rose in cycle %0d",
                            agent.first_credit_cycle, link_ready_rise));
     `WAIT_UNTIL(model.ready, 3000, "start-up after the reset")
+    check_startup_time();
     wait_quiet(3000);
     if (model.counters[COUNT_UNPROGRAMMED_DROPS] != 1 || model.counters[COUNT_SNOOPS] != 2)
       bench_fail("the beat or the snoops waiting across the reset were not seen by the model");
     check_counters();
     check_register(REG_STATUS);
-
+    forwarded_before = model.forwarded_total;
     program_connections(128);
+
+    // Core 11 gets the number after the one it answered, and the end of its
+    // old answer is dropped
+    transport.send_request(0);
+    wait_until_core_saw(11, model.stamp_count[11], 2000);
+    if (model.last_stamped[11] != answered_number + 16'd1)
+      bench_fail($sformatf("core 11 got sequence %04h after the reset, expected %04h", model.last_stamped[11],
+                           answered_number + 16'd1));
+    baseline = model.drops_for_core[11];
+    cores.hold_second_store[11] = 0;
+    `WAIT_UNTIL(model.drops_for_core[11] > baseline, 2000, "drop of the answer finished after the reset")
+    if (model.last_drop_reason[11] != "sequence differs from the request record")
+      bench_fail($sformatf("old answer of core 11 dropped for '%s'", model.last_drop_reason[11]));
+    cores.answer_late(cycle, 11, model.last_stamped[11], 8'd0);
+    `WAIT_UNTIL(!transport.core_busy[11], 2000, "forward of the first answer after the reset")
+    cores.deaf[11] = 0;
+
+    // Core 48 gets the number that it never saw
+    cores.polling[48] = 1;
+    transport.send_request(1);
+    wait_until_core_saw(48, model.stamp_count[48], 2000);
+    if (model.last_stamped[48] != unseen_number)
+      bench_fail($sformatf("core 48 got sequence %04h after the reset, expected %04h", model.last_stamped[48],
+                           unseen_number));
+    wait_quiet(3000);
+    if (model.forwards_for_core[11] != 1 || model.forwards_for_core[48] != 1)
+      bench_fail("cores 11 and 48 were not each answered once after the reset");
+
+    transport.core_allowed[11] = 1;
+    transport.core_allowed[48] = 1;
     start_traffic();
     wait_cycles(3000);
     stop_traffic();
-    if (model.forwarded_total < 100)
+    if (model.forwarded_total < forwarded_before + 100)
       bench_fail("traffic did not resume after the reset");
   endtask
 
@@ -826,7 +977,7 @@ module mailbox_engine_tb;
     // Connection rewrite while its core is pending
     cores.deaf[3] = 1;
     transport.send_request(3);
-    wait_until_core_saw(3, 2000);
+    wait_until_core_saw(3, model.stamp_count[3], 2000);
     transport.core_busy[3] = 0;
     old_entry = model.conn_entry[3];
     set_table(3, {random.next(), random.next()} & ~128'h7F | 128'd3);
@@ -857,7 +1008,7 @@ module mailbox_engine_tb;
     write_register(REG_HOLD_LIMIT, 2000);
     cores.deaf[4] = 1;
     transport.send_request(4);
-    wait_until_core_saw(4, 2000);
+    wait_until_core_saw(4, model.stamp_count[4], 2000);
     cores.deaf[4] = 0;
     transport.send_raw(4);
     wait_cycles(100);
@@ -962,12 +1113,19 @@ module mailbox_engine_tb;
   // Races at the coherent port
   task automatic test_races();
     int baseline;
+    int taken_lines[4] = '{10, 12, 13, 33};
     bring_up(32'h0F0F_0F00);
     for (int k = 0; k < 64; k++)
       program_connection(k, k, {random.next(), random.next()});
     transport.ready_percent = 100;
 
-    // First request after reset: grant_m_data and the poll in one cycle
+    // Every line is S after start-up. The agent takes some of them, as for
+    // another cache, so that their next own is answered grant_m_data.
+    foreach (taken_lines[k])
+      agent.inject_snoop(cycle, taken_lines[k], SNOOP_INVALIDATE, k);
+    wait_quiet(2000);
+
+    // grant_m_data and the poll in one cycle
     cores.polling[10] = 0;
     agent.arm_race(10, 10, SNOOP_DATA, 0);
     baseline = model.race_merged_poll;
@@ -987,7 +1145,7 @@ module mailbox_engine_tb;
     cores.polling[10] = 1;
     wait_quiet(2000);
 
-    // Snoop one cycle baseline the grant, on an S line and on an I line
+    // Snoop one cycle before the grant, on an S line and on an I line
     transport.send_request(11);
     wait_quiet(2000);
     cores.polling[11] = 0;
@@ -1021,15 +1179,24 @@ module mailbox_engine_tb;
     wait_quiet(2000);
 
     // Response read-back: snoop_invalidate while the read is outstanding,
-    // in the grant's cycle and one cycle after it
-    baseline = model.reread_events;
+    // in the grant's cycle and one cycle after it. The first is answered
+    // rsp_invalid and takes no second read, and a later write by the core
+    // is read back as usual.
+    baseline = model.invalidate_during_read;
     agent.arm_race(128 + 20, 128 + 20, SNOOP_INVALIDATE, -1);
     transport.send_request(20);
-    `WAIT_UNTIL(model.reread_events >= baseline + 1, 2000, "snoop_invalidate during a read-back")
+    `WAIT_UNTIL(model.invalidate_during_read >= baseline + 1, 2000, "snoop_invalidate during a read-back")
     wait_quiet(3000);
-    if (model.forwards_for_core[20] != 1 || model.drops_for_core[20] != 1)
-      bench_fail($sformatf("core 20: %0d forwarded, %0d dropped; the line must be sent once and read again",
-                           model.forwards_for_core[20], model.drops_for_core[20]));
+    if (model.forwards_for_core[20] != 1 || model.drops_for_core[20] != 0 || model.readbacks_for_core[20] != 1)
+      bench_fail($sformatf("core 20: %0d forwarded, %0d dropped, %0d read; the line must be read and sent once",
+                           model.forwards_for_core[20], model.drops_for_core[20], model.readbacks_for_core[20]));
+    expect_answer(128 + 20, SNOOP_INVALIDATE, RSP_INVALID, "snoop_invalidate during the read-back of line 148");
+    wait_cycles(200);
+    cores.write_again(20);
+    `WAIT_UNTIL(model.drops_for_core[20] >= 1, 1500, "read-back of line 148 after the core wrote it again")
+    wait_quiet(3000);
+    if (model.forwards_for_core[20] != 1 || model.readbacks_for_core[20] != 2)
+      bench_fail("line 148 was not read exactly once more after the core wrote it again");
     baseline = model.race_response_same_cycle;
     agent.arm_race(128 + 21, 128 + 21, SNOOP_INVALIDATE, 0);
     transport.send_request(21);
@@ -1039,6 +1206,8 @@ module mailbox_engine_tb;
     wait_quiet(3000);
     if (model.forwards_for_core[21] != 1 || model.forwards_for_core[22] != 1)
       bench_fail("a response raced by a snoop was not forwarded exactly once");
+    if (model.readbacks_for_core[21] != 2 || model.readbacks_for_core[22] != 2)
+      bench_fail("a response line snooped after its grant was not read again");
 
     // Three snoops to held lines in consecutive cycles while a merged line
     // waits to be written, then the merged line itself
@@ -1094,6 +1263,352 @@ module mailbox_engine_tb;
     stop_traffic();
   endtask
 
+  // Start-up from power-up with the agent ready before the engine leaves
+  // reset. Snoops and core writes meet the start-up reads, the records are
+  // read back against the line headers, every line must be S, and the first
+  // request and response of every core must get through.
+  task automatic test_startup();
+    int lines[8] = '{0, 1, 64, 127, 128, 129, 200, 255};
+    bit [31:0] value;
+    bit [1:0] response;
+    int shared_before;
+    bring_up(32'h0002_4680, 1, 1);
+    if (agent.first_credit_cycle != link_ready_rise + 1)
+      bench_fail($sformatf("first request credit in cycle %0d, link ready rose in cycle %0d",
+                           agent.first_credit_cycle, link_ready_rise));
+    `WAIT_UNTIL(!disturbing, 2000, "the end of the snoops during start-up")
+    wait_quiet(3000);
+    if (model.invalidate_during_read == 0)
+      bench_fail("no snoop_invalidate met an outstanding start-up read");
+    if (agent.snoop_credits != ENGINE_SNOOP_CREDITS || agent.response_credits != ENGINE_RESPONSE_CREDITS)
+      bench_fail($sformatf("agent holds %0d snoop and %0d response credits after start-up", agent.snoop_credits,
+                           agent.response_credits));
+    $display("FIGURE startup_cycles %0d", model.startup_finished - model.startup_began);
+
+    // Records seeded from the headers as the agent held them
+    foreach (lines[k]) begin
+      set_table(lines[k], 0);
+      write_register(REG_TABLE_COMMAND, COMMAND_RECORD_READ);
+      read_register(REG_TABLE_DATA0, value, response);
+      if (value[15:0] != agent.memory[lines[k]][15:0] ||
+          (lines[k] < 128 && value[23:16] != agent.memory[lines[k]][23:16]))
+        bench_fail($sformatf("record %0d reads %08h after start-up, line header %08h", lines[k], value,
+                             agent.memory[lines[k]][31:0]));
+      check_register(REG_TABLE_DATA0);
+    end
+
+    // Every line S: snoop_current gets rsp_shared everywhere
+    shared_before = model.answers_of_kind[RSP_SHARED];
+    for (int k = 0; k < 256; k++)
+      agent.inject_snoop(cycle, k, SNOOP_CURRENT, 0);
+    wait_quiet(3000);
+    if (model.answers_of_kind[RSP_SHARED] != shared_before + 256)
+      bench_fail($sformatf("%0d of 256 lines answered rsp_shared after start-up",
+                           model.answers_of_kind[RSP_SHARED] - shared_before));
+    for (int k = 0; k < 256; k++)
+      if (!(k < 128 ? model.state[k] == LINE_S : model.readback[k - 128].state == LINE_S))
+        bench_fail($sformatf("line %0d is not S after start-up", k));
+
+    // First request of every core, each answered grant_m
+    program_connections(128);
+    for (int k = 0; k < 128; k++)
+      transport.send_request(k);
+    wait_quiet(8000);
+    for (int c = 0; c < 128; c++) begin
+      if (model.last_grant_opcode[c] != GRANT_M)
+        bench_fail($sformatf("first own of core %0d answered %b, expected grant_m", c, model.last_grant_opcode[c]));
+      if (model.forwards_for_core[c] != 1)
+        bench_fail($sformatf("first response of core %0d forwarded %0d times", c, model.forwards_for_core[c]));
+    end
+    check_counters();
+  endtask
+
+  // Directed cases from the protocol models, each on the request line of
+  // core 0 (connection 0) unless stated otherwise. Cycles in the checks
+  // count from the cycle in which the first snoop of the case is valid.
+  task automatic test_protocol();
+    line_data_t pattern;
+    line_data_t request;
+    longint since;
+    longint grant_cycle;
+    int baseline;
+    int reads;
+    int drops;
+    int older;
+    int newer;
+    snoop_record_t record;
+    snoop_record_t second;
+    bring_up(32'h0000_7700);
+    program_connection(0, 0, {random.next(), random.next()});
+    program_connection(1, 1, {random.next(), random.next()});
+    transport.ready_percent = 100;
+
+    // Poll and grant_m_data together. Another cache writes bytes 32 to 63
+    // first, so that the grant carries a body that the line buffer lacks.
+    pattern = random.line();
+    agent.other_cache_write(0, pattern, {32'hFFFF_FFFF, 32'd0});
+    wait_quiet(2000);
+    cores.polling[0] = 0;
+    request = random.line();
+    agent.arm_race(0, 0, SNOOP_DATA, 0);
+    agent.arm_race(0, 0, SNOOP_DATA, 10);
+    since = cycle;
+    transport.send_request_bytes(0, request, {32'd0, 32'hFFFF_FFFF});
+    `WAIT_UNTIL(answer_index(0, since, 1) >= 0, 1000, "both snoops of the merged poll case")
+    if (model.last_grant_opcode[0] != GRANT_M_DATA)
+      bench_fail("the merged poll case was not granted with data");
+    record = answer_of(0, since, 0, "the poll with grant_m_data");
+    if (record.arrival != model.last_grant_cycle[0])
+      bench_fail("the poll and grant_m_data were not in the same cycle");
+    check_answer(record, RSP_MODIFIED, SNOOP_NORMAL_CYCLES, "the poll with grant_m_data");
+    if (record.data[15:0] != model.last_stamped[0] || record.data[255:128] != request[255:128] ||
+        record.data[511:256] != pattern[511:256])
+      bench_fail($sformatf("the poll with grant_m_data returned %s", line_text(record.data)));
+    check_answer(answer_of(0, since, 1, "the second poll"), RSP_SHARED, 0, "the second poll");
+    cores.polling[0] = 1;
+    wait_quiet(3000);
+
+    // The grant's merge wrote the line: a later request granted without
+    // data keeps bytes 32 to 63
+    cores.polling[0] = 0;
+    agent.arm_race(0, 0, SNOOP_CURRENT, 2);
+    since = cycle;
+    transport.send_request_bytes(0, random.line(), {32'd0, 32'hFFFF_FFFF});
+    `WAIT_UNTIL(answer_index(0, since, 0) >= 0, 1000, "snoop_current after grant_m")
+    if (model.last_grant_opcode[0] != GRANT_M)
+      bench_fail("the second request of the merged poll case was not granted without data");
+    record = answer_of(0, since, 0, "snoop_current after grant_m");
+    check_answer(record, RSP_MODIFIED, 0, "snoop_current after grant_m");
+    if (record.data[511:256] != pattern[511:256])
+      bench_fail("bytes 32 to 63 of the grant were not written to the line");
+    cores.polling[0] = 1;
+    wait_quiet(3000);
+
+    // snoop_invalidate one cycle before grant_m_data on an S line
+    cores.polling[0] = 0;
+    agent.arm_race(0, 0, SNOOP_INVALIDATE, -1);
+    agent.arm_race(0, 0, SNOOP_DATA, 8);
+    since = cycle;
+    transport.send_request(0);
+    `WAIT_UNTIL(answer_index(0, since, 1) >= 0, 1000, "snoop_invalidate before grant_m_data")
+    record = answer_of(0, since, 0, "snoop_invalidate before grant_m_data");
+    if (record.snoop != SNOOP_INVALIDATE || record.arrival != model.last_grant_cycle[0] - 1 ||
+        model.last_grant_opcode[0] != GRANT_M_DATA)
+      bench_fail("snoop_invalidate did not arrive one cycle before grant_m_data");
+    check_answer(record, RSP_SHARED, 0, "snoop_invalidate before grant_m_data");
+    record = answer_of(0, since, 1, "snoop_data after the grant");
+    check_answer(record, RSP_MODIFIED, 0, "snoop_data after the grant");
+    cores.polling[0] = 1;
+    wait_quiet(3000);
+
+    // grant_m and snoop_invalidate in one cycle
+    cores.polling[0] = 0;
+    agent.arm_race(0, 0, SNOOP_INVALIDATE, 0);
+    since = cycle;
+    transport.send_request(0);
+    `WAIT_UNTIL(answer_index(0, since, 0) >= 0, 1000, "snoop_invalidate with grant_m")
+    record = answer_of(0, since, 0, "snoop_invalidate with grant_m");
+    if (record.arrival != model.last_grant_cycle[0] || model.last_grant_opcode[0] != GRANT_M)
+      bench_fail("snoop_invalidate and grant_m were not in one cycle");
+    check_answer(record, RSP_MODIFIED, 0, "snoop_invalidate with grant_m");
+    if (model.state[0] != LINE_I)
+      bench_fail("line 0 is not I after snoop_invalidate with grant_m");
+    cores.polling[0] = 1;
+    wait_quiet(3000);
+    check_register(REG_STRAY_GRANTS);
+    if (model.counters[COUNT_STRAY_GRANTS] != 0)
+      bench_fail("a grant was counted as stray");
+
+    // grant_s_data and snoop_invalidate in one cycle on the response line:
+    // the line is read again, and the response leaves once
+    baseline = model.forwards_for_core[0];
+    reads = model.readbacks_for_core[0];
+    agent.arm_race(128, 128, SNOOP_INVALIDATE, 0);
+    since = cycle;
+    transport.send_request(0);
+    `WAIT_UNTIL(model.race_response_same_cycle > 0, 2000, "snoop_invalidate with grant_s_data")
+    wait_quiet(3000);
+    expect_answer(128, SNOOP_INVALIDATE, RSP_SHARED, "snoop_invalidate with grant_s_data");
+    if (model.forwards_for_core[0] != baseline + 1 || model.readbacks_for_core[0] != reads + 2)
+      bench_fail($sformatf("response line read %0d times and forwarded %0d times, expected 2 and 1",
+                           model.readbacks_for_core[0] - reads, model.forwards_for_core[0] - baseline));
+
+    // snoop_data and snoop_invalidate back to back on a line held M
+    cores.polling[0] = 0;
+    transport.send_request(0);
+    `WAIT_UNTIL(model.state[0] == LINE_M && !model.merge_active[0], 1000, "line 0 held M")
+    wait_cycles(10);
+    since = cycle;
+    agent.inject_snoop(cycle, 0, SNOOP_DATA, 0);
+    agent.inject_snoop(cycle, 0, SNOOP_INVALIDATE, 1);
+    `WAIT_UNTIL(answer_index(0, since, 1) >= 0, 100, "two snoops back to back")
+    record = answer_of(0, since, 0, "snoop_data");
+    check_answer(record, RSP_MODIFIED, SNOOP_NORMAL_CYCLES, "snoop_data of the pair");
+    second = answer_of(0, since, 1, "snoop_invalidate of the pair");
+    if (second.arrival != record.arrival + 1)
+      bench_fail("the two snoops were not in consecutive cycles");
+    check_answer(second, RSP_SHARED, SNOOP_NORMAL_CYCLES, "snoop_invalidate of the pair");
+    cores.polling[0] = 1;
+    wait_quiet(3000);
+
+    // snoop_invalidate while the read-back is outstanding: rsp_invalid, no
+    // second read, one forward, and a later recall is answered rsp_shared
+    baseline = model.forwards_for_core[0];
+    reads = model.readbacks_for_core[0];
+    agent.arm_race(128, 128, SNOOP_INVALIDATE, -20);
+    since = cycle;
+    transport.send_request(0);
+    `WAIT_UNTIL(model.forwards_for_core[0] > baseline, 2000, "forward with a snoop during the read-back")
+    wait_quiet(3000);
+    expect_answer(128, SNOOP_INVALIDATE, RSP_INVALID, "snoop_invalidate during the read-back");
+    if (model.readbacks_for_core[0] != reads + 1)
+      bench_fail("the response line was read again after a snoop during its read-back");
+    drops = model.drops_for_core[0];
+    agent.inject_snoop(cycle, 128, SNOOP_INVALIDATE, 0);
+    `WAIT_UNTIL(model.drops_for_core[0] > drops, 1000, "read-back after the recall")
+    expect_answer(128, SNOOP_INVALIDATE, RSP_SHARED, "recall after the read-back");
+    wait_quiet(3000);
+    if (model.forwards_for_core[0] != baseline + 1)
+      bench_fail("the response left more than once");
+
+    // Snoop response credits withheld: one credit left, four snoops to line 0
+    // held M, then grant_m for line 1 behind them
+    cores.polling[0] = 0;
+    cores.polling[1] = 0;
+    transport.send_request(0);
+    `WAIT_UNTIL(model.state[0] == LINE_M && !model.merge_active[0], 1000, "line 0 held M")
+    `WAIT_UNTIL(model.quiet() && agent.idle(), 1000, "an idle link")
+    agent.withhold_snoop_response_credits = 1;
+    wait_cycles(8);
+    while (agent.engine_snoop_response_credits > 1) begin
+      agent.inject_snoop(cycle, 255, SNOOP_CURRENT, 0);
+      `WAIT_UNTIL(agent.sent_snoops.size() == 0 && agent.outbound.size() == 0, 100, "answer of a credit drain")
+    end
+    for (int k = -4; k < 0; k++)
+      agent.arm_race(1, 0, SNOOP_CURRENT, k);
+    agent.arm_race(1, 1, SNOOP_CURRENT, 1);
+    since = cycle;
+    transport.send_request(1);
+    `WAIT_UNTIL(model.last_grant_cycle[1] > since, 1000, "grant_m of line 1 behind the snoops")
+    grant_cycle = model.last_grant_cycle[1];
+    if (model.last_grant_opcode[1] != GRANT_M)
+      bench_fail("own of line 1 was not answered grant_m");
+    wait_cycles(40);
+    if (answer_index(0, since, 1) >= 0)
+      bench_fail("a snoop was answered without a snoop response credit");
+
+    // One credit at a time, 20 cycles apart
+    for (int k = 0; k < 4; k++) begin
+      if (k > 0) begin
+        agent.withhold_snoop_response_credits = 0;
+        @(negedge clk_core);
+        agent.withhold_snoop_response_credits = 1;
+        wait_cycles(20);
+      end
+      record = answer_of(0, since, k, $sformatf("snoop %0d with credits withheld", k));
+      if (record.arrival != grant_cycle - 4 + k)
+        bench_fail($sformatf("snoop %0d arrived in cycle %0d, grant in cycle %0d", k, record.arrival, grant_cycle));
+      check_answer(record, RSP_MODIFIED, k == 0 ? SNOOP_NORMAL_CYCLES : 0, "a snoop with credits withheld");
+      if (answer_index(0, since, k + 1) >= 0)
+        bench_fail($sformatf("snoop %0d was answered without a snoop response credit", k + 1));
+    end
+    agent.withhold_snoop_response_credits = 0;
+    `WAIT_UNTIL(answer_index(1, since, 0) >= 0, 200, "snoop to line 1 after its grant")
+    check_answer(answer_of(1, since, 0, "the snoop to line 1"), RSP_MODIFIED, 0, "snoop to line 1 after its grant");
+    cores.polling[0] = 1;
+    cores.polling[1] = 1;
+    wait_quiet(3000);
+
+    // Grant data that differs from the line buffer, answered one cycle after
+    // own, with snoop reads of other request lines in the next two cycles
+    pattern = random.line();
+    agent.other_cache_write(0, pattern, ~64'hFFFF);
+    wait_quiet(2000);
+    cores.polling[0] = 0;
+    agent.request_latency = 0;
+    agent.delivery_latency = 1;
+    agent.arm_race(0, 0, SNOOP_DATA, 0);
+    agent.arm_race(0, 5, SNOOP_DATA, 1);
+    agent.arm_race(0, 6, SNOOP_DATA, 2);
+    since = cycle;
+    transport.send_request_bytes(0, random.line(), 64'hFFFF);
+    `WAIT_UNTIL(answer_index(6, since, 0) >= 0, 1000, "snoops around the early grant")
+    agent.request_latency = 64;
+    agent.delivery_latency = 64;
+    if (model.last_grant_cycle[0] != model.last_request_cycle[0] + 1 || model.last_grant_opcode[0] != GRANT_M_DATA)
+      bench_fail("grant_m_data did not follow own by one cycle");
+    record = answer_of(0, since, 0, "snoop_data in the cycle of grant_m_data");
+    if (record.arrival != model.last_grant_cycle[0])
+      bench_fail("snoop_data was not in the cycle of grant_m_data");
+    check_answer(record, RSP_MODIFIED, SNOOP_NORMAL_CYCLES, "snoop_data in the cycle of grant_m_data");
+    if (record.data[15:0] != model.last_stamped[0] || record.data[511:128] != pattern[511:128])
+      bench_fail($sformatf("snoop_data with the early grant returned %s", line_text(record.data)));
+    cores.polling[0] = 1;
+    wait_quiet(3000);
+    cores.polling[0] = 0;
+    agent.arm_race(0, 0, SNOOP_CURRENT, 2);
+    since = cycle;
+    transport.send_request_bytes(0, random.line(), 64'hFFFF);
+    `WAIT_UNTIL(answer_index(0, since, 0) >= 0, 1000, "snoop_current after the early grant")
+    record = answer_of(0, since, 0, "snoop_current after the early grant");
+    check_answer(record, RSP_MODIFIED, 0, "snoop_current after the early grant");
+    if (record.data[511:128] != pattern[511:128])
+      bench_fail("the body of the early grant was not written to the line");
+    cores.polling[0] = 1;
+    wait_quiet(3000);
+
+    // Multi-store response: the read-back between the stores is dropped, the
+    // one after the sequence word is forwarded, and a recall is dropped
+    baseline = model.forwards_for_core[0];
+    drops = model.drops_for_core[0];
+    cores.split_next[0] = 1;
+    cores.hold_second_store[0] = 1;
+    transport.send_request(0);
+    `WAIT_UNTIL(model.drops_for_core[0] > drops, 2000, "read-back between the two stores")
+    if (model.last_drop_reason[0] != "sequence differs from the request record")
+      bench_fail($sformatf("read-back between the stores dropped for '%s'", model.last_drop_reason[0]));
+    cores.hold_second_store[0] = 0;
+    `WAIT_UNTIL(model.forwards_for_core[0] > baseline, 2000, "forward after the sequence store")
+    agent.inject_snoop(cycle, 128, SNOOP_INVALIDATE, 0);
+    `WAIT_UNTIL(model.drops_for_core[0] > drops + 1, 2000, "read-back after the recall")
+    wait_quiet(3000);
+    if (model.forwards_for_core[0] != baseline + 1)
+      bench_fail("the multi-store response did not leave exactly once");
+
+    // Request on a line held M: the core reads with snoop_current, so the
+    // engine keeps M and the next own is answered grant_m. A stream of
+    // snoop_current sees the old line, then the new one.
+    agent.read_with_current[0] = 1;
+    transport.send_request(0);
+    wait_quiet(3000);
+    if (model.state[0] != LINE_M)
+      bench_fail("line 0 is not held M after a read with snoop_current");
+    since = cycle;
+    agent.current_stream_line = 0;
+    transport.send_request(0);
+    `WAIT_UNTIL(model.last_grant_cycle[0] > since, 1000, "grant of the request on a line held M")
+    wait_cycles(20);
+    agent.current_stream_line = -1;
+    agent.read_with_current[0] = 0;
+    if (model.last_grant_opcode[0] != GRANT_M)
+      bench_fail("a request on a line held M was not answered grant_m");
+    wait_quiet(3000);
+    older = 0;
+    newer = 0;
+    foreach (model.answered[k])
+      if (model.answered[k].line == 0 && model.answered[k].arrival >= since && model.answered[k].arrival <
+          model.last_grant_cycle[0]) begin
+        if (model.answered[k].newer)
+          newer++;
+        else
+          older++;
+      end
+    $display("request on a line held M: %0d answers with the old line and %0d with the new one before the grant",
+             older, newer);
+    if (older + newer < 20)
+      bench_fail("too few snoops met the request on a line held M");
+  endtask
+
   // Everything at once, with random back-pressure and credits
   task automatic test_mixed();
     bring_up(32'h0000_3C00 ^ (32'(random.next()) & 32'hFFFF_FF00));
@@ -1139,6 +1654,8 @@ module mailbox_engine_tb;
       "errors": test_errors();
       "responses": test_responses();
       "races": test_races();
+      "startup": test_startup();
+      "protocol": test_protocol();
       "mixed": test_mixed();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase

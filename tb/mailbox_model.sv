@@ -16,8 +16,6 @@ package mailbox_model_pkg;
     line_state_t state;
     bit due;
     bit outstanding;
-    bit reread;
-    bit maybe;
     longint due_since;
   } readback_t;
 
@@ -26,8 +24,6 @@ package mailbox_model_pkg;
     bit [7:0] line;
     bit [1:0] snoop;
     bit [1:0] answer;
-    bit [1:0] alternate_answer;
-    bit resolves;
     int candidates;
     line_data_t data0;
     line_data_t data1;
@@ -41,6 +37,17 @@ package mailbox_model_pkg;
     bit [7:0] connection;
     longint decided;
   } transmit_expect_t;
+
+  // An answered snoop, kept for the directed cases
+  typedef struct packed {
+    bit [7:0] line;
+    bit [1:0] snoop;
+    bit [1:0] answer;
+    longint arrival;
+    longint answered;
+    line_data_t data;
+    bit newer;
+  } snoop_record_t;
 
   // The model follows the interface specification only. Every input reaches it
   // in the cycle in which the engine captures it at the port, with grants of a
@@ -57,16 +64,7 @@ package mailbox_model_pkg;
     localparam int READBACK_SEND_LIMIT = 6000;
     localparam int TRANSMIT_LIMIT = 6000;
 
-    // Start-up reads drop their data before the response checks, so they are
-    // not counted as mismatches. Set to 1 for the other reading.
-    localparam bit STARTUP_READS_COUNTED = 0;
-
-    // A snoop_invalidate that finds a response line marked for read-back but
-    // not yet read is not covered by the specification. Reading 0 takes no
-    // second read, 1 takes one, 2 accepts either and follows both until the
-    // engine's answers or requests show which it chose.
-    localparam int MARKED_INVALIDATE_READING = 2;
-    localparam int UNCERTAIN_SETTLE = 400;
+    localparam int SNOOP_RECORDS = 512;
 
     // Register domain
     bit [31:0] control;
@@ -109,14 +107,11 @@ package mailbox_model_pkg;
     bit own_outstanding[128];
 
     // Read-backs in flight
-    bit startup_due[128];
+    bit startup_due[256];
     int startup_remaining;
     longint startup_began;
     longint startup_finished;
     readback_t readback[128];
-    readback_t alternate[128];
-    bit uncertain[128];
-    longint uncertain_since[128];
 
     // Tags seen at the port
     bit tag_busy[64];
@@ -131,6 +126,9 @@ package mailbox_model_pkg;
 
     snoop_expect_t snoop_queue[$];
     transmit_expect_t transmit_expected[$];
+    snoop_record_t answered[$];
+    bit newer_answered[128];
+    int answers_of_kind[4];
 
     // Figures and coverage
     int worst_snoop_latency;
@@ -145,13 +143,15 @@ package mailbox_model_pkg;
     int race_grant_first;
     int race_merged_poll;
     int race_response_same_cycle;
-    int reread_events;
+    int invalidate_during_read;
     int grants_with_data;
     int forwarded_total;
     int dropped_total;
     string last_drop_reason[128];
     int drops_for_core[128];
     int forwards_for_core[128];
+    int readbacks_for_core[128];
+    longint last_request_cycle[256];
     bit [15:0] last_stamped[128];
     bit [7:0] last_stamped_connection[128];
     int stamp_count[128];
@@ -193,7 +193,9 @@ package mailbox_model_pkg;
       race_grant_first = 0;
       race_merged_poll = 0;
       race_response_same_cycle = 0;
-      reread_events = 0;
+      invalidate_during_read = 0;
+      foreach (answers_of_kind[k])
+        answers_of_kind[k] = 0;
       grants_with_data = 0;
       forwarded_total = 0;
       dropped_total = 0;
@@ -223,6 +225,8 @@ package mailbox_model_pkg;
         last_snoop_cycle[k] = -10;
         last_grant_opcode[k] = 0;
         last_snoop_opcode[k] = 0;
+        last_request_cycle[k] = -10;
+        startup_due[k] = 0;
       end
       for (int c = 0; c < 128; c++) begin
         pending[c] = 0;
@@ -232,14 +236,12 @@ package mailbox_model_pkg;
         own_due[c] = 0;
         own_due_since[c] = 0;
         own_outstanding[c] = 0;
-        startup_due[c] = 0;
         readback[c] = idle_readback();
-        alternate[c] = idle_readback();
-        uncertain[c] = 0;
-        uncertain_since[c] = 0;
+        newer_answered[c] = 0;
         last_drop_reason[c] = "";
         drops_for_core[c] = 0;
         forwards_for_core[c] = 0;
+        readbacks_for_core[c] = 0;
         last_stamped[c] = 0;
         last_stamped_connection[c] = 0;
       end
@@ -261,6 +263,7 @@ package mailbox_model_pkg;
       rx_queue.delete();
       snoop_queue.delete();
       transmit_expected.delete();
+      answered.delete();
     endfunction
 
     function void core_reset_assert(longint cycle);
@@ -293,6 +296,8 @@ package mailbox_model_pkg;
       cfg_in_reset = 0;
     endfunction
 
+    // Every line is read shared at the start, and each record is unknown
+    // until its line's data arrives.
     function void try_start(longint cycle);
       if (control[0] && !core_in_reset && !running) begin
         running = 1;
@@ -300,29 +305,41 @@ package mailbox_model_pkg;
         window = window_register;
         foreach (record[k]) begin
           record[k] = 0;
-          record_mask[k] = '1;
+          record_mask[k] = 0;
+          startup_due[k] = 1;
         end
-        for (int c = 0; c < 128; c++)
-          startup_due[c] = 1;
-        startup_remaining = 128;
+        startup_remaining = 256;
         startup_began = cycle;
       end
     endfunction
 
-    // Response-line read-back steps, the same for either reading
+    // Record seeding from a start-up read. Bits that the header does not
+    // give are not predicted.
+    function void seed_record(bit [7:0] line, line_data_t data);
+      if (!line[7]) begin
+        record[line] = {8'd0, header_connection(data), header_sequence(data)};
+        record_mask[line] = 32'h00FF_FFFF;
+      end else begin
+        record[line] = {16'd0, header_sequence(data)};
+        record_mask[line] = 32'h0000_FFFF;
+      end
+    endfunction
+
+    // Response-line read-back steps
 
     function readback_t idle_readback();
       readback_t value;
       value.state = LINE_I;
       value.due = 0;
       value.outstanding = 0;
-      value.reread = 0;
-      value.maybe = 0;
       value.due_since = 0;
       return value;
     endfunction
 
+    // A line is I while it is marked or its read is outstanding, so a
+    // snoop_invalidate then is answered rsp_invalid and marks nothing.
     function readback_t readback_snoop(readback_t value, bit [1:0] opcode, longint cycle, output bit [1:0] answer);
+      answer = RSP_INVALID;
       if (value.state == LINE_S) begin
         answer = RSP_SHARED;
         if (opcode == SNOOP_INVALIDATE) begin
@@ -330,49 +347,8 @@ package mailbox_model_pkg;
           value.due = 1;
           value.due_since = cycle;
         end
-      end else begin
-        answer = RSP_INVALID;
-        if (opcode == SNOOP_INVALIDATE) begin
-          if (value.outstanding)
-            value.reread = 1;
-          else if (value.due && MARKED_INVALIDATE_READING == 1)
-            value.reread = 1;
-          else if (value.due && MARKED_INVALIDATE_READING == 2)
-            value.maybe = 1;
-        end
       end
       return value;
-    endfunction
-
-    function readback_t readback_grant(readback_t value, longint cycle, output bit split);
-      split = 0;
-      value.outstanding = 0;
-      if (value.reread) begin
-        value.state = LINE_I;
-        value.due = 1;
-        value.due_since = cycle;
-      end else begin
-        value.state = LINE_S;
-        split = value.maybe;
-      end
-      value.reread = 0;
-      value.maybe = 0;
-      return value;
-    endfunction
-
-    // One reading proved right: queued answers follow it from now on
-    function void settle(int core, bit take_alternate);
-      if (take_alternate)
-        readback[core] = alternate[core];
-      uncertain[core] = 0;
-      foreach (snoop_queue[k])
-        if (snoop_queue[k].resolves && snoop_queue[k].line == 8'(128 + core)) begin
-          if (take_alternate)
-            snoop_queue[k].answer = snoop_queue[k].alternate_answer;
-          snoop_queue[k].resolves = 0;
-        end
-      if (128 + core == trace_line)
-        $display("trace: core %0d read-back settled on the %s reading", core, take_alternate ? "second" : "first");
     endfunction
 
     // Receive stream
@@ -454,6 +430,7 @@ package mailbox_model_pkg;
       data = beat.data;
       data[127:0] = header[127:0];
       merge_active[core] = 1;
+      newer_answered[core] = 0;
       merge_data[core] = data;
       merge_mask[core] = beat.keep | 64'hFFFF;
       own_due[core] = 1;
@@ -489,41 +466,34 @@ package mailbox_model_pkg;
         tag_is_read[tag] = 0;
         tag_startup[tag] = 0;
       end else begin
-        if (!line[7])
-          bench_fail($sformatf("cycle %0d: read_shared for request line %0d", cycle, line));
-        if (readback[core].outstanding)
-          bench_fail($sformatf("cycle %0d: second read_shared of line %0d while one is outstanding", cycle,
-                               line));
         tag_is_read[tag] = 1;
-        tag_startup[tag] = 0;
-        if (startup_due[core]) begin
-          startup_due[core] = 0;
-          tag_startup[tag] = 1;
-        end else if (uncertain[core] && !(readback[core].due && alternate[core].due)) begin
-          if (alternate[core].due)
-            settle(core, 1);
-          else if (readback[core].due)
-            settle(core, 0);
-        end
-        if (!tag_startup[tag] && readback[core].due && cycle - readback[core].due_since > worst_readback_wait) begin
-          worst_readback_wait = cycle - readback[core].due_since;
-          worst_readback_line = line;
-        end
-        if (!tag_startup[tag]) begin
+        tag_startup[tag] = startup_due[line];
+        if (tag_startup[tag]) begin
+          startup_due[line] = 0;
+        end else if (!line[7]) begin
+          bench_fail($sformatf("cycle %0d: read_shared for request line %0d after its start-up read", cycle,
+                               line));
+        end else begin
           if (!readback[core].due)
             bench_fail($sformatf("cycle %0d: read_shared of line %0d that nothing marked for read-back", cycle,
                                  line));
+          if (cycle - readback[core].due_since > worst_readback_wait) begin
+            worst_readback_wait = cycle - readback[core].due_since;
+            worst_readback_line = line;
+          end
           readback[core].due = 0;
-          if (uncertain[core])
-            alternate[core].due = 0;
+          readbacks_for_core[core]++;
         end
-        readback[core].outstanding = 1;
-        if (uncertain[core])
-          alternate[core].outstanding = 1;
+        if (line[7] && readback[core].outstanding)
+          bench_fail($sformatf("cycle %0d: second read_shared of line %0d while one is outstanding", cycle,
+                               line));
+        if (line[7])
+          readback[core].outstanding = 1;
       end
       if (int'(line) == trace_line)
         $display("trace %0d: line %0d request %b tag %0d", cycle, line, opcode, tag);
       tag_request_cycle[tag] = cycle;
+      last_request_cycle[line] = cycle;
       tag_busy[tag] = 1;
       tag_line[tag] = line;
       tags_outstanding++;
@@ -571,29 +541,17 @@ package mailbox_model_pkg;
         merge_active[core] = 0;
         own_outstanding[core] = 0;
       end else begin
-        bit split;
-        bit alternate_split;
-        readback[core] = readback_grant(readback[core], cycle, split);
-        if (uncertain[core]) begin
-          alternate[core] = readback_grant(alternate[core], cycle, alternate_split);
-          if (split || alternate_split)
-            bench_fail($sformatf("cycle %0d: line %0d needs more than two readings, which the model does not follow",
-                                 cycle, line));
-          if (alternate[core] == readback[core])
-            uncertain[core] = 0;
-        end else if (split) begin
-          // Second reading: the early snoop_invalidate made the engine read again
-          alternate[core] = readback[core];
-          alternate[core].state = LINE_I;
-          alternate[core].due = 1;
-          alternate[core].due_since = cycle;
-          uncertain[core] = 1;
-          uncertain_since[core] = cycle;
+        // grant_s_data leaves the line S whatever was snooped meanwhile
+        if (line[7]) begin
+          readback[core].outstanding = 0;
+          readback[core].state = LINE_S;
+        end else begin
+          state[line] = LINE_S;
+          copy[line] = data;
         end
         if (tag_startup[tag]) begin
+          seed_record(line, data);
           startup_remaining--;
-          if (STARTUP_READS_COUNTED)
-            counters[COUNT_MISMATCH_DROPS]++;
           if (startup_remaining == 0) begin
             ready = 1;
             startup_finished = cycle;
@@ -659,8 +617,6 @@ package mailbox_model_pkg;
       expect_answer.tag = tag;
       expect_answer.line = line;
       expect_answer.snoop = opcode;
-      expect_answer.alternate_answer = 0;
-      expect_answer.resolves = 0;
       expect_answer.candidates = 0;
       expect_answer.data0 = 0;
       expect_answer.data1 = 0;
@@ -681,12 +637,8 @@ package mailbox_model_pkg;
           race_grant_first++;
         if (line[7]) begin
           if (opcode == SNOOP_INVALIDATE && readback[core].outstanding)
-            reread_events++;
+            invalidate_during_read++;
           readback[core] = readback_snoop(readback[core], opcode, cycle, expect_answer.answer);
-          if (uncertain[core]) begin
-            alternate[core] = readback_snoop(alternate[core], opcode, cycle, expect_answer.alternate_answer);
-            expect_answer.resolves = 1;
-          end
         end else case (state[line])
           LINE_I:
             expect_answer.answer = RSP_INVALID;
@@ -719,6 +671,7 @@ package mailbox_model_pkg;
 
     function void on_snoop_response(longint cycle, bit [1:0] opcode, bit [7:0] tag, line_data_t data);
       snoop_expect_t expect_answer;
+      snoop_record_t record;
       int latency;
       if (snoop_queue.size() == 0)
         bench_fail($sformatf("cycle %0d: snoop response (tag %0d) with no snoop waiting for an answer", cycle,
@@ -727,26 +680,40 @@ package mailbox_model_pkg;
       if (tag != expect_answer.tag)
         bench_fail($sformatf("cycle %0d: snoop response tag %0d, but the oldest snoop waiting has tag %0d", cycle,
                              tag, expect_answer.tag));
-      if (expect_answer.resolves && uncertain[expect_answer.line[6:0]]) begin
-        if (opcode == expect_answer.alternate_answer && opcode != expect_answer.answer) begin
-          settle(expect_answer.line[6:0], 1);
-          expect_answer.answer = opcode;
-        end else if (opcode == expect_answer.answer && opcode != expect_answer.alternate_answer) begin
-          settle(expect_answer.line[6:0], 0);
-        end
-      end
       if (opcode != expect_answer.answer)
         bench_fail($sformatf("cycle %0d: snoop %b to line %0d answered %b, expected %b", cycle,
                              expect_answer.snoop, expect_answer.line, opcode, expect_answer.answer));
       if (opcode != RSP_MODIFIED && data != 0)
         bench_fail($sformatf("cycle %0d: snoop response without data carries nonzero data", cycle));
+      record.line = expect_answer.line;
+      record.snoop = expect_answer.snoop;
+      record.answer = opcode;
+      record.arrival = expect_answer.arrival;
+      record.answered = cycle;
+      record.data = data;
+      record.newer = 0;
       if (opcode == RSP_MODIFIED) begin
         bit match;
         match = (data == expect_answer.data0) || (expect_answer.candidates > 1 && data == expect_answer.data1);
         if (!match)
           bench_fail($sformatf("cycle %0d: line %0d answered with wrong data\n  got      %s\n  expected %s",
                                cycle, expect_answer.line, line_text(data), line_text(expect_answer.data0)));
+
+        // While a request merges into a line held M, the old line may be
+        // answered until the new one has been, and never after it.
+        if (expect_answer.candidates > 1 && expect_answer.data0 != expect_answer.data1) begin
+          record.newer = data == expect_answer.data1;
+          if (record.newer)
+            newer_answered[expect_answer.line[6:0]] = 1;
+          else if (newer_answered[expect_answer.line[6:0]])
+            bench_fail($sformatf("cycle %0d: line %0d answered with its old data after the merged line",
+                                 cycle, expect_answer.line));
+        end
       end
+      answered.push_back(record);
+      answers_of_kind[opcode]++;
+      if (answered.size() > SNOOP_RECORDS)
+        void'(answered.pop_front());
       latency = int'(cycle - expect_answer.arrival);
       if (opcode == RSP_MODIFIED && expect_answer.credit_available) begin
         if (latency > worst_snoop_latency)
@@ -792,17 +759,9 @@ package mailbox_model_pkg;
           if (own_due[c] && cycle - own_due_since[c] > REQUEST_SEND_LIMIT)
             bench_fail($sformatf("cycle %0d: no own for core %0d since its request at cycle %0d", cycle, c,
                                  own_due_since[c]));
-          if (readback[c].due && !(uncertain[c] && !alternate[c].due) &&
-              cycle - readback[c].due_since > READBACK_SEND_LIMIT)
+          if (readback[c].due && cycle - readback[c].due_since > READBACK_SEND_LIMIT)
             bench_fail($sformatf("cycle %0d: response line of core %0d marked at cycle %0d is not read back (%s)",
                                  cycle, c, readback[c].due_since, busy_text()));
-          // With the engine idle, a second read that has not come is not coming
-          if (uncertain[c] && tags_outstanding == 0 && cycle - uncertain_since[c] > UNCERTAIN_SETTLE) begin
-            if (alternate[c].due && !readback[c].due)
-              settle(c, 0);
-            else if (readback[c].due && !alternate[c].due)
-              settle(c, 1);
-          end
         end
         if (transmit_expected.size() > 0 && cycle - transmit_expected[0].decided > TRANSMIT_LIMIT)
           bench_fail($sformatf("cycle %0d: response forwarded at cycle %0d never left on tx: %s", cycle,
@@ -817,7 +776,7 @@ package mailbox_model_pkg;
       bit busy;
       busy = rx_queue.size() > 0 || snoop_queue.size() > 0 || transmit_expected.size() > 0 || tags_outstanding > 0;
       for (int c = 0; c < 128; c++)
-        busy |= own_due[c] | readback[c].due | readback[c].outstanding | uncertain[c];
+        busy |= own_due[c] | readback[c].due | readback[c].outstanding;
       return !busy;
     endfunction
 
@@ -828,10 +787,10 @@ package mailbox_model_pkg;
       read_count = 0;
       for (int c = 0; c < 128; c++) begin
         own_count += own_due[c];
-        read_count += readback[c].due + readback[c].outstanding + uncertain[c];
+        read_count += readback[c].due + readback[c].outstanding;
       end
       for (int c = 0; c < 128; c++)
-        if (readback[c].due || readback[c].outstanding || uncertain[c])
+        if (readback[c].due || readback[c].outstanding)
           return $sformatf("rx %0d, snoops %0d, tx %0d, tags %0d, own due %0d, read-backs %0d (line %0d)",
                            rx_queue.size(), snoop_queue.size(), transmit_expected.size(), tags_outstanding, own_count,
                            read_count, 128 + c);

@@ -74,6 +74,8 @@ package mailbox_tb_types;
   localparam int ENGINE_SNOOP_CREDITS = 4;
   localparam int ENGINE_RESPONSE_CREDITS = 2;
   localparam int SNOOP_BOUND_CYCLES = 6;
+  localparam int SNOOP_NORMAL_CYCLES = 4;
+  localparam int STARTUP_CYCLES = 1100;
 
   // Cycles that a synchronized reset takes to reach the ports.
   // Two synchronizer stages plus the port register, with one spare.

@@ -38,6 +38,7 @@ package stream_transport_pkg;
     // Bindings as programmed by the testbench
     bit programmed[256];
     bit [6:0] core_of[256];
+    int bound_connections[128];
 
     bit core_busy[128];
     bit core_allowed[128];
@@ -74,6 +75,7 @@ package stream_transport_pkg;
       foreach (core_busy[c]) begin
         core_busy[c] = 0;
         core_allowed[c] = 1;
+        bound_connections[c] = 0;
       end
       generate_requests = 0;
       request_percent = 100;
@@ -97,11 +99,15 @@ package stream_transport_pkg;
     endfunction
 
     function void bind_connection(int connection, int core);
+      unbind_connection(connection);
       programmed[connection] = 1;
       core_of[connection] = core;
+      bound_connections[core]++;
     endfunction
 
     function void unbind_connection(int connection);
+      if (programmed[connection])
+        bound_connections[core_of[connection]]--;
       programmed[connection] = 0;
     endfunction
 
@@ -109,8 +115,10 @@ package stream_transport_pkg;
     function void abandon_all();
       send_queue.delete();
       driving = 0;
-      foreach (core_busy[c])
+      foreach (core_busy[c]) begin
         core_busy[c] = 0;
+        bound_connections[c] = 0;
+      end
       foreach (programmed[k])
         programmed[k] = 0;
       last_tx_valid = 0;
@@ -137,6 +145,15 @@ package stream_transport_pkg;
       send_queue.push_back(make_beat(connection));
     endfunction
 
+    function void send_request_bytes(int connection, line_data_t data, byte_mask_t keep);
+      beat_t beat;
+      beat.connection = connection;
+      beat.data = data;
+      beat.keep = keep;
+      core_busy[core_of[connection]] = 1;
+      send_queue.push_back(beat);
+    endfunction
+
     function int pick_connection(int core);
       int choices[$];
       for (int k = 0; k < 256; k++)
@@ -152,16 +169,12 @@ package stream_transport_pkg;
       int core;
       int connection;
       for (int c = 0; c < 128; c++)
-        if (!core_busy[c] && core_allowed[c])
+        if (!core_busy[c] && core_allowed[c] && bound_connections[c] > 0)
           idle.push_back(c);
       if (idle.size() == 0)
         return;
       core = idle[random.below(idle.size())];
       connection = pick_connection(core);
-      if (connection < 0) begin
-        core_allowed[core] = 0;
-        return;
-      end
       send_request(connection);
     endfunction
 

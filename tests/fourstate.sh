@@ -1,9 +1,10 @@
 #!/bin/sh
 # Four-state run of the RTL in Icarus Verilog: no control output unknown after reset
 # Usage: tests/fourstate.sh [RTL_DIR]   (from the project's root; RTL_DIR defaults to rtl)
+# FOURSTATE_OUT moves the build folder from build/tb/fourstate
 set -u
 rtl=${1:-rtl}
-out=build/tb/fourstate
+out=${FOURSTATE_OUT:-build/tb/fourstate}
 mkdir -p "$out"
 
 iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb \
