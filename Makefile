@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 export TMPDIR := /tmp
 
-.PHONY: all test bench mutants fourstate early signoff views model clean
+.PHONY: all test bench mutants fourstate early own-checks signoff clean
 
 all: test
 
@@ -27,6 +27,9 @@ fourstate:
 
 early: build/$(DESIGN)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/$(DESIGN)/3_place.odb --out build/signoff-early
+
+# The project's own checks of the targets that sign-off does not measure
+own-checks: fourstate check-no256x128 check-slvt check-cells check-floorplan
 
 # Full sign-off from a clean checkout: every stage, then the command and the project's own scripts
 signoff: finish

@@ -44,3 +44,18 @@ reason = "both resets are asynchronous at the pin and pass a two-stage synchroni
 what = "constant_output"
 names = ["tx_tkeep", "tx_tlast"]
 reason = "the transmit stream always carries one whole line per beat"
+
+# Inputs that the engine does not need
+[[allow]]
+what = "unread_input"
+names = ["rx_tlast", "cfg_awaddr[1]", "cfg_awaddr[0]", "cfg_araddr[1]", "cfg_araddr[0]"]
+reason = "every beat is a whole packet, so rx_tlast carries nothing; registers are word aligned"
+
+# Scan ports in functional mode
+# The chains are stitched in the layout, so scan_out follows a working flop
+# in func too. Both keep the 40% outside that the tester has in shift mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4704]
+output_ns = [0.0, 0.4704]

@@ -1,0 +1,24 @@
+# Set-up common to every OpenROAD stage
+source $::env(PLATFORM_TCL)
+set design mailbox_engine
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+# Slow corner
+foreach lib [concat $libs(SS) $macro_libs] {
+    read_liberty $lib
+}
+
+# Weak sizes are barred from repair, as in synthesis
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Constraints
+# Every stage reads them afresh, and a name that matches nothing stops it.
+proc read_constraints {file} {
+    utl::teeStringBegin
+    read_sdc $file
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^\[WARNING STA-\d+\] .* not found.*$} $log match]} {
+        error "constraints: $match"
+    }
+}

@@ -1,0 +1,106 @@
+# Implementation flow of the mailbox engine, included by the top Makefile
+
+THREADS ?= 8
+FLOW_OUT := build/mailbox_engine
+FLOW_PLATFORM := $(FLOW_OUT)/platform/platform.tcl
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/func.sdc
+FLOW_LOGS := $(FLOW_OUT)/logs
+FLOW_ENV = PLATFORM_TCL=$(FLOW_PLATFORM) OUT_DIR=$(FLOW_OUT) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC)
+FLOW_OPENROAD := openroad -no_splash -no_init -exit
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/supplies.tcl $(FLOW_SDC)
+
+# Content stamps
+# A stage is redone when the content of its scripts or sources changes, not
+# their dates, so a fresh checkout reuses a build folder kept from before.
+FLOW_STAMPS = $(FLOW_OUT)/stamps
+FLOW_STAGE_INPUTS_platform = flow/setup.tcl
+FLOW_STAGE_INPUTS_synth = flow/synth.tcl $(FLOW_RTL)
+FLOW_STAGE_INPUTS_floorplan = flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+FLOW_STAGE_INPUTS_place = $(FLOW_PLACE_SCRIPTS)
+
+.PHONY: flow-force
+$(FLOW_STAMPS)/%.md5: flow-force
+	@mkdir -p $(FLOW_STAMPS)
+	@md5sum $(FLOW_STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The database written last, which the checks read
+FLOW_DATABASES = $(wildcard $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_OUT)/3_place.odb \
+	$(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/6_final.odb)
+FLOW_LATEST_DB = $(firstword $(if $(FLOW_DATABASES),$(shell ls -t $(FLOW_DATABASES))) $(FLOW_OUT)/3_1_place_gp.odb)
+
+.PHONY: setup synth floorplan place cts route finish ci-flow
+.PHONY: check-floorplan check-cells check-slvt check-no256x128
+
+setup: $(FLOW_PLATFORM)
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+place: $(FLOW_OUT)/3_place.odb
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_route.odb
+finish: $(FLOW_OUT)/6_final.odb
+
+# Platform
+$(FLOW_PLATFORM): $(FLOW_STAMPS)/platform.md5
+	tclsh flow/setup.tcl $(FLOW_OUT)/platform
+
+# Synthesis
+# Sign-off reads the netlist as 1_synth.v. synth.v names the same file.
+$(FLOW_OUT)/1_synth.v: $(FLOW_PLATFORM) $(FLOW_STAMPS)/synth.md5
+	mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_ENV) RTL_FILES="$(FLOW_RTL)" yosys -c flow/synth.tcl 2>&1 | tee $(FLOW_LOGS)/1_synth.log
+	ln -sf 1_synth.v $(FLOW_OUT)/synth.v
+
+# Floorplan
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v $(FLOW_STAMPS)/floorplan.md5
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
+
+# Placement
+FLOW_PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/gate.tcl $(FLOW_COMMON)
+
+FLOW_TIMING_DRIVEN := 1
+
+$(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/2_floorplan.odb $(FLOW_STAMPS)/place.md5
+	set -o pipefail; $(FLOW_ENV) PLACE_STEP=global PLACE_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) \
+	  $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_1_place_gp.log
+	echo $(FLOW_TIMING_DRIVEN) > $(FLOW_OUT)/3_1_place_gp.timing_driven
+
+# A global placement left from CI has no timing weights, so it is redone.
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
+	grep -qx 1 $(FLOW_OUT)/3_1_place_gp.timing_driven || \
+	  { rm -f $(FLOW_OUT)/3_1_place_gp.odb; $(MAKE) $(FLOW_OUT)/3_1_place_gp.odb; }
+	set -o pipefail; $(FLOW_ENV) PLACE_STEP=detail $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
+
+# Clock tree, routing and finishing
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/finish.tcl $(FLOW_COMMON)
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_finish.log
+
+# CI: synthesis, floorplan and global placement at full size. The placement
+# step stops on an unconstrained endpoint, an unmatched constraint, a bad
+# macro or a floating supply pin, and the floorplan check follows. CI places
+# without timing weights, because their trial repairs take 10 to 15 minutes
+# at full size.
+ci-flow: FLOW_TIMING_DRIVEN := 0
+ci-flow: $(FLOW_OUT)/3_1_place_gp.odb check-floorplan
+
+# Checks
+check-floorplan: $(FLOW_OUT)/3_1_place_gp.odb
+	FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_ODB=$(FLOW_OUT)/2_floorplan.odb \
+	PLACED_ODB=$(FLOW_LATEST_DB) $(FLOW_OPENROAD) checks/floorplan.tcl
+
+check-cells: $(FLOW_OUT)/1_synth.v
+	CHECK_INPUT=$(FLOW_OUT)/1_synth.v $(FLOW_OPENROAD) checks/cell_count.tcl
+
+check-slvt: $(FLOW_OUT)/3_1_place_gp.odb
+	CHECK_INPUT=$(FLOW_LATEST_DB) $(FLOW_OPENROAD) checks/slvt_share.tcl
+
+check-no256x128: $(FLOW_OUT)/1_synth.v
+	CHECK_INPUT=$(FLOW_OUT)/1_synth.v $(FLOW_OPENROAD) checks/no_256x128.tcl
+	$(if $(wildcard $(FLOW_OUT)/*.odb),CHECK_INPUT=$(FLOW_LATEST_DB) $(FLOW_OPENROAD) checks/no_256x128.tcl)
