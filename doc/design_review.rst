@@ -6,7 +6,7 @@ requirements and the plan, and who worked concrete cases through it. A second
 set of cases came later from a reading of the plan. Each row gives the failing
 case, its severity, the fix that went into the specification (or why none was
 needed), and the test or run that covers it. Bench runs are named by their
-plusargs (``test=NAME``); the runs are listed in the testbench's own header.
+plusargs (``test=NAME``), as the design's description lists them.
 
 First review
 ------------
@@ -24,8 +24,8 @@ First review
      - After a ``clk_core`` reset every response line is I, so a core's first
        response write never snoops the engine and the core stays pending.
      - high
-     - After each start the engine reads all 128 response lines shared and drops
-       the data. ``rx_tready`` rises only then.
+     - After each start the engine reads all 256 lines shared and seeds the line
+       records from their headers. ``rx_tready`` rises only then.
      - bench ``test=startup`` (first responses forwarded); both protocol models
        start from all lines I.
    * - R2
@@ -148,9 +148,9 @@ Second review
    * - S4
      - A snoop merge overwrites another merged line that waits in the write stage.
      - high
-     - A snoop merge loads the write stage only when it is free and the grant's
-       normal merge has not started; otherwise the snoop answers from the merged
-       bytes and the grant waits for its normal merge.
+     - A snoop merge never loads the write stage. The snoop answers from the
+       merged bytes and the grant's normal merge always does the write (the
+       pipeline model showed both lines reaching the write stage otherwise).
      - bench ``test=races`` (snoops in consecutive cycles with a merged line
        waiting); pipeline model.
    * - S5
@@ -160,3 +160,52 @@ Second review
        An enable bit still set after a ``clk_core`` reset restarts the engine with no
        new write.
      - bench ``test=reset_cfg`` and ``test=reset_core``.
+
+Protocol models
+---------------
+
+These faults were found by the Murphi models after the reviews. The chapter
+"Protocol models" of the plan gives each trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A snoop that meets an outstanding read-back marked the line for a second
+       read and left it I, while the agent's directory said S.
+     - high
+     - Such a snoop was ordered before the read, so it is answered from the
+       present state and changes nothing; the grant leaves the line S.
+     - message model; bench ``test=races``.
+   * - M2
+     - Clearing the line records at start-up restarts sequence numbers, and a
+       response left from before a link reset matches again.
+     - high
+     - Start-up reads every line and seeds the records from the headers.
+     - message model; bench ``test=reset_core`` and ``test=startup``.
+   * - M3
+     - An old ``grant_s_data`` from before a link reset answers a new start-up
+       read and breaks the single writer.
+     - high
+     - The agent discards every message that it ordered before a link reset.
+     - message model; the bench's agent model.
+   * - M4
+     - A snoop credit returned at stage 1 lets a stalled answer lose its grant
+       data.
+     - medium
+     - A snoop credit returns when the snoop's answer has been sent; the answer
+       queue has one entry per credit.
+     - pipeline model (seed ``credit-at-stage1``); bench (every run checks the
+       credit against its answer).
+   * - M5
+     - ``own`` sent when the merged line enters the write stage lets the bypass
+       serve a stale body.
+     - medium
+     - ``own`` leaves only after the merged line is written into the banks.
+     - pipeline model.

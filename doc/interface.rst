@@ -150,26 +150,26 @@ returns zero with SLVERR, and a write to one has no effect and gets SLVERR.
 Opcodes
 -------
 
-==================  ======  ========  ==============================================
-message             value   channel   meaning
-==================  ======  ========  ==============================================
-``own``             2'b01   req       take ownership of a request line
-``read_shared``     2'b10   req       read a response line and keep a shared copy
-``grant_m``         2'b01   rsp       ownership granted, engine's copy is current
-``grant_m_data``    2'b10   rsp       ownership granted with the line's data
-``grant_s_data``    2'b11   rsp       shared copy granted with the line's data
-``snoop_data``      2'b01   snp       another agent reads the line
-``snoop_invalidate``2'b10   snp       another agent takes ownership of the line
-``snoop_current``   2'b11   snp       read the current data without a state change
-``rsp_invalid``     2'b01   snprsp    engine held the line I (no data)
-``rsp_shared``      2'b10   snprsp    engine held the line S (no data)
-``rsp_modified``    2'b11   snprsp    engine held the line M; data follows in the beat
-==================  ======  ========  ==============================================
+====================  ======  ========  ==============================================
+message               value   channel   meaning
+====================  ======  ========  ==============================================
+``own``               2'b01   req       take ownership of a request line
+``read_shared``       2'b10   req       read a response line and keep a shared copy
+``grant_m``           2'b01   rsp       ownership granted, engine's copy is current
+``grant_m_data``      2'b10   rsp       ownership granted with the line's data
+``grant_s_data``      2'b11   rsp       shared copy granted with the line's data
+``snoop_data``        2'b01   snp       another agent reads the line
+``snoop_invalidate``  2'b10   snp       another agent takes ownership of the line
+``snoop_current``     2'b11   snp       read the current data without a state change
+``rsp_invalid``       2'b01   snprsp    engine held the line I (no data)
+``rsp_shared``        2'b10   snprsp    engine held the line S (no data)
+``rsp_modified``      2'b11   snprsp    engine held the line M; data follows in the beat
+====================  ======  ========  ==============================================
 
 Value 2'b00 is never sent. A request carries ``own`` only for a request line. After
 start-up, ``read_shared`` is sent only for response lines; the start-up reads
-cover every line. ``coh_snprsp_data`` is zero unless the
-opcode is ``rsp_modified``.
+cover every line. ``coh_snprsp_data`` is zero unless the opcode is
+``rsp_modified``.
 
 Link start and credits
 ----------------------
@@ -210,13 +210,13 @@ Every snoop is answered from the line's state when the snoop is applied, and
 never waits for the engine's own outstanding request on that line. A snoop
 outside the window gets ``rsp_invalid`` and changes nothing.
 
-=====================  =============  ==========  ==========  =========================
-snoop                  answer from I  from S      from M      new state
-=====================  =============  ==========  ==========  =========================
-``snoop_data``         rsp_invalid    rsp_shared  rsp_modified M becomes S, else unchanged
-``snoop_invalidate``   rsp_invalid    rsp_shared  rsp_modified I
-``snoop_current``      rsp_invalid    rsp_shared  rsp_modified unchanged
-=====================  =============  ==========  ==========  =========================
+====================  =============  ============  ============  ============================
+snoop                 answer from I  from S        from M        new state
+====================  =============  ============  ============  ============================
+``snoop_data``        rsp_invalid    rsp_shared    rsp_modified  M becomes S, else unchanged
+``snoop_invalidate``  rsp_invalid    rsp_shared    rsp_modified  I
+``snoop_current``     rsp_invalid    rsp_shared    rsp_modified  unchanged
+====================  =============  ============  ============  ============================
 
 A ``snoop_invalidate`` that finds a response line in S also marks the line for
 read-back. A snoop that arrives while the engine's read of the line is outstanding
@@ -389,17 +389,17 @@ A write to ``TABLE_COMMAND`` starts a command on the entry at ``TABLE_INDEX``. I
 write response comes when the command has finished, with SLVERR if it was refused
 (``STATUS[5]`` then reads 1 until the next command).
 
-=====  ====================  ===========================================================
-code   command               effect
-=====  ====================  ===========================================================
-1      connection write      writes ``TABLE_DATA0..3`` as the 128-bit entry and marks the
-                             connection programmed; refused if the connection is
-                             programmed and its bound core is pending
-2      connection read       reads the entry into ``TABLE_DATA0..3``
-3      connection invalidate marks the connection unprogrammed; refused like code 1
-5      record write          writes ``TABLE_DATA0`` to line record ``TABLE_INDEX``
-6      record read           reads line record ``TABLE_INDEX`` into ``TABLE_DATA0``
-=====  ====================  ===========================================================
+=====  ======================  ===========================================================
+code   command                 effect
+=====  ======================  ===========================================================
+1      connection write        writes ``TABLE_DATA0..3`` as the 128-bit entry and marks the
+                               connection programmed; refused if the connection is
+                               programmed and its bound core is pending
+2      connection read         reads the entry into ``TABLE_DATA0..3``
+3      connection invalidate   marks the connection unprogrammed; refused like code 1
+5      record write            writes ``TABLE_DATA0`` to line record ``TABLE_INDEX``
+6      record read             reads line record ``TABLE_INDEX`` into ``TABLE_DATA0``
+=====  ======================  ===========================================================
 
 Other codes are refused. Every command is refused while the core domain is in
 reset or ``STATUS.ready`` is low, so connections are written after start-up.

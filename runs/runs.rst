@@ -1,0 +1,52 @@
+Runs
+====
+
+One line for each run that decided something. Stage is the last stage the
+run reached. Slack is at the slow corner (SS, 0.63 V, 100 C) in the ``func``
+mode with 5% derates and 35 ps setup uncertainty, on placement parasitics and
+ideal clocks until a clock tree exists. Hold is at the same corner before the
+clock tree. A dash means the stage that gives the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record (run name)
+   * - model-1
+     - db6dd49
+     - protocol models
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - model-1
+   * - bench-1
+     - 8344dbf
+     - RTL bench, 10 runs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench-1
+   * - place-1
+     - 011cac2 (RTL of 18:46)
+     - detailed placement
+     - -871
+     - -1,071
+     - +39
+     - --
+     - --
+     - 7,130 (synthesis)
+     - place-1
