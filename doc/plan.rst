@@ -26,22 +26,25 @@ Units
    * - coherent port adapter
      - ``coherent_port``
      - north-edge port registers, credits, message decode and encode, the
-       request address queue, the response read-data queue and the
-       snoop-response write-data queue (two deep each)
+       request address queue (one slot per tracker entry), two response data
+       slots and the four-entry snoop answer queue
    * - line-state tracker
      - ``line_tracker``
      - ``TRACKER_ENTRIES`` in-flight entries, the I, S or M state of all 256
-       lines, snoop match and update, entry allocation, the read-back picker
+       lines, snoop match and update, entry allocation, the start-up sweep and
+       the read-back picker
    * - line buffer datapath
      - ``line_buffer``
-     - eight 256x64 banks, access arbiter, byte merge, write stage and bypass
+     - eight 256x64 banks, access arbiter, byte merge, write stage and the
+       data select of snoop answers
    * - request path
      - ``request_path``
-     - connection lookup, sequence stamping, header insertion, tracker requests
+     - connection lookup, pending check, sequence stamping, header insertion,
+       tracker requests, the pending and connection-valid bits
    * - response parser and connection correlator
      - ``response_parser``
-     - header parse of read-back lines, connection and sequence checks,
-       transmit scheduling
+     - header parse of read-back lines, connection and sequence checks, record
+       seeding at start-up, transmit scheduling
    * - connection and line tables
      - ``connection_table``, ``line_table``
      - two 256x64 banks for the 128-bit connection entries, one 256x32 bank for
@@ -49,9 +52,17 @@ Units
    * - transport streams
      - ``stream_receive``, ``stream_transmit``
      - south-edge stream registers and skid buffers
+   * - engine control
+     - ``engine_control``
+     - start, the running copy of ``WINDOW_BASE``, the ready level
    * - AXI4-Lite registers
-     - ``register_file``
-     - configuration, status, counters and table commands, on ``clk_cfg``
+     - ``register_file``, ``command_port``
+     - configuration, status and counters on ``clk_cfg``, and the core side of
+       table commands
+   * - shared logic
+     - ``mailbox_pkg``, ``priority_encoder``
+     - encodings, and the lowest-set-bit encoder used by allocation and both
+       pickers
    * - wrappers
      - ``sram_256x64``, ``sram_256x32``, ``clock_gate``,
        ``reset_synchronizer``
@@ -60,8 +71,8 @@ Units
 The coherent port adapter follows the bridge split of the OCP to AXI bridge paper
 (section 3). Its protocol side speaks the link's channels and credits. Behind it
 the engine sees one neutral interface with an address channel for our requests, a
-read data channel for grant data and a write data channel for snoop-response data,
-each data channel behind its short queue.
+read data channel for grant data, held in two slots, and a write data channel
+for snoop answers, held in a four-entry queue.
 
 Once a line address has passed the window check, the line is named by its 8-bit
 index (address bits 13:6), and tracker entries, tables and banks all work on
@@ -76,18 +87,24 @@ Request
 
 ``stream_receive`` registers a beat at the south edge. The request path checks the
 connection-valid bit of ``rx_tdest``, reads the connection entry from both
-connection banks in one access and takes the bound core from it. It then reads
-that core's request-line record, stamps the next sequence number and writes the
-record back. The header bytes 0 to 15 are replaced by the sequence word and the
-client word, the core's pending bit is set, and the tracker is asked for an entry.
+connection banks in one access and takes the bound core from it. A beat for a core
+that is still pending is held there. Otherwise the path reads that core's
+request-line record, stamps the next sequence number and writes the record back.
+The header bytes 0 to 15 are replaced by the sequence word and the client word, the
+core's pending bit is set, and the tracker is asked for an entry.
 
-With an entry granted, the line buffer merges the beat into our copy of the
-request line by a read, a merge under the byte mask (the header plus ``rx_tkeep``)
-and a write. The entry keeps that 64-bit mask. The tracker then puts ``own`` into
-the address queue, and the adapter sends it once it holds a request credit. A
-``grant_m`` makes the line M and retires the entry. A ``grant_m_data`` also makes
+With an entry granted, the beat goes into our copy of the request line under a byte
+mask (the header plus ``rx_tkeep``), which the entry keeps. A beat whose mask
+covers all 64 bytes is loaded into the line buffer's write stage as it is. Any
+other beat takes a read, a merge under the mask and a write, because the macros
+have no write mask. Once the merged line is written into the banks, the tracker
+puts ``own`` into the address queue, and the adapter sends it once it holds a
+request credit. We hold ``own`` back until that write so that a grant can never
+meet its own request's line in the write stage.
+
+A ``grant_m`` makes the line M and retires the entry. A ``grant_m_data`` also makes
 the line M, and the merge that follows fills the bytes outside the mask from the
-grant data before the entry retires.
+grant data. The entry retires when that merged line is written.
 
 Poll
 ~~~~
@@ -104,13 +121,14 @@ Response
 The core's first store to its response line invalidates our shared copy. We answer
 the ``snoop_invalidate`` with ``rsp_shared``, the line goes to I and is marked for
 read-back. The picker hands it an entry when one frees, and the tracker sends
-``read_shared``. On ``grant_s_data`` the line returns to S, the data is written
-into the line buffer, and the parser reads the header on the way. The correlator
-checks the connection, the core, the sequence number, the core's pending bit and
-the last forwarded sequence (Mailbox engine interface, section Responses). A line
-that passes is read from the banks again and sent on the transmit stream with its
-connection in ``tx_tdest``. Sending it clears the core's pending bit and records
-the sequence number as forwarded.
+``read_shared``. On ``grant_s_data`` the line returns to S and goes into the write
+stage, and the parser takes its sequence word on the way. The correlator checks
+the connection, the core, the sequence number, the core's pending bit and the last
+forwarded sequence (Mailbox engine interface, section Responses). A line that
+passes clears the core's pending bit at once, its sequence number is written into
+the response-line record as forwarded, and the line is marked for transmit. The
+transmit side takes the lowest marked core, reads its line from the banks and
+sends it with the connection from byte 2 in ``tx_tdest``.
 
 The pending bits (one per core) sit in flops. A match, a ``PENDING_CLEAR`` and a
 ``clk_core`` reset clear them, which keeps a late response from matching after
@@ -140,9 +158,10 @@ and response line 133 has ``0x400_0085``. Both lines start in S.
    * - ``line_tracker``
      - entry 3 is allocated for line 5 with a full mask
    * - ``line_buffer``
-     - line 5 is read, merged and written through the write stage
+     - the beat covers the whole line, so it goes into the write stage without
+       a read and is written into line 5
    * - ``coh_req_*``
-     - ``own`` (``2'b01``), tag 3, address ``0x400_0005``
+     - after the write, ``own`` (``2'b01``), tag 3, address ``0x400_0005``
    * - ``coh_rsp_*``
      - about 128 cycles later, ``grant_m`` (``2'b01``) with tag 3. Line 5
        becomes M in the next cycle and entry 3 retires
@@ -156,20 +175,22 @@ and response line 133 has ``0x400_0085``. Both lines start in S.
    * - ``line_tracker``, ``coh_req_*``
      - entry 7 is picked for line 133, ``read_shared`` (``2'b10``), tag 7
    * - ``coh_rsp_*``, ``response_parser``
-     - ``grant_s_data`` (``2'b11``) with tag 7. Line 133 becomes S and its data
-       is written. The header reads sequence ``0x0012``, connection ``0x2A``,
-       core 5. Record 5 agrees, core 5 is pending and record 133 holds
-       ``0x0011``. The line is accepted
+     - ``grant_s_data`` (``2'b11``) with tag 7. Line 133 becomes S and goes
+       into the write stage. The header reads sequence ``0x0012``, connection
+       ``0x2A``, core 5. Record 5 agrees, core 5 is pending and record 133
+       holds ``0x0011``. The line is accepted, record 133 becomes ``0x0012``,
+       core 5 is no longer pending and entry 7 retires
    * - ``tx_*``, ``stream_transmit``
-     - the line leaves with ``tx_tdest`` = ``0x2A``. Record 133 becomes
-       ``0x0012`` and core 5 is no longer pending
+     - line 133 is read from the banks and leaves with ``tx_tdest`` =
+       ``0x2A``
 
 Snoop pipeline
 --------------
 
 Snoops take a fixed path of four cycles from the north pins back to the north
 pins, one snoop a cycle in arrival order. Cycle 0 is the cycle in which
-``coh_snp_valid`` is high at the pin.
+``coh_snp_valid`` is high at the pin. A snoop enters cycle 1 straight from
+the port register, with no queue in front of it.
 
 =====  ===================================================================
 cycle  work
@@ -178,10 +199,11 @@ cycle  work
 1      window check and line decode. For a window hit on a request line,
        the line buffer read is issued with top priority
 2      match against all tracker entries, state read, decision and state
-       update in this one cycle. The banks return the data, which is
-       registered next to the banks
+       update in this one cycle. The source of the answer's data is chosen.
+       The banks return the data, which is registered next to the banks
 3      opcode, tag and data (from the bank registers, the write stage or a
-       merge) move into the snoop-response register at the north edge
+       merge with a waiting grant) move into the snoop-response register at
+       the north edge, or into the answer queue when they must wait
 4      ``coh_snprsp_valid`` at the pins
 =====  ===================================================================
 
@@ -195,34 +217,42 @@ under the snoop pins to keep that loop short.
 A grant is applied in the cycle after its capture. So a grant and a snoop for one
 line that arrive in the same cycle reach the state table one cycle apart, grant
 first. A snoop that arrived one cycle before the grant meets it in the same cycle
-of the state table. It is answered from the old state, and the grant is then
-applied as if the snoop had reached the line while the grant was outstanding.
+of the state table. It is answered from the old state, and the grant's state write
+wins, as if the snoop had reached the line while the grant was outstanding.
 
 The bound
 ~~~~~~~~~
 
-The normal case takes 4 cycles. The snoop response then needs its credit, and the
-bound is stated and measured with a credit available. Before the snoop-response
-register sits the two-deep write-data queue. When credits run short, older
-responses can be waiting there, and ours leaves behind them, one a cycle. Two
-queue slots add at most two cycles, which gives the bound of 4 + 2 = 6 cycles.
-Snoops enter cycle 1 only while that queue has room for all snoops already in the
-pipeline. Otherwise they wait in the snoop queue, whose four slots match the
-agent's four snoop credits.
+With a snoop-response credit held and no older answer waiting, every snoop takes
+exactly 4 cycles, which leaves 2 cycles of the 6-cycle bound unused. The pipeline
+never stalls. An answer that finds no snoop-response credit waits in the answer
+queue in front of the output register, and later answers queue behind it in
+order. The bound is stated with a credit available, so that wait falls outside
+it. The worst latency measured is in the table under Size and rate.
+
+The answer queue cannot overflow, because a snoop credit goes back to the agent
+only when the snoop's answer has been sent. The agent holds four, so at most four
+snoops are inside the engine at once, and the queue has four entries. The first
+plan returned the credit as the snoop left the port register, which let snoops
+pile up behind a waiting answer and forced a stall. The pipeline model showed a
+stalled snoop losing the grant data that it had chosen (chapter Protocol models).
 
 Nothing else can add a cycle. The snoop read outranks all other bank accesses, and
 neither a pending grant nor a merged line that waits for its write makes a snoop
-wait.
+wait. In cycle 2 the data source is chosen in this order:
 
-* A snoop that finds a ``grant_m_data`` not yet merged on its line uses its
-  cycle-1 read as the merge read. In cycle 3 each byte comes from the bank data or
-  the queued grant data under the entry's mask, and the merged line can also go to
-  the write stage (see Line buffer).
-* A snoop that finds its merged line still in the write stage takes the line from
-  the write stage through the bypass.
+1. the write stage, when it holds the snoop's line or a merge loads it there at
+   the end of the cycle,
+2. a ``grant_m_data`` for the line that waits in a response slot. In cycle 3 each
+   byte comes from the bank data where the entry's mask is set and from the grant
+   data elsewhere, so the snoop's own cycle-1 read serves as its merge read,
+3. the bank data.
 
-Without this, a core's first poll after reset that meets ``grant_m_data`` would
-wait for the merge read and write and leave the pins in cycle 7.
+The merged line of case 2 only answers the snoop and never loads the write stage.
+The grant's normal merge reads the line again and always writes it (see Line
+buffer). Without case 2, a core's first poll after reset that meets
+``grant_m_data`` would wait for the merge read and write and leave the pins in
+cycle 7.
 
 Line-state tracker
 ------------------
@@ -230,26 +260,32 @@ Line-state tracker
 The tracker holds the state of all 256 lines in flops and ``TRACKER_ENTRIES``
 entries for lines in transition. An entry holds its line index, its kind (request
 or read-back), a start-up flag, its phase, the 64-bit byte mask of a request and a
-read-again bit. The entry number is the tag on ``coh_req_tag`` and
-``coh_rsp_tag``, and its 6 bits carry up to 48 entries. A line has at most one
-entry, so a request for a core whose line still holds one waits.
+mark bit for a read-back that must follow it. The entry number is the tag on
+``coh_req_tag`` and ``coh_rsp_tag``, and its 6 bits carry up to 48 entries. A line
+has at most one entry, so a request for a core whose line still holds one waits.
 
 =========  ===========  ==========================================================
 phase      kind         the entry waits for
 =========  ===========  ==========================================================
-merge      request      the request's read, merge and write in the line buffer
+merge      request      the request's line to be written into the line buffer
 send       both         its ``own`` or ``read_shared`` to leave the address queue
 wait       both         a grant with its tag
-granted    both         the ``grant_m_data`` merge to be written, or the read-back
-                        data to be written and checked
+granted    both         the ``grant_m_data`` merge to be written, or the parser to
+                        finish with the read-back line
 =========  ===========  ==========================================================
 
 A read-back entry starts in send. A ``grant_m`` retires a request entry straight
-from wait, and so does the grant of a start-up read, whose data is dropped. A
-response whose tag names no entry in wait, or an entry of the other kind, is
-dropped and counted. A ``snoop_invalidate`` on a line with a read-back in flight
-sets the read-again bit, and on its grant the line is left I and marked for
-read-back again.
+from wait. A read-back entry, start-up reads included, retires when the parser has
+checked its line or seeded a record from it. A response whose tag names no entry
+in wait, or an entry of the other kind, is dropped and counted.
+
+A ``snoop_invalidate`` that reaches a response line while our read of it is
+outstanding finds the line I. It is answered ``rsp_invalid`` and changes nothing,
+because the agent ordered it before our read, so the read's data already holds the
+core's write. The grant then leaves the line S. From that grant until the parser
+is done, the line is S while its entry still holds it. A ``snoop_invalidate`` in
+that window turns the line I and sets the entry's mark bit, and the line is marked
+for read-back as the entry retires, which keeps one entry per line.
 
 Allocation
 ~~~~~~~~~~
@@ -259,19 +295,23 @@ one mark for each response line and offers the lowest marked line that is not
 waiting for the transmit stream. When both wait for an entry, allocation
 alternates between them. One entry is allocated in a cycle, the lowest free one.
 A read-back goes into the address queue as it is allocated, and a request after
-its merge is written. The queue takes one entry a cycle, and the request goes
-first.
+its merged line is written. The queue takes one entry a cycle, and the request
+goes first.
 
-After a ``clk_core`` reset all 128 response lines are marked, which sends a
-``read_shared`` for each and drops the data. With 36 entries that is four rounds
-of about 135 cycles, and ``rx_tready`` first rises about 550 cycles after the
-start.
+When the engine starts, a sweep takes the place of the picker and reads every
+line from 0 to 255 with ``read_shared``, each entry flagged as a start-up read.
+The parser writes each header's sequence word into the line's record. A request
+line gives the last stamped sequence number and its connection, a response line
+the last forwarded number, so numbering goes on across a link reset and a
+response left in a line from before the reset never matches. When all 256 records
+are seeded the engine is ready, and ``rx_tready`` may rise. The start-up time
+measured is in the table under Size and rate.
 
 Size and rate
 ~~~~~~~~~~~~~
 
 An entry is busy for the agent's 128-cycle round trip at the port plus e cycles
-spent in the engine. For a request we count about 10.
+spent in the engine. Counted from the RTL, a request takes about 10.
 
 =============================================  ======
 stage                                          cycles
@@ -288,34 +328,43 @@ To reach one line in 4 cycles we need::
     TRACKER_ENTRIES >= (128 + e) / 4 = (128 + 10) / 4 = 34.5, rounded up to 35
 
 That rate is shared by requests and read-backs. With 32 entries we would get one
-line in 138 / 32 = 4.3 cycles. The default of 36 covers e up to 16. The
-testbench's workload run measures cycles per line against the goal of 4.0, which
-checks this count.
+line in 138 / 32 = 4.3 cycles, and with the chosen 48 the tracker allows one in
+138 / 48 = 2.9. The testbench's workload run measures cycles per line against
+the goal of 4.0, which checks this count. Run bench-1 gave these figures on the
+RTL at 48 entries.
+
+===========================================  ==========
+figure (run bench-1)                         value
+===========================================  ==========
+cycles per line in the workload (goal 4.0)   3.22
+worst snoop latency, in every run            4 cycles
+start-up, from enable to the last read       837 cycles
+===========================================  ==========
 
 Within the range from that floor to 48, the value is the one whose synthesized
-size comes nearest 50,000 cells. Our estimate before synthesis (35,000 cells at 32
-entries, about 170 cells an entry, most of it the byte masks) gives about 37,500
-at 48, and by that estimate the rule lands on 48. The tracker is then timed and
-placed at whatever size is chosen, because the snoop match in cycle 2 grows with
-it.
+size comes nearest 50,000 cells. We measured the cost of an entry with a trial
+synthesis by the RTL's own quick script (run synth-trial, not the flow's), on an
+earlier version of the RTL. It gave about 168 cells an entry, most of it the byte
+masks. The flow's synthesis of the finished RTL at 48 entries (run place-1) gives
+48,959 cells. At 168 cells an entry every size from 35 to 48 stays under 50,000,
+so ``TRACKER_ENTRIES`` is 48, the RTL's default. Our estimate before synthesis of
+about 35,000 cells at 32 entries was low.
 
-Trial synthesis
-~~~~~~~~~~~~~~~
+=========================================  ==========================  ===========
+figure                                     value                       run
+=========================================  ==========================  ===========
+cells at 16, 36 and 48 entries             33,694, 36,707 and 39,077   synth-trial
+cells per tracker entry                    about 168                   synth-trial
+chosen ``TRACKER_ENTRIES``                 48
+standard cells at 48 entries               48,959                      place-1
+flops                                      13,484                      place-1
+clock gates                                161                         place-1
+cell area after synthesis                  7,130 um2                   place-1
+=========================================  ==========================  ===========
 
-The counts come from run synth-1 in the runs table.
-
-==================================  =========
-figure                              value
-==================================  =========
-cells at 36 entries                 TBD
-cells per tracker entry             TBD
-chosen ``TRACKER_ENTRIES``          TBD
-cells at the chosen size            TBD
-cell area at the chosen size (um2)  TBD
-==================================  =========
-
-The placed slack of the snoop match at the chosen size comes from run place-1
-(TBD).
+The tracker is timed and placed at the chosen size, because the snoop match in
+cycle 2 grows with it. Placed timing is not yet closed. Run place-1 had a WNS of
+-871 ps, and the closure work is recorded in the runs folder.
 
 Line buffer
 -----------
@@ -325,37 +374,46 @@ holds bytes 8k to 8k+7 of each line. A line access addresses all eight banks wit
 the line index, and each bank carries one 64-bit slice. The macros have no write
 mask, and a partial write is a read, a byte merge and a write.
 
+All writes go through one write stage, which holds a whole line, its index, its
+tag and what the tracker does once the line is written. The stage takes a new line
+only when it is empty and no merge read is in flight. A merge reads the line,
+combines it two cycles later with a request beat or a grant's data under the byte
+mask, and loads the stage. A read-back's ``grant_s_data`` and a request beat that
+covers the whole line load the stage directly, without a read.
+
 The single port of each bank is shared in this order of priority:
 
-1. snoop reads (cycle 1 of the snoop pipeline),
+1. snoop reads of request lines (cycle 1 of the snoop pipeline),
 2. the write stage,
-3. merge reads (request merge and grant merge),
+3. grant merge reads, then request merge reads,
 4. transmit reads.
 
-All writes go through one write stage, which holds a whole line, its index and its
-origin. A read of the line that sits in the write stage takes the data from it
-rather than from the banks. Because snoop reads outrank the write stage, a run of
-snoops can keep a merged line waiting there for several cycles.
+Merge reads and direct loads wait for an empty stage, and so do transmit reads.
+Only a snoop can therefore find its line in the write stage, and it takes the
+data from there. Because snoop reads outrank the write stage, a run of snoops can
+keep a merged line waiting there for several cycles.
 
 Snoop merge
 ~~~~~~~~~~~
 
-A snoop that meets a ``grant_m_data`` not yet merged answers from the merged
-bytes. It loads its merged line into the write stage only when the stage is free
-and the grant's normal merge has not started. Otherwise it leaves the grant to its
-normal merge. Consider three snoops in consecutive cycles, each to a request line
-with a grant pending. The first loads the write stage with line A. The second
-snoop's read holds the port in the next cycle, and line A cannot be written.
-Without the rule, the third would load line B over line A and A's grant data would
-be lost.
+A snoop that meets a ``grant_m_data`` not yet merged answers from the merged bytes
+(section The bound), and its merged line never loads the write stage. The grant's
+normal merge reads the line again and always writes it. The first plan let the
+snoop hand its merged line to the write stage when the stage was free and the
+grant's merge had not started, both seen in cycle 2. The pipeline model found a
+poll and a grant arriving together, where the grant's merge read went out in the
+same cycle as the snoop's hand-over and both lines reached the write stage in
+cycle 3. The hand-over saved one bank read, and only when a snoop meets a grant
+with data, so we dropped it.
 
 Occupancy
 ~~~~~~~~~
 
-A request costs a merge read, a write and at least one poll read, and a read-back
-a write and a transmit read. That averages about 2.5 accesses a line. At one line
-in 4 cycles the port is busy about 2.5 / 4 = 62% of cycles (an estimate from this
-traffic mix). Grant merges and repeated polls add to it.
+A request costs a write, a merge read unless its beat covers the whole line, and
+at least one poll read. A read-back costs a write and a transmit read. That
+averages at most about 2.5 accesses a line. At one line in 4 cycles the port is
+busy about 2.5 / 4 = 62% of cycles (an estimate from this traffic mix). Grant
+merges and repeated polls add to it.
 
 Connection table and line records
 ---------------------------------
@@ -369,11 +427,13 @@ written since the reset is not read as data.
 
 The line records take one ``fakeram7_256x32``. Record c holds the last sequence
 number stamped for core c and its connection, and record 128 + c the last sequence
-number forwarded for core c. The request path reads and writes the request
-records, the correlator reads the request record of the core and the response
-record of the line, and writes the response record on a forward. Table commands
-from the register file use the same ports. A table command and a request on the
-same connection may be served in either order.
+number forwarded for core c. At start-up the parser writes every record from its
+line's header. The request path reads and writes the request records. The
+correlator reads the request record of the core and the response record of the
+line, and writes the response record on a match. Table commands from the register
+file use the same ports and go first, so that a command finishes within its
+bound. A table command and a request on the same connection may be served in
+either order.
 
 Memories
 --------
@@ -441,9 +501,9 @@ Resets
 passes a two-stage ``reset_synchronizer`` clocked in its domain, and the registers
 behind it reset synchronously. No flop has an asynchronous clear, and a reset
 takes effect only while its clock runs. A ``clk_core`` reset is a link reset. The
-agent drops its state for our lines with it, the adapter starts with no transmit
-credits, and the tracker drops all entries. The last section gives what each reset
-alone does.
+agent drops its state for our lines with it and discards every message that it
+ordered before the reset. The adapter starts with no transmit credits, and the
+tracker drops all entries. The last section gives what each reset alone does.
 
 ``coh_link_ready`` is low while the core domain is in reset and rises in its first
 cycle out of reset. We send the initial four snoop credits and two response
@@ -460,7 +520,7 @@ registers. Flops are swapped to scan flops after the floorplan and stitched into
 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) by location after global
 placement, balanced within one flop. The kit's scan flop (``SDFHx1_ASAP7_75t_R``
 and its sizes) has only a QN output, so data inverts along a chain. The chain
-length comes from synth-1 (TBD flops, TBD a chain).
+lengths of run place-1 are in the table under Floorplan.
 
 Budgets
 -------
@@ -500,9 +560,10 @@ uncertainty.
 
 The macro clock-to-output is 218 ps in its view, 240 ps with the 10% derate that a
 typical-only view gets. Bank outputs are therefore registered next to the banks
-(cycle 2 of the snoop pipeline), and cycle 3 carries only the source select and
-the wire to the north edge. Figures that rest on the SRAM views are estimates,
-because the views exist only at the typical corner.
+(cycle 2 of the snoop pipeline), and cycle 3 carries only the source select, the
+byte merge with a waiting grant, the answer queue's select and the wire to the
+north edge. Figures that rest on the SRAM views are estimates, because the views
+exist only at the typical corner.
 
 Pins
 ----
@@ -510,27 +571,28 @@ Pins
 Pins on the north and south edges use the vertical layers M5 and M7 (pitch 48 nm
 and 64 nm), and pins on the west edge the horizontal M4 and M6 (48 nm and 64 nm).
 
-=====  ======  =======  =====  ==============  ======================
-edge   inputs  outputs  total  tracks (est.)   pins per track (est.)
-=====  ======  =======  =====  ==============  ======================
-north  575     575      1,150  7,105           0.16
-south  587     587      1,174  7,105           0.17
-west   86      57       143    5,075           0.03
-=====  ======  =======  =====  ==============  ======================
+=====  ======  =======  =====  ======  ===============
+edge   inputs  outputs  total  tracks  pins per track
+=====  ======  =======  =====  ======  ===============
+north  575     575      1,150  7,138   0.16
+south  587     587      1,174  7,138   0.16
+west   86      57       143    5,099   0.03
+=====  ======  =======  =====  ======  ===============
 
-Tracks are counted at the estimated outline of 194.9 x 139.2 um (see Floorplan) on
-both layers of each edge. On the north edge, 1,024 of the pins are the two 512-bit
-data buses and 126 are control. On the south edge, 1,152 are data and byte enables
-and 22 are control. Even with a pin on every second M5 track and no M7, the north
-edge needs 1,150 x 0.096 = 110 um and the south edge 113 um, well under the width.
+Tracks are counted along the core of run place-1, 195.8 x 139.9 um (see Floorplan),
+on both layers of each edge. On the north edge, 1,024 of the pins are the two
+512-bit data buses and 126 are control. On the south edge, 1,152 are data and byte
+enables and 22 are control. Even with a pin on every second M5 track and no M7, the
+north edge needs 1,150 x 0.096 = 110 um and the south edge 113 um, well under the
+width.
 
 Data bits 64k to 64k+63 of each bus and their byte enables are placed over or
 under bank k, and each slice runs straight from the south pins through its bank's
-pin channel to the north pins. A slice is about 194.9 / 8 = 24.4 um wide and
+pin channel to the north pins. A slice is about 195.8 / 8 = 24.5 um wide and
 carries 128 pins on the north edge and 144 on the south. The control pins of the
 coherent port take the middle 40% of the north edge above the tracker, and the
 stream control the middle of the south edge. The densest stretch is the middle of
-the north edge, at about 6.9 pins a micron, or one pin in three M5 tracks. The
+the north edge, at about 6.8 pins a micron, or one pin in three M5 tracks. The
 west edge takes the AXI4-Lite port next to the register file, the clocks and
 resets above it, and each chain's scan ports beside the band that the chain
 covers.
@@ -543,20 +605,29 @@ utilization of cells and macros together::
 
     core area = (cell area + 7,373.5 um2) / 0.53, height = sqrt(core area / 1.4)
 
-The cell area at the chosen tracker size comes from synth-1 (TBD um2), and the
-outline is TBD until then. With the 7,000 um2 of cells estimated before synthesis,
-the core is (7,000 + 7,373.5) / 0.53 = 27,120 um2, or 194.9 x 139.2 um. The
-figures on this page that use that outline are estimates.
+The flow rounds the height up to whole row pairs (0.54 um) and the width up to
+whole sites. With the 7,130 um2 of cells that run place-1 synthesized, the core is
+(7,130 + 7,373.5) / 0.53 = 27,365 um2, and place-1 gave these figures.
+
+===============================  ============================
+figure (run place-1)             value
+===============================  ============================
+core                             195.8 x 139.9 um
+die (2.16 um margin)             200.1 x 144.2 um
+utilization at the floorplan     52.96%
+SLVT after placement             11 of 51,948 instances
+scan chains                      16 of 842 to 843 flops
+===============================  ============================
 
 The core is cut into three bands from north to south.
 
-* The north band, about 40 um, holds the coherent port registers and queues along
+* The north band, 40 um, holds the coherent port registers and queues along
   the edge, and the tracker and line state in the middle under the snoop pins.
 * The bank row holds the eight line-buffer banks in one row, as four facing pairs.
   The left bank of each pair is MY and the right one R0, and both face one pin
-  channel. The channel holds the capture, merge, bypass and write-stage registers
-  of its two slices. Pairs stand back to back.
-* The south band, about 50 um, holds the request path, the parser and the stream
+  channel. The channel holds the bank data and write-stage registers and the
+  merge logic of its two slices. Pairs stand back to back.
+* The south band, about 58 um, holds the request path, the parser and the stream
   registers along the south edge. The two connection banks and the line-record
   bank sit in the south-west corner, east of the register file column on the west
   edge.
@@ -564,13 +635,11 @@ The core is cut into three bands from north to south.
 Each macro has a 2 um halo, and macros are placed by script from the data flow,
 found by query. Each pair spans two slices, which makes its channel::
 
-    channel = 2 x slice - 2 x 16.72 - 2 x 2 = 48.7 - 37.4 = 11.3 um (estimate)
+    channel = 2 x slice - 2 x 16.72 - 2 x 2 = 49.0 - 37.4 = 11.5 um
 
-of which 7.3 um lies between the halos. The channel's two capture slices and two
-write-stage slices come to about 256 scan flops, about 93 um2 of the 307 um2
-there. If synth-1 gives much less cell area than the estimate, the outline narrows
-and the channels with it (at 6,000 um2 of cells, 5.5 um between the halos). The
-banks block M1 to M4, and the slices cross the bank row on M5 to M7.
+of which 7.5 um lies between the halos. The channel's two bank data slices and
+two write-stage slices come to about 256 scan flops, about 93 um2 of the 315 um2
+there. The banks block M1 to M4, and the slices cross the bank row on M5 to M7.
 
 Power grid
 ~~~~~~~~~~
@@ -593,15 +662,22 @@ Layers and threshold voltages
 
 Signals use M1 to M7. The router starts at M2, clock nets at M4, and M8 and M9
 carry only the grid. RVT is the base flavor, LVT and SLVT serve timing repair, and
-SLVT stays within 32% of instances. The SLVT share is known from place-1 (TBD).
+SLVT stays within 32% of instances. The share after run place-1 is in the table
+under Floorplan.
 
 Protocol models
 ---------------
 
-The line states, the tracker, the snoop pipeline and the bypass are checked in two
-Murphi models, one of the messages and one of the pipeline cycle by cycle. The
-chapter Protocol models describes them, what they leave out, and what they
-decided.
+The line states, the tracker, the snoop pipeline and the write stage are checked
+in two Murphi models, one of the messages and one of the pipeline cycle by cycle.
+The chapter Protocol models describes them, what they leave out, and what they
+decided. Their findings changed this plan in five places:
+
+* a snoop during an outstanding read-back causes no second read,
+* start-up reads every line and seeds the line records from the headers,
+* a snoop credit returns when the snoop's answer has been sent,
+* a snoop merge never loads the write stage,
+* ``own`` leaves only after the request's merged line is written.
 
 Reset of one domain
 -------------------
@@ -620,21 +696,22 @@ rules. Inside the engine, each reset alone does the following.
    * - ``rst_core_n``
      - line states (to I), tracker entries, read-back marks, queues, credits,
        pending bits, connection-valid bits, core-domain counters, the running
-       copy of ``WINDOW_BASE`` and the enable. Requests and snoops in flight are
-       lost, and the agent drops its side of them. The memories keep their
-       contents
+       flag and the running copy of ``WINDOW_BASE``. Requests and snoops in
+       flight are lost, and the agent drops its side of them. The memories keep
+       their contents
      - the register file and ``clk_cfg``, at its phase. A table command written
        during the reset gets SLVERR. With ``CONTROL.enable`` still 1 the engine
-       restarts afterwards and reads back all 128 response lines
+       restarts afterwards, reads all 256 lines again and seeds the line records
+       from them
      - ``rx_tready``, ``tx_tvalid``, ``coh_link_ready`` and all coherent valid
        and credit outputs low. A transmit beat not yet taken is withdrawn.
-       ``rx_tready`` rises again about 550 cycles after the restart
+       ``rx_tready`` rises again once the start-up reads are complete
    * - ``rst_cfg_n``
      - the register port and all registers in the map. ``HOLD_LIMIT`` returns
        to ``0x1000``. A write or read in flight on the AXI4-Lite port is lost
-     - the whole core domain on its running copy of ``WINDOW_BASE`` and the
-       enable, counters included. A table command already passed to the core
-       domain completes there and its result is lost
+     - the whole core domain on its running flag and running copy of
+       ``WINDOW_BASE``, counters included. A table command already passed to
+       the core domain completes there and its result is lost
      - AXI4-Lite ready and valid outputs low. Afterwards ``CONTROL.enable``
        reads 0 while ``STATUS.running`` reads 1
 

@@ -104,3 +104,8 @@ check-slvt: $(FLOW_OUT)/3_1_place_gp.odb
 check-no256x128: $(FLOW_OUT)/1_synth.v
 	CHECK_INPUT=$(FLOW_OUT)/1_synth.v $(FLOW_OPENROAD) checks/no_256x128.tcl
 	$(if $(wildcard $(FLOW_OUT)/*.odb),CHECK_INPUT=$(FLOW_LATEST_DB) $(FLOW_OPENROAD) checks/no_256x128.tcl)
+
+# Layout picture of the README, from the newest placed database (needs ImageMagick)
+picture: $(FLOW_OUT)/3_1_place_gp.odb
+	PICTURE_ODB=$(FLOW_LATEST_DB) PICTURE_DUMP=$(FLOW_OUT)/picture.txt $(FLOW_OPENROAD) flow/picture.tcl
+	/usr/bin/python3 flow/picture.py $(FLOW_OUT)/picture.txt doc/layout.png

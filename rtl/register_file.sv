@@ -230,9 +230,7 @@ module register_file (
         end
     end
 
-    // The register file has no scan enable port, so the test pins of its
-    // clock gates are tied low and must be joined to scan_en at scan
-    // insertion.
+    // Command fields
     clock_gate u_command_gate (
         .clock       (clk_cfg),
         .enable      (command_start | reset),

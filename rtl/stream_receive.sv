@@ -53,8 +53,6 @@ module stream_receive (
         edge_ready <= rx_tready & ~reset;
     end
 
-    // This module has no scan enable port, so the test pins of its clock
-    // gates are tied low and must be joined to scan_en at scan insertion.
     clock_gate u_edge_gate (
         .clock       (clock),
         .enable      (rx_tready | reset),

@@ -47,8 +47,6 @@ module stream_transmit (
     end
 
     // Skid slots
-    // This module has no scan enable port, so the test pins of its clock
-    // gates are tied low and must be joined to scan_en at scan insertion.
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
         logic         slot_clock;
         logic [511:0] data;
