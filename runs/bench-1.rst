@@ -12,11 +12,14 @@ worst snoop latency       4
 start-up cycles           837
 ========================  ======
 
-Before it, the bench had found four faults in earlier versions of the design,
+Before it, the bench had found three faults in earlier versions of the design,
 each against the interface specification: a response line marked for read-back
-was never read when its mark met a retiring entry, a fixed-priority picker
-starved high line numbers, start-up read only the response lines, and a snoop
-credit came back before its answer.
+was never read when its mark met a retiring entry, start-up read only the
+response lines, and a snoop credit came back before its answer. It also saw a
+read-back wait about 9,400 cycles under load, past the bench's bound of 6,000.
+The later RTL passes that run, but its read-back and transmit pickers still take
+the lowest marked line, so a bound on the wait is not proved. This stays open as
+a weakness.
 
 ``signoff run --only mutants`` on the same commit caught 25 of 30 mutants over
 all modules (85% needed) and passed the control-logic draw. The survivors sit in
