@@ -130,16 +130,19 @@ proc ports_like {block pattern} {
 
 # Data by slice, over and under the bank that holds it
 # A slice ends halfway across the gap to the next bank, whether that gap is
-# a pin channel or the halos of two banks back to back.
+# a pin channel or the halos of two banks back to back. We keep each slice
+# half a micron short of that middle, because the pin placer snaps pins to
+# tracks and could otherwise put the last pin of a slice past it.
+set slice_guard 0.5
 for {set bank 0} {$bank < 8} {incr bank} {
     set left [lindex $bank_left $bank]
     set low $core_left
     if {$bank > 0} {
-        set low [expr {([lindex $bank_left [expr {$bank - 1}]] + $bank_width + $left) / 2}]
+        set low [expr {([lindex $bank_left [expr {$bank - 1}]] + $bank_width + $left) / 2 + $slice_guard}]
     }
     set high $core_right
     if {$bank < 7} {
-        set high [expr {($left + $bank_width + [lindex $bank_left [expr {$bank + 1}]]) / 2}]
+        set high [expr {($left + $bank_width + [lindex $bank_left [expr {$bank + 1}]]) / 2 - $slice_guard}]
     }
     set first [expr {64 * $bank}]
     set last [expr {$first + 63}]

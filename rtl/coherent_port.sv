@@ -428,23 +428,22 @@ module coherent_port
     end
 
     // Counters
-    // Each event only selects the increment, so the carry chains start at
-    // the counter flops.
-    logic stray_grant;
-
-    assign stray_grant = response_port_valid & ~grant_accept;
+    // Events are registered first, so the carry chains start at flops and
+    // not behind the grant lookup.
+    logic event_snoop;
+    logic event_stray_grant;
 
     always_ff @(posedge clock) begin
         if (reset) begin
+            event_snoop <= 1'b0;
+            event_stray_grant <= 1'b0;
             count_snoops <= 32'd0;
             count_stray_grants <= 32'd0;
         end else begin
-            if (snoop_answer_valid) begin
-                count_snoops <= count_snoops + 32'd1;
-            end
-            if (stray_grant) begin
-                count_stray_grants <= count_stray_grants + 32'd1;
-            end
+            event_snoop <= snoop_answer_valid;
+            event_stray_grant <= response_port_valid & ~grant_accept;
+            count_snoops <= count_snoops + 32'(event_snoop);
+            count_stray_grants <= count_stray_grants + 32'(event_stray_grant);
         end
     end
 

@@ -15,7 +15,6 @@ module line_buffer
 
     input  logic              snoop_issue_valid,
     input  logic [7:0]        snoop_issue_index,
-    input  logic              snoop_issue_window_hit,
     output logic [511:0]      snoop_line_data,
 
     input  logic [1:0]        slot_valid,
@@ -98,7 +97,10 @@ module line_buffer
     logic [7:0] read_index;
     logic [7:0] bank_address;
 
-    assign snoop_read = snoop_issue_valid & snoop_issue_window_hit & ~snoop_issue_index[7];
+    // A snoop reads its line before the window check is known, because the
+    // 32-bit compare would sit ahead of every bank address and the port
+    // arbitration. A snoop outside the window never uses the data.
+    assign snoop_read = snoop_issue_valid & ~snoop_issue_index[7];
     assign write_now = ~snoop_read & stage_valid;
     assign loads_allowed = ~stage_valid & ~reserved;
 

@@ -2,9 +2,10 @@
 // the entries of the lines in transition. A snoop reaches stage 2 one cycle
 // after it issues, is compared with every entry, reads its line state and
 // writes the new state, all in that cycle, and its answer leaves in stage 3.
-// Grants are applied by tag in the cycle after capture, and a grant's state
-// write wins over a stage-2 snoop on the same line. The tracker also
-// allocates entries, alternating between requests and read-backs.
+// Grants are looked up by tag in the cycle after capture and write the line
+// state one cycle later, and a stage-2 snoop on the same line reads the
+// grant's state through a bypass. The tracker also allocates entries,
+// alternating between requests and read-backs.
 
 module line_tracker
   import mailbox_pkg::*;
@@ -76,12 +77,18 @@ module line_tracker
     logic [255:0][1:0]         line_state;
     logic [127:0]              readback_pending;
 
+    // Grant apply registers
+    logic       apply_valid;
+    logic [7:0] apply_index;
+    logic [1:0] apply_state;
+
     // Stage 2 registers
     logic       s2_valid;
     logic [1:0] s2_opcode;
     logic [7:0] s2_tag;
     logic [7:0] s2_index;
     logic       s2_window_hit;
+    logic [255:0] s2_line_select;
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -98,10 +105,20 @@ module line_tracker
         s2_window_hit <= snoop_issue_window_hit;
     end
 
+    // The line decode is done here in stage 1, so that stage 2 reads and
+    // writes the 256 line states through one-hot selects.
+    always_ff @(posedge clock) begin
+        for (int line = 0; line < 256; line++) begin
+            s2_line_select[line] <= (snoop_issue_index == 8'(line));
+        end
+    end
+
     // Stage 2 match and decision
     logic [ENTRIES-1:0] s2_entry_hit;
     logic               s2_any_hit;
+    logic [1:0]         s2_table_state;
     logic [1:0]         s2_state;
+    logic               s2_grant_bypass;
     logic               s2_applies;
     logic               s2_invalidate;
     logic [1:0]         s2_answer;
@@ -114,7 +131,18 @@ module line_tracker
     end
 
     assign s2_any_hit = |s2_entry_hit;
-    assign s2_state = line_state[s2_index];
+
+    always_comb begin
+        s2_table_state = LINE_I;
+        for (int line = 0; line < 256; line++) begin
+            s2_table_state = s2_table_state | (line_state[line] & {2{s2_line_select[line]}});
+        end
+    end
+
+    // A grant captured in the same cycle as this snoop writes its state at
+    // this edge, so the snoop takes the grant's state from the bypass.
+    assign s2_grant_bypass = apply_valid & (apply_index == s2_index);
+    assign s2_state = s2_grant_bypass ? apply_state : s2_table_state;
     assign s2_applies = s2_valid & s2_window_hit;
     assign s2_invalidate = (s2_opcode == OPCODE_SNOOP_INVALIDATE);
 
@@ -195,15 +223,33 @@ module line_tracker
     assign grant_state = grant_entry_readback ? LINE_S : LINE_M;
     assign grant_retire = grant_accept & ~grant_entry_readback & (grant_opcode == OPCODE_GRANT_M);
 
+    // Grant apply stage
+    // The state write of an accepted grant is registered, so the tag lookup
+    // does not reach the 256 line states in one cycle.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            apply_valid <= 1'b0;
+        end else begin
+            apply_valid <= grant_accept;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        apply_index <= grant_index;
+        apply_state <= grant_state;
+    end
+
     // Line states
+    // A stage-2 snoop on the grant's line has already seen the grant through
+    // the bypass, so its write comes last.
     for (genvar line = 0; line < 256; line++) begin : g_line
         always_ff @(posedge clock) begin
             if (reset) begin
                 line_state[line] <= LINE_I;
-            end else if (grant_accept && (grant_index == 8'(line))) begin
-                line_state[line] <= grant_state;
-            end else if (s2_applies && (s2_index == 8'(line))) begin
+            end else if (s2_applies && s2_line_select[line]) begin
                 line_state[line] <= s2_new_state;
+            end else if (apply_valid && (apply_index == 8'(line))) begin
+                line_state[line] <= apply_state;
             end
         end
     end
@@ -235,6 +281,8 @@ module line_tracker
     logic               free_valid;
     logic [5:0]         free_tag;
     logic               request_line_busy;
+    logic               request_line_held;
+    logic               request_checked;
     logic               request_wants;
     logic               readback_wants;
     logic               allocate_readback;
@@ -271,7 +319,24 @@ module line_tracker
 
     assign readback_from_sweep = running & ~sweep_done;
     assign readback_index = readback_from_sweep ? sweep_index : {1'b1, pick_core};
-    assign request_wants = allocate_request_valid & ~request_line_busy;
+
+    // The line check is registered and used one cycle later. Only this
+    // request can claim its line meanwhile, and a retire seen late costs one
+    // cycle. A request counts as checked once it was waiting in the cycle
+    // before, because the merge register never reloads while it waits.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            request_checked <= 1'b0;
+        end else begin
+            request_checked <= allocate_request_valid & ~allocate_request_grant;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        request_line_held <= request_line_busy;
+    end
+
+    assign request_wants = allocate_request_valid & request_checked & ~request_line_held;
     assign readback_wants = (readback_from_sweep | pick_valid) & ~push_sent;
 
     assign allocate_request_grant = free_valid & request_wants & (~readback_wants | ~last_was_request);

@@ -458,7 +458,6 @@ module mailbox_engine #(
         .test_enable            (scan_en),
         .snoop_issue_valid      (snoop_issue_valid),
         .snoop_issue_index      (snoop_issue_index),
-        .snoop_issue_window_hit (snoop_issue_window_hit),
         .snoop_line_data        (snoop_line_data),
         .slot_valid             (slot_valid),
         .slot_readback          (slot_readback),

@@ -310,8 +310,27 @@ module request_path (
     end
 
     // Counters
-    // Each event only selects the increment, so the carry chains start at
-    // the counter flops.
+    // Events are registered first and counted a cycle later, so the carry
+    // chains start at flops and not behind the step decisions.
+    logic event_request;
+    logic event_hold_cycle;
+    logic event_hold_drop;
+    logic event_unprogrammed_drop;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            event_request <= 1'b0;
+            event_hold_cycle <= 1'b0;
+            event_hold_drop <= 1'b0;
+            event_unprogrammed_drop <= 1'b0;
+        end else begin
+            event_request <= stamp_done;
+            event_hold_cycle <= hold_cycle;
+            event_hold_drop <= drop_held;
+            event_unprogrammed_drop <= drop_unprogrammed;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (reset) begin
             count_requests <= 32'd0;
@@ -319,18 +338,10 @@ module request_path (
             count_hold_drops <= 32'd0;
             count_unprogrammed_drops <= 32'd0;
         end else begin
-            if (stamp_done) begin
-                count_requests <= count_requests + 32'd1;
-            end
-            if (hold_cycle) begin
-                count_hold_cycles <= count_hold_cycles + 32'd1;
-            end
-            if (drop_held) begin
-                count_hold_drops <= count_hold_drops + 32'd1;
-            end
-            if (drop_unprogrammed) begin
-                count_unprogrammed_drops <= count_unprogrammed_drops + 32'd1;
-            end
+            count_requests <= count_requests + 32'(event_request);
+            count_hold_cycles <= count_hold_cycles + 32'(event_hold_cycle);
+            count_hold_drops <= count_hold_drops + 32'(event_hold_drop);
+            count_unprogrammed_drops <= count_unprogrammed_drops + 32'(event_unprogrammed_drop);
         end
     end
 

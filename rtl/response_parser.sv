@@ -142,6 +142,7 @@ module response_parser (
     logic        request_record_clock;
     logic        forwarded_returns;
     logic        line_matches;
+    logic        line_matched;
     logic        match_write;
     logic        match_done;
     logic        mismatch_done;
@@ -158,9 +159,11 @@ module response_parser (
                         & pending[core]
                         & (record_read_data[15:0] != sequence_number);
 
-    assign match_write = (forwarded_returns & line_matches) | (step == PARSE_WRITE);
+    // The checks are registered and acted on in PARSE_WRITE, so the
+    // record write and the pop never wait on the wide lookups.
+    assign match_write = (step == PARSE_WRITE) & line_matched;
     assign match_done = match_write & parser_grant;
-    assign mismatch_done = forwarded_returns & ~line_matches;
+    assign mismatch_done = (step == PARSE_WRITE) & ~line_matched;
 
     // A request line's header gives the last stamped number and its
     // connection, a response line's the last forwarded number.
@@ -192,9 +195,7 @@ module response_parser (
                     end
                 end
                 PARSE_WAIT: begin
-                    if (pop) begin
-                        step <= PARSE_READ_REQUEST;
-                    end else if (forwarded_returns) begin
+                    if (forwarded_returns) begin
                         step <= PARSE_WRITE;
                     end
                 end
@@ -207,6 +208,12 @@ module response_parser (
             if (parser_data_valid) begin
                 returns <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (forwarded_returns) begin
+            line_matched <= line_matches;
         end
     end
 
@@ -313,17 +320,21 @@ module response_parser (
     end
 
     // Counters
+    // Events are registered first, so the carry chains start at flops.
+    logic event_response;
+    logic event_mismatch_drop;
+
     always_ff @(posedge clock) begin
         if (reset) begin
+            event_response <= 1'b0;
+            event_mismatch_drop <= 1'b0;
             count_responses <= 32'd0;
             count_mismatch_drops <= 32'd0;
         end else begin
-            if (match_done) begin
-                count_responses <= count_responses + 32'd1;
-            end
-            if (mismatch_done) begin
-                count_mismatch_drops <= count_mismatch_drops + 32'd1;
-            end
+            event_response <= match_done;
+            event_mismatch_drop <= mismatch_done;
+            count_responses <= count_responses + 32'(event_response);
+            count_mismatch_drops <= count_mismatch_drops + 32'(event_mismatch_drop);
         end
     end
 
