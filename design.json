@@ -67,7 +67,9 @@
       "+test=races",
       "+test=startup",
       "+test=protocol",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=tracker",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

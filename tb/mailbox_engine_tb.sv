@@ -172,6 +172,11 @@ module mailbox_engine_tb;
   bit last_link_ready = 1'b0;
   longint occupancy_sum = 0;
   bit disturbing = 1'b0;
+  longint core_fall_cycle = -100;
+  longint own_sent = 0;
+  longint read_sent = 0;
+  longint own_behind_readbacks = 0;
+  longint read_behind_readbacks = 0;
 
   // Clock from the plusarg, and the clk_cfg phase
   initial begin
@@ -196,6 +201,7 @@ module mailbox_engine_tb;
     bit core_judged;
     bit cfg_judged;
     bit core_active;
+    bit core_settled;
 
     coherent = '0;
     coherent_drive = '0;
@@ -219,7 +225,10 @@ module mailbox_engine_tb;
                   !(cycle < 2 * RESET_REACH_CYCLES);
     cfg_judged = objects_ready && (cfg_reset_pin || cfg_reset_age > 2 * RESET_REACH_CYCLES) &&
                  !(cycle < 4 * RESET_REACH_CYCLES);
-    core_active = core_judged && core_reset_pin;
+    // A pulse on rst_core_n shorter than the synchronizer leaves the engine
+    // running for a few cycles after the models have dropped their state.
+    core_settled = cycle > core_fall_cycle + RESET_REACH_CYCLES;
+    core_active = core_judged && core_reset_pin && core_settled;
 
     if (core_judged)
       check_known_core();
@@ -256,7 +265,7 @@ module mailbox_engine_tb;
       if (coh_link_ready && !last_link_ready)
         link_ready_rise = cycle;
       last_link_ready = coh_link_ready;
-      if (rx_tready && !model.ready)
+      if (rx_tready && !model.ready && core_settled)
         bench_fail($sformatf("cycle %0d: rx_tready high before start-up has read every line", cycle));
     end
 
@@ -272,6 +281,7 @@ module mailbox_engine_tb;
       coherent.snprsp_tag = coh_snprsp_tag;
       coherent.snprsp_data = coh_snprsp_data;
       coherent.link_ready = coh_link_ready;
+      count_request_kinds();
       stream.rx_tready = rx_tready;
       stream.tx_tvalid = tx_tvalid;
       stream.tx_tdata = tx_tdata;
@@ -332,6 +342,24 @@ module mailbox_engine_tb;
     if (cycle > cycle_limit)
       bench_fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
   end
+
+  // Requests at the port by kind, also counted while eight or more response
+  // lines wait for their read-back
+  function automatic void count_request_kinds();
+    int waiting;
+    if (!coh_req_valid)
+      return;
+    waiting = 0;
+    for (int c = 0; c < 128; c++)
+      waiting += model.readback[c].due;
+    if (coh_req_opcode == OP_OWN) begin
+      own_sent++;
+      own_behind_readbacks += waiting >= 8;
+    end else begin
+      read_sent++;
+      read_behind_readbacks += waiting >= 8;
+    end
+  endfunction
 
   // Unknown control outputs. These bite in a four-state simulator only.
   function automatic void check_known_core();
@@ -434,6 +462,7 @@ module mailbox_engine_tb;
     @(negedge clk_core);
     rst_core_n = 1'b0;
     core_reset_pin = 1'b0;
+    core_fall_cycle = cycle;
     model.core_reset_assert(cycle);
     agent.link_reset_assert();
     transport.abandon_all();
@@ -610,8 +639,8 @@ module mailbox_engine_tb;
     $display("summary: %0d requests, %0d forwarded, %0d dropped, %0d snoops, %0d grants with data, most tags out %0d",
              agent.requests_seen, model.forwarded_total, model.dropped_total, agent.snoops_sent,
              model.grants_with_data, model.tags_outstanding_max);
-    $display({"races: same cycle %0d, snoop first %0d, grant first %0d, merged poll %0d, response line %0d, ",
-              "invalidate during read %0d"}, model.race_same_cycle, model.race_snoop_first, model.race_grant_first, model.race_merged_poll,
+    $display("races: same cycle %0d, snoop first %0d, grant first %0d, merged poll %0d, response line %0d, invalidate during read %0d",
+             model.race_same_cycle, model.race_snoop_first, model.race_grant_first, model.race_merged_poll,
              model.race_response_same_cycle, model.invalidate_during_read);
     if (model.round_trip_count > 0)
       $display("requests wait %0.1f cycles for their grant on average; in %0d cycles a grant waited for a credit",
@@ -885,6 +914,26 @@ module mailbox_engine_tb;
     check_register(12'hFFC);
     write_register(12'h01C, 32'hFFFF_FFFF);
     write_register(12'h0F0, 32'h1);
+
+    // Images of mapped registers at 0x100 and above, one per high address
+    // bit. Writes get SLVERR and change nothing, and reads return zero.
+    for (int b = 8; b < 12; b++) begin
+      bit [11:0] image;
+      image = 12'(1 << b);
+      write_register(image | REG_HOLD_LIMIT, 32'h0000_0ACE ^ b);
+      write_register(image | REG_TABLE_INDEX, 32'h0000_0033 ^ b);
+      write_register(image | (REG_TABLE_DATA0 + 12'h8), 32'h5EED_0000 ^ b);
+      write_register(image | REG_CONTROL, 32'h0);
+      check_register(image | REG_STATUS);
+      check_register(image | REG_WINDOW_BASE);
+      check_register(image | REG_HOLD_LIMIT);
+      check_register(image | REG_REQUESTS);
+    end
+    check_register(REG_HOLD_LIMIT);
+    check_register(REG_TABLE_INDEX);
+    check_register(REG_TABLE_DATA0 + 12'h8);
+    check_register(REG_CONTROL);
+    check_status_field(0, 1, "running");
     check_register(REG_PENDING_CLEAR);
     check_register(REG_TABLE_COMMAND);
     master.response_ready_percent = 100;
@@ -973,6 +1022,21 @@ module mailbox_engine_tb;
     if (model.stray_events != 3)
       bench_fail($sformatf("model saw %0d stray grants, expected 3", model.stray_events));
     check_counters();
+
+    // A grant of each kind for every tag while no entry waits. Entries keep
+    // their last line after they retire, and none of them may take a grant.
+    for (int t = 0; t < 64; t++) begin
+      agent.inject_grant(cycle, 2'(1 + t % 3), 6'(t), random.line());
+      agent.inject_grant(cycle, 2'(1 + (t + 1) % 3), 6'(t), random.line());
+      wait_cycles(2);
+    end
+    wait_quiet(3000);
+    if (model.stray_events != 3 + 128)
+      bench_fail($sformatf("model saw %0d stray grants, expected %0d", model.stray_events, 3 + 128));
+    check_counters();
+    for (int k = 0; k < 256; k++)
+      agent.inject_snoop(cycle, k, SNOOP_CURRENT, 0);
+    wait_quiet(3000);
 
     // Connection rewrite while its core is pending
     cores.deaf[3] = 1;
@@ -1263,6 +1327,38 @@ module mailbox_engine_tb;
     stop_traffic();
   endtask
 
+  // Every line index in snoops outside the window, which must change
+  // nothing, so snoop_current then finds each line as it was. Last, each
+  // line gets snoop_invalidate and snoop_current in consecutive cycles, and
+  // the second must see the state that the first left.
+  task automatic snoop_sweeps();
+    longint since;
+    snoop_record_t first;
+    snoop_record_t second;
+    for (int k = 0; k < 256; k++) begin
+      agent.inject_outside_snoop(cycle, {model.window ^ 32'h8, 8'(k)}, k % 3 == 2 ? SNOOP_DATA : SNOOP_INVALIDATE);
+      wait_cycles(1);
+    end
+    wait_quiet(2000);
+    for (int k = 0; k < 256; k++) begin
+      since = cycle;
+      agent.inject_snoop(cycle, k, SNOOP_CURRENT, 0);
+      `WAIT_UNTIL(answer_index(k, since, 0) >= 0, 100, $sformatf("snoop_current to line %0d", k))
+    end
+    wait_quiet(2000);
+    for (int k = 0; k < 256; k++) begin
+      since = cycle;
+      agent.inject_snoop(cycle, k, SNOOP_INVALIDATE, 0);
+      agent.inject_snoop(cycle, k, SNOOP_CURRENT, 1);
+      `WAIT_UNTIL(answer_index(k, since, 1) >= 0, 100, $sformatf("snoop pair to line %0d", k))
+      first = answer_of(k, since, 0, "snoop_invalidate of a pair");
+      second = answer_of(k, since, 1, "snoop_current of a pair");
+      if (second.arrival != first.arrival + 1)
+        bench_fail($sformatf("the snoops to line %0d arrived in cycles %0d and %0d", k, first.arrival,
+                             second.arrival));
+    end
+  endtask
+
   // Start-up from power-up with the agent ready before the engine leaves
   // reset. Snoops and core writes meet the start-up reads, the records are
   // read back against the line headers, every line must be S, and the first
@@ -1321,6 +1417,12 @@ module mailbox_engine_tb;
         bench_fail($sformatf("first response of core %0d forwarded %0d times", c, model.forwards_for_core[c]));
     end
     check_counters();
+
+    // No line is I now, so every snoop below can change a state
+    for (int k = 0; k < 256; k++)
+      if (k < 128 ? model.state[k] == LINE_I : model.readback[k - 128].state != LINE_S)
+        bench_fail($sformatf("line %0d is I before the snoop sweeps", k));
+    snoop_sweeps();
   endtask
 
   // Directed cases from the protocol models, each on the request line of
@@ -1609,6 +1711,154 @@ module mailbox_engine_tb;
       bench_fail("too few snoops met the request on a line held M");
   endtask
 
+  // The tracker full of requests, then full of read-backs and requests
+  // together. The first part leaves 40 request lines as the last lines that
+  // entries 0 to 39 held, and asks for the same lines again once all of
+  // them are free, so a line that an entry held before must not block it.
+  // In the second part cores store to their response lines in bursts, so
+  // that read-backs wait for entries, other caches take request lines so
+  // that most own are answered grant_m_data, and connections are read by
+  // command while the request path looks them up.
+  task automatic test_tracker();
+    int cores_used[40];
+    longint window_start;
+    longint own_before;
+    longint read_before;
+    int commands;
+    int stamps_before;
+    bring_up(32'h0003_3300);
+    program_connections(128);
+    transport.ready_percent = 100;
+    foreach (cores_used[k])
+      cores_used[k] = core_for(k);
+
+    // Forty requests in flight at once, seen by cores that do not answer
+    agent.request_latency = 400;
+    foreach (cores_used[k]) begin
+      cores.deaf[cores_used[k]] = 1;
+      transport.send_request(k);
+    end
+    `WAIT_UNTIL(model.tags_outstanding == 40, 1000, "forty requests in flight")
+    agent.request_latency = 64;
+    foreach (cores_used[k])
+      wait_until_core_saw(cores_used[k], 0, 3000);
+    `WAIT_UNTIL(model.quiet() && agent.idle(), 3000, "the grants of the forty requests")
+
+    // Software clears every pending core, and each core is asked again
+    foreach (cores_used[k]) begin
+      write_register(REG_PENDING_CLEAR, cores_used[k]);
+      transport.core_busy[cores_used[k]] = 0;
+      cores.deaf[cores_used[k]] = 0;
+    end
+    foreach (cores_used[k])
+      transport.send_request(k);
+    `WAIT_UNTIL(transport.idle(), 4000, "second requests of the forty cores")
+    wait_quiet(3000);
+    foreach (cores_used[k])
+      if (model.stamp_count[cores_used[k]] != 2 || model.forwards_for_core[cores_used[k]] != 1)
+        bench_fail($sformatf("core %0d: %0d requests stamped and %0d forwarded, expected 2 and 1", cores_used[k],
+                             model.stamp_count[cores_used[k]], model.forwards_for_core[cores_used[k]]));
+
+    // Read-backs and requests compete for entries
+    start_traffic();
+    wait_cycles(1500);
+    agent.request_latency = 200;
+    fork
+      begin
+        repeat (6) begin
+          for (int k = 0; k < 64; k++) begin
+            int line;
+            line = 128 + random.below(128);
+            if (agent.directory[line] == LINE_S)
+              agent.core_write(line, '0, '0);
+          end
+          repeat (200) begin
+            int core;
+            wait_cycles(4);
+            core = random.below(128);
+            if (!transport.core_busy[core] && agent.directory[core] != LINE_I)
+              agent.inject_snoop(cycle, core, SNOOP_INVALIDATE, 0);
+          end
+        end
+      end
+      begin
+        wait_cycles(500);
+        window_start = cycle;
+        own_before = own_sent;
+        read_before = read_sent;
+        own_behind_readbacks = 0;
+        read_behind_readbacks = 0;
+        stamps_before = model.counters[COUNT_REQUESTS];
+        wait_cycles(5000);
+        $display("cycles %0d to %0d: %0d own and %0d read_shared sent, %0d requests accepted", window_start, cycle,
+                 own_sent - own_before, read_sent - read_before, model.counters[COUNT_REQUESTS] - stamps_before);
+        $display("while read-backs waited: %0d own and %0d read_shared", own_behind_readbacks, read_behind_readbacks);
+
+        // Allocation alternates when both kinds wait. The request path is
+        // not always ready when an entry frees, so we ask for one own in
+        // four requests rather than one in two.
+        if (read_behind_readbacks < 100)
+          bench_fail($sformatf("only %0d read_shared were sent while read-backs waited", read_behind_readbacks));
+        if (3 * own_behind_readbacks < read_behind_readbacks)
+          bench_fail($sformatf("requests starved behind read-backs: %0d own and %0d read_shared", own_behind_readbacks,
+                               read_behind_readbacks));
+      end
+      begin
+        commands = 0;
+        wait_cycles(200);
+        repeat (60) begin
+          int connection;
+          connection = random.below(128);
+          write_register(REG_TABLE_INDEX, connection);
+          write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_READ);
+          for (int k = 0; k < 4; k++)
+            check_register(REG_TABLE_DATA0 + 12'(4 * k));
+          commands++;
+        end
+      end
+    join
+    agent.request_latency = 64;
+    stop_traffic();
+    $display("%0d connection reads during traffic, %0d grants with data, most tags out %0d", commands,
+             model.grants_with_data, model.tags_outstanding_max);
+  endtask
+
+  // rst_core_n low for a single cycle while responses leave back to back.
+  // A reset that short still clears the queues, so nothing from before it
+  // may leave afterwards. The pulse falls at another point of the transmit
+  // burst in each round, counted from the fourth beat.
+  task automatic test_reset_pulse();
+    int forwarded;
+    longint beats;
+    bring_up(32'h0005_0500);
+    transport.ready_percent = 100;
+    for (int round = 0; round < 6; round++) begin
+      program_connections(16);
+      transport.stall_until = cycle + 100000;
+      forwarded = model.forwarded_total;
+      for (int k = 0; k < 16; k++)
+        transport.send_request(k);
+      `WAIT_UNTIL(model.forwarded_total >= forwarded + 12, 3000, "responses held by the transmit stream")
+      wait_cycles(20);
+      transport.stall_until = cycle;
+      beats = transport.beats_transmitted;
+      `WAIT_UNTIL(transport.beats_transmitted >= beats + 4, 100, "the transmit burst")
+      wait_cycles(round);
+      core_reset_begin();
+      core_reset_end();
+      `WAIT_UNTIL(model.ready, 3000, "start-up after the reset pulse")
+      check_startup_time();
+      wait_quiet(3000);
+    end
+    program_connections(16);
+    for (int k = 0; k < 16; k++)
+      transport.send_request(k);
+    wait_quiet(3000);
+    for (int k = 0; k < 16; k++)
+      if (model.forwards_for_core[core_for(k)] != 1)
+        bench_fail($sformatf("core %0d was not answered once after the last reset pulse", core_for(k)));
+  endtask
+
   // Everything at once, with random back-pressure and credits
   task automatic test_mixed();
     bring_up(32'h0000_3C00 ^ (32'(random.next()) & 32'hFFFF_FF00));
@@ -1657,6 +1907,8 @@ module mailbox_engine_tb;
       "startup": test_startup();
       "protocol": test_protocol();
       "mixed": test_mixed();
+      "tracker": test_tracker();
+      "reset_pulse": test_reset_pulse();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
