@@ -107,7 +107,9 @@ First review
    * - R12
      - Every window-hit snoop read the banks, responses too.
      - medium
-     - The cycle-1 read is issued only for request lines.
+     - The cycle-1 read is issued only for snoops whose index names a request
+       line. It starts before the window check is known, so a snoop outside the
+       window costs one unused read.
      - snoop latency figure over all runs. Bank occupancy is not visible at the
        ports and is not measured by the bench.
 

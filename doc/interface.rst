@@ -307,7 +307,8 @@ Reset and start-up
 ------------------
 
 Both resets are asynchronous at the pin and pass a two-stage synchronizer in their
-own domain. Every register behind them resets synchronously. While a domain is in
+own domain. A low level that the synchronizer samples, even for one cycle, resets
+the whole domain. Every register behind them resets synchronously. While a domain is in
 reset its ports accept nothing.
 
 ``rst_core_n`` is a link reset. The agent drops its state for the engine's lines
@@ -333,7 +334,8 @@ not yet running. It then loads its copy of ``WINDOW_BASE``, sets ``STATUS.runnin
 response-line record (its sequence number, taken as already forwarded). So
 numbering goes on across a link reset, and a response left in a line from before
 the reset never matches. When all 256 reads are complete, ``STATUS.ready`` rises
-and ``rx_tready`` may rise, about 1,100 cycles after the start. Every line is then
+and ``rx_tready`` may rise, about 850 cycles after the start with 48 tracker
+entries. Every line is then
 S. An enable bit that is
 still 1 after a ``clk_core`` reset restarts the engine with no new write.
 Connections must be written again after a ``clk_core`` reset.
@@ -433,6 +435,8 @@ connection write while its core is pending         SLVERR, entry unchanged
 table command and a request on one connection      order free; the request sees the entry
                                                    either before or after the command
 requests of different cores                        complete in any order
+response lines marked for read-back together       read lowest line first, so under a
+                                                   sustained overload a high line waits
 responses of different cores                       leave in any order
 snoops to different lines                          answered in arrival order
 =================================================  ========================================

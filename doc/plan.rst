@@ -196,8 +196,9 @@ the port register, with no queue in front of it.
 cycle  work
 =====  ===================================================================
 0      snoop at the pins, captured in the north port register at the end
-1      window check and line decode. For a window hit on a request line,
-       the line buffer read is issued with top priority
+1      window check and a one-hot line decode, registered. For an index that
+       names a request line, the line buffer read is issued with top priority
+       before the window check is known
 2      match against all tracker entries, state read, decision and state
        update in this one cycle. The source of the answer's data is chosen.
        The banks return the data, which is registered next to the banks
@@ -208,17 +209,22 @@ cycle  work
 =====  ===================================================================
 
 Response lines are not answered with data, and their snoops do not read the banks.
+A snoop outside the window whose index names a request line costs one unused read,
+which keeps the 32-bit window compare off the bank address.
 Cycle 2 is where the design is tightest. The snoop's line index fans out to all
 entry comparators, and the match, the 256-way state read and the update of the
 state and of the matching entry all close within the cycle, because the next snoop
 to the same line can be in cycle 2 one cycle later. The tracker is placed right
 under the snoop pins to keep that loop short.
 
-A grant is applied in the cycle after its capture. So a grant and a snoop for one
-line that arrive in the same cycle reach the state table one cycle apart, grant
-first. A snoop that arrived one cycle before the grant meets it in the same cycle
-of the state table. It is answered from the old state, and the grant's state write
-wins, as if the snoop had reached the line while the grant was outstanding.
+A grant is accepted in the cycle after its capture and written into the state
+table a cycle later. A snoop in cycle 2 on the same line takes the accepted grant's
+state through a bypass, so a grant and a snoop for one line that arrive in the
+same cycle are still applied grant first. A snoop that arrived one cycle before
+the grant is answered from the old state, and the grant's state write wins, as if
+the snoop had reached the line while the grant was outstanding. The extra register
+was added to meet the clock (run place-2). The pipeline model still has the grant
+written in the cycle after capture, so this bypass rests on the bench alone.
 
 The bound
 ~~~~~~~~~
