@@ -30,6 +30,16 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - model-1
+   * - synth-trial
+     - (RTL of 16:50)
+     - synthesis only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - synth-trial
    * - bench-1
      - 8344dbf
      - RTL bench, 10 runs
@@ -50,3 +60,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - 7,130 (synthesis)
      - place-1
+   * - place-2
+     - f44a6ae
+     - detailed placement with setup repair
+     - -9.8
+     - -0.019
+     - +38
+     - --
+     - --
+     - 7,951 (synthesis)
+     - place-2

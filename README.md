@@ -12,36 +12,42 @@ banks and one 256x32 line-record bank; no 256x128).
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run place-1: the eight line-buffer banks
+The picture shows the placed design of run place-2: the eight line-buffer banks
 in four facing pairs across the middle, the connection and line-record banks in
 the south-west corner, the coherent port (red pins) on the north edge, the
 streams (blue) on the south edge and the register port, clocks and scan (green)
 on the west edge. Cells are coloured by unit (tracker red, coherent port orange,
-streams cyan, line buffer green).
+streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement are in place and run at full size.
-Placed timing does not meet the clock yet, and the clock tree, routing, GDS and
-the full sign-off run are still to come.
+constraints and the flow through placement are in place and run at full size,
+and placed timing at the slow corner is within 10 ps of the clock. The clock
+tree, routing, GDS, power and IR analysis and the full sign-off run are still
+to come, so most targets below are not yet measured.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 48,959 after synthesis | place-1, 011cac2 |
-| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | place-1, 011cac2 |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | WNS -871 ps after placement | place-1, 011cac2 |
-| hold (FF) | no violation | +39 ps at SS before the clock tree; FF not yet run | place-1 |
-| outline | 1.4 to 1, 53% starting utilization | 195.8 x 139.9 um core, 52.96% | place-1 |
-| SLVT share | at most 32% of instances | 11 of 51,948 (0.02%) | place-1 |
-| snoop to data response | at most 6 cycles | 4 cycles, worst over all bench runs | bench-1, 8344dbf |
-| sustained rate | at most 4.0 cycles per line | 3.22 | bench-1, 8344dbf |
-| scan | 16 chains, full scan | 16 chains of 842 to 843 flops | place-1 |
+| standard cells | about 50,000 | 53,234 after synthesis (48 tracker entries) | place-2, f44a6ae |
+| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | place-2, f44a6ae |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | WNS -9.8 ps, TNS -0.019 ns after placement, ideal clocks | place-2, f44a6ae |
+| hold | no violation at FF | +38 ps at SS with ideal clocks; FF not yet run | place-2 |
+| clk_cfg, scan shift | 425 MHz, 100 MHz | in the SDC; timed only with ideal clocks so far | place-2 |
+| outline | 1.4 to 1, 53% starting utilization | 202.6 x 144.7 um core, 52.77% | place-2 |
+| SLVT share | at most 32% of instances | 206 of 55,506 (0.4%) | place-2 |
+| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | `make test`, 1b7a287 |
+| sustained rate | at most 4.0 cycles per line | 3.63 | `make test`, 1b7a287 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test` (signoff `--only mutants`), 1b7a287 |
+| scan | 16 chains, full scan | 16 chains of 994 to 995 flops, stitched, not yet simulated | place-2 |
 | static IR drop | within 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
 
-The runs table and a record of each run are in `runs/`. What is still open stands
-in `signoff/pending`.
+The runs table and a record of each run are in `runs/`. Known weaknesses: the
+read-back and transmit pickers take the lowest marked line, so under a sustained
+overload a high line can wait without bound; the grant bypass added for timing is
+covered by the bench but not by the pipeline model; by the plan's sizing rule the
+tracker should now shrink towards 35 entries, which is still to be redone.
 
 ## Layout of the repository
 
