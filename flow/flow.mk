@@ -109,3 +109,8 @@ check-no256x128: $(FLOW_OUT)/1_synth.v
 picture: $(FLOW_OUT)/3_1_place_gp.odb
 	PICTURE_ODB=$(FLOW_LATEST_DB) PICTURE_DUMP=$(FLOW_OUT)/picture.txt $(FLOW_OPENROAD) flow/picture.tcl
 	/usr/bin/python3 flow/picture.py $(FLOW_OUT)/picture.txt doc/layout.png
+
+# Slack of the placed design at the fast corner (hold) and the slow one
+place-corners: $(FLOW_OUT)/3_place.odb
+	$(FLOW_ENV) CORNER=FF $(FLOW_OPENROAD) flow/report_corner.tcl
+	$(FLOW_ENV) CORNER=SS $(FLOW_OPENROAD) flow/report_corner.tcl

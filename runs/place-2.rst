@@ -10,15 +10,16 @@ synthesis, floorplan, timing-driven global placement, scan swap and stitching,
 =============================  ==================  ==================
 figure                         place-1             place-2
 =============================  ==================  ==================
-standard cells (synthesis)     48,959              53,234
-flops                          13,484              15,910
-core                           195.8 x 139.9 um    202.6 x 144.7 um
-utilization at the floorplan   52.96%              52.77%
+standard cells (synthesis)     48,959              52,708
+flops                          13,484              15,835
+core                           195.8 x 139.9 um    201.9 x 144.2 um
+utilization at the floorplan   52.96%              52.9%
 WNS at SS, func                -871 ps             -9.8 ps
 TNS at SS, func                -1,071 ns           -0.019 ns
 hold at SS, ideal clocks       +39 ps              +38 ps
+hold at FF, ideal clocks       --                  -4.0 ps
 SLVT instances                 11 of 51,948        206 of 55,506 (0.4%)
-scan chains                    842 to 843 flops    994 to 995 flops
+scan chains                    842 to 843 flops    989 to 990 flops
 =============================  ==================  ==================
 
 The tool's own lines::
@@ -37,13 +38,16 @@ keeps SLVT at 0.4% of instances. The worst paths left are the snoop answer
 queue's slot state into the line buffer's stage data, the grant tag into the
 read-back marks, and one counter's own add. All are within 10 ps.
 
-Not checked in this run: the fast corner, hold with a clock tree, and the shift
-mode, which the flow only reaches after the clock tree. The placement still puts
+``make place-corners`` (flow/report_corner.tcl) timed the same database at the
+fast corner: setup +226 ps, hold -3.96 ps, on the line buffer's write data into
+the banks (``u_line_buffer.stage_data[57]`` to ``u_bank0.u_macro/wd_in[57]``).
+Hold is repaired after the clock tree, which the flow does not have yet. Not
+checked in this run: hold with a clock tree, and the shift mode. The placement still puts
 part of the tracker's read-back marks in the south-east, next to the response
 parser (see the layout picture), which a later run should look at.
 
-Size: the timing changes grew the design to 53,234 cells. By the plan's rule
+Size: the timing changes grew the design to 52,708 cells. By the plan's rule
 (nearest 50,000 cells between 35 and 48 entries) the tracker would now be smaller
 than 48 entries; at about 168 cells an entry (synth-trial), 35 entries would give
-about 51,000. The tracker stays at 48 in this run, and the choice is to be
+about 50,500. The tracker stays at 48 in this run, and the choice is to be
 redone at the next synthesis.

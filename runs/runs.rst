@@ -68,5 +68,5 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - +38
      - --
      - --
-     - 7,951 (synthesis)
+     - 7,876 (synthesis)
      - place-2

@@ -17,5 +17,5 @@ That is about 168 cells an entry, close to the plan's 170. The engine's own cycl
 per entry, counted from the RTL, are about 10, so the rate needs at least
 ceil(138 / 4) = 35 entries. Every size up to 48 stayed under 50,000 cells, so 48
 was chosen as the nearest. The flow's synthesis of the later RTL gave 48,959 cells
-(place-1) and 53,234 (place-2) at 48 entries, so the script and the RTL versions
-differ by about 10,000 to 14,000 cells, and the choice is to be redone.
+(place-1) and 52,708 (place-2) at 48 entries, so the script and the RTL versions
+differ by about 10,000 to 13,600 cells, and the choice is to be redone.

@@ -29,17 +29,17 @@ to come, so most targets below are not yet measured.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 53,234 after synthesis (48 tracker entries) | place-2, f44a6ae |
+| standard cells | about 50,000 | 52,708 after synthesis (48 tracker entries) | place-2, f44a6ae |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | place-2, f44a6ae |
 | clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | WNS -9.8 ps, TNS -0.019 ns after placement, ideal clocks | place-2, f44a6ae |
-| hold | no violation at FF | +38 ps at SS with ideal clocks; FF not yet run | place-2 |
+| hold | no violation at FF | -4.0 ps at FF with ideal clocks (bank write data), before hold repair | place-2 |
 | clk_cfg, scan shift | 425 MHz, 100 MHz | in the SDC; timed only with ideal clocks so far | place-2 |
-| outline | 1.4 to 1, 53% starting utilization | 202.6 x 144.7 um core, 52.77% | place-2 |
+| outline | 1.4 to 1, 53% starting utilization | 201.9 x 144.2 um core, 52.9% | place-2 |
 | SLVT share | at most 32% of instances | 206 of 55,506 (0.4%) | place-2 |
 | snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | `make test`, 1b7a287 |
 | sustained rate | at most 4.0 cycles per line | 3.63 | `make test`, 1b7a287 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test` (signoff `--only mutants`), 1b7a287 |
-| scan | 16 chains, full scan | 16 chains of 994 to 995 flops, stitched, not yet simulated | place-2 |
+| scan | 16 chains, full scan | 16 chains of 989 to 990 flops, stitched, not yet simulated | place-2 |
 | static IR drop | within 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
 
@@ -61,7 +61,7 @@ tracker should now shrink towards 35 entries, which is still to be redone.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `checks/` | the project's own physical checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits (no pending list yet: no whole sign-off run has been made) |
 | `doc/` | design plan, interface specification, design review, protocol models |
 | `runs/` | runs table and records |
 
