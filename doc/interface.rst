@@ -334,7 +334,7 @@ not yet running. It then loads its copy of ``WINDOW_BASE``, sets ``STATUS.runnin
 response-line record (its sequence number, taken as already forwarded). So
 numbering goes on across a link reset, and a response left in a line from before
 the reset never matches. When all 256 reads are complete, ``STATUS.ready`` rises
-and ``rx_tready`` may rise, about 850 cycles after the start with 48 tracker
+and ``rx_tready`` may rise, about 1,100 cycles after the start with 36 tracker
 entries. Every line is then
 S. An enable bit that is
 still 1 after a ``clk_core`` reset restarts the engine with no new write.

@@ -334,39 +334,29 @@ To reach one line in 4 cycles we need::
     TRACKER_ENTRIES >= (128 + e) / 4 = (128 + 10) / 4 = 34.5, rounded up to 35
 
 That rate is shared by requests and read-backs. With 32 entries we would get one
-line in 138 / 32 = 4.3 cycles, and with the chosen 48 the tracker allows one in
-138 / 48 = 2.9. The testbench's workload run measures cycles per line against
-the goal of 4.0, which checks this count. Run bench-1 gave these figures on the
-RTL at 48 entries.
-
-===========================================  ==========
-figure (run bench-1)                         value
-===========================================  ==========
-cycles per line in the workload (goal 4.0)   3.22
-worst snoop latency, in every run            4 cycles
-start-up, from enable to the last read       837 cycles
-===========================================  ==========
+line in 138 / 32 = 4.3 cycles, and with the chosen 36 the tracker allows one in
+138 / 36 = 3.8. The testbench's workload run measures cycles per line against
+the goal of 4.0, which checks this count.
 
 Within the range from that floor to 48, the value is the one whose synthesized
-size comes nearest 50,000 cells. We measured the cost of an entry with a trial
-synthesis by the RTL's own quick script (run synth-trial, not the flow's), on an
-earlier version of the RTL. It gave about 168 cells an entry, most of it the byte
-masks. The flow's synthesis of the finished RTL at 48 entries (run place-1) gives
-48,959 cells. At 168 cells an entry every size from 35 to 48 stays under 50,000,
-so ``TRACKER_ENTRIES`` is 48, the RTL's default. Our estimate before synthesis of
-about 35,000 cells at 32 entries was low.
+size comes nearest 50,000 cells. The flow's synthesis (``make synth``) of the
+finished RTL gave 52,708 cells at 48 entries (run place-2), and trial syntheses
+by the same script at 35 and 36 entries gave 49,763 and 50,054, about 227 cells an
+entry. So ``TRACKER_ENTRIES`` is 36, the RTL's default. The bench at each size
+(``signoff run --only bench``) gave these figures.
 
-=========================================  ==========================  ===========
-figure                                     value                       run
-=========================================  ==========================  ===========
-cells at 16, 36 and 48 entries             33,694, 36,707 and 39,077   synth-trial
-cells per tracker entry                    about 168                   synth-trial
-chosen ``TRACKER_ENTRIES``                 48
-standard cells at 48 entries               48,959                      place-1
-flops                                      13,484                      place-1
-clock gates                                161                         place-1
-cell area after synthesis                  7,130 um2                   place-1
-=========================================  ==========================  ===========
+===========================================  ========  ========  ========
+figure (run tracker-size)                    48        36        35
+===========================================  ========  ========  ========
+standard cells after synthesis               52,708    50,054    49,763
+cycles per line in the workload (goal 4.0)   3.63      3.88      3.97
+worst snoop latency, in every run            4         4         4
+start-up, from enable to the last read       837       1,075     1,093
+===========================================  ========  ========  ========
+
+At 35 entries the workload comes within 1% of the goal, which leaves no margin
+for the measurement window. Our estimate before synthesis of about 35,000 cells
+at 32 entries was low.
 
 The tracker is timed and placed at the chosen size, because the snoop match in
 cycle 2 grows with it. Placed timing is not yet closed. Run place-1 had a WNS of

@@ -9,7 +9,7 @@
 module coherent_port
   import mailbox_pkg::*;
 #(
-    parameter int TRACKER_ENTRIES = 48
+    parameter int TRACKER_ENTRIES = 36
 ) (
     input  logic                 clock,
     input  logic                 reset,

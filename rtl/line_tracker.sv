@@ -10,7 +10,7 @@
 module line_tracker
   import mailbox_pkg::*;
 #(
-    parameter int TRACKER_ENTRIES = 48
+    parameter int TRACKER_ENTRIES = 36
 ) (
     input  logic         clock,
     input  logic         reset,

@@ -1,7 +1,7 @@
 // Mailbox engine between the NIC transport and one coherent host link
 
 module mailbox_engine #(
-    parameter int TRACKER_ENTRIES = 48
+    parameter int TRACKER_ENTRIES = 36
 ) (
     input  logic         clk_core,
     input  logic         clk_cfg_en,

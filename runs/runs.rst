@@ -70,3 +70,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - 7,876 (synthesis)
      - place-2
+   * - tracker-size
+     - d70f33f
+     - synthesis and bench at 35 and 36 entries
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tracker-size

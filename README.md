@@ -29,7 +29,7 @@ to come, so most targets below are not yet measured.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 52,708 after synthesis (48 tracker entries) | place-2, f44a6ae |
+| standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries) | tracker-size, d70f33f |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | place-2, f44a6ae |
 | clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | WNS -9.8 ps, TNS -0.019 ns after placement, ideal clocks | place-2, f44a6ae |
 | hold | no violation at FF | -4.0 ps at FF with ideal clocks (bank write data), before hold repair | place-2 |
@@ -37,7 +37,7 @@ to come, so most targets below are not yet measured.
 | outline | 1.4 to 1, 53% starting utilization | 201.9 x 144.2 um core, 52.9% | place-2 |
 | SLVT share | at most 32% of instances | 206 of 55,506 (0.4%) | place-2 |
 | snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | `make test`, 1b7a287 |
-| sustained rate | at most 4.0 cycles per line | 3.63 | `make test`, 1b7a287 |
+| sustained rate | at most 4.0 cycles per line | 3.88 | tracker-size (bench at 36 entries) |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test` (signoff `--only mutants`), 1b7a287 |
 | scan | 16 chains, full scan | 16 chains of 989 to 990 flops, stitched, not yet simulated | place-2 |
 | static IR drop | within 3% per rail | not yet run | |
@@ -46,8 +46,7 @@ to come, so most targets below are not yet measured.
 The runs table and a record of each run are in `runs/`. Known weaknesses: the
 read-back and transmit pickers take the lowest marked line, so under a sustained
 overload a high line can wait without bound; the grant bypass added for timing is
-covered by the bench but not by the pipeline model; by the plan's sizing rule the
-tracker should now shrink towards 35 entries, which is still to be redone.
+covered by the bench but not by the pipeline model.
 
 ## Layout of the repository
 
