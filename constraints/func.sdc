@@ -38,6 +38,18 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # takes the scan multiplexers and the gates' test enables out of every path.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs of the flops
+# With scan_en held low every scan flop takes D, so nothing that a register
+# launches reaches another through SI in this mode. The kit's scan flop times
+# SI whatever SE is, so those checks are removed here and kept in shift mode.
+# checks/scan_enable.tcl proves that every SE pin follows scan_en through
+# buffers alone. Paths from scan_in keep their checks. Before the flops are
+# swapped there is no SI pin to name.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+    set_false_path -from [all_registers] -to $scan_inputs
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_inputs]

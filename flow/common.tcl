@@ -4,9 +4,17 @@ set design mailbox_engine
 set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
-# Slow corner
-foreach lib [concat $libs(SS) $macro_libs] {
-    read_liberty $lib
+# Corners
+# Placement works at the slow corner alone. The stages from the clock tree on
+# set corners to {SS FF} first, so that hold is repaired where it binds.
+if {![info exists corners]} {
+    set corners SS
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat $libs($corner) $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Weak sizes are barred from repair, as in synthesis

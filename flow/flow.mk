@@ -31,7 +31,7 @@ FLOW_DATABASES = $(wildcard $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_OUT)/3_place.odb
 FLOW_LATEST_DB = $(firstword $(if $(FLOW_DATABASES),$(shell ls -t $(FLOW_DATABASES))) $(FLOW_OUT)/3_1_place_gp.odb)
 
 .PHONY: setup synth floorplan place cts route finish ci-flow
-.PHONY: check-floorplan check-cells check-slvt check-no256x128
+.PHONY: check-floorplan check-cells check-slvt check-no256x128 check-scan-enable
 
 setup: $(FLOW_PLATFORM)
 synth: $(FLOW_OUT)/1_synth.v
@@ -39,7 +39,7 @@ floorplan: $(FLOW_OUT)/2_floorplan.odb
 place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
-finish: $(FLOW_OUT)/6_final.odb
+finish: $(FLOW_OUT)/6_final.gds
 
 # Platform
 $(FLOW_PLATFORM): $(FLOW_STAMPS)/platform.md5
@@ -72,15 +72,49 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 	  { rm -f $(FLOW_OUT)/3_1_place_gp.odb; $(MAKE) $(FLOW_OUT)/3_1_place_gp.odb; }
 	set -o pipefail; $(FLOW_ENV) PLACE_STEP=detail $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 
-# Clock tree, routing and finishing
-$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
-	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+# Clock tree, routing, ECO and finishing
+FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
+FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/port_skew.tcl flow/shift_hold.tcl constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_route = flow/route.tcl $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_finish = flow/finish.tcl flow/stream.tcl $(FLOW_LAYOUT_COMMON)
 
-$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
+.PHONY: eco gds clock-reports
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(FLOW_STAMPS)/cts.md5
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+	set -o pipefail; $(FLOW_ENV) SHIFT_IN=$(FLOW_OUT)/4_2_cts_func.odb SHIFT_OUT=$@ \
+	  $(FLOW_OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_3_shift_hold.log
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_STAMPS)/route.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/finish.tcl $(FLOW_COMMON)
+# The routed database's parasitics come from a session of their own, because
+# extraction drops the router's patches from the database in memory.
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb $(FLOW_STAMPS)/eco.md5
+	set -o pipefail; $(FLOW_ENV) EXTRACT_DB=$(FLOW_OUT)/5_route.odb EXTRACT_SPEF=$(FLOW_OUT)/5_route.spef \
+	  $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_extract.log
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco.log
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb $(FLOW_STAMPS)/finish.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_finish.log
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
+	set -o pipefail; $(FLOW_ENV) tclsh flow/stream.tcl 2>&1 | tee $(FLOW_LOGS)/6_stream.log
+
+eco: $(FLOW_OUT)/5_3_eco.odb
+gds: $(FLOW_OUT)/6_final.gds
+
+# Insertion delay and skew at the port registers and the banks, one corner a
+# session, on the tree with placement parasitics and on the final layout
+clock-reports: $(FLOW_OUT)/6_final.odb
+	for corner in SS FF; do \
+	  $(FLOW_ENV) CORNER=$$corner CLOCK_DB=$(FLOW_OUT)/4_cts.odb \
+	    $(FLOW_OPENROAD) flow/clock_report.tcl > $(FLOW_OUT)/4_cts_clock_$$corner.rpt || exit 1; \
+	  $(FLOW_ENV) CORNER=$$corner CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_SPEF=$(FLOW_OUT)/6_final.spef \
+	    $(FLOW_OPENROAD) flow/clock_report.tcl > $(FLOW_OUT)/6_final_clock_$$corner.rpt || exit 1; \
+	done
+	grep -h "clock_report\|registers" $(FLOW_OUT)/4_cts_clock_*.rpt $(FLOW_OUT)/6_final_clock_*.rpt
 
 # CI: synthesis, floorplan and global placement at full size. The placement
 # step stops on an unconstrained endpoint, an unmatched constraint, a bad
@@ -104,6 +138,9 @@ check-slvt: $(FLOW_OUT)/3_1_place_gp.odb
 check-no256x128: $(FLOW_OUT)/1_synth.v
 	CHECK_INPUT=$(FLOW_OUT)/1_synth.v $(FLOW_OPENROAD) checks/no_256x128.tcl
 	$(if $(wildcard $(FLOW_OUT)/*.odb),CHECK_INPUT=$(FLOW_LATEST_DB) $(FLOW_OPENROAD) checks/no_256x128.tcl)
+
+check-scan-enable: $(FLOW_OUT)/6_final.odb
+	CHECK_INPUT=$(FLOW_OUT)/6_final.odb $(FLOW_OPENROAD) checks/scan_enable.tcl
 
 # Layout picture of the README, from the newest placed database (needs ImageMagick)
 picture: $(FLOW_OUT)/3_1_place_gp.odb

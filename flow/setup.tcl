@@ -80,6 +80,29 @@ puts $handle "set_layer_rc -layer M8 -resistance 0.01"
 puts $handle "set_layer_rc -layer M9 -resistance 0.01"
 close $handle
 file copy $kit/openRoad/make_tracks.tcl $out/tracks.tcl
+file copy $kit/rcx_patterns.rules $out/rcx_patterns.rules
+
+# Layout technology for the GDS
+# The kit's .lyt names its LEF from the flow's folder. The copy names every
+# LEF by its full path, or the DEF's vias and cells would be lost with only a
+# warning.
+set handle [open $kit/KLayout/asap7.lyt]
+set lyt [read $handle]
+close $handle
+set lef_list {}
+foreach lef [concat [list $out/lef/asap7_tech_1x_201209.lef] $cell_lefs $macro_lefs] {
+    append lef_list "<lef-files>$lef</lef-files>"
+}
+if {![regsub {<lef-files>[^<]*</lef-files>} $lyt $lef_list lyt]} {
+    error "setup: no lef-files entry in the kit's asap7.lyt"
+}
+set handle [open $out/asap7.lyt w]
+puts -nonewline $handle $lyt
+close $handle
+set gds_files {}
+foreach flavor $flavors {
+    lappend gds_files $kit/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
 
 # Settings read by every stage
 set handle [open $out/platform.tcl w]
@@ -95,6 +118,9 @@ foreach corner $corners {
 }
 puts $handle "set rc_script $out/rc.tcl"
 puts $handle "set tracks_script $out/tracks.tcl"
+puts $handle "set rcx_rules $out/rcx_patterns.rules"
+puts $handle "set lyt $out/asap7.lyt"
+puts $handle "set gds_files [list $gds_files]"
 close $handle
 
 puts "platform: [llength $macros] macros, [llength $libs(SS)] Liberty files a corner, in $out"

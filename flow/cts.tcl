@@ -1,0 +1,64 @@
+# Clock tree, timing repair at both corners
+set corners {SS FF}
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] layout_settings.tcl]
+
+read_db $out/3_place.odb
+read_constraints $::env(SDC_FILE)
+source [file join [file dirname [info script]] supplies.tcl]
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires
+# The platform's clock estimate (51 ohm/um) is the thin layers'. The tree is
+# routed on M4 to M7, and M5's 19 ohm/um is the one that the router gives it.
+set_wire_rc -clock -layer M5
+
+# Tree
+# The tree builder finds no clk_core path through the divided clock's
+# registers (CTS-0179) and then put 29 delay buffers ahead of the divider's
+# gate, 500 ps of skew against clk_core. Without clk_cfg the divider is one
+# more clock gate of clk_core, and its registers are balanced with the rest.
+# The constraints are read again in full once the tree is built.
+delete_generated_clock [get_clocks clk_cfg]
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -repair_clock_nets
+write_db $out/4_1_cts_tree.odb
+
+# Constraints on the built tree
+# Port delays now count from the registers' mean arrival, so the SDC is read
+# again with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_cts -out_file $out/4_cts_tree.rpt
+source [file join [file dirname [info script]] port_skew.tcl]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# Repair
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+set report $out/4_cts_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_cell_usage -verbose -file $out/4_cts_cells.rpt
+
+write_db $out/4_2_cts_func.odb

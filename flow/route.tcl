@@ -1,0 +1,44 @@
+# Global and detailed routing
+set corners {SS FF}
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] layout_settings.tcl]
+
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congestion.rpt -verbose
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set report $out/5_1_grt_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_db $out/5_1_grt.odb
+write_guides $out/5_1_route.guide
+
+# Detailed route
+detailed_route -output_drc $out/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+write_db $out/5_route.odb
