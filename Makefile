@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 export TMPDIR := /tmp
 
-.PHONY: all test bench mutants fourstate early own-checks signoff clean
+.PHONY: all test bench mutants coverage fourstate early own-checks layout-checks signoff clean
 
 all: test
 
@@ -22,6 +22,9 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
+
 fourstate:
 	tests/fourstate.sh
 
@@ -30,11 +33,16 @@ early: build/$(DESIGN)/3_place.odb
 
 # The project's own checks of the targets that sign-off does not measure
 own-checks: fourstate check-no256x128 check-slvt check-cells check-floorplan
+layout-checks: check-scan-enable scan-shift clock-reports
 
-# Full sign-off from a clean checkout: every stage, then the command and the project's own scripts
+# Full sign-off from a clean checkout: every stage, then the command, which
+# renews runs/signoff.csv, and the project's own scripts. The own checks run
+# whatever the verdict, and the target fails if any part failed.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k own-checks layout-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff-*

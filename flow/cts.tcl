@@ -1,5 +1,5 @@
-# Clock tree, timing repair at both corners
-set corners {SS FF}
+# Clock tree and setup repair at the slow corner
+set corners SS
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
@@ -15,6 +15,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform's clock estimate (51 ohm/um) is the thin layers'. The tree is
 # routed on M4 to M7, and M5's 19 ohm/um is the one that the router gives it.
 set_wire_rc -clock -layer M5
+
+# Clock gates
+# Each gate drives the root buffer of its own tree. An ICGx1 output slowed to
+# 150 ps of slew once that wire grew in repair, so every gate gets the x3 size.
+set block [ord::get_db_block]
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $strong_gate
+    }
+}
 
 # Tree
 # The tree builder finds no clk_core path through the divided clock's
@@ -41,9 +52,19 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # Repair
+# Case analysis holds scan_en, and the resizer leaves a constant net alone, so
+# its 15,000 loads were still on the port's buffer. The net is repaired with
+# the case analysis lifted, once the tree is built so that the clock nets are
+# left to it.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# Repair moves cells and loads the tree's nets, so the port registers are
+# checked once more.
+estimate_parasitics -placement
+source [file join [file dirname [info script]] port_skew.tcl]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -61,4 +82,4 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_cell_usage -verbose -file $out/4_cts_cells.rpt
 
-write_db $out/4_2_cts_func.odb
+write_db $out/4_2_cts_setup.odb

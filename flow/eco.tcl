@@ -1,27 +1,25 @@
-# Timing ECO on the routed database, with extracted parasitics
-set corners {SS FF}
+# Timing ECO on the routed database, one corner and mode a session
+# ECO_STEP is hold or setup. Parasitics come from flow/extract.tcl, because
+# extraction drops the router's patches from the database in memory.
+set corners $::env(ECO_CORNER)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
 
-read_db $out/5_route.odb
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_constraints $::env(ECO_SDC)
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
+set step $::env(ECO_STEP)
 
-# Parasitics
-# Extraction drops the router's patches from the database, so the routed
-# database's parasitics come from a session of their own (flow/extract.tcl).
-read_spef $out/5_route.spef
-
-set report $out/5_3_eco.rpt
-puts "eco: before repair"
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
+puts "eco: $step at $corners, before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Cells as routed
 set routed {}
@@ -30,11 +28,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Only new and resized cells may move, so every routed cell is locked around
-# the legalizer.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-repair_timing -setup -skip_pin_swap -setup_margin 0
+if {$step eq "hold"} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+} else {
+    repair_timing -setup -skip_pin_swap -setup_margin 0
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -46,6 +45,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells"
 
+# Only new and resized cells may move, so every routed cell is locked around
+# the legalizer.
 if {[llength $changed]} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -61,7 +62,7 @@ if {[llength $changed]} {
     check_placement -verbose
     global_connect
 
-    # Rerouted nets
+    # Nets of the changed cells are routed again.
     set nets {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -75,19 +76,9 @@ if {[llength $changed]} {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    detailed_route -output_drc $out/5_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -output_drc $::env(ECO_OUT).drc.rpt \
         -droute_end_iter 64 -verbose 1
 } else {
     global_route -end_incremental
 }
-write_db $out/5_3_eco.odb
-
-# Slack after the round
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/5_3_eco.spef
-read_spef $out/5_3_eco.spef
-puts "eco: after repair"
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
+write_db $::env(ECO_OUT)

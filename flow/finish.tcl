@@ -1,5 +1,5 @@
-# Fill, final database, netlist, parasitics and reports
-set corners {SS FF}
+# Fill, final database, netlist, parasitics and slow-corner reports
+set corners SS
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
@@ -39,10 +39,8 @@ report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
-foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
-}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_cell_usage -verbose -file $out/6_final_cells.rpt
 utl::redirectFileBegin $out/6_final_area.rpt

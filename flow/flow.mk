@@ -74,27 +74,42 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 
 # Clock tree, routing, ECO and finishing
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
-FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/port_skew.tcl flow/shift_hold.tcl constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
-FLOW_STAGE_INPUTS_route = flow/route.tcl $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/port_skew.tcl flow/hold.tcl constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_route = flow/detail_route.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_finish = flow/finish.tcl flow/stream.tcl $(FLOW_LAYOUT_COMMON)
 
-.PHONY: eco gds clock-reports
+.PHONY: global-route eco gds clock-reports
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(FLOW_STAMPS)/cts.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
-	set -o pipefail; $(FLOW_ENV) SHIFT_IN=$(FLOW_OUT)/4_2_cts_func.odb SHIFT_OUT=$@ \
-	  $(FLOW_OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_3_shift_hold.log
+	set -o pipefail; $(FLOW_ENV) HOLD_IN=$(FLOW_OUT)/4_2_cts_setup.odb HOLD_OUT=$(FLOW_OUT)/4_3_cts_hold.odb \
+	  HOLD_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_3_hold_func.log
+	set -o pipefail; $(FLOW_ENV) HOLD_IN=$(FLOW_OUT)/4_3_cts_hold.odb HOLD_OUT=$@ \
+	  HOLD_SDC=constraints/shift.sdc $(FLOW_OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_hold_shift.log
 
-$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_STAMPS)/route.md5
-	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_STAMPS)/global_route.md5
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
 
-# The routed database's parasitics come from a session of their own, because
-# extraction drops the router's patches from the database in memory.
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
+	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_detail_route.log
+
+# Hold at the fast corner, then setup at the slow one. The routed database's
+# parasitics come from a session of their own before each step.
+FLOW_EXTRACT = $(FLOW_ENV) EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(FLOW_OPENROAD) flow/extract.tcl
+FLOW_ECO = $(FLOW_ENV) ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) ECO_STEP=$(5) \
+	ECO_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/eco.tcl
+
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb $(FLOW_STAMPS)/eco.md5
-	set -o pipefail; $(FLOW_ENV) EXTRACT_DB=$(FLOW_OUT)/5_route.odb EXTRACT_SPEF=$(FLOW_OUT)/5_route.spef \
-	  $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_extract.log
-	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco.log
+	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef) \
+	  2>&1 | tee $(FLOW_LOGS)/5_3_extract.log
+	set -o pipefail; $(call FLOW_ECO,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef,$(FLOW_OUT)/5_3_1_eco_hold.odb,FF,hold) \
+	  2>&1 | tee $(FLOW_LOGS)/5_3_1_eco_hold.log
+	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_3_1_eco_hold.odb,$(FLOW_OUT)/5_3_1_eco_hold.spef) \
+	  2>&1 | tee $(FLOW_LOGS)/5_3_2_extract.log
+	set -o pipefail; $(call FLOW_ECO,$(FLOW_OUT)/5_3_1_eco_hold.odb,$(FLOW_OUT)/5_3_1_eco_hold.spef,$@,SS,setup) \
+	  2>&1 | tee $(FLOW_LOGS)/5_3_3_eco_setup.log
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb $(FLOW_STAMPS)/finish.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_finish.log
@@ -102,8 +117,29 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb $(FLOW_STAMPS)/finish.md5
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
 	set -o pipefail; $(FLOW_ENV) tclsh flow/stream.tcl 2>&1 | tee $(FLOW_LOGS)/6_stream.log
 
+global-route: $(FLOW_OUT)/5_1_grt.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 gds: $(FLOW_OUT)/6_final.gds
+
+# Views for chip integration
+FLOW_VIEW_CORNERS := SS TT FF
+FLOW_VIEWS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_OUT)/views/mailbox_engine_$(corner).lib)
+
+$(FLOW_OUT)/views/mailbox_engine_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl
+	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/7_view_$*.log
+
+.PHONY: views handoff
+views: $(FLOW_VIEWS)
+
+handoff: $(FLOW_OUT)/6_final.gds $(FLOW_VIEWS)
+	mkdir -p $(FLOW_OUT)/handoff
+	cp $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/handoff/mailbox_engine.gds
+	cp $(FLOW_OUT)/6_final.lef $(FLOW_OUT)/handoff/mailbox_engine.lef
+	cp $(FLOW_OUT)/6_final.v $(FLOW_OUT)/handoff/mailbox_engine.v
+	cp $(FLOW_OUT)/6_final_pg.v $(FLOW_OUT)/handoff/mailbox_engine_pg.v
+	cp $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/handoff/mailbox_engine.spef
+	cp $(FLOW_VIEWS) $(FLOW_OUT)/handoff/
+	cp $(FLOW_OUT)/views/mailbox_engine_*.sdc $(FLOW_OUT)/handoff/
 
 # Insertion delay and skew at the port registers and the banks, one corner a
 # session, on the tree with placement parasitics and on the final layout
@@ -138,6 +174,15 @@ check-slvt: $(FLOW_OUT)/3_1_place_gp.odb
 check-no256x128: $(FLOW_OUT)/1_synth.v
 	CHECK_INPUT=$(FLOW_OUT)/1_synth.v $(FLOW_OPENROAD) checks/no_256x128.tcl
 	$(if $(wildcard $(FLOW_OUT)/*.odb),CHECK_INPUT=$(FLOW_LATEST_DB) $(FLOW_OPENROAD) checks/no_256x128.tcl)
+
+# Scan shift simulation through every chain of the final layout, and the
+# check's own test on broken copies of a database
+.PHONY: scan-shift scan-shift-self-test
+scan-shift: $(FLOW_OUT)/6_final.odb
+	tests/scan_shift.sh $(FLOW_OUT)/6_final.odb
+
+scan-shift-self-test: $(FLOW_OUT)/3_place.odb
+	tests/scan_shift.sh --self-test $(FLOW_OUT)/3_place.odb
 
 check-scan-enable: $(FLOW_OUT)/6_final.odb
 	CHECK_INPUT=$(FLOW_OUT)/6_final.odb $(FLOW_OPENROAD) checks/scan_enable.tcl

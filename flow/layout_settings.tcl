@@ -9,9 +9,9 @@ set cts_cluster_diameter 40
 
 # Port registers
 # Sign-off holds them within 30 ps of their mean. Those beyond 20 ps move to
-# a leaf within 10 ps of the mean and 25 um of the register.
+# a leaf within 10 ps of the mean and 80 um of the register or its gate.
 set port_skew_band 20.0
-set port_skew_reach 25.0
+set port_skew_reach 80.0
 
 # Repair margins (ps)
 set setup_margin 5

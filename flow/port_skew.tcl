@@ -1,14 +1,23 @@
 # Port registers onto leaves near their mean arrival
 # Sourced by cts.tcl once the tree is built and the constraints are read
-# again. The tree leaves a few port registers outside the band around the
-# port registers' mean arrival. Each of those moves to the nearest leaf of
-# its own gate's tree whose registers arrive near the mean, so that no
-# register changes its gate.
+# again. The tree leaves some port registers outside the band around the
+# port registers' mean arrival. A free register moves to a leaf of the main
+# tree that arrives near the mean. A register behind a clock gate cannot
+# change its gate, so the gate itself moves to a leaf that shifts its whole
+# group by the group's mean miss.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc clock_arrival {pin} {
     return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+proc mean_of {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / [llength $values]}]
 }
 
 # Tree root above a clock net, through the tree's own buffers
@@ -33,68 +42,59 @@ foreach port [all_inputs -no_clocks] {
         lappend inputs $port
     }
 }
-set outputs [all_outputs]
 set port_pins {}
 foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     set cell [get_cells -of_objects $pin]
     if {[string match SDFH* [get_property $cell ref_name]]} {
-        dict set port_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
+        dict set port_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     }
 }
-foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
         dict set port_pins [get_full_name $cell] $pin
     }
 }
 
-# Mean arrival for each clock
-set times {}
-dict for {name pin} $port_pins {
-    dict lappend times [get_full_name [get_property $pin clocks]] [clock_arrival $pin]
+# Clock pins of the tree's sinks, by the net that clocks them
+set sinks {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
+    dict lappend sinks [[sta::sta_to_db_net [get_nets -of_objects $pin]] getId] $pin
 }
-set means {}
-dict for {clock values} $times {
-    set sum 0.0
-    foreach value $values {
-        set sum [expr {$sum + $value}]
+set gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict lappend sinks [[sta::sta_to_db_net $net] getId] $pin
+    set output [[sta::sta_to_db_inst $cell] findITerm GCLK]
+    if {[$output getNet] ne "NULL"} {
+        dict set gates [[$output getNet] getName] $pin
     }
-    dict set means $clock [expr {$sum / [llength $values]}]
-    puts [format "port_skew: %s, %d port registers, mean %.1f, from %.1f to %.1f" $clock [llength $values] \
-        [dict get $means $clock] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Leaves: nets of the tree that clock registers, with their arrival
-set seen {}
+# Leaves of each tree, with the arrival at their first sink
 set leaves {}
-foreach pin [all_registers -clock_pins] {
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
+foreach net [$block getNets] {
+    if {![dict exists $sinks [$net getId]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} continue
     lassign [[$driver getInst] getLocation] x y
-    dict lappend leaves [[tree_root $net] getName] [list $net [clock_arrival $pin] $x $y]
+    set time [clock_arrival [lindex [dict get $sinks [$net getId]] 0]]
+    dict lappend leaves [[tree_root $net] getName] [list $net $time $x $y]
 }
 
-# Moves
-set band $port_skew_band
-set moved 0
-set left 0
-dict for {name pin} $port_pins {
-    set clock [get_full_name [get_property $pin clocks]]
-    set mean [dict get $means $clock]
-    set time [clock_arrival $pin]
-    if {abs($time - $mean) <= $band} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set root [[tree_root [$iterm getNet]] getName]
-    lassign [[$iterm getInst] getLocation] x y
+# The nearest leaf of a tree that arrives within the tolerance of a time
+proc nearest_leaf {root time x y} {
+    global leaves dbu port_skew_band port_skew_reach
     set best ""
     set best_distance 0
-    foreach leaf [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
+    if {![dict exists $leaves $root]} {
+        return ""
+    }
+    foreach leaf [dict get $leaves $root] {
         lassign $leaf net leaf_time leaf_x leaf_y
-        if {abs($leaf_time - $mean) > $band / 2.0} continue
+        if {abs($leaf_time - $time) > $port_skew_band / 2.0} continue
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$distance > $port_skew_reach} continue
         if {$best eq "" || $distance < $best_distance} {
@@ -102,13 +102,69 @@ dict for {name pin} $port_pins {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        puts [format "port_skew: %s at %.1f has no leaf near the mean" $name $time]
+    return $best
+}
+
+proc move_sink {pin net miss} {
+    set iterm [sta::sta_to_db_pin $pin]
+    puts [format "port_skew: %s, %+.1f ps, from %s to %s" [get_full_name $pin] $miss \
+        [[$iterm getNet] getName] [$net getName]]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Misses against each clock's mean
+set times {}
+dict for {name pin} $port_pins {
+    dict lappend times [get_full_name [get_property $pin clocks]] [clock_arrival $pin]
+}
+set means {}
+dict for {clock values} $times {
+    dict set means $clock [mean_of $values]
+    puts [format "port_skew: %s, %d port registers, mean %.1f, from %.1f to %.1f" $clock [llength $values] \
+        [dict get $means $clock] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set free {}
+set group_misses {}
+dict for {name pin} $port_pins {
+    set miss [expr {[clock_arrival $pin] - [dict get $means [get_full_name [get_property $pin clocks]]]}]
+    set root [[tree_root [[sta::sta_to_db_pin $pin] getNet]] getName]
+    if {[dict exists $gates $root]} {
+        dict lappend group_misses $root $miss
+    } elseif {abs($miss) > $port_skew_band} {
+        lappend free [list $pin $root $miss]
+    }
+}
+
+# Moves
+set moved 0
+set left 0
+foreach entry $free {
+    lassign $entry pin root miss
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set leaf [nearest_leaf $root [expr {[clock_arrival $pin] - $miss}] $x $y]
+    if {$leaf eq ""} {
+        puts [format "port_skew: %s misses by %.1f, no leaf" [get_full_name $pin] $miss]
         incr left
         continue
     }
-    $iterm disconnect
-    $iterm connect $best
+    move_sink $pin $leaf $miss
     incr moved
 }
-puts "port_skew: $moved port registers moved, $left left outside $band ps"
+dict for {root misses} $group_misses {
+    set miss [mean_of $misses]
+    if {abs($miss) <= $port_skew_band} continue
+    set pin [dict get $gates $root]
+    set gate_root [[tree_root [[sta::sta_to_db_pin $pin] getNet]] getName]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set leaf [nearest_leaf $gate_root [expr {[clock_arrival $pin] - $miss}] $x $y]
+    if {$leaf eq ""} {
+        puts [format "port_skew: gate %s, %d port registers, misses by %.1f, no leaf" \
+            [get_full_name $pin] [llength $misses] $miss]
+        incr left
+        continue
+    }
+    move_sink $pin $leaf $miss
+    incr moved
+}
+puts "port_skew: $moved registers and gates moved, $left left outside $port_skew_band ps"

@@ -1,5 +1,5 @@
-# Global and detailed routing
-set corners {SS FF}
+# Global routing, with setup repair at the slow corner
+set corners SS
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
@@ -19,7 +19,6 @@ global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congest
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect
@@ -37,8 +36,3 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_db $out/5_1_grt.odb
 write_guides $out/5_1_route.guide
-
-# Detailed route
-detailed_route -output_drc $out/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -verbose 1
-write_db $out/5_route.odb
