@@ -518,6 +518,33 @@ placement, balanced within one flop. The kit's scan flop (``SDFHx1_ASAP7_75t_R``
 and its sizes) has only a QN output, so data inverts along a chain. The chain
 lengths of run place-1 are in the table under Floorplan.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the ``clk_core`` pin on the west edge with
+``BUFx12f_ASAP7_75t_L`` at every level, in sink clusters of up to 20 registers
+within 40 um. We estimate its wires with M5's resistance (19 ohm/um) rather than
+the platform's default for clock nets (51 ohm/um), because the tree is routed on
+M4 to M7. LVT gives a shorter insertion delay than RVT and leaves the SLVT share
+to timing repair.
+
+Every register group behind a ``clock_gate``, each SRAM macro included, hangs on
+the register tree through its gate, so the banks are balanced with their
+capture registers. The tree builder finds no ``clk_core`` path through the
+generated clock ``clk_cfg`` and then misjudged the whole branch, so the tree is
+built with ``clk_cfg`` removed and the divider gate treated as one more clock
+gate. The constraints are then read again in full.
+
+The port budgets count from the mean clock arrival at the port registers, and
+sign-off holds those registers within 30 ps of their mean. After the tree is
+built, and again after setup repair, a port register more than 20 ps from the
+mean is moved to a nearby leaf that arrives near it, at most three to a leaf in
+each pass. A register behind a clock gate cannot leave its gate, so the gate
+itself moves to another leaf within 30 um, which shifts its whole group. A gate
+moved further slowed its own output, which drives the root of its subtree. The insertion delay and skew at the port registers and
+the banks are reported by ``make clock-reports``, one corner a session. The
+figures are in the chapter Implementation.
+
 Budgets
 -------
 

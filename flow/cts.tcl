@@ -16,17 +16,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # routed on M4 to M7, and M5's 19 ohm/um is the one that the router gives it.
 set_wire_rc -clock -layer M5
 
-# Clock gates
-# Each gate drives the root buffer of its own tree. An ICGx1 output slowed to
-# 150 ps of slew once that wire grew in repair, so every gate gets the x3 size.
-set block [ord::get_db_block]
-set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-        $inst swapMaster $strong_gate
-    }
-}
-
 # Tree
 # The tree builder finds no clk_core path through the divided clock's
 # registers (CTS-0179) and then put 29 delay buffers ahead of the divider's

@@ -9,9 +9,13 @@ set cts_cluster_diameter 40
 
 # Port registers
 # Sign-off holds them within 30 ps of their mean. Those beyond 20 ps move to
-# a leaf within 10 ps of the mean and 80 um of the register or its gate.
+# a leaf within 10 ps of the mean, at most three to a leaf in each pass. A
+# register may go 80 um, and a clock gate only 30 um, because its weak output
+# drives the root of its own tree and a long input wire slowed it.
 set port_skew_band 20.0
 set port_skew_reach 80.0
+set port_skew_gate_reach 30.0
+set port_skew_loads 3
 
 # Repair margins (ps)
 set setup_margin 5

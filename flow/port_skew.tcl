@@ -85,8 +85,8 @@ foreach net [$block getNets] {
 }
 
 # The nearest leaf of a tree that arrives within the tolerance of a time
-proc nearest_leaf {root time x y} {
-    global leaves dbu port_skew_band port_skew_reach
+proc nearest_leaf {root time x y reach} {
+    global leaves dbu port_skew_band port_skew_loads added
     set best ""
     set best_distance 0
     if {![dict exists $leaves $root]} {
@@ -95,8 +95,9 @@ proc nearest_leaf {root time x y} {
     foreach leaf [dict get $leaves $root] {
         lassign $leaf net leaf_time leaf_x leaf_y
         if {abs($leaf_time - $time) > $port_skew_band / 2.0} continue
+        if {[dict exists $added [$net getId]] && [dict get $added [$net getId]] >= $port_skew_loads} continue
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-        if {$distance > $port_skew_reach} continue
+        if {$distance > $reach} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -106,6 +107,8 @@ proc nearest_leaf {root time x y} {
 }
 
 proc move_sink {pin net miss} {
+    global added
+    dict incr added [$net getId]
     set iterm [sta::sta_to_db_pin $pin]
     puts [format "port_skew: %s, %+.1f ps, from %s to %s" [get_full_name $pin] $miss \
         [[$iterm getNet] getName] [$net getName]]
@@ -137,12 +140,14 @@ dict for {name pin} $port_pins {
 }
 
 # Moves
+# A leaf takes only a few new sinks, since each one slows all of its own.
+set added {}
 set moved 0
 set left 0
 foreach entry $free {
     lassign $entry pin root miss
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set leaf [nearest_leaf $root [expr {[clock_arrival $pin] - $miss}] $x $y]
+    set leaf [nearest_leaf $root [expr {[clock_arrival $pin] - $miss}] $x $y $port_skew_reach]
     if {$leaf eq ""} {
         puts [format "port_skew: %s misses by %.1f, no leaf" [get_full_name $pin] $miss]
         incr left
@@ -157,7 +162,7 @@ dict for {root misses} $group_misses {
     set pin [dict get $gates $root]
     set gate_root [[tree_root [[sta::sta_to_db_pin $pin] getNet]] getName]
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set leaf [nearest_leaf $gate_root [expr {[clock_arrival $pin] - $miss}] $x $y]
+    set leaf [nearest_leaf $gate_root [expr {[clock_arrival $pin] - $miss}] $x $y $port_skew_gate_reach]
     if {$leaf eq ""} {
         puts [format "port_skew: gate %s, %d port registers, misses by %.1f, no leaf" \
             [get_full_name $pin] [llength $misses] $miss]
