@@ -3,10 +3,14 @@ include = "signoff/mailbox_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D flow_out=FOLDER judges a trial build
+[vars]
+flow_out = "build/mailbox_engine"
+
 [files]
-synth = "build/mailbox_engine/1_synth.v"
-odb = "build/mailbox_engine/6_final.odb"
-gds = "build/mailbox_engine/6_final.gds"
+synth = "$flow_out/1_synth.v"
+odb = "$flow_out/6_final.odb"
+gds = "$flow_out/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -59,3 +63,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.4704]
 output_ns = [0.0, 0.4704]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "command_port"
+text = ["if (connection_grant) begin", "if (record_grant) begin"]
+reason = "both tables give a command the port in the cycle it asks, ahead of every other user, so a command step never waits for its grant"

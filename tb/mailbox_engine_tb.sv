@@ -1712,15 +1712,26 @@ module mailbox_engine_tb;
   endtask
 
   // The tracker full of requests, then full of read-backs and requests
-  // together. The first part leaves 40 request lines as the last lines that
-  // entries 0 to 39 held, and asks for the same lines again once all of
+  // together. The first part sends requests for 64 cores, more than the
+  // tracker holds at any accepted size, so that the tracker fills and the
+  // rest wait for entries. It asks for the same lines again once all of
   // them are free, so a line that an entry held before must not block it.
+  // Entries are taken lowest first, so the second round asks for the line
+  // of entry (tag) 0 first, then that of entry 1, and so on, and each entry
+  // is still free with its old line when that line is asked for.
   // In the second part cores store to their response lines in bursts, so
   // that read-backs wait for entries, other caches take request lines so
-  // that most own are answered grant_m_data, and connections are read by
-  // command while the request path looks them up.
+  // that most own are answered grant_m_data, connections are read by
+  // command while the request path looks them up, and the line records of
+  // a few idle cores are written and read while the parser reads records.
   task automatic test_tracker();
-    int cores_used[40];
+    int cores_used[64];
+    int idle_cores[4] = '{5, 44, 83, 122};
+    int in_flight;
+    int waiting;
+    longint first_round;
+    int connection_of_core[128];
+    bit asked[64];
     longint window_start;
     longint own_before;
     longint read_before;
@@ -1732,27 +1743,61 @@ module mailbox_engine_tb;
     foreach (cores_used[k])
       cores_used[k] = core_for(k);
 
-    // Forty requests in flight at once, seen by cores that do not answer
-    agent.request_latency = 400;
+    // Other caches take the lines first, so that every grant carries data
+    // and each entry retires through the write stage while waiting requests
+    // take the entries that free.
+    foreach (cores_used[k])
+      agent.other_cache_write(cores_used[k], random.line(), random.next());
+    wait_quiet(2000);
+
+    // Requests seen by cores that do not answer. The grants are held back
+    // until the number in flight has stopped rising, which is the tracker
+    // size, since no read-back is due. The accepted sizes are 16 to 48.
+    agent.request_latency = 800;
+    first_round = cycle;
     foreach (cores_used[k]) begin
       cores.deaf[cores_used[k]] = 1;
       transport.send_request(k);
     end
-    `WAIT_UNTIL(model.tags_outstanding == 40, 1000, "forty requests in flight")
+    `WAIT_UNTIL(model.tags_outstanding >= 16, 1000, "sixteen requests in flight")
+    in_flight = 0;
+    while (model.tags_outstanding != in_flight) begin
+      in_flight = model.tags_outstanding;
+      wait_cycles(60);
+    end
+    waiting = transport.send_queue.size() + transport.driving;
+    for (int c = 0; c < 128; c++)
+      waiting += model.own_due[c];
+    $display("cycle %0d: tracker full with %0d requests in flight, %0d waiting", cycle, in_flight, waiting);
+    if (in_flight < 16 || in_flight > 48 || in_flight + waiting != $size(cores_used))
+      bench_fail($sformatf("the tracker filled at %0d requests with %0d waiting, of %0d", in_flight, waiting,
+                           $size(cores_used)));
     agent.request_latency = 64;
     foreach (cores_used[k])
       wait_until_core_saw(cores_used[k], 0, 3000);
-    `WAIT_UNTIL(model.quiet() && agent.idle(), 3000, "the grants of the forty requests")
+    `WAIT_UNTIL(model.quiet() && agent.idle(), 3000, "the grants of the first requests")
 
-    // Software clears every pending core, and each core is asked again
+    // Software clears every pending core, and each core is asked again in
+    // the order of the tags that last carried its line
     foreach (cores_used[k]) begin
       write_register(REG_PENDING_CLEAR, cores_used[k]);
       transport.core_busy[cores_used[k]] = 0;
       cores.deaf[cores_used[k]] = 0;
+      connection_of_core[cores_used[k]] = k;
+      asked[k] = 0;
     end
-    foreach (cores_used[k])
-      transport.send_request(k);
-    `WAIT_UNTIL(transport.idle(), 4000, "second requests of the forty cores")
+    for (int t = 0; t < 64; t++)
+      if (model.tag_request_cycle[t] >= first_round) begin
+        int k;
+        k = connection_of_core[model.tag_line[t][6:0]];
+        if (!asked[k])
+          transport.send_request(k);
+        asked[k] = 1;
+      end
+    foreach (asked[k])
+      if (!asked[k])
+        transport.send_request(k);
+    `WAIT_UNTIL(transport.idle(), 4000, "second requests of the same cores")
     wait_quiet(3000);
     foreach (cores_used[k])
       if (model.stamp_count[cores_used[k]] != 2 || model.forwards_for_core[cores_used[k]] != 1)
@@ -1760,6 +1805,8 @@ module mailbox_engine_tb;
                              model.stamp_count[cores_used[k]], model.forwards_for_core[cores_used[k]]));
 
     // Read-backs and requests compete for entries
+    foreach (idle_cores[k])
+      transport.core_allowed[idle_cores[k]] = 0;
     start_traffic();
     wait_cycles(1500);
     agent.request_latency = 200;
@@ -1806,20 +1853,31 @@ module mailbox_engine_tb;
       begin
         commands = 0;
         wait_cycles(200);
-        repeat (60) begin
+        for (int k = 0; k < 60; k++) begin
           int connection;
+          int record_index;
           connection = random.below(128);
           write_register(REG_TABLE_INDEX, connection);
           write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_READ);
-          for (int k = 0; k < 4; k++)
-            check_register(REG_TABLE_DATA0 + 12'(4 * k));
-          commands++;
+          for (int w = 0; w < 4; w++)
+            check_register(REG_TABLE_DATA0 + 12'(4 * w));
+
+          // Record of an idle core, cleared in TABLE_DATA0 between the
+          // write and the read
+          record_index = idle_cores[k % 4] + (k % 8 < 4 ? 0 : 128);
+          write_register(REG_TABLE_INDEX, record_index);
+          write_register(REG_TABLE_DATA0, 32'(random.next()));
+          write_register(REG_TABLE_COMMAND, COMMAND_RECORD_WRITE);
+          write_register(REG_TABLE_DATA0, 0);
+          write_register(REG_TABLE_COMMAND, COMMAND_RECORD_READ);
+          check_register(REG_TABLE_DATA0);
+          commands += 3;
         end
       end
     join
     agent.request_latency = 64;
     stop_traffic();
-    $display("%0d connection reads during traffic, %0d grants with data, most tags out %0d", commands,
+    $display("%0d table commands during traffic, %0d grants with data, most tags out %0d", commands,
              model.grants_with_data, model.tags_outstanding_max);
   endtask
 

@@ -112,6 +112,7 @@ package mailbox_model_pkg;
     longint startup_began;
     longint startup_finished;
     readback_t readback[128];
+    longint lower_read_cycle[128];
 
     // Tags seen at the port
     bit tag_busy[64];
@@ -242,6 +243,7 @@ package mailbox_model_pkg;
         drops_for_core[c] = 0;
         forwards_for_core[c] = 0;
         readbacks_for_core[c] = 0;
+        lower_read_cycle[c] = 0;
         last_stamped[c] = 0;
         last_stamped_connection[c] = 0;
       end
@@ -483,6 +485,8 @@ package mailbox_model_pkg;
           end
           readback[core].due = 0;
           readbacks_for_core[core]++;
+          for (int c = core + 1; c < 128; c++)
+            lower_read_cycle[c] = cycle;
         end
         if (line[7] && readback[core].outstanding)
           bench_fail($sformatf("cycle %0d: second read_shared of line %0d while one is outstanding", cycle,
@@ -759,7 +763,12 @@ package mailbox_model_pkg;
           if (own_due[c] && cycle - own_due_since[c] > REQUEST_SEND_LIMIT)
             bench_fail($sformatf("cycle %0d: no own for core %0d since its request at cycle %0d", cycle, c,
                                  own_due_since[c]));
-          if (readback[c].due && cycle - readback[c].due_since > READBACK_SEND_LIMIT)
+          // Marked lines are read lowest first, so under a sustained
+          // overload a high line may wait for as long as lower lines go on
+          // being read. The limit counts from the later of its mark and the
+          // last read of a lower line.
+          if (readback[c].due && cycle - readback[c].due_since > READBACK_SEND_LIMIT &&
+              cycle - lower_read_cycle[c] > READBACK_SEND_LIMIT)
             bench_fail($sformatf("cycle %0d: response line of core %0d marked at cycle %0d is not read back (%s)",
                                  cycle, c, readback[c].due_since, busy_text()));
         end

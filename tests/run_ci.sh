@@ -27,6 +27,7 @@ signoff_step() {
 }
 
 step "signoff function" signoff_step build/signoff-ci --only lock,design,bench,mutants
+step "coverage" signoff_step build/signoff-coverage --only coverage
 step "four-state run" make fourstate
 step "flow to global placement" make ci-flow
 step "signoff early" signoff_step build/signoff-early --early build/mailbox_engine/3_1_place_gp.odb
