@@ -688,6 +688,46 @@ carry only the grid. RVT is the base flavor, LVT and SLVT serve timing repair, a
 SLVT stays within 32% of instances. The share after run place-1 is in the table
 under Floorplan.
 
+Implementation
+--------------
+
+The flow is a sequence of Yosys and OpenROAD sessions, one for each stage, and
+each writes a database that the next one reads. ``make`` redoes a stage only
+when the content of its scripts or inputs changes.
+
+==================  ======================  =============================================
+stage               database                what it does
+==================  ======================  =============================================
+synthesis           ``1_synth.v``           RVT cells at SS, flat, ICGs from the RTL
+floorplan           ``2_floorplan.odb``     outline, macros by script, pins, taps, grid
+placement           ``3_place.odb``         scan swap, timing-driven global placement,
+                                            scan stitch, port buffers, setup repair
+clock tree          ``4_cts.odb``           tree, port registers, setup repair at SS,
+                                            hold repair at FF in func and in shift
+global route        ``5_1_grt.odb``         setup repair at SS on global-route parasitics
+detailed route      ``5_route.odb``
+ECO                 ``5_3_eco.odb``         on extracted parasitics, hold at FF, then
+                                            setup at SS, with only new cells moving
+finish              ``6_final.odb``         fill, netlist, DEF, abstract, SPEF
+stream              ``6_final.gds``         the kit's cell layouts and layer map
+==================  ======================  =============================================
+
+Setup is repaired at the slow corner and hold at the fast one, each in a session
+that loads its own corner alone. With both loaded, the divided clock took the
+slow corner's latency up to its divider at the fast corner too, and hold repair
+then fixed misses that do not exist, at the cost of setup. Hold is repaired
+once with the functional constraints and once with the shift constraints, with
+12 ps of margin. Most hold buffers sit on port inputs, because the outside may
+change an input at the port registers' mean clock arrival.
+
+In functional mode the SI pins take nothing, since ``scan_en`` is held low, and
+the constraints remove the register-to-SI paths there. ``checks/scan_enable.tcl``
+proves the premise on the final database: every SE pin of a scan flop and of a
+clock gate follows ``scan_en`` through buffers alone.
+
+The design is flat and has one level, so there is no timing across levels to
+add. Sign-off times the whole layout in both modes at both corners.
+
 Protocol models
 ---------------
 

@@ -80,3 +80,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - tracker-size
+   * - cts-trials
+     - 53e01eb to 2363145
+     - clock tree and hold repair, one global route
+     - -11.6 after the tree
+     - -0.046
+     - +12 at FF after repair
+     - 0
+     - --
+     - --
+     - cts-trials

@@ -64,6 +64,15 @@ modes = ["func"]
 input_ns = [0.0, 0.4704]
 output_ns = [0.0, 0.4704]
 
+# Outline at RTL freeze, from the floorplan of commit 53e01eb
+[[goal]]
+figure = "die_width_um"
+max = 203.148
+
+[[goal]]
+figure = "die_height_um"
+max = 146.34
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "command_port"

@@ -1,0 +1,61 @@
+Mailbox engine integration notes
+================================
+
+The mailbox engine is delivered as one flat hard block in ASAP7. This note
+gives what chip integration needs beyond the interface specification: the
+views, the outline and pins, the clocks, the supplies and the test mode. Every
+figure names the run that gave it. The block's sign-off status is in the
+README.
+
+Views
+-----
+
+``make handoff`` collects the views from the final database into
+``build/mailbox_engine/handoff``.
+
+=============================  ==================================================
+file                           contents
+=============================  ==================================================
+``mailbox_engine.gds``         layout, streamed with the platform's layer map;
+                               the SRAM cells are empty, as the release ships no
+                               layout for them
+``mailbox_engine.lef``         abstract with pins and routing obstructions
+``mailbox_engine_SS.lib``      timing view at SS, from the routed design
+``mailbox_engine_TT.lib``      timing view at TT
+``mailbox_engine_FF.lib``      timing view at FF
+``mailbox_engine.v``           netlist, and ``mailbox_engine_pg.v`` with supplies
+``mailbox_engine.spef``        extracted parasitics
+``mailbox_engine_*.sdc``       the functional constraints as read at each corner,
+                               with the port delays resolved
+=============================  ==================================================
+
+Each timing view comes from a session that loads its corner alone. With
+several corners loaded, a fast view takes the slow corner's clock-to-output
+and hides hold misses at the top. The views are written with ideal input edges,
+so the integrator's own drivers are timed at the top rather than counted twice.
+
+Clocks
+------
+
+``clk_core`` enters on the west edge. ``clk_cfg`` is made inside the block by a
+clock gate on ``clk_core`` that ``clk_cfg_en`` enables, so the block has one
+clock input. The port budgets count from the mean clock arrival at the port
+registers, and the integrator balances the agent's and the transport's clocks
+to that point. The insertion delay to that mean is in the table below, from
+``make clock-reports`` on the final layout.
+
+Supplies
+--------
+
+VDD and VSS are the block's M9 straps, which the chip grid must strap over and
+feed. The static drop inside the block is held within 3% of the supply from
+those pins, and the drop in the chip grid above them comes on top.
+
+Test
+----
+
+In shift mode ``scan_en`` is high and ``clk_core`` runs at 10 ns. There are 16
+chains from ``scan_in[k]`` to ``scan_out[k]``. The scan flop has only an
+inverting output, so a chain inverts when it has an odd number of flops.
+``tests/scan_shift.sh`` traces each chain and prints its length and parity.
+In functional mode ``scan_en`` must be held low.
