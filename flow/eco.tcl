@@ -27,8 +27,40 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
+# Clock gates
+# A bank's gate drives the macro's clock pin (25 fF) alone, which the tree
+# builder leaves unbuffered, and an ICGx1 gave it 385 ps of slew. Each such
+# gate gets a clock buffer, and any other gate whose output is slower than
+# the limit gets the x3 size.
 global_route -start_incremental
+set clock_buffer [get_lib_cells */$cts_buffer]
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set gate_slew_limit 50.0
+set macro_gates {}
+set slow_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx1_*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm GCLK]]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        lappend macro_gates $cell
+    } elseif {[get_property $pin slew_max] > $gate_slew_limit} {
+        lappend slow_gates $inst
+    }
+}
+foreach cell $macro_gates {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects $pin] \
+        -buffer_name [get_full_name $cell]_macro_buffer
+}
+foreach inst $slow_gates {
+    $inst swapMaster $strong_gate
+}
+puts "eco: [llength $macro_gates] clock buffers after bank gates, [llength $slow_gates] gates now ICGx3"
+
+# Repair
 if {$step eq "hold"} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 } else {

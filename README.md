@@ -76,12 +76,16 @@ and `make picture` needs ImageMagick.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,mutants`, the four-state run, synthesis, floorplan and global placement with their checks, `signoff run --early` on the placed database, and the floorplan, 256x128, SLVT and size checks |
+| `make test` | the CI test: `signoff run --only lock,design,bench,mutants`, coverage, the four-state run, synthesis, floorplan and global placement with their checks, `signoff run --early` on the placed database, and the floorplan, 256x128, SLVT and size checks |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models (outside CI, about three minutes) |
-| `make place` | the flow to detailed placement with timing repair |
-| `make picture` | the layout picture from the newest placed database |
-| `make signoff` | every stage from a clean checkout, then `signoff` and the project's own checks (the stages after placement are not written yet) |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow to each stage; `make finish` ends with the GDS |
+| `make handoff` | the views for chip integration, in `build/mailbox_engine/handoff` |
+| `make clock-reports` | insertion delay and skew at the port registers and the banks, one corner a session |
+| `make scan-shift` | the scan shift simulation through every chain of the final layout (`make scan-shift-self-test` checks it on broken copies) |
+| `make coverage` | line and branch coverage of all bench runs |
+| `make picture` | the layout picture from the newest database |
+| `make signoff` | every stage from a clean checkout, then `signoff` (recorded in `runs/signoff.csv`) and the project's own checks |
 
 `make test` prints one line per step and closes with `N passed, N failed`.
 Threads are pinned with `THREADS` (8 by default).
