@@ -90,3 +90,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - cts-trials
+   * - layout-1
+     - 53e01eb RTL, 6ff0036 flow
+     - detailed routing (not yet converged)
+     - +5.07 at global route
+     - 0.0
+     - +9.1 at FF after the tree
+     - 0
+     - 3,370 router markers after 3 iterations
+     - --
+     - layout-1

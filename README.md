@@ -21,32 +21,49 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement are in place and run at full size,
-and placed timing at the slow corner is within 10 ps of the clock. The clock
-tree, routing, GDS, power and IR analysis and the full sign-off run are still
-to come, so most targets below are not yet measured.
+The design is **not signed off**. The RTL is frozen at commit 53e01eb (see the
+interface specification), and the flow now runs every stage from synthesis to
+GDS: clock tree, hold repair in both modes, global and detailed routing, an ECO
+on extracted parasitics, fill, views and the stream. The first full pass from a
+clean checkout (run layout-1) has passed the clock tree and global routing, and
+its detailed routing was still converging when this state was recorded, so the
+complete `signoff run` of both modes has not been made yet and there is no
+pending list. Sign-off's logic checks (size, equiv, rtl, structure, crossings,
+gatesim, macros, grid, placement) passed on a trial final netlist of the same
+RTL.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries) | tracker-size, d70f33f |
-| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | place-2, f44a6ae |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | WNS -9.8 ps, TNS -0.019 ns after placement, ideal clocks | place-2, f44a6ae |
-| hold | no violation at FF | -4.0 ps at FF with ideal clocks (bank write data), before hold repair | place-2 |
-| clk_cfg, scan shift | 425 MHz, 100 MHz | in the SDC; timed only with ideal clocks so far | place-2 |
-| outline | 1.4 to 1, 53% starting utilization | 201.9 x 144.2 um core, 52.9% | place-2 |
-| SLVT share | at most 32% of instances | 206 of 55,506 (0.4%) | place-2 |
-| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | `make test`, 1b7a287 |
+| standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries) | layout-1, 53e01eb |
+| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-1 |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | +5.07 ps after global routing and repair, propagated clocks | layout-1 |
+| hold | no violation at FF | +9.1 ps func and +12.4 ps shift after repair at the tree, placement parasitics | layout-1 |
+| port-register skew | within 30 ps of the mean | -30.8 to +37.6 ps at SS after the tree | layout-1 |
+| outline | 1.4 to 1, 53% starting utilization | die 203.148 x 146.340 um, 52.88% | layout-1 |
+| global route | no overflow | 0, 27.3% of resources | layout-1 |
+| SLVT share | at most 32% of instances | 415 of 60,824 (0.7%) after the tree (`make check-slvt`) | layout-1 |
+| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | `make test`, 9e10021 |
 | sustained rate | at most 4.0 cycles per line | 3.88 | tracker-size (bench at 36 entries) |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test` (signoff `--only mutants`), 1b7a287 |
-| scan | 16 chains, full scan | 16 chains of 989 to 990 flops, stitched, not yet simulated | place-2 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test`, 9e10021 |
+| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | `make test`, 9e10021 |
+| scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the placed database of the same commit | `tests/scan_shift.sh`, 53e01eb |
 | static IR drop | within 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
 
-The runs table and a record of each run are in `runs/`. Known weaknesses: the
-read-back and transmit pickers take the lowest marked line, so under a sustained
-overload a high line can wait without bound; the grant bypass added for timing is
-covered by the bench but not by the pipeline model.
+The runs table and a record of each run are in `runs/`. Known weaknesses:
+
+* The read-back and transmit pickers take the lowest marked line, so under a
+  sustained overload a high line can wait without bound. At 36 entries the
+  bench measured a wait of 10,241 cycles in `test=responses`. A fair picker is
+  the cure.
+* The grant bypass added for timing is covered by the bench but not by the
+  pipeline model.
+* The port registers spread 38 ps beyond their mean at SS after the tree,
+  against the 30 ps bar, and moving registers and gates between leaves did not
+  close it (run cts-trials).
+* The bank clock gates drive the macros' clock pins unbuffered after the tree
+  (385 ps of slew at SS). The ECO adds a clock buffer after each; the clock-tree
+  stage should do it.
 
 ## Layout of the repository
 
@@ -55,13 +72,13 @@ covered by the bench but not by the pipeline model.
 | `rtl/` | SystemVerilog of the engine, one module per file, top `mailbox_engine` |
 | `sim/` | simulation models of the SRAM macros and the kit's clock gate |
 | `tb/` | self-checking testbench and its reference model |
-| `tests/` | the four-state run, the CI driver and test inputs in `tests/cases/` |
+| `tests/` | the four-state run, the scan shift simulation and the CI driver |
 | `model/` | Murphi models of the protocol and of the snoop pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `checks/` | the project's own physical checks |
 | `signoff/` | sign-off configuration and the locked limits (no pending list yet: no whole sign-off run has been made) |
-| `doc/` | design plan, interface specification, design review, protocol models |
+| `doc/` | design plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | runs table and records |
 
 ## Tools
