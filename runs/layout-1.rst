@@ -23,9 +23,26 @@ port registers after the tree             mean 421.6 ps, -30.8 to +37.6 ps
 global route overflow                     0 (27.3% of resources)
 global route WNS, hold                    +5.07 ps, +13.16 ps
 global route wire length                  692,226 um
-detailed route, iteration 0               26,383 violations, 48 minutes
-detailed route, iteration 1               4,400 violations
 ========================================  ==============================
+
+Detailed routing on 14 threads (24 to 28 GB) converged slowly. The router's
+markers after each iteration:
+
+=========  ==========  ===========
+iteration  markers     elapsed
+=========  ==========  ===========
+0          26,383      38 min
+1          4,400       48 min
+2          3,370       38 min
+3          104         26 min
+4          5           10 min
+5          5           2 min
+=========  ==========  ===========
+
+Iteration 0 left most of its markers on M2 and M3 (end-of-line keep-out,
+metal spacing and shorts). When this record was written the router was in its
+stubborn-tile iterations with 5 markers, so the ECO, fill, GDS, the views and
+the complete ``signoff run`` of this pass had not been reached.
 
 The tool's own lines::
 
@@ -36,16 +53,26 @@ The tool's own lines::
    Total          3627096        991091           27.32%             0 /  0 /  0
    [INFO DRT-0199]   Number of violations = 26383.
    [INFO DRT-0199]   Number of violations = 4400.
+   [INFO DRT-0199]   Number of violations = 3370.
+   [INFO DRT-0199]   Number of violations = 104.
+   [INFO DRT-0199]   Number of violations = 5.
 
 Found on this pass and not yet in its stages before the ECO:
 
 * The banks' clock gates drive the macros' clock pins (25 fF) alone, and the
-  tree builder leaves such a net unbuffered. ``flow/clock_report.tcl`` style
-  probes of the tree gave 385 ps of slew at SS. The ECO's first step adds a
+  tree builder leaves such a net unbuffered. A slew query of the gates' outputs
+  on the tree's database gave 385 ps at SS. The ECO's first step adds a
   ``BUFx12f`` after each of the eleven gates. The next pass should add them
   right after the tree.
 * ``u_line_buffer.u_stage_gate`` drives its subtree's root with 150 ps of slew
   after setup repair, which leaves its chain-head register
   ``u_line_buffer.stage_data[45]`` (a port register through ``scan_in[9]``)
   111 ps after the port registers' mean at SS on the tree's database. The ECO
-  upsizes every gate slower than 50 ps to ICGx3.
+  upsizes every gate slower than 50 ps to ICGx3. In a trial session on the
+  tree's database this gave 11 buffers and 12 upsized gates, but the slews that
+  the same session reported afterwards had not changed, so whether the ECO
+  mends them is still to be measured on the final layout.
+
+Not run in this pass: the ECO, fill, GDS, views, ``make clock-reports``, the scan
+shift simulation on the final layout, and the whole ``signoff run`` in both
+modes. No pending list exists yet, because no whole run has been made.

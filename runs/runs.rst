@@ -97,6 +97,6 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0.0
      - +9.1 at FF after the tree
      - 0
-     - 3,370 router markers after 3 iterations
+     - 5 router markers after 5 iterations
      - --
      - layout-1

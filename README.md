@@ -26,9 +26,9 @@ interface specification), and the flow now runs every stage from synthesis to
 GDS: clock tree, hold repair in both modes, global and detailed routing, an ECO
 on extracted parasitics, fill, views and the stream. The first full pass from a
 clean checkout (run layout-1) has passed the clock tree and global routing, and
-its detailed routing was still converging when this state was recorded, so the
-complete `signoff run` of both modes has not been made yet and there is no
-pending list. Sign-off's logic checks (size, equiv, rtl, structure, crossings,
+its detailed routing was down to 5 router markers but still iterating when this
+state was recorded. So the ECO, fill, GDS and the complete `signoff run` of
+both modes have not been made yet, and there is no pending list. Sign-off's logic checks (size, equiv, rtl, structure, crossings,
 gatesim, macros, grid, placement) passed on a trial final netlist of the same
 RTL.
 
@@ -48,6 +48,7 @@ RTL.
 | coverage | 90% of lines and branches | 100% and 100% (one exclusion) | `make test`, 9e10021 |
 | scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the placed database of the same commit | `tests/scan_shift.sh`, 53e01eb |
 | static IR drop | within 3% per rail | not yet run | |
+| routing | no router marker | 5 after iteration 5 of detailed routing, still iterating | layout-1 |
 | DRC, LVS, antennas | clean | not yet run | |
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
