@@ -140,6 +140,7 @@ handoff: $(FLOW_OUT)/6_final.gds $(FLOW_VIEWS)
 	cp $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/handoff/mailbox_engine.spef
 	cp $(FLOW_VIEWS) $(FLOW_OUT)/handoff/
 	cp $(FLOW_OUT)/views/mailbox_engine_*.sdc $(FLOW_OUT)/handoff/
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_OUT)/handoff/
 
 # Insertion delay and skew at the port registers and the banks, one corner a
 # session, on the tree with placement parasitics and on the final layout
