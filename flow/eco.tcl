@@ -21,10 +21,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Cells as routed
+# Cells and signal-net connections as routed
 set routed {}
 foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set routed_pins [$net getName] [net_pins $net]
+    }
 }
 
 # Clock gates
@@ -61,10 +77,16 @@ foreach inst $slow_gates {
 puts "eco: [llength $macro_gates] clock buffers after bank gates, [llength $slow_gates] gates now ICGx3"
 
 # Repair
+# The buffer cap keeps a hold ECO from flooding the routed layout; when it is
+# reached the repair stops (RSZ-0060) and what it did is kept, routed and
+# judged at sign-off.
 if {$step eq "hold"} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    set repair {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
 } else {
-    repair_timing -setup -skip_pin_swap -setup_margin 0
+    set repair {repair_timing -setup -skip_pin_swap -setup_margin 0}
+}
+if {[catch $repair message]} {
+    puts "eco: repair stopped: $message"
 }
 
 set changed {}
@@ -94,19 +116,33 @@ if {[llength $changed]} {
     check_placement -verbose
     global_connect
 
-    # Nets of the changed cells are routed again.
+    # Nets of the changed cells, and every net whose pins changed (a buffer
+    # put in or taken out, a gate cloned), are routed again; a routed wire
+    # left on a net that lost a pin would short it to the pin's new net.
     set nets {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
                 dict set nets [$net getName] $net
             }
         }
     }
-    foreach net [dict values $nets] {
-        odb::dbWire_destroy [$net getWire]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set name [$net getName]
+        if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+            dict set nets $name $net
+        }
     }
+    set destroyed 0
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: wires of $destroyed nets removed for routing again"
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_OUT).drc.rpt \
         -droute_end_iter 64 -verbose 1
