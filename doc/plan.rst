@@ -706,8 +706,12 @@ clock tree          ``4_cts.odb``           tree, port registers, setup repair a
                                             hold repair at FF in func and in shift
 global route        ``5_1_grt.odb``         setup repair at SS on global-route parasitics
 detailed route      ``5_route.odb``
-ECO                 ``5_3_eco.odb``         on extracted parasitics, hold at FF, then
-                                            setup at SS, with only new cells moving
+hold ECO            ``5_3_1_eco_hold.odb``  on extracted parasitics: a clock buffer
+                                            after each bank gate, hold repair at FF,
+                                            only new cells moving, their nets routed
+                                            again
+setup ECO           ``5_3_eco.odb``         on extracted parasitics: setup repair at SS
+                                            by threshold-voltage swaps alone
 finish              ``6_final.odb``         fill, netlist, DEF, abstract, SPEF
 stream              ``6_final.gds``         the kit's cell layouts and layer map
 ==================  ======================  =============================================
@@ -719,6 +723,12 @@ then fixed misses that do not exist, at the cost of setup. Hold is repaired
 once with the functional constraints and once with the shift constraints, with
 12 ps of margin. Most hold buffers sit on port inputs, because the outside may
 change an input at the port registers' mean clock arrival.
+
+The setup ECO swaps threshold voltages and nothing else. The kit's R, L and SL
+flavours of a cell share one layout, pins included, so the routed wires stay as
+they are; the script stops on any change that would move a pin. A second round
+of routing would have cost as much as the hold ECO's, which took over an hour of
+detailed routing at this size (run layout-2).
 
 In functional mode the SI pins take nothing, since ``scan_en`` is held low, and
 the constraints remove the register-to-SI paths there. ``checks/scan_enable.tcl``

@@ -100,3 +100,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 5 router markers after 5 iterations
      - --
      - layout-1
+   * - layout-2
+     - 53e01eb RTL, 67b1e07 flow (routing)
+     - detailed routing; hold ECO stopped (DRT-1231)
+     - --
+     - --
+     - -6.1 at FF on extracted parasitics, before the ECO
+     - 0
+     - 0 router markers after 7 iterations
+     - --
+     - layout-2

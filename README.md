@@ -22,15 +22,16 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 53e01eb (see the
-interface specification), and the flow now runs every stage from synthesis to
-GDS: clock tree, hold repair in both modes, global and detailed routing, an ECO
-on extracted parasitics, fill, views and the stream. The first full pass from a
-clean checkout (run layout-1) has passed the clock tree and global routing, and
-its detailed routing was down to 5 router markers but still iterating when this
-state was recorded. So the ECO, fill, GDS and the complete `signoff run` of
-both modes have not been made yet, and there is no pending list. Sign-off's logic checks (size, equiv, rtl, structure, crossings,
-gatesim, macros, grid, placement) passed on a trial final netlist of the same
-RTL.
+interface specification), and the flow has stages from synthesis to GDS: clock
+tree, hold repair in both modes, global and detailed routing, a hold ECO and a
+setup ECO on extracted parasitics, fill, views and the stream. The full-size
+design has been routed from a clean checkout with no router marker (runs
+layout-1 and layout-2). The hold ECO on that routed database stopped in its
+detailed routing with DRT-1231 (a pin left without access) after 1,277 hold
+buffers, so `make signoff` does not yet reach its end. Fill, stream and the
+whole `signoff run` on the routed database without an ECO were started in run
+layout-2 and had not ended when this state was recorded, so there is no
+pending list yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -48,7 +49,7 @@ RTL.
 | coverage | 90% of lines and branches | 100% and 100% (one exclusion) | `make test`, 9e10021 |
 | scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the placed database of the same commit | `tests/scan_shift.sh`, 53e01eb |
 | static IR drop | within 3% per rail | not yet run | |
-| routing | no router marker | 5 after iteration 5 of detailed routing, still iterating | layout-1 |
+| routing | no router marker | 0 after iteration 6 of detailed routing (2 h 58 min at 14 threads), 574,148 um | layout-2, 67b1e07 |
 | DRC, LVS, antennas | clean | not yet run | |
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
@@ -63,8 +64,14 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
   against the 30 ps bar, and moving registers and gates between leaves did not
   close it (run cts-trials).
 * The bank clock gates drive the macros' clock pins unbuffered after the tree
-  (385 ps of slew at SS). The ECO adds a clock buffer after each; the clock-tree
-  stage should do it.
+  (385 ps of slew at SS). The hold ECO adds a clock buffer after each; the
+  clock-tree stage should do it.
+* The hold ECO stops in its routing: after 1,277 hold buffers (1,111 endpoints
+  under the 12 ps margin at FF on extracted parasitics, worst -15.5 ps), the
+  router ran two whole-die iterations in 69 minutes and then stopped with
+  DRT-1231 on two scan pins that the ECO had not touched (run layout-2). The
+  ECO wrote no database, so the layout that goes through sign-off in run
+  layout-2 has no ECO.
 
 ## Layout of the repository
 
