@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 read_constraints $::env(ECO_SDC)
 source $rc_script
 set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
 
@@ -28,9 +29,15 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [[$inst getMaster] getName]
 }
 
+# Swapping a master on the routed database without an incremental global
+# route open crashed in the router's callback (signal 11 in
+# GlobalRouter::addDirtyNet, run layout-2). The incremental route only updates
+# the router's own guides; no wire is touched.
+global_route -start_incremental
 if {[catch {repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 0} message]} {
     puts "eco_setup: repair stopped: $message"
 }
+global_route -end_incremental
 
 # The footprint of a master: its size and every pin shape
 proc footprint {master} {
