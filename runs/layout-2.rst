@@ -1,5 +1,5 @@
 layout-2: detailed routing, ECO, GDS and the whole sign-off run
-==============================================================
+===============================================================
 
 The same clean clone as run layout-1, with its databases up to global routing
 kept (``make`` redid only the stages whose inputs changed). The RTL is that of
@@ -9,8 +9,8 @@ before detailed routing, so the databases up to ``5_1_grt.odb`` are those of
 run layout-1. The hold ECO stopped in its routing (below), so fill, stream and
 the whole ``signoff run`` are made on the routed database without any ECO, in a
 build folder of their own (``build/noeco``), with ``flow/finish.tcl`` and
-``flow/stream.tcl`` of commit 36ccade and ``signoff run -D flow_out=build/noeco``.
-Their results follow in this record once the run has ended.
+``flow/stream.tcl`` of commit 36ccade and ``signoff run -D flow_out=build/noeco
+-j 14 --record`` at the same commit.
 
 Detailed routing
 ----------------
@@ -82,3 +82,109 @@ The tool's own lines::
    [ERROR DRT-1231] Pin u_coherent_port.coh_snprsp_data\[19\]$_SDFF_PN0_/SE does not have access point
    [ERROR DRT-1231] Pin u_coherent_port.g_queue_slot\[14\].index\[0\]$_DFF_P_/SI does not have access point
    Error: eco.tcl, 151 DRT-1231
+
+Finish and stream without an ECO
+--------------------------------
+
+``flow/finish.tcl`` on ``5_route.odb`` took 5 minutes at 14 threads (287,559
+fillers) and the stream 21 seconds. Its own report on the extracted
+parasitics at SS gave WNS -26.77 ps, TNS -1.282 ns, and hold +8.44 ps at SS.
+
+The setup ECO by threshold-voltage swaps was tried on the same routed database
+beside the sign-off run and crashed in its first move (signal 11 in
+``GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``), since no
+incremental global route was open. ``flow/eco_setup.tcl`` now opens one around
+the repair (commit 259ae29). Run again on the same database and parasitics at
+2 threads, it swapped 7 cells to a faster threshold voltage and took setup at
+SS from -26.77 ps (TNS -1.282 ns, 134 endpoints) to +1.38 ps (TNS 0), with no
+wire changed; hold at SS stayed +8.44 ps::
+
+   eco_setup: before
+   worst slack max -26.77
+   tns max -1282.14
+   [INFO RSZ-0051] Resized 7 instances: 0 up, 0 up match, 0 down, 7 VT
+   eco_setup: 7 cells swapped to another threshold voltage, no wire changed
+   eco_setup: after
+   worst slack max 1.38
+   worst slack min 8.44
+   tns max 0.00
+
+Sign-off
+--------
+
+``signoff run`` on that layout, with the lines it printed (notes left out):
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 81 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  design       14 of 14 items passed, 121 s
+   PASS  bench        15 of 15 items passed, 138 s
+   PASS  coverage     5 of 5 items passed, 203 s
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  crossings    3 of 3 items passed, 278 s
+   PASS  macros       11 of 11 items passed, 340 s
+   PASS  parasitics   3 of 3 items passed, 390 s
+   FAIL  electrical   11 of 13 items passed, 393 s
+           fail slew/func/SS: 230 pins over; worst u_line_buffer.u_bank6.u_clock_gate.u_icg/GCLK 0.3875 ns (at most 0.32), ...
+           fail slew/shift/SS: 230 pins over; worst u_line_buffer.u_bank6.u_clock_gate.u_icg/GCLK 0.3875 ns (at most 0.32), ...
+   FAIL  slack        31 of 36 items passed, 405 s
+           fail setup/func/SS: -0.026766 ns (at least 0), u_line_buffer.merge2_valid$_SDFF_PN0_/QN to u_line_buffer.stage_data[68]$_DFF_P_/D; 134 of 15844 endpoints miss, by 1.282 ns in all
+           fail hold/func/FF: -0.006102 ns (at least 0), u_coherent_port.response_port_data[266]$_DFF_P_/QN to u_coherent_port.g_slot[1].data[266]$_DFF_P_/D; 21 of 15842 endpoints miss, by 0.04349 ns in all
+           fail hold/shift/SS: -0.11123 ns (at least 0), u_request_path.client_word[29]$_DFF_P_/QN to u_line_buffer.stage_data[68]$_DFF_P_/SI; 678 of 30739 endpoints miss, by 10.8 ns in all
+           fail hold/shift/TT: -0.090743 ns (at least 0), ... 1256 of 30739 endpoints miss, by 17.88 ns in all
+           fail hold/shift/FF: -0.083682 ns (at least 0), ... 2394 of 30739 endpoints miss, by 31.65 ns in all
+   PASS  corners      11 of 11 items passed, 406 s
+   PASS  lvs          7 of 7 items passed, 532 s
+   PASS  gatesim      24 of 24 items passed, 617 s
+   PASS  power        3 of 3 items passed, 674 s
+   PASS  rtl          6 of 6 items passed, 1003 s
+   PASS  ir           2 of 2 items passed, 1070 s
+   PASS  routing      6 of 6 items passed, 1087 s
+   FAIL  drc          3 of 5 items passed, 1094 s
+           fail rule/M6.W.2: 209 of 'Max. vertical width of M6 : 640nm' at (72.85, 49.36) ... and 206 more; stock blocks have none
+           fail rule/V7.M7.EN.1: 26 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (170.05, 48.58) ... and 23 more; stock blocks have none
+   PASS  mutants      2 of 2 items passed, 1107 s
+
+The power tool's log in that run: 32.7 mW in all, with the SRAMs at 1.2 mW
+each; worst static drop 3.88 mV on VDD (0.55%) and 4.17 mV on VSS, each fed
+over its 19 pin shapes on M9. The drc note counts 34,403 further markers in
+16 rules that stock blocks break too, which the check does not judge.
+
+What the failures come from, as far as traced:
+
+* setup at SS: the routed database has had no ECO. Global routing had left
+  +5.07 ps.
+* hold in func at FF: the 21 misses are those that the hold ECO repaired
+  before its routing stopped.
+* hold in shift: the misses are SI pins of registers behind clock gates. With
+  the shift constraints (scan_en held at 1), a session of the flow on the same
+  database finds no path to ``u_line_buffer.stage_data[68]/SI`` ("No paths
+  found"), where sign-off times -111 ps at SS. OpenSTA in the flow passes no
+  clock edge through the kit's ICG whose SE is held at 1, so the shift-mode hold
+  repair after the tree never saw these paths.
+* slew: the eleven bank clock gates' outputs (383 to 388 ps), unbuffered on
+  this layout, and about 220 data and scan pins from 320 to 381 ps on the
+  extracted parasitics. The flow repairs slew only up to global routing.
+* DRC: the markers lie on the crossings of M5 and M8 supply straps (x on the
+  5.4 um M5 pitch, y inside a 1.6 um M8 strap), where the M5-to-M8 via stack
+  leaves M6 pads as tall as the M8 strap.
+
+The project's own checks on the same layout: ``checks/scan_enable.tcl`` passed
+(14,911 scan flops and 135 clock gates on scan_en); views at SS, TT and FF were
+written; ``flow/clock_report.tcl`` gave, on the final parasitics:
+
+====================  ======  =======  ==============  ==============
+clk_core registers    corner  count    mean (ps)       from mean (ps)
+====================  ======  =======  ==============  ==============
+port registers        SS      2,121    416.3           -28.7, +87.7
+port registers        FF      2,121    250.0           -20.0, +52.6
+banks (macros)        SS      11       416.9           -30.7, +36.2
+all registers         SS      14,613   433.1           -60.2, +94.4
+====================  ======  =======  ==============  ==============

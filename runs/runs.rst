@@ -101,12 +101,12 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - layout-1
    * - layout-2
-     - 53e01eb RTL, 67b1e07 flow (routing)
-     - detailed routing; hold ECO stopped (DRT-1231)
-     - --
-     - --
-     - -6.1 at FF on extracted parasitics, before the ECO
+     - 53e01eb RTL, 67b1e07 to 36ccade flow
+     - GDS and whole sign-off without an ECO (hold ECO stopped with DRT-1231)
+     - -26.8 in sign-off; +1.38 after the setup ECO (flow's timer)
+     - -1.282
+     - -6.1 func at FF, -111 shift at SS (sign-off)
      - 0
-     - 0 router markers after 7 iterations
+     - 0 router markers; 2 DRC rules (235 markers)
      - --
      - layout-2

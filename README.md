@@ -28,18 +28,21 @@ setup ECO on extracted parasitics, fill, views and the stream. The full-size
 design has been routed from a clean checkout with no router marker (runs
 layout-1 and layout-2). The hold ECO on that routed database stopped in its
 detailed routing with DRT-1231 (a pin left without access) after 1,277 hold
-buffers, so `make signoff` does not yet reach its end. Fill, stream and the
-whole `signoff run` on the routed database without an ECO were started in run
-layout-2 and had not ended when this state was recorded, so there is no
-pending list yet.
+buffers, so `make signoff` does not yet reach its end. Fill, stream and a
+whole `signoff run` were made on the routed database without an ECO instead
+(run layout-2, `-D flow_out=build/noeco`). Of its checks, 22 passed (among them
+equiv, rtl, gatesim, crossings, routing, LVS, power and IR), three fail (slack,
+electrical, drc) and stand in `signoff/pending` with their figures and causes,
+and the timing audits (clocks, sdc, constrained, exceptions), goals and record
+had not ended when this state was recorded.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries) | layout-1, 53e01eb |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-1 |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | +5.07 ps after global routing and repair, propagated clocks | layout-1 |
-| hold | no violation at FF | +9.1 ps func and +12.4 ps shift after repair at the tree, placement parasitics | layout-1 |
-| port-register skew | within 30 ps of the mean | -30.8 to +37.6 ps at SS after the tree | layout-1 |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | -26.8 ps on 134 endpoints in sign-off, on the routed layout without an ECO (+5.07 ps at global routing) | layout-2 |
+| hold | no violation in either mode | func -6.1 ps at FF (21 endpoints); shift -111 ps at SS and 2,394 endpoints at FF, behind clock gates that the flow's shift session left untimed (sign-off) | layout-2 |
+| port-register skew | within 30 ps of the mean | -28.7 to +87.7 ps at SS on the final layout (`flow/clock_report.tcl`; -30.8 to +37.6 after the tree) | layout-2 |
 | outline | 1.4 to 1, 53% starting utilization | die 203.148 x 146.340 um, 52.88% | layout-1 |
 | global route | no overflow | 0, 27.3% of resources | layout-1 |
 | SLVT share | at most 32% of instances | 415 of 60,824 (0.7%) after the tree (`make check-slvt`) | layout-1 |
@@ -48,9 +51,9 @@ pending list yet.
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test`, 9e10021 |
 | coverage | 90% of lines and branches | 100% and 100% (one exclusion) | `make test`, 9e10021 |
 | scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the placed database of the same commit | `tests/scan_shift.sh`, 53e01eb |
-| static IR drop | within 3% per rail | not yet run | |
+| static IR drop | within 3% per rail | 0.55% on VDD, about 0.6% on VSS, at 32.7 mW with 1.2 mW per SRAM (sign-off `ir` passes) | layout-2 |
 | routing | no router marker | 0 after iteration 6 of detailed routing (2 h 58 min at 14 threads), 574,148 um | layout-2, 67b1e07 |
-| DRC, LVS, antennas | clean | not yet run | |
+| DRC, LVS, antennas | clean | LVS passes; DRC fails 2 rules (M6.W.2, 209; V7.M7.EN.1, 26) at the grid's M5-to-M8 via stacks; the kit has no antenna rules | layout-2 |
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
 
@@ -85,7 +88,7 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `checks/` | the project's own physical checks |
-| `signoff/` | sign-off configuration and the locked limits (no pending list yet: no whole sign-off run has been made) |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | design plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | runs table and records |
 
