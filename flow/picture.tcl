@@ -19,6 +19,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [$inst getMaster]
+    # Fill carries no logic, and its 290,000 cells made the picture take
+    # over half an hour to draw.
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+        continue
+    }
     if {[$master isBlock]} {
         box macro_[$inst getOrient] [$inst getBBox] [$inst getName]
     } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAP* [$master getName]]} {

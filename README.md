@@ -10,9 +10,10 @@ stream. The block is closed flat in ASAP7 at 850 MHz, with eleven SRAM macros of
 the revised release (eight 256x64 line-buffer banks, two 256x64 connection-table
 banks and one 256x32 line-record bank; no 256x128).
 
-![Placed layout](doc/layout.png)
+![Final layout](doc/layout.png)
 
-The picture shows the placed design of run place-2: the eight line-buffer banks
+The picture shows the final layout of run layout-2 with its fill left out
+(`make picture`): the eight line-buffer banks
 in four facing pairs across the middle, the connection and line-record banks in
 the south-west corner, the coherent port (red pins) on the north edge, the
 streams (blue) on the south edge and the register port, clocks and scan (green)
