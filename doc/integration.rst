@@ -32,7 +32,10 @@ file                           contents
 Each timing view comes from a session that loads its corner alone. With
 several corners loaded, a fast view takes the slow corner's clock-to-output
 and hides hold misses at the top. The views are written with ideal input edges,
-so the integrator's own drivers are timed at the top rather than counted twice.
+so the integrator's own drivers are timed at the top rather than counted twice:
+they are written from a run-time copy of ``func.sdc`` without its
+``set_driving_cell``, and the hand-off folder also carries the block's own
+``func.sdc`` and ``shift.sdc``.
 
 Clocks
 ------
@@ -42,7 +45,19 @@ clock gate on ``clk_core`` that ``clk_cfg_en`` enables, so the block has one
 clock input. The port budgets count from the mean clock arrival at the port
 registers, and the integrator balances the agent's and the transport's clocks
 to that point. The insertion delay to that mean is in the table below, from
-``make clock-reports`` on the final layout.
+``flow/clock_report.tcl`` on the final layout of run layout-2, which has no
+ECO (the hold ECO would add a clock buffer after each bank's gate).
+
+=======================  ======  ==========  ===========================
+``clk_core`` registers   corner  mean (ps)   spread about the mean (ps)
+=======================  ======  ==========  ===========================
+port registers (2,121)   SS      416.3       -28.7 to +87.7
+port registers (2,121)   FF      250.0       -20.0 to +52.6
+banks (11 macros)        SS      416.9       -30.7 to +36.2
+=======================  ======  ==========  ===========================
+
+The spread misses the 30 ps that the specification allows at the port
+registers (run layout-2); which registers are late was not reported.
 
 Supplies
 --------
