@@ -76,6 +76,16 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
   DRT-1231 on two scan pins that the ECO had not touched (run layout-2). The
   ECO wrote no database, so the layout that goes through sign-off in run
   layout-2 has no ECO.
+* Shift-mode hold misses behind clock gates (-111 ps at SS, 2,394 endpoints at
+  FF in sign-off): with scan_en held at 1 the flow's OpenSTA passes no clock
+  edge through the kit's ICG, so the shift-mode hold repair never saw those
+  paths. The flow's shift session needs the gates' SE pins left free.
+* Slew after routing: 231 pins over the 320 ps limit at SS, the eleven bank
+  gates and about 220 data and scan pins. The flow repairs slew only up to
+  global routing.
+* DRC: the grid's M5-to-M8 via stacks leave M6 pads 1.6 um tall (M6.W.2, 209
+  markers) and break the V7 enclosure (V7.M7.EN.1, 26). The grid needs M6 and
+  M7 straps or smaller stacks, which means a new floorplan and a new pass.
 
 ## Layout of the repository
 
