@@ -12,6 +12,29 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 read_db $::env(HOLD_IN)
 set ::clock_tree_built 1
 read_constraints $::env(HOLD_SDC)
+
+# Shift mode holds scan_en at 1 at the port. OpenSTA then passes no clock edge
+# through the kit's ICG, whose SE follows scan_en, and every register behind a
+# clock gate goes untimed: on run layout-2's final layout this session found
+# no path to u_line_buffer.stage_data[68]/SI, where sign-off timed -111 ps at
+# SS. So the repair holds only the scan flops' SE pins at 1 (the same value:
+# checks/scan_enable.tcl proves that each follows scan_en through buffers) and
+# leaves the gates' SE free. On that layout this gave -111.23 ps at SS, as
+# sign-off does.
+if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
+    unset_case_analysis [get_ports scan_en]
+    set flop_se {}
+    foreach pin [get_pins -hierarchical */SE] {
+        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend flop_se $pin
+        }
+    }
+    if {[llength $flop_se] == 0} {
+        error "hold: no scan flop SE pin to hold in shift mode"
+    }
+    set_case_analysis 1 $flop_se
+    puts "hold: shift mode with [llength $flop_se] scan flop SE pins held at 1, clock gates free"
+}
 source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
