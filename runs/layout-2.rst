@@ -168,7 +168,9 @@ What the failures come from, as far as traced:
   database finds no path to ``u_line_buffer.stage_data[68]/SI`` ("No paths
   found"), where sign-off times -111 ps at SS. OpenSTA in the flow passes no
   clock edge through the kit's ICG whose SE is held at 1, so the shift-mode hold
-  repair after the tree never saw these paths.
+  repair after the tree never saw these paths. In the same session with only
+  the scan flops' SE pins held at 1 and the gates' SE free, the path has
+  -111.23 ps at SS, as in sign-off; ``flow/hold.tcl`` now does so (3295af6).
 * slew: the eleven bank clock gates' outputs (383 to 388 ps), unbuffered on
   this layout, and about 220 data and scan pins from 320 to 381 ps on the
   extracted parasitics. The flow repairs slew only up to global routing.
@@ -177,8 +179,10 @@ What the failures come from, as far as traced:
   leaves M6 pads as tall as the M8 strap.
 
 The project's own checks on the same layout: ``checks/scan_enable.tcl`` passed
-(14,911 scan flops and 135 clock gates on scan_en); views at SS, TT and FF were
-written; ``flow/clock_report.tcl`` gave, on the final parasitics:
+(14,911 scan flops and 135 clock gates on scan_en); ``tests/scan_shift.sh``
+traced 16 chains of 931 to 932 flops and its simulation passed (336 s); views
+at SS, TT and FF were written; ``flow/clock_report.tcl`` gave, on the final
+parasitics:
 
 ====================  ======  =======  ==============  ==============
 clk_core registers    corner  count    mean (ps)       from mean (ps)

@@ -51,7 +51,7 @@ had not ended when this state was recorded.
 | sustained rate | at most 4.0 cycles per line | 3.88 | tracker-size (bench at 36 entries) |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test`, 9e10021 |
 | coverage | 90% of lines and branches | 100% and 100% (one exclusion) | `make test`, 9e10021 |
-| scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the placed database of the same commit | `tests/scan_shift.sh`, 53e01eb |
+| scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the final layout (336 s) | `tests/scan_shift.sh`, layout-2 |
 | static IR drop | within 3% per rail | 0.55% on VDD, about 0.6% on VSS, at 32.7 mW with 1.2 mW per SRAM (sign-off `ir` passes) | layout-2 |
 | routing | no router marker | 0 after iteration 6 of detailed routing (2 h 58 min at 14 threads), 574,148 um | layout-2, 67b1e07 |
 | DRC, LVS, antennas | clean | LVS passes; DRC fails 2 rules (M6.W.2, 209; V7.M7.EN.1, 26) at the grid's M5-to-M8 via stacks; the kit has no antenna rules | layout-2 |
@@ -79,7 +79,9 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
 * Shift-mode hold misses behind clock gates (-111 ps at SS, 2,394 endpoints at
   FF in sign-off): with scan_en held at 1 the flow's OpenSTA passes no clock
   edge through the kit's ICG, so the shift-mode hold repair never saw those
-  paths. The flow's shift session needs the gates' SE pins left free.
+  paths. `flow/hold.tcl` now holds only the scan flops' SE pins in shift
+  mode, which times those paths as sign-off does (-111.23 ps at SS on the same
+  layout); it has not yet run through a clock-tree stage.
 * Slew after routing: 231 pins over the 320 ps limit at SS, the eleven bank
   gates and about 220 data and scan pins. The flow repairs slew only up to
   global routing.
