@@ -29,15 +29,28 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [[$inst getMaster] getName]
 }
 
+# Signal nets with wires, as routed
+proc routed_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+set wired_before [routed_nets $block]
+
 # Swapping a master on the routed database without an incremental global
 # route open crashed in the router's callback (signal 11 in
-# GlobalRouter::addDirtyNet, run layout-2). The incremental route only updates
-# the router's own guides; no wire is touched.
+# GlobalRouter::addDirtyNet, run layout-2). The route is opened so that the
+# callback has its data, and never closed: closing it routed the swapped
+# cells' 24 nets again in the router's own data and left them without wires
+# (24 opens in sign-off on a trial of run layout-2).
 global_route -start_incremental
 if {[catch {repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 0} message]} {
     puts "eco_setup: repair stopped: $message"
 }
-global_route -end_incremental
 
 # The footprint of a master: its size and every pin shape
 proc footprint {master} {
@@ -81,7 +94,11 @@ foreach name [dict keys $routed] {
 if {[llength $moved]} {
     error "eco_setup: [llength $moved] cells added, removed or changed in footprint, first [lindex $moved 0]"
 }
-puts "eco_setup: $swapped cells swapped to another threshold voltage, no wire changed"
+set wired_after [routed_nets $block]
+if {$wired_after ne $wired_before} {
+    error "eco_setup: [llength $wired_before] signal nets had wires before and [llength $wired_after] after"
+}
+puts "eco_setup: $swapped cells swapped to another threshold voltage, [llength $wired_after] signal nets still wired"
 
 puts "eco_setup: after"
 report_worst_slack -max
