@@ -39,14 +39,13 @@ proc routed_nets {block} {
     }
     return $nets
 }
-set wired_before [routed_nets $block]
 
-# Swapping a master on the routed database without an incremental global
-# route open crashed in the router's callback (signal 11 in
-# GlobalRouter::addDirtyNet, run layout-2). The route is opened so that the
-# callback has its data, and never closed: closing it routed the swapped
-# cells' 24 nets again in the router's own data and left them without wires
-# (24 opens in sign-off on a trial of run layout-2).
+# The swaps are chosen here and made on a second copy of the routed database.
+# In this session the global router watches every master swap: with no
+# incremental route open its callback crashed (signal 11 in
+# GlobalRouter::addDirtyNet), and with one open it took the wires off the
+# swapped cells' nets (22 nets unwired, 24 opens in sign-off, on trials of run
+# layout-2). The second copy has no router attached.
 global_route -start_incremental
 if {[catch {repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 0} message]} {
     puts "eco_setup: repair stopped: $message"
@@ -67,7 +66,7 @@ proc footprint {master} {
 }
 
 set db [ord::get_db]
-set swapped 0
+set swaps {}
 set moved {}
 set present {}
 foreach inst [$block getInsts] {
@@ -83,7 +82,7 @@ foreach inst [$block getInsts] {
     if {[footprint [$db findMaster $old]] ne [footprint [$inst getMaster]]} {
         lappend moved $name
     } else {
-        incr swapped
+        dict set swaps $name $new
     }
 }
 foreach name [dict keys $routed] {
@@ -94,14 +93,23 @@ foreach name [dict keys $routed] {
 if {[llength $moved]} {
     error "eco_setup: [llength $moved] cells added, removed or changed in footprint, first [lindex $moved 0]"
 }
-set wired_after [routed_nets $block]
-if {$wired_after ne $wired_before} {
-    error "eco_setup: [llength $wired_before] signal nets had wires before and [llength $wired_after] after"
-}
-puts "eco_setup: $swapped cells swapped to another threshold voltage, [llength $wired_after] signal nets still wired"
 
-puts "eco_setup: after"
+puts "eco_setup: after, in this session"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $::env(ECO_OUT)
+
+# The swaps on a plain copy of the routed database
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(ECO_IN)
+set copy_block [[$copy getChip] getBlock]
+set wired_before [routed_nets $copy_block]
+dict for {name new} $swaps {
+    [$copy_block findInst $name] swapMaster [$copy findMaster $new]
+}
+set wired_after [routed_nets $copy_block]
+if {$wired_after ne $wired_before} {
+    error "eco_setup: [llength $wired_before] signal nets had wires before and [llength $wired_after] after"
+}
+puts "eco_setup: [dict size $swaps] cells swapped to another threshold voltage, [llength $wired_after] signal nets still wired"
+odb::write_db $copy $::env(ECO_OUT)
