@@ -97,7 +97,7 @@ incremental global route was open. ``flow/eco_setup.tcl`` now opens one around
 the repair (commit 259ae29). Run again on the same database and parasitics at
 2 threads, it swapped 7 cells to a faster threshold voltage and took setup at
 SS from -26.77 ps (TNS -1.282 ns, 134 endpoints) to +1.38 ps (TNS 0), with no
-wire changed; hold at SS stayed +8.44 ps::
+wire changed by the flow's own count; hold at SS stayed +8.44 ps::
 
    eco_setup: before
    worst slack max -26.77
@@ -108,6 +108,19 @@ wire changed; hold at SS stayed +8.44 ps::
    worst slack max 1.38
    worst slack min 8.44
    tns max 0.00
+
+That count was wrong. Finish, stream and a second ``signoff run`` on the result
+(``build/vtonly``) found 24 opens (``lvs``) and 24 nets with no or partial
+parasitics (``parasitics``), on the swapped cells' nets; a count of wired nets
+gave 60,616 against the routed database's 60,638. Its slack check had no setup
+miss, but with those nets unannotated that result does not stand, and the run
+was stopped. In that session the global router watches every master swap, and
+with an incremental route open its callback takes the wires off the swapped
+cells' nets. ``flow/eco_setup.tcl`` now chooses the swaps in the timing session
+and makes them on a plain copy of the routed database, and stops if a wired
+signal net loses its wires; that guard stopped the intermediate version
+(029e316) at 60,616. Run at b6939d9 on the same database: 7 swaps, setup +1.38 ps
+at SS, 60,638 signal nets still wired.
 
 Sign-off
 --------
