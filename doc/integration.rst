@@ -56,8 +56,9 @@ port registers (2,121)   FF      250.0       -20.0 to +52.6
 banks (11 macros)        SS      416.9       -30.7 to +36.2
 =======================  ======  ==========  ===========================
 
-The spread misses the 30 ps that the specification allows at the port
-registers (run layout-2); which registers are late was not reported.
+The spread misses the 30 ps that the plan budgets at the port registers.
+Sign-off's bar is 5% of the period (58.8 ps), and one register,
+``u_line_buffer.stage_data[45]``, misses it at +70.9 ps (run layout-2).
 
 Supplies
 --------

@@ -164,6 +164,29 @@ Sign-off
            fail rule/M6.W.2: 209 of 'Max. vertical width of M6 : 640nm' at (72.85, 49.36) ... and 206 more; stock blocks have none
            fail rule/V7.M7.EN.1: 26 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (170.05, 48.58) ... and 23 more; stock blocks have none
    PASS  mutants      2 of 2 items passed, 1107 s
+   PASS  exceptions   3 of 3 items passed, 4392 s
+   FAIL  clocks       10 of 13 items passed, 4393 s
+           fail port_skew/func/SS/clk_core: 0.07091 ns (at most 0.0588), u_line_buffer.stage_data[45]$_DFF_P_/CLK at 0.504, mean 0.4331; 1 of 2121 port registers over
+           fail slew/func/TT: 64.513 ps (at most 60), u_command_port.command_read_data[66]$_SDFF_PP0_/CLK; 10 of 14911 pins over
+           fail slew/shift/TT: 64.513 ps (at most 60), u_command_port.command_read_data[66]$_SDFF_PP0_/CLK; 10 of 14911 pins over
+   PASS  constrained  19 of 19 items passed, 4393 s
+   PASS  sdc          20 of 20 items passed, 4397 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mailbox_engine (not signed off): 24 passed; failed: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 73 minutes at ``-j 14``, most of it in the four timing audits
+(clocks, constrained, exceptions, sdc), which ended between 4,392 and 4,397 s. The run
+started before ``signoff/pending`` existed, so its verdict is FAIL rather than
+OPEN; every failed item now has a row there. ``runs/signoff.csv`` holds the 19
+figures that ``--record`` wrote.
+
+Sign-off's port-skew bar for ASAP7 is 5% of the period, 58.8 ps, and one port
+register of 2,121 misses it: ``u_line_buffer.stage_data[45]`` at +70.9 ps. The
+30 ps that the plan sets itself is tighter, and the spread measured by
+``flow/clock_report.tcl`` (-28.7 to +87.7 ps at SS) misses it.
 
 The power tool's log in that run: 32.7 mW in all, with the SRAMs at 1.2 mW
 each; worst static drop 3.88 mV on VDD (0.55%) and 4.17 mV on VSS, each fed

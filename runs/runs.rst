@@ -1,7 +1,9 @@
 Runs
 ====
 
-One line for each run that decided something. Stage is the last stage the
+One line for each run that decided something. ``runs/signoff.csv`` is
+written by ``signoff run --record`` (last: run layout-2), and sign-off's record
+check compares later runs with it. Stage is the last stage the
 run reached. Slack is at the slow corner (SS, 0.63 V, 100 C) in the ``func``
 mode with 5% derates and 35 ps setup uncertainty, on placement parasitics and
 ideal clocks until a clock tree exists. Hold is at the same corner before the
@@ -108,5 +110,5 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - -6.1 func at FF, -111 shift at SS (sign-off)
      - 0
      - 0 router markers; 2 DRC rules (235 markers)
-     - --
+     - 9,932
      - layout-2

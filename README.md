@@ -30,12 +30,14 @@ design has been routed from a clean checkout with no router marker (runs
 layout-1 and layout-2). The hold ECO on that routed database stopped in its
 detailed routing with DRT-1231 (a pin left without access) after 1,277 hold
 buffers, so `make signoff` does not yet reach its end. Fill, stream and a
-whole `signoff run` were made on the routed database without an ECO instead
-(run layout-2, `-D flow_out=build/noeco`). Of its checks, 22 passed (among them
-equiv, rtl, gatesim, crossings, routing, LVS, power and IR), three fail (slack,
-electrical, drc) and stand in `signoff/pending` with their figures and causes,
-and the timing audits (clocks, sdc, constrained, exceptions), goals and record
-had not ended when this state was recorded.
+whole `signoff run` in both modes were made on the routed database without an
+ECO instead (run layout-2, `-D flow_out=build/noeco`, 73 minutes). 24 checks
+passed (among them equiv, rtl, gatesim, crossings, routing, LVS, power, IR,
+sdc, constrained and exceptions) and four failed (slack, clocks, electrical,
+drc); each failed item stands in `signoff/pending` with its figure and cause.
+`runs/signoff.csv` holds the figures that run recorded. The setup ECO by
+threshold-voltage swaps, repaired since, takes that routed layout to +1.38 ps
+at SS with no wire changed (flow's timer, run layout-2).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -43,7 +45,7 @@ had not ended when this state was recorded.
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-1 |
 | clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | -26.8 ps on 134 endpoints in sign-off, on the routed layout without an ECO (+5.07 ps at global routing) | layout-2 |
 | hold | no violation in either mode | func -6.1 ps at FF (21 endpoints); shift -111 ps at SS and 2,394 endpoints at FF, behind clock gates that the flow's shift session left untimed (sign-off) | layout-2 |
-| port-register skew | within 30 ps of the mean | -28.7 to +87.7 ps at SS on the final layout (`flow/clock_report.tcl`; -30.8 to +37.6 after the tree) | layout-2 |
+| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: 1 of 2,121 over, `u_line_buffer.stage_data[45]` at +70.9 ps; own report -28.7 to +87.7 ps at SS on the final layout (-30.8 to +37.6 after the tree) | layout-2 |
 | outline | 1.4 to 1, 53% starting utilization | die 203.148 x 146.340 um, 52.88% | layout-1 |
 | global route | no overflow | 0, 27.3% of resources | layout-1 |
 | SLVT share | at most 32% of instances | 415 of 60,824 (0.7%) after the tree (`make check-slvt`) | layout-1 |
@@ -65,8 +67,9 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
 * The grant bypass added for timing is covered by the bench but not by the
   pipeline model.
 * The port registers spread 38 ps beyond their mean at SS after the tree,
-  against the 30 ps bar, and moving registers and gates between leaves did not
-  close it (run cts-trials).
+  against the plan's 30 ps, and moving registers and gates between leaves did
+  not close it (run cts-trials). On the final layout one register,
+  `u_line_buffer.stage_data[45]`, is 70.9 ps late, over sign-off's 58.8 ps.
 * The bank clock gates drive the macros' clock pins unbuffered after the tree
   (385 ps of slew at SS). The hold ECO adds a clock buffer after each; the
   clock-tree stage should do it.
