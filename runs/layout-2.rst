@@ -122,6 +122,22 @@ signal net loses its wires; that guard stopped the intermediate version
 (029e316) at 60,616. Run at b6939d9 on the same database: 7 swaps, setup +1.38 ps
 at SS, 60,638 signal nets still wired.
 
+Finish and stream on that result (``build/vt2``), and ``signoff run --only
+parasitics,lvs,slack,electrical,routing,corners``: parasitics and LVS pass, and
+no setup item fails at any corner in either mode; the worst setup slack at SS
+is +1.376 ps (the flow's timer gave +1.38). Hold (func at FF -6.1 ps, shift as
+before) and slew fail as on the layout without an ECO::
+
+   PASS  lvs          7 of 7 items passed, 220 s
+   PASS  parasitics   3 of 3 items passed, 318 s
+   FAIL  electrical   11 of 13 items passed, 318 s
+   FAIL  slack        32 of 36 items passed, 320 s
+           fail hold/func/FF: -0.006102 ns (at least 0), ... 21 of 15842 endpoints miss, by 0.04349 ns in all
+           fail hold/shift/SS: -0.11123 ns (at least 0), ... 678 of 30739 endpoints miss, by 10.8 ns in all
+           fail hold/shift/TT: -0.090743 ns (at least 0), ... 1256 of 30739 endpoints miss, by 17.88 ns in all
+           fail hold/shift/FF: -0.083682 ns (at least 0), ... 2394 of 30739 endpoints miss, by 31.65 ns in all
+   PASS  corners      11 of 11 items passed, 320 s
+
 Sign-off
 --------
 

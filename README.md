@@ -43,7 +43,7 @@ at SS with no wire changed (flow's timer, run layout-2).
 |---|---|---|---|
 | standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries) | layout-1, 53e01eb |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-1 |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | -26.8 ps on 134 endpoints in sign-off, on the routed layout without an ECO (+5.07 ps at global routing) | layout-2 |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met after the setup ECO: +1.376 ps at SS in sign-off's slack check (a run of some checks, b6939d9); -26.8 ps on 134 endpoints in the whole run, without an ECO | layout-2 |
 | hold | no violation in either mode | func -6.1 ps at FF (21 endpoints); shift -111 ps at SS and 2,394 endpoints at FF, behind clock gates that the flow's shift session left untimed (sign-off) | layout-2 |
 | port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: 1 of 2,121 over, `u_line_buffer.stage_data[45]` at +70.9 ps; own report -28.7 to +87.7 ps at SS on the final layout (-30.8 to +37.6 after the tree) | layout-2 |
 | outline | 1.4 to 1, 53% starting utilization | die 203.148 x 146.340 um, 52.88% | layout-1 |
