@@ -123,7 +123,8 @@ signal net loses its wires; that guard stopped the intermediate version
 at SS, 60,638 signal nets still wired.
 
 Finish and stream on that result (``build/vt2``), and ``signoff run --only
-parasitics,lvs,slack,electrical,routing,corners``: parasitics and LVS pass, and
+parasitics,lvs,slack,electrical,routing,corners``: parasitics, LVS and routing
+pass, and
 no setup item fails at any corner in either mode; the worst setup slack at SS
 is +1.376 ps (the flow's timer gave +1.38). Hold (func at FF -6.1 ps, shift as
 before) and slew fail as on the layout without an ECO::
@@ -137,6 +138,7 @@ before) and slew fail as on the layout without an ECO::
            fail hold/shift/TT: -0.090743 ns (at least 0), ... 1256 of 30739 endpoints miss, by 17.88 ns in all
            fail hold/shift/FF: -0.083682 ns (at least 0), ... 2394 of 30739 endpoints miss, by 31.65 ns in all
    PASS  corners      11 of 11 items passed, 320 s
+   PASS  routing      6 of 6 items passed, 956 s
 
 Sign-off
 --------
