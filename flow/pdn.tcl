@@ -17,8 +17,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Default via arrays break the V6 spacing rule in the stack from M5 to M8,
 # and the M8 to M9 arrays break the GDS wire check. Both pitches are the
-# ones that passed on this kit.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# ones that passed on this kit. A full array under the 1.6 um M8 strap left
+# M6 pads 1.536 um tall, over the deck's 0.64 um limit on M6's vertical
+# width (M6.W.2, 209 markers in run layout-2), and V7 cuts at the pads' ends
+# without their enclosure (V7.M7.EN.1). Six rows of cuts give 0.444 um pads.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
