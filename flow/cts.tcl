@@ -36,6 +36,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_cts -out_file $out/4_cts_tree.rpt
+source [file join [file dirname [info script]] clock_drivers.tcl]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] port_skew.tcl]
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -46,7 +48,7 @@ report_clock_skew -digits 1
 # the case analysis lifted, once the tree is built so that the clock nets are
 # left to it.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 

@@ -43,45 +43,19 @@ foreach net [$block getNets] {
     }
 }
 
-# Clock gates
-# A bank's gate drives the macro's clock pin (25 fF) alone, which the tree
-# builder leaves unbuffered, and an ICGx1 gave it 385 ps of slew. Each such
-# gate gets a clock buffer, and any other gate whose output is slower than
-# the limit gets the x3 size.
+# The bank clock buffers and stronger clock gates that this stage once added
+# are made in the clock-tree stage since run layout-2 (flow/clock_drivers.tcl).
 global_route -start_incremental
-set clock_buffer [get_lib_cells */$cts_buffer]
-set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
-set gate_slew_limit 50.0
-set macro_gates {}
-set slow_gates {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx1_*"] {
-    set inst [sta::sta_to_db_inst $cell]
-    set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output eq "NULL"} continue
-    set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm GCLK]]
-    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-        lappend macro_gates $cell
-    } elseif {[get_property $pin slew_max] > $gate_slew_limit} {
-        lappend slow_gates $inst
-    }
-}
-foreach cell $macro_gates {
-    set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects $pin] \
-        -buffer_name [get_full_name $cell]_macro_buffer
-}
-foreach inst $slow_gates {
-    $inst swapMaster $strong_gate
-}
-puts "eco: [llength $macro_gates] clock buffers after bank gates, [llength $slow_gates] gates now ICGx3"
 
 # Repair
 # The buffer cap keeps a hold ECO from flooding the routed layout; when it is
 # reached the repair stops (RSZ-0060) and what it did is kept, routed and
-# judged at sign-off.
+# judged at sign-off. The margin is the ECO's own: on run layout-2's routed
+# layout this session's hold slack at FF (-6.10 ps) was sign-off's (-6.1 ps),
+# and the tree stage's 12 ps margin there asked for 1,277 buffers on 1,111
+# endpoints, whose routing then stopped (DRT-1231).
 if {$step eq "hold"} {
-    set repair {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
+    set repair {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2}
 } else {
     set repair {repair_timing -setup -skip_pin_swap -setup_margin 0}
 }
@@ -98,6 +72,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
+foreach inst [lrange $changed 0 9] {
+    puts "eco:   [$inst getName] [[$inst getMaster] getName]"
+}
 
 # Only new and resized cells may move, so every routed cell is locked around
 # the legalizer.
@@ -142,10 +119,41 @@ if {[llength $changed]} {
             incr destroyed
         }
     }
-    puts "eco: wires of $destroyed nets removed for routing again"
+    puts "eco: [dict size $nets] nets to route again, $destroyed of them still wired and now cleared (the global router's incremental session clears the others)"
     global_route -end_incremental
-    detailed_route -output_drc $::env(ECO_OUT).drc.rpt \
-        -droute_end_iter 64 -verbose 1
+
+    # Routing
+    # The router can stop with DRT-1231 on a pin that lost every access point
+    # next to a new cell, on a net that the ECO did not touch (run layout-2,
+    # 69 minutes in). The wires of those pins' nets are then removed as well
+    # and the routing runs again, up to $eco_route_rounds rounds.
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {$round >= $eco_route_rounds || [llength $pins] == 0} {
+            error "eco: routing round $round stopped: $message"
+        }
+        set again 0
+        foreach {match pin} $pins {
+            # The router prints the database's own names, escapes included.
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for pin $pin named by DRT-1231"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr again
+            }
+        }
+        puts "eco: routing round $round stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $again more nets removed"
+    }
 } else {
     global_route -end_incremental
 }

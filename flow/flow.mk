@@ -74,7 +74,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 
 # Clock tree, routing, ECO and finishing
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
-FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/port_skew.tcl flow/hold.tcl constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/port_skew.tcl flow/hold.tcl constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_route = flow/detail_route.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl $(FLOW_LAYOUT_COMMON)

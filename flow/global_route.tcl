@@ -17,7 +17,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congest
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

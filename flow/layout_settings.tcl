@@ -4,8 +4,12 @@
 # BUFx12f in LVT drives the tree. It keeps the insertion delay near 300 ps at
 # this size, and LVT leaves SLVT to timing repair.
 set cts_buffer BUFx12f_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+# Sign-off limits clock pins to 60 ps at TT. Leaves of 20 sinks within 40 um
+# gave up to 64.5 ps on the routed layout of run layout-2 (65 ps at SS on
+# placement parasitics, from a driver at 41 ps: the leaf wire's share), so
+# leaves are smaller.
+set cts_cluster_size 16
+set cts_cluster_diameter 30
 
 # Port registers
 # Sign-off holds them within 30 ps of their mean. Those beyond 20 ps move to
@@ -17,9 +21,23 @@ set port_skew_reach 80.0
 set port_skew_gate_reach 30.0
 set port_skew_loads 3
 
-# Repair margins (ps)
+# Clock gates
+# A gate's output slew at SS on placement parasitics, above which it gets a
+# stronger cell once the tree is built (flow/clock_drivers.tcl).
+set gate_output_slew 40.0
+
+# Repair margins (ps, and percent of the slew limit)
+# Routed parasitics gave about 220 data and scan pins up to 381 ps at SS
+# against the 320 ps limit in run layout-2, after repair on global-route
+# parasitics without a margin.
 set setup_margin 5
 set hold_margin 12
+set slew_margin 25
+
+# Routed-layout ECO: hold margin at FF on extracted parasitics (ps), and
+# routing rounds allowed when the router stops on a pin without access
+set eco_hold_margin 4
+set eco_route_rounds 3
 
 # Global route
 set route_adjustment 0.25

@@ -1,0 +1,65 @@
+# Clock drivers once the tree is built
+# Sourced by cts.tcl after the constraints are read again on the built tree,
+# with placement parasitics at SS.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Bank clock gates
+# A bank's gate drives the macro's clock pin (25 fF) alone, and the tree
+# builder leaves that net unbuffered: in run layout-2 the eleven ICGx1 gave
+# 388 ps of slew at SS, over the 320 ps limit. Each such gate gets a clock
+# buffer of the tree's kind.
+set clock_buffer [get_lib_cells */$cts_buffer]
+set macro_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm GCLK]]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        lappend macro_gates $cell
+    }
+}
+foreach cell $macro_gates {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects $pin] \
+        -buffer_name [get_full_name $cell]_macro_buffer
+}
+puts "clock_drivers: [llength $macro_gates] clock buffers after bank gates"
+if {[llength $macro_gates] == 0} {
+    error "clock_drivers: no bank clock gate found"
+}
+
+# Slow clock gates
+# A gate drives the root buffer of its own subtree. In run layout-2 the port
+# register u_line_buffer.stage_data[45] sat 70.9 ps after the port registers'
+# mean behind u_line_buffer.u_stage_gate, an ICGx1 whose output slew was
+# 49 ps at SS on placement parasitics right after the tree (21 ps as ICGx3).
+# Any gate whose output is slower than $gate_output_slew steps up one size,
+# in up to three passes. The tree's own buffers are not resized: their
+# slowest sinks (65 ps at SS) owe their slew to the leaf wires, which no
+# stronger driver changed on that tree; the leaf clusters are kept smaller
+# instead (layout_settings.tcl).
+set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set slow 0
+    set swapped 0
+    set worst 0.0
+    foreach cell $gates {
+        set slew [get_property [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $gate_output_slew} continue
+        incr slow
+        set inst [sta::sta_to_db_inst $cell]
+        if {![regexp {^(ICGx[0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind suffix]} continue
+        set index [lsearch -exact $gate_ladder $kind]
+        if {$index < 0 || $index + 1 >= [llength $gate_ladder]} continue
+        $inst swapMaster [$db findMaster [lindex $gate_ladder [expr {$index + 1}]]$suffix]
+        incr swapped
+    }
+    puts [format "clock_drivers: pass %d, slowest gate output %.1f ps, %d gates over %.0f ps, %d made stronger" \
+        $pass $worst $slow $gate_output_slew $swapped]
+    if {$swapped == 0} break
+}
