@@ -669,6 +669,13 @@ Power grid
 
 The standard-cell rows get M1 and M2 rails, tied up through M5 straps to a mesh on
 M8 and M9. The M5 straps run over the banks and pick up their M4 supply stripes.
+Where an M5 strap crosses an M8 strap, a stack of vias joins them through M6
+and M7 pads. The stack has at most six rows of cuts, because a full array under
+the 1.6 um M8 strap leaves M6 pads 1.536 um tall, over the kit's 0.64 um limit
+on M6's vertical width (M6.W.2), with V7 cuts at the pads' ends that lack their
+enclosure (V7.M7.EN.1). Both rules failed in run layout-2 and passed on the
+capped grid alone (sign-off's drc check on a stream of the floorplan's grid,
+run layout-3).
 The block's supply pins are its M9 straps. Static IR drop stays within 3% on each
 rail, measured from those pins. The drop in the chip grid above them comes on top
 and is the integrator's share.
@@ -702,14 +709,15 @@ synthesis           ``1_synth.v``           RVT cells at SS, flat, ICGs from the
 floorplan           ``2_floorplan.odb``     outline, macros by script, pins, taps, grid
 placement           ``3_place.odb``         scan swap, timing-driven global placement,
                                             scan stitch, port buffers, setup repair
-clock tree          ``4_cts.odb``           tree, port registers, setup repair at SS,
-                                            hold repair at FF in func and in shift
+clock tree          ``4_cts.odb``           tree, a clock buffer after each bank gate,
+                                            stronger slow gates, port registers,
+                                            setup repair at SS, hold repair at FF in
+                                            func and in shift
 global route        ``5_1_grt.odb``         setup repair at SS on global-route parasitics
 detailed route      ``5_route.odb``
-hold ECO            ``5_3_1_eco_hold.odb``  on extracted parasitics: a clock buffer
-                                            after each bank gate, hold repair at FF,
-                                            only new cells moving, their nets routed
-                                            again
+hold ECO            ``5_3_1_eco_hold.odb``  on extracted parasitics: hold repair at FF
+                                            with a 4 ps margin, only new cells moving,
+                                            their nets routed again
 setup ECO           ``5_3_eco.odb``         on extracted parasitics: setup repair at SS
                                             by threshold-voltage swaps alone
 finish              ``6_final.odb``         fill, netlist, DEF, abstract, SPEF
@@ -723,6 +731,21 @@ then fixed misses that do not exist, at the cost of setup. Hold is repaired
 once with the functional constraints and once with the shift constraints, with
 12 ps of margin. Most hold buffers sit on port inputs, because the outside may
 change an input at the port registers' mean clock arrival.
+
+Right after the tree, ``flow/clock_drivers.tcl`` puts a clock buffer after each
+bank's gate, which otherwise drives the macro's clock pin alone (388 ps of slew
+at SS in run layout-2, over the 320 ps limit), and steps up any clock gate
+whose output is slower than 40 ps at SS on placement parasitics, since a gate
+drives the root buffer of its own subtree. Leaves hold at most 16 sinks within
+30 um, for the 60 ps limit on clock pins at TT. Slew is repaired after the tree
+and at global route with a 25% margin, since routed parasitics gave about 220
+pins over the limit in run layout-2 after a repair without one.
+
+The hold ECO repairs at FF to a 4 ps margin of its own: on the routed layout
+its timer agreed with sign-off's hold slack (-6.10 ps against -6.1 ps, run
+layout-2), and the tree stage's 12 ps there asked for 1,277 buffers. When the
+router stops on a pin left without an access point (DRT-1231), the stage
+removes the wires of that pin's net too and routes again, up to three rounds.
 
 The setup ECO swaps threshold voltages and nothing else. The kit's R, L and SL
 flavours of a cell share one layout, pins included, so the routed wires stay as
