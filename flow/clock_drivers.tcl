@@ -63,3 +63,53 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         $pass $worst $slow $gate_output_slew $swapped]
     if {$swapped == 0} break
 }
+
+# Bank clock arrival
+# The tree balances a bank's gate as one sink, so the macro's clock pin
+# arrives a gate and a buffer after the gate's leaf, while the registers that
+# capture the bank's read data sit under gates of their own with subtrees
+# below. With sharp edges at the macros (above), run layout-3's first tree
+# clocked u_line_buffer.u_bank6 at 264 ps at SS and the register capturing its
+# rd_out[25] at 475 ps; against the macro's fixed clock-to-output that gave
+# -22.6 ps of hold at SS, 1.37 ns in all, which hold repair at FF never sees.
+# (The 388 ps edge of run layout-2 had hidden it.) Each macro's clock gets
+# clock buffers of the tree's kind in a chain until it arrives within
+# $macro_clock_band of the mean arrival at those registers, which also gives
+# the paths into the macro the time that the early clock took from them.
+proc pin_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+set delay_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set clock_pin [get_pins $name/clk]
+    set capture {}
+    foreach endpoint [get_fanout -from [get_pins $name/rd_out*] -endpoints_only -flat] {
+        set cell [get_cells -of_objects $endpoint]
+        if {[string match SDFH* [get_property $cell ref_name]]} {
+            lappend capture [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        }
+    }
+    if {[llength $capture] == 0} {
+        error "clock_drivers: no register captures the read data of $name"
+    }
+    estimate_parasitics -placement
+    set target 0.0
+    foreach pin $capture {
+        set target [expr {$target + [pin_arrival $pin]}]
+    }
+    set target [expr {$target / [llength $capture]}]
+    set before [pin_arrival $clock_pin]
+    set added 0
+    while {[pin_arrival $clock_pin] < $target - $macro_clock_band && $added < $macro_clock_buffers} {
+        set net [[[$inst findITerm clk] getNet] getName]
+        insert_buffer -buffer_cell $clock_buffer -net [get_nets $net] -buffer_name ${name}_clock_delay
+        incr added
+        estimate_parasitics -placement
+    }
+    incr delay_buffers $added
+    puts [format "clock_drivers: %s clock %.1f ps, %d capture registers at %.1f ps mean, %d buffers, now %.1f ps" \
+        $name $before [llength $capture] $target $added [pin_arrival $clock_pin]]
+}
+puts "clock_drivers: $delay_buffers clock buffers ahead of the macros"

@@ -19,6 +19,14 @@ global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congest
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Hold at SS
+# The tree stage repairs hold at FF. A path launched with a delay that the
+# corners do not scale, such as a macro's clock-to-output, can miss hold at SS
+# alone: run layout-3's first tree gave -22.6 ps at SS on the line buffer's
+# read data, before its macro clocks were delayed (flow/clock_drivers.tcl).
+# What is left is repaired here, with setup kept.
+repair_timing -hold -hold_margin $ss_hold_margin -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
 global_connect

@@ -26,12 +26,19 @@ set port_skew_loads 3
 # stronger cell once the tree is built (flow/clock_drivers.tcl).
 set gate_output_slew 40.0
 
+# Macro clocks: a chain of clock buffers brings each macro's clock within
+# this band (ps, SS, placement parasitics) of the mean arrival at the
+# registers that capture its read data, with at most this many buffers
+set macro_clock_band 15.0
+set macro_clock_buffers 12
+
 # Repair margins (ps, and percent of the slew limit)
 # Routed parasitics gave about 220 data and scan pins up to 381 ps at SS
 # against the 320 ps limit in run layout-2, after repair on global-route
 # parasitics without a margin.
 set setup_margin 5
 set hold_margin 12
+set ss_hold_margin 5
 set slew_margin 25
 
 # Routed-layout ECO: hold margin at FF on extracted parasitics (ps), and
