@@ -22,6 +22,14 @@ puts "eco_setup: before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# Slew and load at SS on the layout after the hold ECO, reported only: this
+# step changes no wire, and the hold ECO loads FF alone
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco_setup: $slew_violations pins over their slew limit, $cap_violations over their capacitance limit"
+if {$slew_violations + $cap_violations <= 100} {
+    report_check_types -max_slew -max_capacitance -violators
+}
 
 # Masters as routed
 set routed {}
