@@ -702,27 +702,30 @@ The flow is a sequence of Yosys and OpenROAD sessions, one for each stage, and
 each writes a database that the next one reads. ``make`` redoes a stage only
 when the content of its scripts or inputs changes.
 
-==================  ======================  =============================================
-stage               database                what it does
-==================  ======================  =============================================
-synthesis           ``1_synth.v``           RVT cells at SS, flat, ICGs from the RTL
-floorplan           ``2_floorplan.odb``     outline, macros by script, pins, taps, grid
-placement           ``3_place.odb``         scan swap, timing-driven global placement,
-                                            scan stitch, port buffers, setup repair
-clock tree          ``4_cts.odb``           tree, a clock buffer after each bank gate,
-                                            stronger slow gates, port registers,
-                                            setup repair at SS, hold repair at FF in
-                                            func and in shift
-global route        ``5_1_grt.odb``         setup repair at SS on global-route parasitics
+==================  =======================  =============================================
+stage               database                 what it does
+==================  =======================  =============================================
+synthesis           ``1_synth.v``            RVT cells at SS, flat, ICGs from the RTL
+floorplan           ``2_floorplan.odb``      outline, macros by script, pins, taps, grid
+placement           ``3_place.odb``          scan swap, timing-driven global placement,
+                                             scan stitch, port buffers, setup repair
+clock tree          ``4_cts.odb``            tree, a clock buffer after each bank gate,
+                                             stronger slow gates, port registers,
+                                             setup repair at SS, hold repair at FF in
+                                             func and in shift
+global route        ``5_1_grt.odb``          setup repair at SS on global-route parasitics,
+                                             then hold repair at SS
 detailed route      ``5_route.odb``
-hold ECO            ``5_3_1_eco_hold.odb``  on extracted parasitics: hold repair at FF
-                                            with a 4 ps margin, only new cells moving,
-                                            their nets routed again
-setup ECO           ``5_3_eco.odb``         on extracted parasitics: setup repair at SS
-                                            by threshold-voltage swaps alone
-finish              ``6_final.odb``         fill, netlist, DEF, abstract, SPEF
-stream              ``6_final.gds``         the kit's cell layouts and layer map
-==================  ======================  =============================================
+hold ECO            ``5_3_1_eco_hold.odb``   on extracted parasitics: hold repair at FF
+                                             with a 4 ps margin, only new cells moving,
+                                             their nets routed again
+shift hold ECO      ``5_3_2_eco_shift.odb``  the same with the shift constraints, the
+                                             scan flops' SE pins held at 1
+setup ECO           ``5_3_eco.odb``          on extracted parasitics: setup repair at SS
+                                             by threshold-voltage swaps alone
+finish              ``6_final.odb``          fill, netlist, DEF, abstract, SPEF
+stream              ``6_final.gds``          the kit's cell layouts and layer map
+==================  =======================  =============================================
 
 Setup is repaired at the slow corner and hold at the fast one, each in a session
 that loads its own corner alone. With both loaded, the divided clock took the
@@ -746,6 +749,13 @@ its timer agreed with sign-off's hold slack (-6.10 ps against -6.1 ps, run
 layout-2), and the tree stage's 12 ps there asked for 1,277 buffers. When the
 router stops on a pin left without an access point (DRT-1231), the stage
 removes the wires of that pin's net too and routes again, up to three rounds.
+
+A second hold ECO does the same with the shift constraints, read through
+``flow/eco_shift.sdc``, which holds the scan flops' SE pins at 1 and leaves the
+clock gates' SE free, as the tree stage's shift repair does. On run layout-3's
+routed layout the shift constraints left SI pins up to -7.44 ps at FF, which
+the functional ECO does not see; a trial of this stage on that layout found 80
+endpoints under its margin and added 82 buffers (stopped before routing).
 
 The setup ECO swaps threshold voltages and nothing else. The kit's R, L and SL
 flavours of a cell share one layout, pins included, so the routed wires stay as
