@@ -152,4 +152,39 @@ Hold ECO
 On the extracted parasitics at FF with the functional constraints: worst hold
 slack -5.28 ps, setup at FF +198.86 ps; 44 endpoints under the 4 ps margin, 44
 hold buffers, largest move 20.4 um, 88 nets routed again. Its detailed routing
-walked the whole die again: 648 markers after iteration 0 (26 min 10 s).
+walked the whole die in each of its first iterations and ended with no marker
+and no DRT-1231, in one round (1 h 26 min 20 s, peak 32.0 GB, 601,269 um):
+
+=========  ==========  ===========
+iteration  markers     elapsed
+=========  ==========  ===========
+0          648         26 min 10 s
+1          460         25 min 25 s
+2          454         11 min 48 s
+3          13          12 min 15 s
+4          1           1 min 15 s
+5          1           1 min 0 s
+6          0           8 min 25 s
+=========  ==========  ===========
+
+Setup ECO
+---------
+
+On parasitics extracted from the layout after the hold ECO, at SS with the
+functional constraints: no pin over its slew or capacitance limit; 9 endpoints
+with setup misses, worst -11.43 ps, TNS -43.06 ps; 4 cells swapped to a faster
+threshold voltage, after which the session's own timer read +1.80 ps, TNS 0,
+and hold at SS +28.56 ps; 73,853 signal nets still wired on the written copy::
+
+   eco_setup: before
+   worst slack max -11.43
+   worst slack min 28.56
+   tns max -43.06
+   eco_setup: 0 pins over their slew limit, 0 over their capacitance limit
+   [INFO RSZ-0094] Found 9 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   eco_setup: after, in this session
+   worst slack max 1.80
+   worst slack min 28.56
+   tns max 0.00
+   eco_setup: 4 cells swapped to another threshold voltage, 73853 signal nets still wired
