@@ -12,7 +12,7 @@ banks and one 256x32 line-record bank; no 256x128).
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run layout-2 with its fill left out
+The picture shows the final layout of run layout-3 with its fill left out
 (`make picture`): the eight line-buffer banks
 in four facing pairs across the middle, the connection and line-record banks in
 the south-west corner, the coherent port (red pins) on the north edge, the
