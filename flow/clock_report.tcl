@@ -8,7 +8,7 @@ foreach lib [concat $libs($corner) $macro_libs] {
 }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# The constraints come after the parasitics (flow/common.tcl, read_constraints).
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
 } else {
@@ -16,6 +16,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
+read_sdc $::env(SDC_FILE)
 
 # Register clock pins on port paths
 set inputs {}

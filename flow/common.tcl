@@ -22,6 +22,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # Constraints
 # Every stage reads them afresh, and a name that matches nothing stops it.
+# Once the tree is built, the port delays count from the register whose clock
+# arrives nearest the mean (at_mean_arrival), chosen when the SDC is read, so
+# a stage reads it only after its parasitics. Read before them on run
+# layout-3's final layout, it chose another register than with them, and the
+# flow's setup ECO read +1.80 ps at SS where sign-off, which reads the
+# parasitics first, found -35.61 ps on the coherent port's inputs; a session
+# that read the extracted parasitics first found -35.61 ps as well.
 proc read_constraints {file} {
     utl::teeStringBegin
     read_sdc $file

@@ -33,8 +33,8 @@ write_db $out/4_1_cts_tree.odb
 # Port delays now count from the registers' mean arrival, so the SDC is read
 # again with the tree marked as built.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints $::env(SDC_FILE)
 report_cts -out_file $out/4_cts_tree.rpt
 source [file join [file dirname [info script]] clock_drivers.tcl]
 estimate_parasitics -placement

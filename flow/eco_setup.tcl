@@ -11,11 +11,12 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_constraints $::env(ECO_SDC)
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The constraints come after the parasitics (flow/common.tcl, read_constraints).
 read_spef $::env(ECO_SPEF)
+read_constraints $::env(ECO_SDC)
 set block [ord::get_db_block]
 
 puts "eco_setup: before"

@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 
 read_db $out/5_3_eco.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $rc_script
 
 # Fill
@@ -32,6 +31,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
+# The constraints come after the parasitics (flow/common.tcl, read_constraints).
+read_constraints $::env(SDC_FILE)
 
 # Reports
 set report $out/6_final_timing.rpt

@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 
 read_db $out/4_cts.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -23,7 +22,9 @@ foreach {layer adjustment} {M2 0.55 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2} {
 global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congestion.rpt -verbose
 
 # Repair on global-route parasitics
+# The constraints come after the parasitics (flow/common.tcl, read_constraints).
 estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 

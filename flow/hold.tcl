@@ -11,6 +11,12 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 
 read_db $::env(HOLD_IN)
 set ::clock_tree_built 1
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+# The constraints come after the parasitics (flow/common.tcl, read_constraints).
 read_constraints $::env(HOLD_SDC)
 
 # Shift mode holds scan_en at 1 at the port. OpenSTA then passes no clock edge
@@ -35,11 +41,6 @@ if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
     set_case_analysis 1 $flop_se
     puts "hold: shift mode with [llength $flop_se] scan flop SE pins held at 1, clock gates free"
 }
-source $rc_script
-set_wire_rc -clock -layer M5
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

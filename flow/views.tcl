@@ -34,8 +34,9 @@ set view_sdc $out/views/func_no_driver_$corner.sdc
 set sdc_out [open $view_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
-read_sdc $view_sdc
+# The constraints come after the parasitics (flow/common.tcl, read_constraints).
 read_spef $out/6_final.spef
+read_sdc $view_sdc
 write_sdc -no_timestamp $out/views/mailbox_engine_$corner.sdc
 
 set_input_transition 0 [all_inputs]
