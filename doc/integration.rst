@@ -45,20 +45,21 @@ clock gate on ``clk_core`` that ``clk_cfg_en`` enables, so the block has one
 clock input. The port budgets count from the mean clock arrival at the port
 registers, and the integrator balances the agent's and the transport's clocks
 to that point. The insertion delay to that mean is in the table below, from
-``flow/clock_report.tcl`` on the final layout of run layout-2, which has no
-ECO (the hold ECO would add a clock buffer after each bank's gate).
+``flow/clock_report.tcl`` on the final layout of run layout-3 (extracted
+parasitics, one corner a session).
 
 =======================  ======  ==========  ===========================
 ``clk_core`` registers   corner  mean (ps)   spread about the mean (ps)
 =======================  ======  ==========  ===========================
-port registers (2,121)   SS      416.3       -28.7 to +87.7
-port registers (2,121)   FF      250.0       -20.0 to +52.6
-banks (11 macros)        SS      416.9       -30.7 to +36.2
+port registers (2,121)   SS      421.3       -18.4 to +22.5
+port registers (2,121)   FF      251.2       -16.1 to +23.2
+banks (11 macros)        SS      411.6       -18.5 to +10.8
+banks (11 macros)        FF      243.1       -10.5 to +4.9
 =======================  ======  ==========  ===========================
 
-The spread misses the 30 ps that the plan budgets at the port registers.
-Sign-off's bar is 5% of the period (58.8 ps), and one register,
-``u_line_buffer.stage_data[45]``, misses it at +70.9 ps (run layout-2).
+The spread stays within the 30 ps that the plan budgets at the port
+registers, and sign-off's port-skew check (5% of the period, 58.8 ps) passes
+(run layout-3).
 
 Supplies
 --------

@@ -188,3 +188,142 @@ and hold at SS +28.56 ps; 73,853 signal nets still wired on the written copy::
    worst slack min 28.56
    tns max 0.00
    eco_setup: 4 cells swapped to another threshold voltage, 73853 signal nets still wired
+
+The port delays' reference register
+-----------------------------------
+
+Sign-off found -35.61 ps at SS on the coherent port's inputs (below), where
+the setup ECO's own timer had read +1.80 ps on the same layout. The func
+constraints count the port delays from the register whose clock arrives
+nearest the mean (``at_mean_arrival``), and that register is chosen when the
+SDC is read. Two sessions of OpenSTA on ``6_final.odb`` and ``6_final.spef``
+at SS, alike but for the order (a scratch script, not part of the flow):
+
+=================================  ==============================================  =========
+order                              reference register of ``clk_core``              setup
+=================================  ==============================================  =========
+SDC, then parasitics (the flow's)  ``u_coherent_port.g_queue_slot[33].index[0]``   +1.80 ps
+parasitics, then SDC               ``u_coherent_port.g_answer_slot[3].data[216]``  -35.61 ps
+=================================  ==============================================  =========
+
+Every stage after the tree now reads the SDC after its parasitics (0b9c064).
+That setup ECO, run on this run's ``5_3_1_eco_hold.odb`` with the parasitics
+read first (``build`` of its own, 2 threads), saw -35.61 ps, TNS -1,219 ps on
+86 endpoints, and swapped 123 cells to a faster threshold voltage (+0.46 ps
+in its own timer; hold at SS +28.56 ps). Finish and stream on that result,
+and ``signoff run --only slack,electrical -D flow_out=...``::
+
+   FAIL  electrical   13 of 14 items passed, 373 s
+           fail pending/slew/*: nothing fails under the pending row mailbox_engine:electrical:slew/*: remove the row
+   FAIL  slack        34 of 38 items passed, 375 s
+           fail pending/setup/func/SS: nothing fails under the pending row mailbox_engine:slack:setup/func/SS: remove the row
+           fail pending/hold/func/FF: nothing fails under the pending row mailbox_engine:slack:hold/func/FF: remove the row
+           fail hold/shift/TT: -0.000511 ns (at least 0), u_line_tracker.readback_pending[50]$_SDFF_PN0_/QN to u_coherent_port.g_slot[0].index[6]$_DFF_P_/SI; 2 of 30739 endpoints miss, by 0.000905 ns in all
+           fail hold/shift/FF: -0.007345 ns (at least 0), u_line_tracker.readback_pending[49]$_SDFF_PN0_/QN to u_response_parser.g_queue_slot[1].index[3]$_DFF_P_/SI; 6 of 30739 endpoints miss, by 0.0316 ns in all
+   figures: period_ns=1.176 setup_slack_ns=0.000455 hold_slack_ns=-0.007345
+
+So with the mended order no setup or functional hold item fails at any corner
+(+0.455 ps at SS), and the only timing misses left are the shift-mode SI pins,
+which the shift hold ECO (9b2459c) is for. This is a partial run on a layout
+that ``make signoff`` has not made; the reordered stages before the ECO have
+not run yet.
+
+Sign-off
+--------
+
+``make signoff`` then ran ``signoff run signoff/mailbox_engine.toml -j 14
+--record`` on the final layout, from 18:17 to 19:16 (3,508 s). The lines it
+printed, notes left out and the pending rows' texts cut from the failed items:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 92 s
+   PASS  bench        15 of 15 items passed, 118 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  equiv        6 of 6 items passed, 178 s
+   PASS  coverage     5 of 5 items passed, 179 s
+   PASS  macros       11 of 11 items passed, 224 s
+   PASS  crossings    3 of 3 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 390 s
+   FAIL  electrical   13 of 14 items passed, 390 s
+           fail pending/slew/*: nothing fails under the pending row mailbox_engine:electrical:slew/*: remove the row
+   PASS  corners      11 of 11 items passed, 393 s
+   FAIL  slack        33 of 37 items passed, 394 s
+           fail pending/hold/func/FF: nothing fails under the pending row mailbox_engine:slack:hold/func/FF: remove the row
+           fail setup/func/SS: -0.035612 ns (at least 0), coh_rsp_data[487] to u_coherent_port.response_port_data[487]$_DFF_P_/D; 77 of 15844 endpoints miss, by 1.176 ns in all
+           fail hold/shift/TT: -0.000511 ns (at least 0), u_line_tracker.readback_pending[50]$_SDFF_PN0_/QN to u_coherent_port.g_slot[0].index[6]$_DFF_P_/SI; 2 of 30739 endpoints miss, by 0.000905 ns in all
+           fail hold/shift/FF: -0.007345 ns (at least 0), u_line_tracker.readback_pending[49]$_SDFF_PN0_/QN to u_response_parser.g_queue_slot[1].index[3]$_DFF_P_/SI; 6 of 30739 endpoints miss, by 0.0316 ns in all
+   PASS  lvs          7 of 7 items passed, 434 s
+   PASS  gatesim      24 of 24 items passed, 467 s
+   PASS  power        3 of 3 items passed, 580 s
+   PASS  ir           2 of 2 items passed, 782 s
+   PASS  rtl          6 of 6 items passed, 837 s
+   FAIL  drc          3 of 5 items passed, 893 s
+           fail pending/rule/M6.W.2: nothing fails under the pending row mailbox_engine:drc:rule/M6.W.2: remove the row
+           fail pending/rule/V7.M7.EN.1: nothing fails under the pending row mailbox_engine:drc:rule/V7.M7.EN.1: remove the row
+   PASS  mutants      2 of 2 items passed, 900 s
+   PASS  routing      6 of 6 items passed, 936 s
+   PASS  exceptions   3 of 3 items passed, 3505 s
+   PASS  constrained  19 of 19 items passed, 3506 s
+   FAIL  clocks       11 of 14 items passed, 3506 s
+           fail pending/port_skew/func/SS/clk_core: nothing fails under the pending row mailbox_engine:clocks:port_skew/func/SS/clk_core: remove the row
+           fail slew/func/TT: 69.586 ps (at most 60), u_coherent_port.g_answer_slot[2].data[260]$_DFF_P_/CLK; 4 of 14911 pins over
+           fail slew/shift/TT: 69.586 ps (at most 60), u_coherent_port.g_answer_slot[2].data[260]$_DFF_P_/CLK; 4 of 14911 pins over
+   PASS  sdc          20 of 20 items passed, 3508 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mailbox_engine (not signed off): 24 passed; failed: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Four groups failed. In two of them only pending rows fail, under which nothing
+fails any more, and those rows are now removed: ``electrical`` (no pin over its
+slew or capacitance limit, against 231 in run layout-2) and ``drc`` (the grid's
+M6.W.2 and V7.M7.EN.1 markers are gone with the capped via stacks). In
+``clocks`` the port-skew row is removed (no port register beyond 58.8 ps of the
+mean), and 4 of 14,911 clock pins are over 60 ps at TT (69.6 ps at worst,
+against 10 pins and 64.5 ps in run layout-2). In ``slack`` the functional hold
+row is removed (no miss at any corner), setup at SS misses by 35.6 ps on 77
+endpoints of the coherent port's inputs (the reference register, above), and
+shift hold misses by 7.3 ps at FF on 6 SI pins and 0.5 ps at TT on 2.
+
+``runs/signoff.csv`` holds the 19 figures that ``--record`` wrote: among them
+cell area 10,993.4 um2, power 33.478 mW (32.66 in run layout-2), wire length
+601,270 um. The static drop in the ``ir`` group's logs: 4.81 mV (0.69%) on
+VDD and 6.14 mV (0.88%) on VSS, each fed over its 19 pin shapes on M9. The
+drc note counts 31,096 further markers in 16 rules that stock blocks break
+too, which the check does not judge (63 of 315 windows).
+
+The project's own checks that ``make signoff`` runs after sign-off, on the same
+layout: the four-state run (15 passed), no 256x128 macro in the netlist or the
+final database, SLVT share 710 of 74,382 cells (1.0%, limit 32%), cell count
+50,043 (44,916 without buffers and ties, +0.1% against the plan), the floorplan
+check (core 198.8 x 142.0 um, 52.88%, aspect 1.400, 16 chains of 931 to 932
+flops), ``checks/scan_enable.tcl`` (14,911 scan flops and 135 clock gates on
+scan_en) and ``tests/scan_shift.sh`` (16 chains, every bit compared, 310 s)
+all passed.
+
+``flow/clock_report.tcl`` (``make clock-reports``, the last step of ``make
+signoff``), on the tree with placement parasitics and on the final layout with
+extracted parasitics, one corner a session:
+
+====================  ======  ===========  =======  ==========  ===============
+``clk_core``          corner  layout       count    mean (ps)   from mean (ps)
+====================  ======  ===========  =======  ==========  ===============
+port registers        SS      tree         2,121    442.5       -19.9, +29.3
+port registers        SS      final        2,121    421.3       -18.4, +22.5
+port registers        FF      final        2,121    251.2       -16.1, +23.2
+banks (macros)        SS      final        11       411.6       -18.5, +10.8
+banks (macros)        FF      final        11       243.1       -10.5, +4.9
+all registers         SS      final        14,613   422.7       -64.6, +43.7
+====================  ======  ===========  =======  ==========  ===============
+
+``make signoff`` ended at 19:27 with exit status 2, because the sign-off run
+failed; every own check passed.

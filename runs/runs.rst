@@ -2,7 +2,7 @@ Runs
 ====
 
 One line for each run that decided something. ``runs/signoff.csv`` is
-written by ``signoff run --record`` (last: run layout-2), and sign-off's record
+written by ``signoff run --record`` (last: run layout-3), and sign-off's record
 check compares later runs with it. Stage is the last stage the
 run reached. Slack is at the slow corner (SS, 0.63 V, 100 C) in the ``func``
 mode with 5% derates and 35 ps setup uncertainty, on placement parasitics and
@@ -112,3 +112,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0 router markers; 2 DRC rules (235 markers)
      - 9,932
      - layout-2
+   * - layout-3
+     - 53e01eb RTL, 8d567e7 flow
+     - GDS and whole sign-off from a clean checkout (make signoff)
+     - -35.6 in sign-off (port inputs; the flow saw +1.80); +0.455 after the mended setup ECO (partial run)
+     - -1.176
+     - func met; -7.3 shift at FF (sign-off)
+     - 0
+     - 0 router markers; drc passes
+     - 10,993
+     - layout-3

@@ -23,40 +23,47 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 53e01eb (see the
-interface specification), and the flow has stages from synthesis to GDS: clock
-tree, hold repair in both modes, global and detailed routing, a hold ECO and a
-setup ECO on extracted parasitics, fill, views and the stream. The full-size
-design has been routed from a clean checkout with no router marker (runs
-layout-1 and layout-2). The hold ECO on that routed database stopped in its
-detailed routing with DRT-1231 (a pin left without access) after 1,277 hold
-buffers, so `make signoff` does not yet reach its end. Fill, stream and a
-whole `signoff run` in both modes were made on the routed database without an
-ECO instead (run layout-2, `-D flow_out=build/noeco`, 73 minutes). 24 checks
-passed (among them equiv, rtl, gatesim, crossings, routing, LVS, power, IR,
-sdc, constrained and exceptions) and four failed (slack, clocks, electrical,
-drc); each failed item stands in `signoff/pending` with its figure and cause.
-`runs/signoff.csv` holds the figures that run recorded. The setup ECO by
-threshold-voltage swaps, repaired since, takes that routed layout to +1.38 ps
-at SS with no wire changed (flow's timer, run layout-2).
+interface specification). `make signoff THREADS=14` ran from a clean checkout
+at commit 8d567e7 through every stage to the GDS, the whole `signoff run` in
+both modes and the project's own checks (run layout-3, 12:37 to 19:27 on 14
+threads): a routed layout with no router marker, after a hold ECO whose 44
+buffers routed clean in one round and a setup ECO of four threshold-voltage
+swaps. Sign-off: 24 groups passed, among them equiv, rtl, gatesim, crossings,
+routing, drc, LVS, power, IR, sdc, constrained and exceptions; four failed. In `drc` and
+`electrical` only pending rows of run layout-2 failed, under which nothing
+fails any more. What stays open: setup at SS (-35.6 ps on 77 of 15,844
+endpoints, the coherent port's inputs), shift-mode hold (-7.3 ps at FF on 6
+SI pins) and clock slew at TT (4 of 14,911 clock pins over 60 ps, 69.6 ps at
+worst).
+
+Two flow faults showed up in that run and are mended on main, but have not
+yet been through `make signoff`: the flow read the SDC before the parasitics,
+so its setup ECO took another reference register for the port delays than
+sign-off does and missed -35.6 ps on the coherent port's inputs (0b9c064; the
+mended setup ECO on the same layout gave +0.455 ps in sign-off's slack
+check, a partial run), and nothing repaired hold in shift mode after routing
+(a shift hold ECO stage, 9b2459c). `signoff/pending` lists every open item
+with its figure and cause; `runs/signoff.csv` holds the figures that run
+recorded.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries) | layout-1, 53e01eb |
-| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-1 |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met after the setup ECO: +1.376 ps at SS in sign-off's slack check (a run of some checks, b6939d9); -26.8 ps on 134 endpoints in the whole run, without an ECO | layout-2 |
-| hold | no violation in either mode | func -6.1 ps at FF (21 endpoints); shift -111 ps at SS and 2,394 endpoints at FF, behind clock gates that the flow's shift session left untimed (sign-off) | layout-2 |
-| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: 1 of 2,121 over, `u_line_buffer.stage_data[45]` at +70.9 ps; own report -28.7 to +87.7 ps at SS on the final layout (-30.8 to +37.6 after the tree) | layout-2 |
-| outline | 1.4 to 1, 53% starting utilization | die 203.148 x 146.340 um, 52.88% | layout-1 |
-| global route | no overflow | 0, 27.3% of resources | layout-1 |
-| SLVT share | at most 32% of instances | 415 of 60,824 (0.7%) after the tree (`make check-slvt`) | layout-1 |
+| standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries); 74,382 on the final layout without fill and taps | layout-3, 53e01eb |
+| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-3 |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | missed in the whole run: -35.6 ps on 77 of 15,844 endpoints, the coherent port's inputs, which the flow's setup ECO did not see (SDC read before the parasitics); +0.455 ps in sign-off's slack check after the mended setup ECO on the same layout (123 swaps, a partial run) | layout-3, 8d567e7; 0b9c064 |
+| hold | no violation in either mode | func met at every corner; shift -7.3 ps at FF (6 SI pins) and -0.5 ps at TT (2), with no hold repair in shift after routing (sign-off) | layout-3 |
+| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: none over; own report -18.4 to +22.5 ps about a mean of 421.3 ps at SS on the final layout (-19.9 to +29.3 ps after the tree) | layout-3 |
+| outline | 1.4 to 1, 53% starting utilization | die 203.148 x 146.340 um, 52.88% at the floorplan, 65% on the final layout (18,486 um2 of cells) | layout-3 |
+| global route | no overflow | 0, 31.45% of resources, 737,225 um | layout-3 |
+| SLVT share | at most 32% of instances | 710 of 74,382 (1.0%) on the final layout (`make check-slvt`) | layout-3 |
 | snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | `make test`, 9e10021 |
 | sustained rate | at most 4.0 cycles per line | 3.88 | tracker-size (bench at 36 entries) |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test`, 9e10021 |
 | coverage | 90% of lines and branches | 100% and 100% (one exclusion) | `make test`, 9e10021 |
-| scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the final layout (336 s) | `tests/scan_shift.sh`, layout-2 |
-| static IR drop | within 3% per rail | 0.55% on VDD, about 0.6% on VSS, at 32.7 mW with 1.2 mW per SRAM (sign-off `ir` passes) | layout-2 |
-| routing | no router marker | 0 after iteration 6 of detailed routing (2 h 58 min at 14 threads), 574,148 um | layout-2, 67b1e07 |
-| DRC, LVS, antennas | clean | LVS passes; DRC fails 2 rules (M6.W.2, 209; V7.M7.EN.1, 26) at the grid's M5-to-M8 via stacks; the kit has no antenna rules | layout-2 |
+| scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the final layout (310 s) | `tests/scan_shift.sh`, layout-3 |
+| static IR drop | within 3% per rail | 0.69% on VDD (4.81 mV), 0.88% on VSS (6.14 mV), with 1.2 mW per SRAM (sign-off `ir` passes) | layout-3 |
+| routing | no router marker | 0 after iteration 6 of detailed routing (2 h 27 min at 14 threads), 601,160 um; 0 after the hold ECO's routing (1 h 26 min); sign-off `routing` passes | layout-3 |
+| DRC, LVS, antennas | clean | sign-off `drc` and `lvs` pass; the kit has no antenna rules | layout-3 |
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
 
@@ -66,31 +73,26 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
   the cure.
 * The grant bypass added for timing is covered by the bench but not by the
   pipeline model.
-* The port registers spread 38 ps beyond their mean at SS after the tree,
-  against the plan's 30 ps, and moving registers and gates between leaves did
-  not close it (run cts-trials). On the final layout one register,
-  `u_line_buffer.stage_data[45]`, is 70.9 ps late, over sign-off's 58.8 ps.
-* The bank clock gates drive the macros' clock pins unbuffered after the tree
-  (385 ps of slew at SS). The hold ECO adds a clock buffer after each; the
-  clock-tree stage should do it.
-* The hold ECO stops in its routing: after 1,277 hold buffers (1,111 endpoints
-  under the 12 ps margin at FF on extracted parasitics, worst -15.5 ps), the
-  router ran two whole-die iterations in 69 minutes and then stopped with
-  DRT-1231 on two scan pins that the ECO had not touched (run layout-2). The
-  ECO wrote no database, so the layout that goes through sign-off in run
-  layout-2 has no ECO.
-* Shift-mode hold misses behind clock gates (-111 ps at SS, 2,394 endpoints at
-  FF in sign-off): with scan_en held at 1 the flow's OpenSTA passes no clock
-  edge through the kit's ICG, so the shift-mode hold repair never saw those
-  paths. `flow/hold.tcl` now holds only the scan flops' SE pins in shift
-  mode, which times those paths as sign-off does (-111.23 ps at SS on the same
-  layout); it has not yet run through a clock-tree stage.
-* Slew after routing: 231 pins over the 320 ps limit at SS, the eleven bank
-  gates and about 220 data and scan pins. The flow repairs slew only up to
-  global routing.
-* DRC: the grid's M5-to-M8 via stacks leave M6 pads 1.6 um tall (M6.W.2, 209
-  markers) and break the V7 enclosure (V7.M7.EN.1, 26). The grid needs M6 and
-  M7 straps or smaller stacks, which means a new floorplan and a new pass.
+* The flow read the SDC before the parasitics in every stage after the tree,
+  so the port delays counted from another reference register than sign-off's
+  and the setup ECO missed -35.6 ps on the coherent port's inputs (run
+  layout-3). Mended in 0b9c064 and tried on that run's layout (+0.455 ps in
+  sign-off's slack check after 123 swaps), but not yet through `make signoff`.
+* Hold in shift mode after routing: the tree stage repairs it, and nothing
+  after routing did, so 6 SI pins miss by up to 7.3 ps at FF (run layout-3). A
+  shift hold ECO stage (9b2459c) found 80 endpoints and added 82 buffers in a
+  trial on the routed layout; it has not yet been routed or signed off.
+* Each ECO's detailed routing walks the whole die: 44 hold buffers took
+  1 h 26 min of routing (run layout-3), and the shift hold ECO adds a second
+  round of the same kind.
+* The shift-mode repairs hold the scan flops' SE pins at 1 in place of the
+  port, since the flow's OpenSTA passes no clock edge through the kit's ICG
+  with its SE held at 1. `flow/hold.tcl` and `flow/eco_shift.sdc` each do it
+  in their own code.
+* Clock slew at TT: 4 of 14,911 clock pins are over the 60 ps limit, 69.6 ps
+  at worst at `u_coherent_port.g_answer_slot[2].data[260]` (run layout-3).
+  The leaves are sized on placement parasitics, and nothing after the tree
+  repairs clock slew.
 
 ## Layout of the repository
 
