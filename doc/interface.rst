@@ -304,9 +304,45 @@ these hold:
 A forwarded line clears the core's pending state and records its sequence number
 as forwarded, so a second read of the same response is dropped. A line that fails
 any check is dropped and counted in ``MISMATCH_DROPS``; the core's next write to the
-line snoops the engine again. Responses of different cores leave in any order.
-A response line that waits for the transmit stream is not read again until it has
-been sent.
+line snoops the engine again. A response line that waits for the transmit stream
+is not read again until it has been sent.
+
+Order of read-backs and transmits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two pickers choose among the 128 cores: the read-back picker chooses the next
+marked response line to read, and the transmit picker the next forwarded line to
+send. Both are round robin. Each picker keeps the core that it picked last, and a
+pick takes the lowest candidate core above that one, as the candidates stood one
+cycle before. When no candidate lies above it, the picker starts again from core
+0. After a ``clk_core`` reset both start from core 0.
+
+=================  ==========================================  ======================================
+picker             a core is a candidate while its line is     a pick is seen at the ports as
+=================  ==========================================  ======================================
+read-back          marked for read-back and not waiting for    its ``read_shared``, because requests
+                   the transmit stream                         leave in the order they are picked
+transmit           forwarded and not yet read for transmit     its line on the transmit stream, in
+                                                               the order picked
+=================  ==========================================  ======================================
+
+So from the cycle a core becomes a candidate until it is picked, every other core
+is picked at most once by that picker, and the core waits for at most 127 other
+picks. For example, if the read-back picker last picked core 90 and cores 5, 40
+and 100 are marked, it reads 100, then 5, then 40. A core 95 marked after the pick
+of 100 is read after 40, and a core 3 marked after the pick of 5 is read after 95.
+
+The start-up reads are not picks and do not move the read-back picker. A check at
+the ports must allow for picks made before the core became a candidate that are
+still on their way out: up to ``TRACKER_ENTRIES`` ``read_shared`` requests waiting
+for request credits, and up to four lines in the transmit path (one read in
+flight, the line register and two slots of the stream buffer). Counted at the
+ports from the later of the answer to the marking ``snoop_invalidate`` and the
+transmit of the core's previous forwarded line, at most 127 + ``TRACKER_ENTRIES``
+``read_shared`` requests for other response lines leave before the core's own,
+and none of those lines is read more than twice. If the marking snoop arrives
+while the line's previous read-back is still being checked, the line becomes a
+candidate only when that check ends, so the count starts there.
 
 Reset and start-up
 ------------------
@@ -440,9 +476,10 @@ connection write while its core is pending         SLVERR, entry unchanged
 table command and a request on one connection      order free; the request sees the entry
                                                    either before or after the command
 requests of different cores                        complete in any order
-response lines marked for read-back together       read lowest line first, so under a
-                                                   sustained overload a high line waits
-responses of different cores                       leave in any order
+response lines marked for read-back together       read in round-robin order of core, each
+                                                   after at most 127 other read-backs
+responses of different cores                       sent in round-robin order of core, each
+                                                   after at most 127 other lines
 snoops to different lines                          answered in arrival order
 =================================================  ========================================
 

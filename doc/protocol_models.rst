@@ -19,12 +19,14 @@ a C compiler, fails if rumur is missing, and writes everything under
 model                   states       rules       time      result
 ======================  ===========  ==========  ========  =====================
 messages                367,230      1,355,008   6 s       no error
-pipeline                3,382,568    14,460,374  132 s     no error
+pipeline                3,944,510    17,695,620  168 s     no error
 ======================  ===========  ==========  ========  =====================
 
-The command was ``make -f model/model.mk model`` on a shared 15-thread machine.
-The times are rumur's own, and the whole target took 2 minutes 45 seconds with
-the generation and compilation of both verifiers.
+The command was ``make -f model/model.mk model`` with ``MODEL_THREADS=4`` on a
+shared 15-thread machine, with rumur 2025.02.02. The times are rumur's own, and
+the whole target took 3 minutes 22 seconds with the generation and compilation
+of both verifiers. The pipeline model grew from 3,382,568 states when the grant
+bypass (see Pipeline model) was added.
 
 Message model
 -------------
@@ -112,14 +114,28 @@ cycle  work
 =====  =========================================================================
 0      snoop and grant captured in their port registers
 1      S1: line decode, bank read issued for a request line (top priority);
-       the grant's line state is written, over any S2 update of that line
-2      S2: line state read, answer, state update, tracker match and choice of
-       data source: the write stage if it holds the line, else the queued
-       grant data under the entry's mask if the entry has a data grant whose
-       merge read has not been issued, else the bank
+       grant looked up by tag, its entry and its data queue updated
+2      S2: line state read (through the grant bypass for the grant of cycle
+       1), answer, state update, tracker match and choice of data source: the
+       write stage if it holds the line, else the queued grant data under the
+       entry's mask if the entry has a data grant whose merge read has not
+       been issued, else the bank; the grant's line state is written at the
+       end of the cycle unless S2 updates the same line
 3      S3: data into the snoop response queue
 4      the response at the pins, when a snoop response credit is held
 =====  =========================================================================
+
+The tracker writes the grant's state a cycle after its lookup, so that the tag
+lookup does not drive the 256 line states in the same cycle, and the model does
+the same. A
+snoop that reaches S2 in that cycle on the grant's line takes the grant's state
+from the bypass, and its own update stands, because it has already seen the
+grant. For example, ``grant_m_data`` and ``snoop_invalidate`` for one line at
+the pins in one cycle give ``rsp_modified`` from the bypass, and the line ends
+I, although the grant's write of M comes later. A snoop one cycle ahead of the
+grant is answered from the old state, and the grant overwrites its update a
+cycle later, as the agent ordered. A snoop one cycle behind finds the table
+written.
 
 The line buffer does one access a cycle: a snoop read, else a write stage
 commit, else a merge read. A merge read (a grant's merge or a request beat's)
@@ -298,8 +314,8 @@ fail once. ``make -f model/model.mk model-seeds`` applies each patch in
 ``model/seeds`` to a copy of its model under ``build/model/seeds``, runs it, and
 passes only if the checker stops with the message given on the patch's
 ``Expect`` line. Each seed runs on one thread, so that the first error found
-does not change from run to run. All 22 seeds were caught, in 1 minute 40
-seconds with ``make -j4``.
+does not change from run to run. All 23 seeds were caught, in 2 minutes 0
+seconds with ``make -k -j4``.
 
 ==================================  ===========================================================
 seed                                what it breaks
@@ -317,7 +333,8 @@ messages-plan-reread                the second read of the interface as first wr
 messages-plan-records-cleared       line records restart at zero after a reset
 messages-plan-seed-from-response    records seeded from the response line only
 messages-plan-grants-survive-reset  grants from before a reset reach the engine after it
-pipeline-grant-loses                the S2 update wins over a grant in the same cycle (R7)
+pipeline-grant-loses                S2 reads the line state without the grant bypass (R7)
+pipeline-grant-overwrites           the grant's late state write wins over S2's update
 pipeline-no-snoop-merge             a snoop meeting a data grant answers from the bank (R6)
 pipeline-write-stage-overwrite      ``grant_s_data`` ignores a merge read's hold on the stage
 pipeline-write-lost                 a response line's read-back retires without a bank write
@@ -357,6 +374,16 @@ Grant and snoop, both orders
   ``grant_s_data`` for a read-back and a ``snoop_invalidate`` in the same cycle:
   the answer is ``rsp_shared``, the line is read again, and the core's response
   is forwarded once. These are the cases of R7.
+
+Snoops in the grant's cycle and one cycle after it
+  The seed ``pipeline-grant-overwrites`` stopped with the grant and a
+  ``snoop_invalidate`` for the line in one cycle and a second
+  ``snoop_invalidate`` one cycle later. Take line 15 from the engine with
+  ``snoop_invalidate``, send a request for core 15, and place one
+  ``snoop_invalidate`` in the cycle of its ``grant_m_data`` and another one
+  cycle later. The first is answered ``rsp_modified`` and the second
+  ``rsp_invalid``. The case is repeated on line 16 with ``grant_m``. It is part
+  of ``test=races``.
 
 Two snoops to one line back to back
   With the request line M, send ``snoop_data`` and ``snoop_invalidate`` in

@@ -64,6 +64,13 @@ type
     data : Data;
   end;
 
+  -- grant state write, one cycle after the lookup
+  Apply : record
+    valid : boolean;
+    line : Line;
+    state : State;
+  end;
+
   WriteStage : record
     valid : boolean;
     line : Line;
@@ -129,6 +136,7 @@ var
   responses : array [ResponseIndex] of Response;
   response_count : ResponseCount;
   merge : MergeRead;
+  apply : Apply;
   write : WriteStage;
   stage1 : Stage1;
   stage2 : Stage2;
@@ -307,6 +315,13 @@ begin
   undefine write.entry;
 end;
 
+procedure clear_apply();
+begin
+  apply.valid := false;
+  undefine apply.line;
+  undefine apply.state;
+end;
+
 procedure clear_merge();
 begin
   merge.valid := false;
@@ -404,6 +419,7 @@ begin
   undefine responses;
   response_count := 0;
   clear_merge();
+  clear_apply();
   clear_write_stage();
   clear_stage1();
   clear_stage2();
@@ -450,6 +466,9 @@ var
   issue_entry : EntryIndex;
   next_stage3 : Stage3;
   stage1_bank : Data;
+  held : State;
+  snoop_updates : boolean;
+  updated_line : Line;
   sent : Outbound;
   index : EntryIndex;
   slot : ResponseIndex;
@@ -557,10 +576,17 @@ begin
   ----------------------------------------------------------------------------
   -- S2: match, line state, decision and update in one cycle
 
+  -- A grant looked up last cycle writes its state only at the end of this
+  -- one, so S2 takes that state from the bypass.
   next_stage3.valid := false;
+  snoop_updates := false;
   if stage2.valid then
-    answer := answer_from(state[stage2.line]);
-    new_state := state[stage2.line];
+    held := state[stage2.line];
+    if apply.valid & apply.line = stage2.line then
+      held := apply.state;
+    end;
+    answer := answer_from(held);
+    new_state := held;
     switch stage2.kind
     case SnoopData:
       if new_state = M then
@@ -568,12 +594,14 @@ begin
       end;
     case SnoopInvalidate:
       new_state := I;
-      if stage2.line = ResponseLine & state[ResponseLine] = S then
+      if stage2.line = ResponseLine & held = S then
         readback := true;
       end;
     else
     end;
     state[stage2.line] := new_state;
+    snoop_updates := true;
+    updated_line := stage2.line;
 
     next_stage3.valid := true;
     next_stage3.line := stage2.line;
@@ -644,27 +672,39 @@ begin
   end;
 
   ----------------------------------------------------------------------------
-  -- Grants captured last cycle change the line state now, over any snoop
-  -- update to the same line in this cycle
+  -- Grant state write. A snoop in S2 on the same line has already seen the
+  -- grant through the bypass, so its update stands.
+
+  if apply.valid & !(snoop_updates & updated_line = apply.line) then
+    state[apply.line] := apply.state;
+  end;
+  clear_apply();
+
+  ----------------------------------------------------------------------------
+  -- Grant lookup, for grants captured last cycle. The entry, the grant data
+  -- and the reference value change now, the line state a cycle later.
 
   for position : ResponseIndex do
     if position < response_count then
       if responses[position].fresh then
         responses[position].fresh := false;
         index := responses[position].entry;
+        assert !apply.valid "two grant state writes in one cycle";
+        apply.valid := true;
+        apply.line := entries[index].line;
         switch responses[position].kind
         case GrantM:
-          state[entries[index].line] := M;
+          apply.state := M;
           latest[entries[index].line] := merged(entries[index].written, entries[index].body_written,
                                                 latest[entries[index].line]);
         case GrantMData:
-          state[entries[index].line] := M;
+          apply.state := M;
           assert responses[position].data = latest[entries[index].line] "grant carried stale data";
           latest[entries[index].line] := merged(entries[index].written, entries[index].body_written,
                                                 responses[position].data);
           entries[index].phase := Granted;
         else
-          state[entries[index].line] := S;
+          apply.state := S;
           assert responses[position].data = latest[entries[index].line] "read-back carried stale data";
           entries[index].phase := Granted;
         end;

@@ -263,19 +263,44 @@ module line_tracker
     logic [8:0] startup_seeded;
 
     // Read-back picker
-    logic [127:0] pick_candidates;
+    // Round robin from the core above the one taken last. The pick is
+    // registered, so it can be one cycle old. It is still a candidate,
+    // because only its own allocation clears its mark, and a line's transmit
+    // mark never rises after its read-back mark.
+    logic [6:0]   pick_start;
+    logic         pick_found;
+    logic [6:0]   pick_index;
     logic         pick_valid;
     logic [6:0]   pick_core;
-
-    assign pick_candidates = readback_pending & ~transmit_pending;
+    logic         pick_taken;
 
     priority_encoder #(
         .WIDTH (128)
     ) u_pick (
-        .request (pick_candidates),
-        .found   (pick_valid),
-        .index   (pick_core)
+        .request (readback_pending & ~transmit_pending),
+        .start   (pick_start),
+        .found   (pick_found),
+        .index   (pick_index)
     );
+
+    // A taken pick is dropped for a cycle, because this cycle's search still
+    // sees its mark.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            pick_start <= 7'd0;
+            pick_valid <= 1'b0;
+            pick_core <= 7'd0;
+        end else if (pick_taken) begin
+            pick_start <= pick_core + 7'd1;
+            pick_valid <= 1'b0;
+        end else begin
+            pick_valid <= pick_found;
+            pick_core <= pick_index;
+            if (!pick_found) begin
+                pick_start <= 7'd0;
+            end
+        end
+    end
 
     // Allocation
     logic               free_valid;
@@ -297,6 +322,7 @@ module line_tracker
         .INDEX_WIDTH (6)
     ) u_free (
         .request (~entry_valid),
+        .start   (6'd0),
         .found   (free_valid),
         .index   (free_tag)
     );
@@ -342,6 +368,7 @@ module line_tracker
     assign allocate_request_grant = free_valid & request_wants & (~readback_wants | ~last_was_request);
     assign allocate_readback = free_valid & readback_wants & (~request_wants | last_was_request);
     assign allocate_any = allocate_request_grant | allocate_readback;
+    assign pick_taken = allocate_readback & ~readback_from_sweep;
     assign allocate_tag = free_tag;
 
     always_ff @(posedge clock) begin
@@ -401,7 +428,7 @@ module line_tracker
 
         assign set = (s2_mark & (s2_index[6:0] == 7'(core)))
                    | (readback_done_mark & (readback_done_core == 7'(core)));
-        assign clear = allocate_readback & ~readback_from_sweep & (pick_core == 7'(core));
+        assign clear = pick_taken & (pick_core == 7'(core));
 
         always_ff @(posedge clock) begin
             if (reset) begin

@@ -3,8 +3,8 @@
 // transmit. It reads the core's request-line record and response-line
 // record, decides, and on a match records the sequence number as forwarded
 // and frees the core. A start-up read only seeds its line's record from the
-// header. The transmit side reads marked lines from the line buffer, lowest
-// core first, and hands them to the transmit stream.
+// header. The transmit side reads marked lines from the line buffer in
+// round-robin order of core and hands them to the transmit stream.
 
 module response_parser (
     input  logic         clock,
@@ -235,13 +235,16 @@ module response_parser (
     assign readback_done_core = core;
 
     // Transmit scheduling
-    // The lowest pending core is picked into a register one cycle before
-    // its read is requested, and held until that read returns.
+    // A pending core is picked into a register one cycle before its read is
+    // requested, round robin from the core above the one sent last. Its
+    // number is held until the read returns, since the returning line clears
+    // its transmit mark.
     logic       transmit_in_flight;
-    logic       candidate_valid;
-    logic [6:0] candidate_core;
+    logic [6:0] pick_start;
     logic       pick_found;
     logic [6:0] pick_core;
+    logic       candidate_valid;
+    logic [6:0] candidate_core;
     logic       picking;
     logic       line_clock;
     logic       line_load;
@@ -250,6 +253,7 @@ module response_parser (
         .WIDTH (128)
     ) u_pick (
         .request (transmit_pending),
+        .start   (pick_start),
         .found   (pick_found),
         .index   (pick_core)
     );
@@ -258,13 +262,18 @@ module response_parser (
 
     always_ff @(posedge clock) begin
         if (reset) begin
+            pick_start <= 7'd0;
             candidate_valid <= 1'b0;
             candidate_core <= 7'd0;
-        end else if (line_load) begin
+        end else if (transmit_grant) begin
+            pick_start <= candidate_core + 7'd1;
             candidate_valid <= 1'b0;
         end else if (picking) begin
             candidate_valid <= pick_found;
             candidate_core <= pick_core;
+            if (!pick_found) begin
+                pick_start <= 7'd0;
+            end
         end
     end
 

@@ -122,3 +122,23 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0 router markers; drc passes
      - 10,993
      - layout-3
+   * - model-2
+     - (working tree of the round-robin pickers)
+     - protocol models with the grant bypass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - model-2
+   * - bench-2
+     - (working tree of the round-robin pickers)
+     - RTL bench, 12 runs, mutants and coverage
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench-2

@@ -647,6 +647,10 @@ module mailbox_engine_tb;
                real'(model.round_trip_total) / real'(model.round_trip_count), agent.grant_credit_waits);
     $display("longest wait for a read-back: %0d cycles (line %0d)", model.worst_readback_wait,
              model.worst_readback_line);
+    $display("read-back picker: %0d waits, worst %0d other read-backs and %0d cycles", model.readback_windows,
+             model.worst_readback_picks, model.worst_readback_cycles);
+    $display("transmit picker: %0d waits, worst %0d other lines and %0d cycles", model.transmit_windows,
+             model.worst_transmit_picks, model.worst_transmit_cycles);
     $display("FIGURE snoop_latency_cycles %0d", model.worst_snoop_latency);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
@@ -1148,7 +1152,11 @@ module mailbox_engine_tb;
   endtask
 
   // Responses written in several stores, sequence word last, and responses
-  // read back more than once
+  // read back more than once. All 128 cores keep the tracker full, so that
+  // marked lines always wait for the read-back picker, and then tx_tready
+  // is high one cycle in ten, so that forwarded lines wait for the transmit
+  // picker. A picker that took the lowest core first would leave the high
+  // cores waiting for as long as the load lasts.
   task automatic test_responses();
     bring_up(32'h0000_5A00);
     program_connections(128);
@@ -1162,8 +1170,15 @@ module mailbox_engine_tb;
     for (int c = 1; c < 128; c += 5)
       cores.request_duplicate(c);
     wait_cycles(4000);
+    cores.split_percent = 0;
+    transport.ready_percent = 10;
+    wait_cycles(5000);
+    transport.ready_percent = 90;
     stop_traffic();
     wait_quiet(8000);
+    if (model.worst_readback_picks < 64 || model.worst_transmit_picks < 64)
+      bench_fail($sformatf("the overload left at most %0d read-backs and %0d lines ahead of a waiting core",
+                           model.worst_readback_picks, model.worst_transmit_picks));
     if (cores.split_responses < 100 || cores.duplicates_written < 20)
       bench_fail($sformatf("only %0d split and %0d repeated responses were exercised", cores.split_responses,
                            cores.duplicates_written));
@@ -1241,6 +1256,34 @@ module mailbox_engine_tb;
     cores.polling[12] = 1;
     cores.polling[14] = 1;
     wait_quiet(2000);
+
+    // A snoop_invalidate in the grant's cycle, then a second one a cycle
+    // later, after grant_m_data (line 15) and after grant_m (line 16). The
+    // first sees the grant's M through the tracker's bypass and leaves the
+    // line I. The grant's own state write lands a cycle later and must not
+    // bring M back, or the second snoop would find the line modified.
+    agent.inject_snoop(cycle, 15, SNOOP_INVALIDATE, 0);
+    wait_quiet(2000);
+    for (int line = 15; line <= 16; line++) begin
+      longint since;
+      snoop_record_t first;
+      snoop_record_t second;
+      cores.polling[line] = 0;
+      agent.arm_race(line, line, SNOOP_INVALIDATE, 0);
+      agent.arm_race(line, line, SNOOP_INVALIDATE, 1);
+      since = cycle;
+      transport.send_request(line);
+      `WAIT_UNTIL(answer_index(line, since, 1) >= 0, 1000, $sformatf("two snoops at the grant of line %0d", line))
+      first = answer_of(line, since, 0, "snoop_invalidate in the grant's cycle");
+      second = answer_of(line, since, 1, "snoop_invalidate a cycle after the grant");
+      if (first.arrival != model.last_grant_cycle[line] || second.arrival != first.arrival + 1 ||
+          model.last_grant_opcode[line] != (line == 15 ? GRANT_M_DATA : GRANT_M))
+        bench_fail($sformatf("cycle %0d: the snoops of line %0d did not meet its grant as planned", cycle, line));
+      check_answer(first, RSP_MODIFIED, 0, $sformatf("line %0d, snoop_invalidate in the grant's cycle", line));
+      check_answer(second, RSP_INVALID, 0, $sformatf("line %0d, snoop_invalidate a cycle after the grant", line));
+      cores.polling[line] = 1;
+      wait_quiet(2000);
+    end
 
     // Response read-back: snoop_invalidate while the read is outstanding,
     // in the grant's cycle and one cycle after it. The first is answered

@@ -30,6 +30,7 @@ package mailbox_model_pkg;
     longint arrival;
     bit credit_available;
     longint credit_cycles;
+    bit marks;
   } snoop_expect_t;
 
   typedef struct packed {
@@ -112,7 +113,19 @@ package mailbox_model_pkg;
     longint startup_began;
     longint startup_finished;
     readback_t readback[128];
-    longint lower_read_cycle[128];
+    bit mark_answered[128];
+
+    // Picker fairness. Each window runs from the cycle at the ports from which
+    // a core's line waits as a candidate until its own pick leaves, and counts
+    // the other cores' picks seen meanwhile.
+    bit readback_waiting[128];
+    longint readback_waiting_since[128];
+    int readback_picks_seen[128];
+    byte readback_picks_of[128][128];
+    bit transmit_waiting[128];
+    longint transmit_waiting_since[128];
+    int transmit_picks_seen[128];
+    byte transmit_picks_of[128][128];
 
     // Tags seen at the port
     bit tag_busy[64];
@@ -135,6 +148,12 @@ package mailbox_model_pkg;
     int worst_snoop_latency;
     longint worst_readback_wait;
     int worst_readback_line;
+    int worst_readback_picks;
+    longint worst_readback_cycles;
+    int worst_transmit_picks;
+    longint worst_transmit_cycles;
+    int readback_windows;
+    int transmit_windows;
     longint last_grant_cycle[256];
     bit [1:0] last_grant_opcode[256];
     longint last_snoop_cycle[256];
@@ -186,6 +205,12 @@ package mailbox_model_pkg;
       worst_snoop_latency = 0;
       worst_readback_wait = 0;
       worst_readback_line = 0;
+      worst_readback_picks = 0;
+      worst_readback_cycles = 0;
+      worst_transmit_picks = 0;
+      worst_transmit_cycles = 0;
+      readback_windows = 0;
+      transmit_windows = 0;
       tags_outstanding_max = 0;
       round_trip_total = 0;
       round_trip_count = 0;
@@ -243,7 +268,9 @@ package mailbox_model_pkg;
         drops_for_core[c] = 0;
         forwards_for_core[c] = 0;
         readbacks_for_core[c] = 0;
-        lower_read_cycle[c] = 0;
+        mark_answered[c] = 0;
+        readback_waiting[c] = 0;
+        transmit_waiting[c] = 0;
         last_stamped[c] = 0;
         last_stamped_connection[c] = 0;
       end
@@ -340,14 +367,17 @@ package mailbox_model_pkg;
 
     // A line is I while it is marked or its read is outstanding, so a
     // snoop_invalidate then is answered rsp_invalid and marks nothing.
-    function readback_t readback_snoop(readback_t value, bit [1:0] opcode, longint cycle, output bit [1:0] answer);
+    function readback_t readback_snoop(readback_t value, bit [1:0] opcode, longint cycle, output bit [1:0] answer,
+                                       output bit marks);
       answer = RSP_INVALID;
+      marks = 0;
       if (value.state == LINE_S) begin
         answer = RSP_SHARED;
         if (opcode == SNOOP_INVALIDATE) begin
           value.state = LINE_I;
           value.due = 1;
           value.due_since = cycle;
+          marks = 1;
         end
       end
       return value;
@@ -485,8 +515,7 @@ package mailbox_model_pkg;
           end
           readback[core].due = 0;
           readbacks_for_core[core]++;
-          for (int c = core + 1; c < 128; c++)
-            lower_read_cycle[c] = cycle;
+          readback_picked(cycle, core);
         end
         if (line[7] && readback[core].outstanding)
           bench_fail($sformatf("cycle %0d: second read_shared of line %0d while one is outstanding", cycle,
@@ -600,6 +629,11 @@ package mailbox_model_pkg;
         expect_line.connection = connection;
         expect_line.decided = cycle;
         transmit_expected.push_back(expect_line);
+        transmit_waiting[core] = 1;
+        transmit_waiting_since[core] = cycle;
+        transmit_picks_seen[core] = 0;
+        for (int c = 0; c < 128; c++)
+          transmit_picks_of[core][c] = 0;
         service_rx(cycle);
       end else begin
         counters[COUNT_MISMATCH_DROPS]++;
@@ -627,6 +661,7 @@ package mailbox_model_pkg;
       expect_answer.arrival = cycle;
       expect_answer.credit_available = credit_available;
       expect_answer.credit_cycles = 0;
+      expect_answer.marks = 0;
       if (address[39:8] != window || !running) begin
         expect_answer.answer = RSP_INVALID;
       end else begin
@@ -642,7 +677,9 @@ package mailbox_model_pkg;
         if (line[7]) begin
           if (opcode == SNOOP_INVALIDATE && readback[core].outstanding)
             invalidate_during_read++;
-          readback[core] = readback_snoop(readback[core], opcode, cycle, expect_answer.answer);
+          readback[core] = readback_snoop(readback[core], opcode, cycle, expect_answer.answer, expect_answer.marks);
+          if (expect_answer.marks)
+            mark_answered[core] = 0;
         end else case (state[line])
           LINE_I:
             expect_answer.answer = RSP_INVALID;
@@ -714,6 +751,14 @@ package mailbox_model_pkg;
                                  cycle, expect_answer.line));
         end
       end
+      if (expect_answer.marks) begin
+        int core;
+        core = expect_answer.line[6:0];
+        if (readback[core].due && readback[core].due_since == expect_answer.arrival) begin
+          mark_answered[core] = 1;
+          start_readback_wait(cycle, core);
+        end
+      end
       answered.push_back(record);
       answers_of_kind[opcode]++;
       if (answered.size() > SNOOP_RECORDS)
@@ -743,6 +788,74 @@ package mailbox_model_pkg;
         bench_fail($sformatf("cycle %0d: unexpected tx line tdest %02h: %s (%0d lines expected)", cycle,
                              destination, line_text(data), transmit_expected.size()));
       transmit_expected.delete(found);
+      transmit_picked(cycle, data[30:24]);
+      start_readback_wait(cycle, data[30:24]);
+    endfunction
+
+    // Picker fairness
+
+    // A marked line waits as a candidate from the later of the answer to its
+    // marking snoop and the transmit of the core's previous forwarded line.
+    function void start_readback_wait(longint cycle, int core);
+      if (!readback[core].due || !mark_answered[core] || readback_waiting[core] || transmit_waiting[core])
+        return;
+      readback_waiting[core] = 1;
+      readback_waiting_since[core] = cycle;
+      readback_picks_seen[core] = 0;
+      for (int c = 0; c < 128; c++)
+        readback_picks_of[core][c] = 0;
+    endfunction
+
+    // While a line waits, every other core is picked at most once. One
+    // more pick of each may come from before the wait and still be on its
+    // way out, up to TRACKER_ENTRIES of them in the request queue.
+    function void readback_picked(longint cycle, int core);
+      for (int c = 0; c < 128; c++) begin
+        if (!readback_waiting[c] || c == core)
+          continue;
+        readback_picks_of[c][core]++;
+        readback_picks_seen[c]++;
+        if (readback_picks_of[c][core] > 2)
+          bench_fail($sformatf("cycle %0d: read-back picker unfair: line %0d read %0d times while line %0d waits since cycle %0d",
+                               cycle, 128 + core, readback_picks_of[c][core], 128 + c, readback_waiting_since[c]));
+        if (readback_picks_seen[c] > 127 + TRACKER_ENTRIES)
+          bench_fail($sformatf("cycle %0d: read-back picker unfair: line %0d waits behind %0d other read-backs since cycle %0d",
+                               cycle, 128 + c, readback_picks_seen[c], readback_waiting_since[c]));
+      end
+      if (readback_waiting[core]) begin
+        readback_windows++;
+        if (readback_picks_seen[core] > worst_readback_picks)
+          worst_readback_picks = readback_picks_seen[core];
+        if (cycle - readback_waiting_since[core] > worst_readback_cycles)
+          worst_readback_cycles = cycle - readback_waiting_since[core];
+      end
+      readback_waiting[core] = 0;
+      mark_answered[core] = 0;
+    endfunction
+
+    // The transmit wait is counted from the line's grant_s_data, a few
+    // cycles before the line can be a candidate, so the total is only
+    // reported. Each other core still sends at most twice: one line from
+    // the transmit path and one pick, since no core is forwarded twice
+    // within those cycles.
+    function void transmit_picked(longint cycle, int core);
+      for (int c = 0; c < 128; c++) begin
+        if (!transmit_waiting[c] || c == core)
+          continue;
+        transmit_picks_of[c][core]++;
+        transmit_picks_seen[c]++;
+        if (transmit_picks_of[c][core] > 2)
+          bench_fail($sformatf("cycle %0d: transmit picker unfair: core %0d sent %0d lines while core %0d waits since cycle %0d",
+                               cycle, core, transmit_picks_of[c][core], c, transmit_waiting_since[c]));
+      end
+      if (transmit_waiting[core]) begin
+        transmit_windows++;
+        if (transmit_picks_seen[core] > worst_transmit_picks)
+          worst_transmit_picks = transmit_picks_seen[core];
+        if (cycle - transmit_waiting_since[core] > worst_transmit_cycles)
+          worst_transmit_cycles = cycle - transmit_waiting_since[core];
+      end
+      transmit_waiting[core] = 0;
     endfunction
 
     // Per-cycle bookkeeping
@@ -763,12 +876,9 @@ package mailbox_model_pkg;
           if (own_due[c] && cycle - own_due_since[c] > REQUEST_SEND_LIMIT)
             bench_fail($sformatf("cycle %0d: no own for core %0d since its request at cycle %0d", cycle, c,
                                  own_due_since[c]));
-          // Marked lines are read lowest first, so under a sustained
-          // overload a high line may wait for as long as lower lines go on
-          // being read. The limit counts from the later of its mark and the
-          // last read of a lower line.
-          if (readback[c].due && cycle - readback[c].due_since > READBACK_SEND_LIMIT &&
-              cycle - lower_read_cycle[c] > READBACK_SEND_LIMIT)
+          // The pick bound does not fire while nothing else is read, so a
+          // plain time limit catches a line that is never read.
+          if (readback_waiting[c] && cycle - readback_waiting_since[c] > READBACK_SEND_LIMIT)
             bench_fail($sformatf("cycle %0d: response line of core %0d marked at cycle %0d is not read back (%s)",
                                  cycle, c, readback[c].due_since, busy_text()));
         end

@@ -76,6 +76,7 @@ package mailbox_tb_types;
   localparam int SNOOP_BOUND_CYCLES = 6;
   localparam int SNOOP_NORMAL_CYCLES = 4;
   localparam int STARTUP_CYCLES = 1100;
+  localparam int TRACKER_ENTRIES = 36;
 
   // Cycles that a synchronized reset takes to reach the ports.
   // Two synchronizer stages plus the port register, with one spare.
