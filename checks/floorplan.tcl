@@ -4,10 +4,12 @@
 # Seen to fail on a floorplan at 60% utilization, and on copies of a placed
 # database with line buffer bank 1 mirrored to MY, with cfg_wdata[3] moved
 # to the north edge, with chain 1 joined into chain 0, and with a signal wire
-# on M8.
+# on M8. Run layout-3's floorplan fails it on its die aspect of 1.388.
 
 set plan_utilization 53.0
 set plan_aspect 1.4
+set plan_aspect_tolerance 0.005
+set plan_die_area 29850
 set plan_halo 2.0
 set plan_north_band 40.0
 set plan_top_layer 7
@@ -152,8 +154,16 @@ puts [format "floorplan: core %.1f x %.1f um, utilization %.2f%%, aspect %.3f" \
 if {abs($floorplan_utilization - $plan_utilization) > 1.0} {
     fail [format "utilization %.2f%% at the floorplan, plan %.0f%%" $floorplan_utilization $plan_utilization]
 }
-if {abs($core_width / $core_height - $plan_aspect) > 0.02} {
-    fail [format "core aspect %.3f, plan %.1f" [expr {$core_width / $core_height}] $plan_aspect]
+set die [$block getDieArea]
+set die_width [microns $block [$die dx]]
+set die_height [microns $block [$die dy]]
+puts [format "floorplan: die %.3f x %.3f um, %.0f um2, aspect %.4f" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+if {abs($die_width / $die_height - $plan_aspect) > $plan_aspect_tolerance} {
+    fail [format "die aspect %.4f, plan %.1f" [expr {$die_width / $die_height}] $plan_aspect]
+}
+if {$die_width * $die_height > $plan_die_area} {
+    fail [format "die area %.0f um2, plan at most %.0f um2" [expr {$die_width * $die_height}] $plan_die_area]
 }
 
 # Placed design

@@ -37,6 +37,26 @@ they are written from a run-time copy of ``func.sdc`` without its
 ``set_driving_cell``, and the hand-off folder also carries the block's own
 ``func.sdc`` and ``shift.sdc``.
 
+Outline and pins
+----------------
+
+The die is 204.174 x 145.800 um (29,769 um2, 1.4004 to 1) and is the block's
+outline. Its core lies 2.16 um inside each edge (floorplan of run layout-4).
+Pins are on M4 to M7 and the block uses no layer above M7 for signals, so M8
+and M9 carry only the supply straps.
+
+==========  ===============================================================
+edge        pins
+==========  ===============================================================
+north       coherent port: the two 512-bit data buses over the bank that holds
+            each 64-bit slice, control in the middle 40%
+south       receive and transmit streams: data and byte enables by slice,
+            control in the middle 40%
+west        AXI4-Lite register port, ``clk_core``, ``clk_cfg_en``, resets,
+            ``scan_en``, and each chain's ``scan_in`` and ``scan_out``
+east        none
+==========  ===============================================================
+
 Clocks
 ------
 

@@ -61,8 +61,8 @@ Units
        table commands
    * - shared logic
      - ``mailbox_pkg``, ``priority_encoder``
-     - encodings, and the lowest-set-bit encoder used by allocation and both
-       pickers
+     - encodings, and the priority encoder (lowest set bit at or above a start
+       index) used by allocation and both pickers
    * - wrappers
      - ``sram_256x64``, ``sram_256x32``, ``clock_gate``,
        ``reset_synchronizer``
@@ -127,8 +127,8 @@ the connection, the core, the sequence number, the core's pending bit and the la
 forwarded sequence (Mailbox engine interface, section Responses). A line that
 passes clears the core's pending bit at once, its sequence number is written into
 the response-line record as forwarded, and the line is marked for transmit. The
-transmit side takes the lowest marked core, reads its line from the banks and
-sends it with the connection from byte 2 in ``tx_tdest``.
+transmit side takes the marked cores in round-robin order, reads each line from
+the banks and sends it with the connection from byte 2 in ``tx_tdest``.
 
 The pending bits (one per core) sit in flops. A match, a ``PENDING_CLEAR`` and a
 ``clk_core`` reset clear them, which keeps a late response from matching after
@@ -297,9 +297,9 @@ Allocation
 ~~~~~~~~~~
 
 Requests come from the request path, read-backs from the picker. The picker holds
-one mark for each response line and offers the lowest marked line that is not
-waiting for the transmit stream. When both wait for an entry, allocation
-alternates between them. One entry is allocated in a cycle, the lowest free one.
+one mark for each response line and offers the next marked line, in round-robin
+order, that is not waiting for the transmit stream. When both wait for an entry,
+allocation alternates between them. One entry is allocated in a cycle, the lowest free one.
 A read-back goes into the address queue as it is allocated, and a request after
 its merged line is written. The queue takes one entry a cycle, and the request
 goes first.
@@ -312,6 +312,48 @@ the last forwarded number, so numbering goes on across a link reset and a
 response left in a line from before the reset never matches. When all 256 records
 are seeded the engine is ready, and ``rx_tready`` may rise. The start-up time
 measured is in the table under Size and rate.
+
+Pickers
+~~~~~~~
+
+The read-back picker (``line_tracker``) and the transmit picker
+(``response_parser``) share one design. Each keeps a 7-bit start, the core above
+the one it picked last, and searches its 128 candidates with ``priority_encoder``
+for the lowest one at or above the start. A search that finds none sets the start
+to 0, so the next search wraps. A pick of core 127 sets it to 0 as well. The
+read-back picker's candidates are ``readback_pending & ~transmit_pending``, the
+transmit picker's are ``transmit_pending``.
+
+The start mask costs little because it is split in two. The start's low 4 bits
+(member) and high 3 bits (group of 16) are decoded apart. At the leaves, a bit
+of the start's own group is kept from the start's member up, and bits of other
+groups pass. Groups below the start's group are then dropped at the group level
+of the tree, with 8 gates. In the read-back picker the leaf gate merges into the
+AND with ``~transmit_pending``. The data path gains one gate at the leaves and
+one at the group level over the plain encoder, and the decode of the start runs
+beside the candidate flops' path into the leaves. Both pickers together added
+54.4 um2 of cell area at the floorplan (7,557.2 to 7,611.6 um2) and 588 cells
+after synthesis (50,054 to 50,642).
+
+Both picks are registered. The read-back pick is loaded every cycle and used by
+allocation one cycle later. A pick that is one cycle old is still a candidate,
+because only its own allocation clears its mark, and a line's transmit mark can
+rise together with its read-back mark but never after it. When a read-back pick
+is allocated, the start moves above it and the pick register is emptied for one
+cycle, because that cycle's search still sees the old mark. So the picker offers
+a read-back at most every other cycle, which is well above the tracker's rate of
+one line in about 3.8 cycles. The transmit pick is loaded while no transmit read
+is outstanding, and the start moves when the read is granted.
+
+The bound in the Mailbox engine interface, section Order of read-backs and
+transmits, follows from this. Between wraps the picks rise strictly, and a
+search wraps only when no candidate lies at or above the start. Take a core c
+that becomes a candidate. If c is at or above the start, every pick up to c's
+lies between the start and c. Otherwise the picks run up from the start to 127
+and then from 0 to c. A pick loaded in the cycle before c became a candidate
+can still be used, but it lies above the start, so it only begins the run up to
+127. Either way no other core is picked twice, and at most 127 others are picked
+before c.
 
 Size and rate
 ~~~~~~~~~~~~~
@@ -602,7 +644,7 @@ south  587     587      1,174  7,138   0.16
 west   86      57       143    5,099   0.03
 =====  ======  =======  =====  ======  ===============
 
-Tracks are counted along the core of run place-1, 195.8 x 139.9 um (see Floorplan),
+Tracks are counted along the core of run place-1, 195.8 x 139.9 um,
 on both layers of each edge. On the north edge, 1,024 of the pins are the two
 512-bit data buses and 126 are control. On the south edge, 1,152 are data and byte
 enables and 22 are control. Even with a pin on every second M5 track and no M7, the
@@ -623,24 +665,31 @@ covers.
 Floorplan
 ---------
 
-The core is a rectangle 1.4 times as wide as tall, sized for 53% starting
-utilization of cells and macros together::
+The block's outline is its die, so the die is the rectangle 1.4 times as wide
+as tall. The core lies inside it at a 2.16 um margin and is sized for 53%
+starting utilization of cells and macros together::
 
-    core area = (cell area + 7,373.5 um2) / 0.53, height = sqrt(core area / 1.4)
+    core area = (cell area + 7,373.5 um2) / 0.53
 
-The flow rounds the height up to whole row pairs (0.54 um) and the width up to
-whole sites. With the 7,130 um2 of cells that run place-1 synthesized, the core is
-(7,130 + 7,373.5) / 0.53 = 27,365 um2, and place-1 gave these figures.
+The core height is a whole number of row pairs (0.54 um) and the width the
+fewest whole sites that hold that area. Of the heights near
+sqrt(core area / 1.4), the flow takes the one whose die comes nearest 1.4 to 1,
+so the die's aspect stays within a row pair of it (1.395 to 1.405). The locked
+limits cap the die at 29,850 um2. With the 7,611.6 um2 of cells of the
+round-robin pickers' netlist, the core needs (7,611.6 + 7,373.5) / 0.53 =
+28,274 um2, and the floorplan of run layout-4 gave these figures.
 
 ===============================  ============================
-figure (run place-1)             value
+figure (run layout-4)            value
 ===============================  ============================
-core                             195.8 x 139.9 um
-die (2.16 um margin)             200.1 x 144.2 um
-utilization at the floorplan     52.96%
-SLVT after placement             11 of 51,948 instances
-scan chains                      16 of 842 to 843 flops
+core                             199.854 x 141.480 um
+die (2.16 um margin)             204.174 x 145.800 um, 29,769 um2
+die aspect                       1.4004
+utilization at the floorplan     53.00%
 ===============================  ============================
+
+Run layout-3 had the core at 1.4 and the margins outside it, which gave a die
+of 203.148 x 146.340 um (1.388 to 1).
 
 The core is cut into three bands from north to south.
 

@@ -27,16 +27,31 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The height is a whole number of row pairs, because each pair shares its
-# rails, and the width a whole number of sites.
-set core_height [expr {ceil(sqrt($core_area / $aspect) / 0.54) * 0.54}]
-set core_width [expr {ceil($aspect * $core_height / 0.054) * 0.054}]
+# The die is the block's outline, so it is the die that is 1.4 times as wide
+# as tall, and the core lies inside it at the margin. The core height is a
+# whole number of row pairs, because each pair shares its rails, and the
+# width the fewest whole sites that hold the area. Of the heights near the
+# estimate, the one whose die comes nearest 1.4 is taken.
+set estimate [expr {round(sqrt($core_area / $aspect) / 0.54)}]
+set best_error 1.0
+for {set pairs [expr {$estimate - 3}]} {$pairs <= $estimate + 3} {incr pairs} {
+    set height [expr {$pairs * 0.54}]
+    set width [expr {ceil($core_area / $height / 0.054) * 0.054}]
+    set error [expr {abs(($width + 2 * $core_margin) / ($height + 2 * $core_margin) - $aspect)}]
+    if {$error < $best_error} {
+        set best_error $error
+        set core_height $height
+        set core_width $width
+    }
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $tracks_script
 
@@ -44,6 +59,7 @@ set handle [open $out/2_floorplan_area.rpt w]
 puts $handle [format "cell_area_um2 %.1f" $cell_area]
 puts $handle [format "macro_area_um2 %.1f" $macro_area]
 puts $handle [format "core_um %.3f %.3f" $core_width $core_height]
+puts $handle [format "die_um %.3f %.3f" $die_width $die_height]
 puts $handle [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $handle
 

@@ -84,3 +84,15 @@ max = 4.0
 [[goal]]
 figure = "bench_max_snoop_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: 53% starting utilization of the synthesized cells and
+# the eleven macros, rounded up to whole row pairs, and a 1.4 to 1 rectangle.
+[[goal]]
+figure = "die_area_um2"
+max = 29850
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.395
+max = 1.405

@@ -216,14 +216,15 @@ modes = ["func"]
 input_ns = [0.0, 0.4704]
 output_ns = [0.0, 0.4704]
 
-# Outline at RTL freeze, from the floorplan of commit 53e01eb
+# Outline of the round-robin pickers' netlist: the die is 1.4 to 1, its
+# height whole row pairs and its width whole sites (flow/floorplan.tcl)
 [[goal]]
 figure = "die_width_um"
-max = 203.148
+max = 204.174
 
 [[goal]]
 figure = "die_height_um"
-max = 146.34
+max = 145.8
 
 # Coverage exclusions
 [[coverage.exclude]]
