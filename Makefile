@@ -36,12 +36,18 @@ own-checks: fourstate check-no256x128 check-slvt check-cells check-floorplan
 layout-checks: check-scan-enable scan-shift clock-reports
 
 # Full sign-off from a clean checkout: every stage, then the command, which
-# renews runs/signoff.csv, and the project's own scripts. The own checks run
-# whatever the verdict, and the target fails if any part failed.
+# renews runs/signoff.csv, and beside it the project's own scripts, each with
+# its own log. Both run whatever the other gives, and the target fails if any
+# part failed.
 signoff: finish
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/$(DESIGN) \
+	  > build/signoff/command.log 2>&1 & command=$$!; \
+	$(MAKE) -k own-checks layout-checks > build/signoff/own-checks.log 2>&1 & own=$$!; \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k own-checks layout-checks || status=1; \
+	wait $$command || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/command.log build/signoff/own-checks.log; \
 	exit $$status
 
 clean:

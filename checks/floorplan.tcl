@@ -55,12 +55,18 @@ proc is_physical {inst} {
 }
 
 # Input pins of the given name reached from a net through buffers and inverters
+# A chain passes a lockup latch, which is open while its clock is low, from
+# D to Q.
+proc is_lockup {inst iterm} {
+    expr {[string match DLL*_ASAP7* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"}
+}
+
 proc pins_reached {net pin_name} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_repeater $inst]} {
+        if {[is_repeater $inst] || [is_lockup $inst $iterm]} {
             set output [[$inst getFirstOutput] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[pins_reached $output $pin_name]

@@ -211,3 +211,86 @@ These faults were found by the Murphi models after the reviews. The chapter
      - medium
      - ``own`` leaves only after the merged line is written into the banks.
      - pipeline model.
+
+Layout run layout-3
+-------------------
+
+These cases come from a reading of run layout-3, the first ``make signoff`` from
+a clean checkout. Each is covered by a run or a test named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Hold buffers are a quarter of the layout: the tree stage inserted 8,484
+       functional and 9,926 shift-mode hold buffers (18,410 of 74,382 cells).
+       The dont_use list bars the kit's delay cells, and the chains are
+       stitched by location before the tree, so neighbours in a chain hang on
+       different gate branches (``u_request_path.client_word[29]`` to
+       ``u_line_buffer.stage_data[68]/SI``, -111 ps at SS in shift mode, run
+       layout-2).
+     - medium
+     - The chains are reordered on the built tree by gate and leaf within their
+       bands, with a lockup latch where a chain must step to a later branch;
+       shift-mode hold repair may use the delay cells.
+     - run hold-1 (tree stage on layout-3's placement: 6,895 hold cells against 18,410, 325 in shift mode); ``tests/scan_shift.sh`` through the latches; run layout-4.
+   * - L2
+     - Setup at SS on the coherent port's inputs, -35.6 ps in sign-off. The 20
+       worst paths are each ``coh_rsp_data`` pin, six to eight BUFx2 hold
+       buffers, the input buffer and ``response_port_data`` (RVT), captured
+       50 to 58 ps before the reference register. On the routed layout those
+       paths have +71 ps of hold slack at FF: the tree stage repaired them on
+       placement parasitics, where each buffer gave about 10 ps at FF against
+       15 ps routed.
+     - high
+     - Every stage after the tree reads the SDC after its parasitics, so the
+       setup ECO sees what sign-off sees (+0.455 ps after 123 swaps on
+       layout-3's layout). The pins are placed again on the final global
+       placement (port nets 21,851 to 19,000 um, port-input slack unchanged
+       at global placement).
+     - run hold-1 (the path reading); run layout-4.
+   * - L3
+     - Clock slew at TT: 4 of 14,911 clock pins over 60 ps (69.6 ps). Leaves are
+       sized on placement parasitics, which read 52 ps on the slowest leaf,
+       and nothing repairs clock nets after the tree.
+     - medium
+     - At global route every leaf is held to 47 ps at SS (60 ps over the worst
+       routed-to-global-route ratio of 1.27), by a stronger driver or, where
+       the wire dominates, a split leaf.
+     - run clock-slew-1 (no pin over 54 ps at TT on global-route parasitics); run layout-4.
+   * - L4
+     - Shift-mode hold after routing: 6 SI pins to -7.3 ps at FF, which the
+       functional hold ECO did not see.
+     - medium
+     - The hold ECO reads the functional constraints with the SI pins timed,
+       which gave exactly the shift constraints' slack on layout-3, so one
+       session and one routing round serve both modes.
+     - ``flow/eco_hold.sdc`` on layout-3's routed layout (plan, chapter Implementation); run layout-4.
+   * - L5
+     - ``make signoff`` took 6 h 50 min; detailed routing 2 h 27 min and the
+       hold ECO's routing 1 h 26 min for 44 buffers.
+     - medium
+     - Fewer cells (L1), one hold ECO round (L4), and the own layout checks run
+       beside the sign-off command. Routing only the changed nets was tried
+       and left 7 markers that the router could not clear.
+     - run eco-route-1; the stage times of run layout-4.
+   * - L6
+     - The read-back and transmit pickers take the lowest marked line, so under
+       overload a high line waited 10,241 cycles (run tracker-size).
+     - high
+     - Round-robin pickers; the interface specification states the bound of
+       127 other picks.
+     - bench ``test=responses`` and every other run (fairness assertion, seen
+       to fail on the old pickers); run bench-2.
+   * - L7
+     - The grant bypass added for timing was not in the pipeline model.
+     - medium
+     - The model has the tracker's apply register and the bypass.
+     - pipeline model (3,944,510 states, two new seeds); bench ``test=races``;
+       run model-2.

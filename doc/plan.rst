@@ -557,8 +557,21 @@ clock gates, the divider gate included, and ``clk_core`` at 10 ns clocks all
 registers. Flops are swapped to scan flops after the floorplan and stitched into
 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) by location after global
 placement, balanced within one flop. The kit's scan flop (``SDFHx1_ASAP7_75t_R``
-and its sizes) has only a QN output, so data inverts along a chain. The chain
-lengths of run place-1 are in the table under Floorplan.
+and its sizes) has only a QN output, so data inverts along a chain.
+
+Stitched before the tree exists, neighbours in a chain often hung on
+different clock-gate branches, and run layout-3's tree stage needed 9,926
+shift-mode hold buffers. Once the tree is built, each chain is therefore
+reordered within its band (``flow/scan_reorder.tcl``). Its first and last flops,
+which are port registers, stay in place, and a synchronizer pair stays
+together. The rest runs east and then west in 40 um windows, and within a
+window the flops of one clock gate follow each other leaf by leaf, the latest
+clock first. Where a chain steps to a branch whose clock arrives more than
+10 ps later at SS, a lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock
+is low) is placed on the launching flop's leaf. Shift-mode hold repair may use
+the kit's delay cells (``HB1xp67`` to ``HB4xp67``), because nearly all of its
+misses are on SI pins, whose paths are false in ``func``. In ``func`` they would
+cost setup at SS that a hold session at FF does not see.
 
 Clock tree
 ~~~~~~~~~~
@@ -760,16 +773,17 @@ placement           ``3_place.odb``          scan swap, timing-driven global pla
                                              scan stitch, port buffers, setup repair
 clock tree          ``4_cts.odb``            tree, a clock buffer after each bank gate,
                                              stronger slow gates, port registers,
+                                             scan chains reordered on the tree,
                                              setup repair at SS, hold repair at FF in
                                              func and in shift
-global route        ``5_1_grt.odb``          setup repair at SS on global-route parasitics,
+global route        ``5_1_grt.odb``          clock leaves held to 47 ps at SS, setup
+                                             repair at SS on global-route parasitics,
                                              then hold repair at SS
 detailed route      ``5_route.odb``
 hold ECO            ``5_3_1_eco_hold.odb``   on extracted parasitics: hold repair at FF
-                                             with a 4 ps margin, only new cells moving,
-                                             their nets routed again
-shift hold ECO      ``5_3_2_eco_shift.odb``  the same with the shift constraints, the
-                                             scan flops' SE pins held at 1
+                                             with a 4 ps margin, SI pins included,
+                                             only new cells moving, their nets
+                                             routed again
 setup ECO           ``5_3_eco.odb``          on extracted parasitics: setup repair at SS
                                              by threshold-voltage swaps alone
 finish              ``6_final.odb``          fill, netlist, DEF, abstract, SPEF
@@ -799,12 +813,14 @@ layout-2), and the tree stage's 12 ps there asked for 1,277 buffers. When the
 router stops on a pin left without an access point (DRT-1231), the stage
 removes the wires of that pin's net too and routes again, up to three rounds.
 
-A second hold ECO does the same with the shift constraints, read through
-``flow/eco_shift.sdc``, which holds the scan flops' SE pins at 1 and leaves the
-clock gates' SE free, as the tree stage's shift repair does. On run layout-3's
-routed layout the shift constraints left SI pins up to -7.44 ps at FF, which
-the functional ECO does not see; a trial of this stage on that layout found 80
-endpoints under its margin and added 82 buffers (stopped before routing).
+The hold ECO also repairs the SI pins, which shift mode times. It reads
+``flow/eco_hold.sdc``, the functional constraints without their cut from the
+registers to the SI pins. The two modes clock the registers alike, and on run
+layout-3's routed layout this gave the SI pins at FF exactly the hold slack of
+the shift constraints (-7.34 ps, the same six misses). One session then serves
+both modes, and its buffers are routed in one round. A routing round walks the
+whole die whatever the change (1 h 26 min for 44 buffers in run layout-3), so a
+second round for shift mode alone would cost as much again.
 
 The setup ECO swaps threshold voltages and nothing else. The kit's R, L and SL
 flavours of a cell share one layout, pins included, so the routed wires stay as

@@ -42,6 +42,11 @@ source [file join [file dirname [info script]] port_skew.tcl]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Scan order on the built tree, ahead of repair so that the new scan nets are
+# buffered with the rest
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # Repair
 # Case analysis holds scan_en, and the resizer leaves a constant net alone, so
 # its 15,000 loads were still on the port's buffer. The net is repaired with

@@ -74,11 +74,11 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 
 # Clock tree, routing, ECO and finishing
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
-FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/port_skew.tcl flow/hold.tcl constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
-FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
+	constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl flow/clock_slew.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_route = flow/detail_route.tcl $(FLOW_LAYOUT_COMMON)
-FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl $(FLOW_LAYOUT_COMMON)
-FLOW_STAGE_INPUTS_eco_shift = flow/eco.tcl flow/extract.tcl flow/eco_shift.sdc constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_eco_setup = flow/eco_setup.tcl flow/extract.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_finish = flow/finish.tcl flow/stream.tcl $(FLOW_LAYOUT_COMMON)
 
@@ -97,11 +97,11 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_STAMPS)/global_route.md5
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_detail_route.log
 
-# Hold at the fast corner in functional mode, then in shift mode, then setup
-# at the slow corner, each a stage of its own. The routed database's
-# parasitics come from a session of their own before each step. The hold
-# steps add buffers and route again; the setup step swaps threshold voltages
-# alone, which moves no pin (flow/eco_setup.tcl).
+# Hold at the fast corner, then setup at the slow corner, each a stage of its
+# own. The routed database's parasitics come from a session of their own
+# before each step. The hold step covers the SI pins of shift mode as well
+# (flow/eco_hold.sdc), adds buffers and routes once; the setup step swaps
+# threshold voltages alone, which moves no pin (flow/eco_setup.tcl).
 FLOW_EXTRACT = $(FLOW_ENV) EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(FLOW_OPENROAD) flow/extract.tcl
 FLOW_ECO = $(FLOW_ENV) ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) ECO_STEP=$(5) \
 	ECO_SDC=$(6) $(FLOW_OPENROAD) flow/eco.tcl
@@ -109,24 +109,15 @@ FLOW_ECO = $(FLOW_ENV) ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) EC
 $(FLOW_OUT)/5_3_1_eco_hold.odb: $(FLOW_OUT)/5_route.odb $(FLOW_STAMPS)/eco.md5
 	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef) \
 	  2>&1 | tee $(FLOW_LOGS)/5_3_extract.log
-	set -o pipefail; $(call FLOW_ECO,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef,$@,FF,hold,constraints/func.sdc) \
+	set -o pipefail; $(call FLOW_ECO,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef,$@,FF,hold,flow/eco_hold.sdc) \
 	  2>&1 | tee $(FLOW_LOGS)/5_3_1_eco_hold.log
 
-# Hold in shift mode at FF, on the layout after the functional hold ECO: on run
-# layout-3's routed layout the shift constraints left SI pins up to -7.44 ps
-# at FF, which the functional ECO does not see.
-$(FLOW_OUT)/5_3_2_eco_shift.odb: $(FLOW_OUT)/5_3_1_eco_hold.odb $(FLOW_STAMPS)/eco_shift.md5
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_1_eco_hold.odb $(FLOW_STAMPS)/eco_setup.md5
 	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_3_1_eco_hold.odb,$(FLOW_OUT)/5_3_1_eco_hold.spef) \
 	  2>&1 | tee $(FLOW_LOGS)/5_3_2_extract.log
-	set -o pipefail; $(call FLOW_ECO,$(FLOW_OUT)/5_3_1_eco_hold.odb,$(FLOW_OUT)/5_3_1_eco_hold.spef,$@,FF,hold,flow/eco_shift.sdc) \
-	  2>&1 | tee $(FLOW_LOGS)/5_3_2_eco_shift.log
-
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_2_eco_shift.odb $(FLOW_STAMPS)/eco_setup.md5
-	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_3_2_eco_shift.odb,$(FLOW_OUT)/5_3_2_eco_shift.spef) \
-	  2>&1 | tee $(FLOW_LOGS)/5_3_3_extract.log
-	set -o pipefail; $(FLOW_ENV) ECO_IN=$(FLOW_OUT)/5_3_2_eco_shift.odb ECO_SPEF=$(FLOW_OUT)/5_3_2_eco_shift.spef \
+	set -o pipefail; $(FLOW_ENV) ECO_IN=$(FLOW_OUT)/5_3_1_eco_hold.odb ECO_SPEF=$(FLOW_OUT)/5_3_1_eco_hold.spef \
 	  ECO_OUT=$@ ECO_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/eco_setup.tcl \
-	  2>&1 | tee $(FLOW_LOGS)/5_3_3_eco_setup.log
+	  2>&1 | tee $(FLOW_LOGS)/5_3_2_eco_setup.log
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb $(FLOW_STAMPS)/finish.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_finish.log

@@ -25,6 +25,16 @@ global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congest
 # The constraints come after the parasitics (flow/common.tcl, read_constraints).
 estimate_parasitics -global_routing
 read_constraints $::env(SDC_FILE)
+
+# Clock leaves
+# Leaf drivers are sized on placement parasitics in the tree stage, which
+# read 52 ps at TT on the leaf that routed to 69.6 ps in run layout-3, while
+# global route read 66.8 ps. The step may route the design again and moves
+# the clock arrival, so the constraints are read once more.
+source [file join [file dirname [info script]] clock_slew.tcl]
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
+
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
@@ -35,10 +45,14 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 # read data, before its macro clocks were delayed (flow/clock_drivers.tcl).
 # What is left is repaired here, with setup kept.
 repair_timing -hold -hold_margin $ss_hold_margin -max_buffer_percent 2
+
+# The resizer routes the nets that it changes, but the legalizer's moves are
+# routed again only inside an incremental session. Opened after the
+# legalizer, as in run layout-3, it left 976 pins without a route.
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
 
 estimate_parasitics -global_routing

@@ -40,6 +40,15 @@ if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
     }
     set_case_analysis 1 $flop_se
     puts "hold: shift mode with [llength $flop_se] scan flop SE pins held at 1, clock gates free"
+
+    # Delay cells
+    # Nearly all shift misses sit on SI pins, whose paths are false in func,
+    # so the kit's delay cells serve there. In func they cost setup at SS,
+    # which this session does not see. Allowed in both sessions on run
+    # layout-3's placement, an HB4xp67 took 87 ps at SS on a clk_cfg to
+    # clk_core path, and setup after the stage fell to -327.5 ps, against
+    # -25.7 ps with buffers alone.
+    unset_dont_use [get_lib_cells $hold_cells]
 }
 
 report_worst_slack -min

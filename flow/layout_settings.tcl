@@ -32,6 +32,22 @@ set gate_output_slew 40.0
 set macro_clock_band 15.0
 set macro_clock_buffers 12
 
+# Scan order on the tree
+# Chains are reordered in windows this wide (um) along their band. In run
+# layout-3's tree, a hop to another clock gate held at FF with the 12 ps
+# margin when the capturing gate's clock arrived 20 ps or more before the
+# launching one's at SS. A hop up by more than $lockup_skew ps at SS gets a
+# lockup latch, and the hops between (about one hold cell each) are left to
+# hold repair.
+set scan_window 40.0
+set scan_safe_step 20.0
+set lockup_skew 10.0
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# Shift-mode hold repair may use the kit's delay cells, which the dont_use
+# list bars everywhere else (flow/hold.tcl).
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Repair margins (ps, and percent of the slew limit)
 # Routed parasitics gave about 220 data and scan pins up to 381 ps at SS
 # against the 320 ps limit in run layout-2, after repair on global-route

@@ -34,7 +34,7 @@ model = ["sim/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+reason = "flops are swapped to scan flops after the floorplan, stitched by location after global placement and reordered by clock gate and leaf on the built tree, with lockup latches between gate branches"
 
 # Resets
 [[crossing]]
@@ -48,6 +48,12 @@ reason = "both resets are asynchronous at the pin and pass a two-stage synchroni
 what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the register port answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always low"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches of the scan chains, placed where a chain steps to a later clock-gate branch; each is open while the launching flop's clock is low and feeds only an SI pin"
 
 # Inputs that the engine does not need
 [[allow]]

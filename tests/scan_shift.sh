@@ -181,9 +181,10 @@ declare -A expected=(
     [se_tied]="SE pins are not driven by scan_en"
     [plain_flop]="registers are not scan flops"
     [port_missing]="scan_in ports, expected 16"
+    [latch_high]="registers are not scan flops"
     [clock_cut]=""
 )
-cases="si_swap si_tied si_fork loop sync_end sync_renamed se_tied plain_flop port_missing clock_cut"
+cases="si_swap si_tied si_fork loop sync_end sync_renamed se_tied plain_flop port_missing latch_high clock_cut"
 
 structural_case() {
     local case=$1

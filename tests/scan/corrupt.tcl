@@ -139,6 +139,20 @@ switch $case {
         set changed [$port getName]
         odb::dbBTerm_destroy $port
     }
+    latch_high {
+        # A latch that is open while the clock is high, put between two flops
+        # of chain 7 where a lockup latch would go. Only a latch open while
+        # the clock is low passes a bit on half a cycle later.
+        set early [flop_at 7 300]
+        set late [flop_at 7 301]
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster DHLx1_ASAP7_75t_R] scan_selftest_latch]
+        set latched [odb::dbNet_create $block scan_selftest_latched]
+        [$latch findITerm D] connect [[$early findITerm QN] getNet]
+        [$latch findITerm CLK] connect [[$early findITerm CLK] getNet]
+        [$latch findITerm Q] connect $latched
+        reconnect [$late findITerm SI] $latched
+        set changed "[$early getName] to [$late getName]"
+    }
     clock_cut {
         # One flop of chain 3 with its clock pin left floating, so the
         # structure stays intact and only the simulation can see it

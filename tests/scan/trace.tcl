@@ -18,8 +18,11 @@ proc is_scan_flop {inst} {
 
 # Loads behind buffers and inverters
 # Returns {pin ITERM inversions} for each cell input and {port BTERM
-# inversions} for each output port reached from the net.
-proc sinks_of {net inversions} {
+# inversions} for each output port reached from the net. With scan set, a
+# lockup latch's D is passed through to its Q like a buffer, and the latch
+# is noted in the lockups dictionary.
+set lockups {}
+proc sinks_of {net inversions {scan 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -29,7 +32,13 @@ proc sinks_of {net inversions} {
             set output [[$inst getFirstOutput] getNet]
             if {$output ne "NULL"} {
                 set parity [expr {$kind eq "INV" ? 1 - $inversions : $inversions}]
-                lappend found {*}[sinks_of $output $parity]
+                lappend found {*}[sinks_of $output $parity $scan]
+            }
+        } elseif {$scan && [regexp {^DLLx[0-9]_ASAP7} $master] && [[$iterm getMTerm] getName] eq "D"} {
+            dict set ::lockups [$inst getName] 1
+            set output [[$inst findITerm Q] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[sinks_of $output $inversions $scan]
             }
         } else {
             lappend found [list pin $iterm $inversions]
@@ -65,7 +74,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     while {$net ne "NULL"} {
         set scan_inputs {}
         set scan_outputs {}
-        foreach sink [sinks_of $net $inversions] {
+        foreach sink [sinks_of $net $inversions 1] {
             lassign $sink kind object parity
             if {$kind eq "port"} {
                 if {[string match {scan_out\[*\]} [$object getName]]} {
@@ -134,7 +143,7 @@ foreach inst [$block getInsts] {
         if {![dict exists $chain_of [$inst getName]]} {
             lappend unchained [$inst getName]
         }
-    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![dict exists $lockups [$inst getName]]} {
         lappend other_registers "[$inst getName] ($master)"
     }
 }
@@ -242,4 +251,5 @@ if {$failures} {
     puts "scan_trace: FAIL ($failures problems, $scan_flops scan flops)"
     exit 1
 }
-puts "scan_trace: PASS ($chain_count chains, $scan_flops scan flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths])"
+puts "scan_trace: PASS ($chain_count chains, $scan_flops scan flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
+    [dict size $lockups] lockup latches)"
