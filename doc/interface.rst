@@ -11,10 +11,12 @@ Everything on the coherent port and the transport streams is sampled and driven 
 the rising edge of ``clk_core``. The register port runs on ``clk_cfg``, which is
 ``clk_core`` divided by two inside the engine.
 
-This specification describes the RTL of commit 53e01eb, at which the RTL is
-frozen with ``TRACKER_ENTRIES`` at 36. A later change to the RTL needs a reason
-from a report, a review or a failing test, and that reason is named in its
-commit message.
+The RTL was frozen at commit 53e01eb with ``TRACKER_ENTRIES`` at 36. A later
+change to the RTL needs a reason from a report, a review or a failing test, and
+that reason is named in its commit message. One such change has been made: the
+round-robin pickers of commit 10647f3 (section Order of read-backs and
+transmits), because a marked line waited 10,241 cycles under overload in run
+tracker-size. This specification describes the RTL of that commit.
 
 Lines and addresses
 -------------------

@@ -64,6 +64,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$swapped == 0} break
 }
 
+# Gate subtrees, ahead of the bank clocks, which follow their capture
+# registers' gates
+source [file join [file dirname [info script]] gate_balance.tcl]
+
 # Bank clock arrival
 # The tree balances a bank's gate as one sink, so the macro's clock pin
 # arrives a gate and a buffer after the gate's leaf, while the registers that

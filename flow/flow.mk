@@ -74,7 +74,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 
 # Clock tree, routing, ECO and finishing
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
-FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
+FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/gate_balance.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
 	constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl flow/clock_slew.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_route = flow/detail_route.tcl $(FLOW_LAYOUT_COMMON)
@@ -130,25 +130,47 @@ eco: $(FLOW_OUT)/5_3_eco.odb
 gds: $(FLOW_OUT)/6_final.gds
 
 # Views for chip integration
+# Each corner's func session writes the timing view and the func SDC, and a
+# session of its own writes the shift SDC (flow/views.tcl).
 FLOW_VIEW_CORNERS := SS TT FF
-FLOW_VIEWS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_OUT)/views/mailbox_engine_$(corner).lib)
+FLOW_VIEW_LIBS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_OUT)/views/mailbox_engine_$(corner).lib)
+FLOW_VIEW_SHIFT := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_OUT)/views/mailbox_engine_shift_$(corner).sdc)
+FLOW_VIEWS := $(FLOW_VIEW_LIBS) $(FLOW_VIEW_SHIFT)
+FLOW_HANDOFF := $(FLOW_OUT)/handoff
 
-$(FLOW_OUT)/views/mailbox_engine_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl
-	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/7_view_$*.log
+$(FLOW_OUT)/views/mailbox_engine_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl constraints/func.sdc
+	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=func $(FLOW_OPENROAD) flow/views.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/7_view_func_$*.log
 
-.PHONY: views handoff
+$(FLOW_OUT)/views/mailbox_engine_shift_%.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl constraints/shift.sdc
+	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(FLOW_OPENROAD) flow/views.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/7_view_shift_$*.log
+
+.PHONY: views handoff handoff-check handoff-self-test
 views: $(FLOW_VIEWS)
 
 handoff: $(FLOW_OUT)/6_final.gds $(FLOW_VIEWS)
-	mkdir -p $(FLOW_OUT)/handoff
-	cp $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/handoff/mailbox_engine.gds
-	cp $(FLOW_OUT)/6_final.lef $(FLOW_OUT)/handoff/mailbox_engine.lef
-	cp $(FLOW_OUT)/6_final.v $(FLOW_OUT)/handoff/mailbox_engine.v
-	cp $(FLOW_OUT)/6_final_pg.v $(FLOW_OUT)/handoff/mailbox_engine_pg.v
-	cp $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/handoff/mailbox_engine.spef
-	cp $(FLOW_VIEWS) $(FLOW_OUT)/handoff/
-	cp $(FLOW_OUT)/views/mailbox_engine_*.sdc $(FLOW_OUT)/handoff/
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW_OUT)/handoff/
+	rm -rf $(FLOW_HANDOFF)
+	mkdir -p $(FLOW_HANDOFF)
+	cp $(FLOW_OUT)/6_final.gds $(FLOW_HANDOFF)/mailbox_engine.gds
+	cp $(FLOW_OUT)/6_final.lef $(FLOW_HANDOFF)/mailbox_engine.lef
+	cp $(FLOW_OUT)/6_final.v $(FLOW_HANDOFF)/mailbox_engine.v
+	cp $(FLOW_OUT)/6_final_pg.v $(FLOW_HANDOFF)/mailbox_engine_pg.v
+	cp $(FLOW_OUT)/6_final.spef $(FLOW_HANDOFF)/mailbox_engine.spef
+	cp $(FLOW_VIEW_LIBS) $(FLOW_HANDOFF)/
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	  for mode in func shift; do \
+	    cp $(FLOW_OUT)/views/mailbox_engine_$${mode}_$$corner.sdc $(FLOW_HANDOFF)/ || exit 1; \
+	  done; \
+	done
+
+# Read-back of every view with the tool that uses it, and the port timing of
+# the slow view against the port budgets (tests/handoff_check.sh)
+handoff-check: handoff
+	tests/handoff_check.sh $(FLOW_HANDOFF) $(FLOW_PLATFORM) $(FLOW_OUT)/handoff_check
+
+handoff-self-test: handoff
+	tests/handoff_check.sh --self-test $(FLOW_HANDOFF) $(FLOW_PLATFORM) $(FLOW_OUT)/handoff_self_test
 
 # Insertion delay and skew at the port registers and the banks, one corner a
 # session, on the tree with placement parasitics and on the final layout

@@ -26,6 +26,12 @@ set port_skew_loads 3
 # stronger cell once the tree is built (flow/clock_drivers.tcl).
 set gate_output_slew 40.0
 
+# Gate subtrees: a gate whose registers arrive more than this band (ps, SS,
+# placement parasitics) before the mean of all clk_core registers gets clock
+# buffers ahead of it, at most this many (flow/gate_balance.tcl)
+set gate_balance_band 15.0
+set gate_balance_buffers 8
+
 # Macro clocks: a chain of clock buffers brings each macro's clock within
 # this band (ps, SS, placement parasitics) of the mean arrival at the
 # registers that capture its read data, with at most this many buffers

@@ -1,0 +1,338 @@
+#!/bin/bash
+# Read-back of the hand-off views, each with the tool that uses it
+# Usage: tests/handoff_check.sh HANDOFF_DIR PLATFORM_TCL WORK_DIR
+#        tests/handoff_check.sh --self-test HANDOFF_DIR PLATFORM_TCL WORK_DIR
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+    self_test=1
+    shift
+fi
+if [ $# -ne 3 ]; then
+    echo "usage: tests/handoff_check.sh [--self-test] HANDOFF_DIR PLATFORM_TCL WORK_DIR"
+    echo "FAIL"
+    exit 1
+fi
+views=$(realpath -m "$1")
+export PLATFORM_TCL=$(realpath -m "$2")
+work=$(realpath -m "$3")
+cd "$root"
+mkdir -p "$work"
+
+corners="SS TT FF"
+modes="func shift"
+failures=0
+
+fail() {
+    echo "handoff: FAIL $*"
+    failures=$((failures + 1))
+}
+
+for tool in sta openroad klayout python3; do
+    command -v $tool > /dev/null || { echo "handoff: $tool is not installed"; echo "FAIL"; exit 1; }
+done
+[ -s "$PLATFORM_TCL" ] || { echo "handoff: no platform $PLATFORM_TCL"; echo "FAIL"; exit 1; }
+
+# Tool messages after the marker line
+# The kit's own views warn while they are read, so only what follows the
+# marker, where the hand-off views are read, counts. check_setup's own
+# findings are judged on their own.
+messages_after_marker() {
+    awk '/^handoff: views from here/ { seen = 1; next }
+         /^handoff: check_setup begin/ { seen = 0 }
+         /^handoff: check_setup end/ { seen = 1; next }
+         seen' "$1" |
+        grep -E '^(Warning|Error)|\[(WARNING|ERROR) ' | grep -vE "$2"
+}
+
+# Views present
+expected_views() {
+    echo mailbox_engine.gds mailbox_engine.lef mailbox_engine.v mailbox_engine_pg.v mailbox_engine.spef
+    for corner in $corners; do
+        echo mailbox_engine_$corner.lib
+        for mode in $modes; do
+            echo mailbox_engine_${mode}_$corner.sdc
+        done
+    done
+}
+
+check_files() {
+    local dir=$1
+    local missing=0
+    for view in $(expected_views); do
+        if [ ! -s "$dir/$view" ]; then
+            fail "view $view is missing or empty"
+            missing=1
+        fi
+    done
+    [ $missing -eq 0 ] && echo "handoff: all $(expected_views | wc -w) views present"
+    return $missing
+}
+
+# Budgets of the functional mode
+# [[timing.port]] entries of the sign-off configuration and its include, in
+# their order, as {pattern input_max_ns output_max_ns}; the first match binds.
+write_budgets() {
+    python3 - "$root/signoff/mailbox_engine.toml" > "$work/budgets.txt" <<'PYTHON' || return 1
+import os
+import sys
+import tomllib
+
+main = sys.argv[1]
+with open(main, "rb") as handle:
+    config = tomllib.load(handle)
+entries = list(config.get("timing", {}).get("port", []))
+if "include" in config:
+    with open(os.path.join(os.path.dirname(main), "..", config["include"]), "rb") as handle:
+        entries += tomllib.load(handle).get("timing", {}).get("port", [])
+load = None
+for entry in entries:
+    if "modes" in entry and "func" not in entry["modes"]:
+        continue
+    if "load_ff" in entry and load is None:
+        load = entry["load_ff"]
+    if "input_ns" not in entry and "output_ns" not in entry:
+        continue
+    names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+    for name in names:
+        input_max = entry["input_ns"][1] if "input_ns" in entry else "{}"
+        output_max = entry["output_ns"][1] if "output_ns" in entry else "{}"
+        print(f"{name} {input_max} {output_max}")
+if load is None:
+    sys.exit("no load_ff in the [[timing.port]] entries")
+print(load, file=sys.stderr)
+PYTHON
+}
+
+# Layout (KLayout)
+check_gds() {
+    local dir=$1
+    local log=$work/gds.log
+    klayout -b -r tests/handoff/gds.py -rd gds="$dir/mailbox_engine.gds" > "$log" 2>&1
+    local status=$?
+    grep '^handoff:' "$log"
+    if [ $status -ne 0 ]; then
+        fail "the GDS did not read back (see $log)"
+        return 1
+    fi
+    local size
+    size=$(awk '/^  SIZE / { print $2, $4; exit }' "$dir/mailbox_engine.lef")
+    local extent
+    extent=$(awk '/^handoff: gds extent/ { print $4, $5, $6, $7 }' "$log")
+    if ! awk -v size="$size" -v extent="$extent" 'BEGIN {
+            split(size, s, " "); split(extent, e, " ");
+            exit !(e[1] == 0 && e[2] == 0 && (e[3] - s[1])^2 < 1e-6 && (e[4] - s[2])^2 < 1e-6) }'; then
+        fail "GDS extent '$extent' differs from the abstract's size '$size'"
+        return 1
+    fi
+}
+
+# Netlist, parasitics and constraints (OpenSTA)
+check_sta() {
+    local dir=$1
+    local mode=$2
+    local corner=$3
+    local log=$work/sta_${mode}_$corner.log
+    HANDOFF_DIR=$dir HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_WORK=$work \
+        timeout 1800 sta -no_splash -exit tests/handoff/sta.tcl > "$log" 2>&1
+    local status=$?
+    local bad=0
+    if [ $status -ne 0 ]; then
+        fail "$mode $corner: sta stopped with status $status (see $log)"
+        bad=1
+    fi
+    local messages
+    # Fill and tap cells have no timing view, so OpenSTA links them as
+    # empty boxes. Their warning is the only one taken.
+    messages=$(messages_after_marker "$log" 'module (FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*_ASAP7_75t_(R|L|SL) not found')
+    if [ -n "$messages" ]; then
+        echo "$messages" | head -5
+        fail "$mode $corner: $(echo "$messages" | wc -l) tool messages while reading the views"
+        bad=1
+    fi
+    if ! grep -q '^handoff: unannotated drivers [0-9]*, with loads 0$' "$log"; then
+        grep '^handoff: .*\(parasitics\|unannotated\)' "$log" | head -5
+        fail "$mode $corner: nets without parasitics"
+        bad=1
+    fi
+    local setup_lines
+    setup_lines=$(awk '/^handoff: check_setup end/ { seen = 0 } seen; /^handoff: check_setup begin/ { seen = 1 }' "$log")
+    if [ -n "$setup_lines" ] || ! grep -q '^handoff: check_setup end' "$log"; then
+        echo "$setup_lines" | head -5
+        fail "$mode $corner: check_setup is not clean"
+        bad=1
+    fi
+    if ! grep -q '^handoff: sdc commands .* unparsed 0$' "$log"; then
+        grep '^handoff: unparsed' "$log" | head -5
+        fail "$mode $corner: the SDC view has lines the check does not know"
+        bad=1
+    fi
+    echo "handoff: $mode $corner: $(grep '^handoff: sdc commands' "$log" | cut -d' ' -f2-);" \
+        "$(grep -h '^tns\|^worst slack' "$log" | tr '\n' ' ')"
+    return $bad
+}
+
+check_netlist_pg() {
+    local dir=$1
+    local log=$work/sta_pg.log
+    HANDOFF_DIR=$dir timeout 1800 sta -no_splash -exit tests/handoff/netlist_pg.tcl > "$log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ]; then
+        fail "netlist with supplies: sta stopped with status $status (see $log)"
+        return 1
+    fi
+    # The SRAM views have no supply pins, so each macro's VDD and VSS
+    # connections are not found.
+    local messages
+    messages=$(messages_after_marker "$log" \
+        'module (FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*_ASAP7_75t_(R|L|SL) not found|instance \\\S+\.u_macro +port (VDD|VSS) not found')
+    if [ -n "$messages" ]; then
+        echo "$messages" | head -5
+        fail "netlist with supplies: $(echo "$messages" | wc -l) tool messages"
+    fi
+    local with without
+    with=$(awk '/^handoff: instances/ { print $3 }' "$log")
+    without=$(awk '/^handoff: instances/ { print $3 }' "$work/sta_func_SS.log")
+    echo "handoff: instances $without without supplies, $with with"
+    if [ -z "$with" ] || [ "$with" != "$without" ]; then
+        fail "the two netlists hold different instances"
+    fi
+    for supply in VDD VSS; do
+        grep -q "^handoff: supply $supply 1$" "$log" || fail "netlist with supplies has no port $supply"
+    done
+}
+
+# Abstract and timing views in a one-instance top (OpenROAD)
+# The first session reads the three timing views and compares their ports,
+# the second reads the slow one alone and times the top against the budgets.
+check_macro() {
+    local dir=$1
+    local log=$2
+    local load
+    load=$(write_budgets 2>&1 > /dev/null) || { fail "budgets: $load"; return 1; }
+    local bad=0
+    local corners
+    for corners in "SS TT FF" SS; do
+        local session_log=$log.${corners// /_}
+        HANDOFF_DIR=$dir HANDOFF_WORK=$work HANDOFF_BUDGETS=$work/budgets.txt HANDOFF_LOAD_FF=$load \
+            HANDOFF_CORNERS=$corners \
+            timeout 1800 openroad -no_splash -no_init -exit -threads 1 tests/handoff/macro.tcl > "$session_log" 2>&1
+        local status=$?
+        grep '^handoff:' "$session_log"
+        if [ $status -ne 0 ]; then
+            fail "macro top ($corners): openroad stopped with status $status (see $session_log)"
+            bad=1
+        fi
+        local messages
+        messages=$(messages_after_marker "$session_log" '^$')
+        if [ -n "$messages" ]; then
+            echo "$messages" | head -5
+            fail "macro top ($corners): $(echo "$messages" | wc -l) tool messages while reading the views"
+            bad=1
+        fi
+        grep -q '^handoff: macro check PASS' "$session_log" || bad=1
+    done
+    return $bad
+}
+
+run_all() {
+    local dir=$1
+    check_files "$dir" || return 1
+    check_gds "$dir"
+    for mode in $modes; do
+        for corner in $corners; do
+            check_sta "$dir" $mode $corner
+        done
+    done
+    check_netlist_pg "$dir"
+    [ -s "$work/ports_func_SS.txt" ] || { fail "the netlist session wrote no port list"; return 1; }
+    check_macro "$dir" "$work/macro.log"
+}
+
+if [ $self_test -eq 0 ]; then
+    run_all "$views"
+    if [ $failures -ne 0 ]; then
+        echo "handoff: $failures failures"
+        echo "FAIL"
+        exit 1
+    fi
+    echo "PASS"
+    exit 0
+fi
+
+# Self-test
+# The views are checked first. Each broken copy must then fail the step that
+# reads it with the message that names its fault, whatever the views
+# themselves gave.
+run_all "$views"
+echo "handoff: the views gave $failures failures"
+
+broken=$work/broken
+caught=0
+cases=0
+try_case() {
+    local name=$1
+    local step=$2
+    local expected=$3
+    cases=$((cases + 1))
+    echo "handoff: case $name"
+    $step "$broken" > "$work/case_$name.log" 2>&1
+    if grep -q -- "$expected" "$work/case_$name.log"; then
+        grep -m1 -- "$expected" "$work/case_$name.log"
+        echo "handoff: case $name caught"
+        caught=$((caught + 1))
+    else
+        echo "handoff: case $name NOT caught"
+    fi
+}
+
+fresh_copy() {
+    rm -rf "$broken"
+    mkdir -p "$broken"
+    for view in $(expected_views); do
+        ln -s "$views/$view" "$broken/$view"
+    done
+}
+
+macro_step() {
+    check_macro "$1" "$work/macro_broken.log"
+}
+
+# A pin removed from the abstract
+fresh_copy
+rm "$broken/mailbox_engine.lef"
+awk '/^  PIN coh_snp_valid$/ { skip = 1 } !skip { print } skip && /^  END coh_snp_valid$/ { skip = 0 }' \
+    "$views/mailbox_engine.lef" > "$broken/mailbox_engine.lef"
+try_case lef_pin_removed macro_step 'FAIL mailbox_engine.lef: port coh_snp_valid of the netlist is missing'
+
+# A port deleted from the slow timing view
+fresh_copy
+rm "$broken/mailbox_engine_SS.lib"
+awk '/^    pin\("coh_snp_valid"\) \{$/ { skip = 1; depth = 0 }
+     skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next }
+     { print }' "$views/mailbox_engine_SS.lib" > "$broken/mailbox_engine_SS.lib"
+try_case lib_port_removed macro_step 'FAIL mailbox_engine_SS.lib: port coh_snp_valid of the netlist is missing'
+
+# A slow view whose input setup is 300 ps later than the layout gives
+fresh_copy
+rm "$broken/mailbox_engine_SS.lib"
+awk '/timing_type : setup_rising;/ { setup = 1 }
+     setup && /values\("/ { match($0, /"[-0-9.]+"/); value = substr($0, RSTART + 1, RLENGTH - 2);
+         sub(/"[-0-9.]+"/, "\"" value + 300 "\""); }
+     /^      }$/ { setup = 0 }
+     { print }' "$views/mailbox_engine_SS.lib" > "$broken/mailbox_engine_SS.lib"
+try_case lib_setup_late macro_step 'ports miss their budgets in the slow view'
+
+# A view missing
+fresh_copy
+rm "$broken/mailbox_engine_shift_FF.sdc"
+try_case shift_sdc_missing check_files 'FAIL view mailbox_engine_shift_FF.sdc is missing'
+
+echo "handoff: self-test $caught of $cases broken copies caught"
+if [ $caught -ne $cases ]; then
+    echo "FAIL"
+    exit 1
+fi
+echo "PASS"
