@@ -111,13 +111,16 @@ proc split_leaf {net pass} {
 #
 # Each pass routes the whole design again. The incremental router put the
 # nets that it routed again on M2 and M3 whatever the clock layers, and
-# their slew rose by up to a half.
+# their slew rose by up to a half. A whole route also moves leaves that
+# were not touched: in run layout-5 the second pass ended with a leaf at
+# 74.8 ps at SS that had been under the target before it, so the passes go
+# on until none is over, four at most.
 estimate_parasitics -global_routing
 set slews [leaf_slews]
 slew_summary "before" $slews
 set resized 0
 set split 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
     set over {}
     dict for {name slew} $slews {
         if {$slew > $clock_leaf_slew} {
