@@ -238,8 +238,9 @@ a clean checkout. Each is covered by a run or a test named in its row.
      - medium
      - The chains are reordered on the built tree by gate and leaf within their
        bands, with a lockup latch where a chain must step to a later branch;
-       shift-mode hold repair may use the delay cells.
-     - run hold-1 (tree stage on layout-3's placement: 6,895 hold cells against 18,410, 325 in shift mode); ``tests/scan_shift.sh`` through the latches; run layout-4.
+       shift-mode hold repair may use the delay cells. Gate subtrees that
+       arrive early get clock buffers ahead of their gates.
+     - run hold-1 (tree stage on layout-3's placement: 6,895 hold cells against 18,410, 325 in shift mode); ``tests/scan_shift.sh`` through the latches; runs layout-4 (9,589 hold cells at the tree stage) and layout-5 (the gate balance).
    * - L2
      - Setup at SS on the coherent port's inputs, -35.6 ps in sign-off. The 20
        worst paths are each ``coh_rsp_data`` pin, six to eight BUFx2 hold

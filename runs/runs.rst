@@ -142,3 +142,53 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - bench-2
+   * - hold-1
+     - 67d7878 flow on layout-3's placement
+     - clock tree
+     - -17.08 after the tree
+     - -0.168
+     - 6,895 hold cells (325 in shift)
+     - --
+     - --
+     - --
+     - hold-1
+   * - clock-slew-1
+     - 67d7878 flow on layout-3's tree
+     - global route
+     - +5.15
+     - 0.0
+     - +24.11 at SS
+     - --
+     - --
+     - --
+     - clock-slew-1
+   * - eco-route-1
+     - layout-3's routed layout
+     - ECO routing trial (stopped)
+     - --
+     - --
+     - --
+     - --
+     - 7 router markers left
+     - --
+     - eco-route-1
+   * - layout-4
+     - 67d7878
+     - detailed routing (in progress)
+     - +3.39 at global route
+     - 0.0
+     - +7.81 at SS after global route
+     - 0
+     - --
+     - --
+     - layout-4
+   * - layout-5
+     - a7a6c37 on layout-4's placement
+     - global route
+     - +5.01 at global route
+     - 0.0
+     - +10.19 at SS after global route
+     - 0
+     - --
+     - --
+     - layout-5

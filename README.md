@@ -22,44 +22,55 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 53e01eb (see the
-interface specification). `make signoff THREADS=14` ran from a clean checkout
-at commit 8d567e7 through every stage to the GDS, the whole `signoff run` in
-both modes and the project's own checks (run layout-3, 12:37 to 19:27 on 14
-threads): a routed layout with no router marker, after a hold ECO whose 44
-buffers routed clean in one round and a setup ECO of four threshold-voltage
-swaps. Sign-off: 24 groups passed, among them equiv, rtl, gatesim, crossings,
-routing, drc, LVS, power, IR, sdc, constrained and exceptions; four failed. In `drc` and
-`electrical` only pending rows of run layout-2 failed, under which nothing
-fails any more. What stays open: setup at SS (-35.6 ps on 77 of 15,844
-endpoints, the coherent port's inputs), shift-mode hold (-7.3 ps at FF on 6
-SI pins) and clock slew at TT (4 of 14,911 clock pins over 60 ps, 69.6 ps at
-worst).
+The design is **not signed off**. The last whole `make signoff` is run layout-3
+(commit 8d567e7, frozen RTL of 53e01eb): a routed layout with no router marker
+on which 24 sign-off groups passed and three items stayed open, setup at SS
+(-35.6 ps on the coherent port's inputs), shift-mode hold (-7.3 ps at FF on 6
+SI pins) and clock slew at TT (4 of 14,911 clock pins over 60 ps).
 
-Two flow faults showed up in that run and are mended on main, but have not
-yet been through `make signoff`: the flow read the SDC before the parasitics,
-so its setup ECO took another reference register for the port delays than
-sign-off does and missed -35.6 ps on the coherent port's inputs (0b9c064; the
-mended setup ECO on the same layout gave +0.455 ps in sign-off's slack
-check, a partial run), and nothing repaired hold in shift mode after routing
-(a shift hold ECO stage, 9b2459c). `signoff/pending` lists every open item
-with its figure and cause; `runs/signoff.csv` holds the figures that run
-recorded.
+Since then the RTL and the flow have changed, and no run has yet been through
+sign-off with them:
+
+* The read-back and transmit pickers are round robin, so a marked line waits
+  for at most 127 other picks (commit 10647f3, an RTL change after freeze named
+  in the interface specification). The bench asserts the bound, and the
+  pipeline model now has the grant bypass (runs bench-2 and model-2).
+* The die is 1.4 to 1 and fits the locked 29,850 um2 (8cd9974).
+* The scan chains are reordered on the built tree with lockup latches, shift
+  hold repair may use the kit's delay cells, clock leaves are held to 47 ps at
+  SS at global route, and one hold ECO covers both modes (67d7878; runs
+  hold-1, clock-slew-1, eco-route-1). The clock-gate subtrees are balanced
+  against each other (a7a6c37).
+
+Run layout-4 (`make signoff THREADS=14` from a clean checkout at 67d7878)
+was still in detailed routing when this was written. Its tree stage added
+9,589 hold cells against layout-3's 18,410 (538 in shift mode against 9,926),
+and global route ended with no overflow and +3.39 ps of setup at SS. But its
+tree clocked whole gate subtrees apart, and its port registers spread 60.0 ps
+from their mean at SS, past sign-off's 58.8 ps. Run layout-5 took the same
+placement through the tree and global route with the gate balance: port
+registers 41.8 ps from their mean at SS, 7,955 hold cells, no overflow and
++5.01 ps of setup at SS. The records are `runs/layout-4.rst` and
+`runs/layout-5.rst`.
+
+`signoff/pending` lists every open item with its figure and cause;
+`runs/signoff.csv` holds the figures that run layout-3 recorded.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,054 after synthesis (36 tracker entries); 74,382 on the final layout without fill and taps | layout-3, 53e01eb |
+| standard cells | about 50,000 | 50,642 after synthesis of the round-robin pickers (36 tracker entries); layout-3's final layout had 74,382 without fill and taps | layout-4 synthesis, 10647f3; layout-3 |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-3 |
 | clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | missed in the whole run: -35.6 ps on 77 of 15,844 endpoints, the coherent port's inputs, which the flow's setup ECO did not see (SDC read before the parasitics); +0.455 ps in sign-off's slack check after the mended setup ECO on the same layout (123 swaps, a partial run) | layout-3, 8d567e7; 0b9c064 |
 | hold | no violation in either mode | func met at every corner; shift -7.3 ps at FF (6 SI pins) and -0.5 ps at TT (2), with no hold repair in shift after routing (sign-off) | layout-3 |
 | port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: none over; own report -18.4 to +22.5 ps about a mean of 421.3 ps at SS on the final layout (-19.9 to +29.3 ps after the tree) | layout-3 |
-| outline | 1.4 to 1, 53% starting utilization | die 203.148 x 146.340 um, 52.88% at the floorplan, 65% on the final layout (18,486 um2 of cells) | layout-3 |
+| outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.174 x 145.800 um (29,769 um2, 1.4004 to 1), 53.00% at the floorplan | layout-4, 8cd9974 |
 | global route | no overflow | 0, 31.45% of resources, 737,225 um | layout-3 |
+| picker fairness | bounded wait | a marked line waits for at most 127 other picks; worst seen 120 read-backs and 2,012 cycles | bench-2 |
 | SLVT share | at most 32% of instances | 710 of 74,382 (1.0%) on the final layout (`make check-slvt`) | layout-3 |
-| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | `make test`, 9e10021 |
-| sustained rate | at most 4.0 cycles per line | 3.88 | tracker-size (bench at 36 entries) |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make test`, 9e10021 |
-| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | `make test`, 9e10021 |
+| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | bench-2 |
+| sustained rate | at most 4.0 cycles per line | 3.86 | bench-2 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | bench-2 |
+| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | bench-2 |
 | scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the final layout (310 s) | `tests/scan_shift.sh`, layout-3 |
 | static IR drop | within 3% per rail | 0.69% on VDD (4.81 mV), 0.88% on VSS (6.14 mV), with 1.2 mW per SRAM (sign-off `ir` passes) | layout-3 |
 | routing | no router marker | 0 after iteration 6 of detailed routing (2 h 27 min at 14 threads), 601,160 um; 0 after the hold ECO's routing (1 h 26 min); sign-off `routing` passes | layout-3 |
@@ -67,32 +78,33 @@ recorded.
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
 
-* The read-back and transmit pickers take the lowest marked line, so under a
-  sustained overload a high line can wait without bound. At 36 entries the
-  bench measured a wait of 10,241 cycles in `test=responses`. A fair picker is
-  the cure.
-* The grant bypass added for timing is covered by the bench but not by the
-  pipeline model.
-* The flow read the SDC before the parasitics in every stage after the tree,
-  so the port delays counted from another reference register than sign-off's
-  and the setup ECO missed -35.6 ps on the coherent port's inputs (run
-  layout-3). Mended in 0b9c064 and tried on that run's layout (+0.455 ps in
-  sign-off's slack check after 123 swaps), but not yet through `make signoff`.
-* Hold in shift mode after routing: the tree stage repairs it, and nothing
-  after routing did, so 6 SI pins miss by up to 7.3 ps at FF (run layout-3). A
-  shift hold ECO stage (9b2459c) found 80 endpoints and added 82 buffers in a
-  trial on the routed layout; it has not yet been routed or signed off.
-* Each ECO's detailed routing walks the whole die: 44 hold buffers took
-  1 h 26 min of routing (run layout-3), and the shift hold ECO adds a second
-  round of the same kind.
-* The shift-mode repairs hold the scan flops' SE pins at 1 in place of the
-  port, since the flow's OpenSTA passes no clock edge through the kit's ICG
-  with its SE held at 1. `flow/hold.tcl` and `flow/eco_shift.sdc` each do it
-  in their own code.
-* Clock slew at TT: 4 of 14,911 clock pins are over the 60 ps limit, 69.6 ps
-  at worst at `u_coherent_port.g_answer_slot[2].data[260]` (run layout-3).
-  The leaves are sized on placement parasitics, and nothing after the tree
-  repairs clock slew.
+* No run since layout-3 has been through sign-off, so the fixes of the SS
+  setup miss (SDC read after the parasitics, 0b9c064), of shift-mode hold (one
+  hold ECO for both modes) and of clock slew (leaves held at global route) are
+  shown only on layout-3's databases and on the runs' own stage reports.
+* Detailed routing takes about 2 h 30 min at 14 threads whatever the cell
+  count: its first pass cost 7 h 24 min of CPU in both layout-3
+  and layout-4 (70,967 against 78,422 instances at detailed routing). Each ECO's routing walks the whole die (1 h 26
+  min for 44 buffers in layout-3), and routing only the changed nets left 7
+  markers (run eco-route-1). So `make signoff` is not yet under 5 hours.
+* The tree stage repairs hold on placement parasitics, where a BUFx2 gives
+  about 10 ps at FF against 15 ps routed. On layout-3 the port inputs that
+  missed setup at SS carried eight such buffers and had +71 ps of hold slack
+  at FF after routing. Repair on global-route parasitics did not finish a pass
+  in 25 minutes (run hold-1).
+* Late clock-gate subtrees are not made earlier; the balance only delays the
+  early ones.
+* The hand-off check fails on two faults of the views (run layout-3's): the
+  SS Liberty view is up to 33.8 ps optimistic at `clk_core` inputs, and the
+  shift-mode SDC leaves 19,118 endpoints unconstrained in OpenSTA, because no
+  clock edge passes the kit's ICG with its SE held at 1.
+* The bench asserts the transmit picker's bound as "no other core sends twice",
+  not as a total of 127, since the specification gives no start at the ports
+  for that count. The bench prints only the worst snoop latency of each run
+  and not the time from a request beat to its written request line.
+* `flow/scan_reorder.tcl` and `flow/scan_stitch.tcl` each carry their own
+  copies of the small netlist-walking procedures, as do `flow/hold.tcl` and
+  `flow/eco_hold.sdc` for their mode handling.
 
 ## Layout of the repository
 
@@ -101,7 +113,7 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
 | `rtl/` | SystemVerilog of the engine, one module per file, top `mailbox_engine` |
 | `sim/` | simulation models of the SRAM macros and the kit's clock gate |
 | `tb/` | self-checking testbench and its reference model |
-| `tests/` | the four-state run, the scan shift simulation and the CI driver |
+| `tests/` | the four-state run, the scan shift simulation, the hand-off check, the rebank figures and the CI driver |
 | `model/` | Murphi models of the protocol and of the snoop pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
@@ -126,12 +138,12 @@ and `make picture` needs ImageMagick.
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow to each stage; `make finish` ends with the GDS |
-| `make handoff` | the views for chip integration, in `build/mailbox_engine/handoff` |
 | `make clock-reports` | insertion delay and skew at the port registers and the banks, one corner a session |
 | `make scan-shift` | the scan shift simulation through every chain of the final layout (`make scan-shift-self-test` checks it on broken copies) |
 | `make coverage` | line and branch coverage of all bench runs |
 | `make picture` | the layout picture from the newest database |
-| `make signoff` | every stage from a clean checkout, then `signoff` (recorded in `runs/signoff.csv`) and the project's own checks |
+| `make handoff`, `make handoff-check` | the views for chip integration, and their read-back by the tools that use them (`make handoff-self-test` checks it on broken views) |
+| `make signoff` | every stage from a clean checkout, then `signoff` (recorded in `runs/signoff.csv`) and beside it the project's own checks |
 
 `make test` prints one line per step and closes with `N passed, N failed`.
 Threads are pinned with `THREADS` (8 by default).
