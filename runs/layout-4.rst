@@ -26,7 +26,7 @@ hold, func         2 min            -58.33 ps at FF, 3,980 endpoints, 9,051
 hold, shift        2 min            -56.57 ps at FF, 880 endpoints, 538 cells
 global route       6 min            overflow 0 at 32.55%, 753,673 um, setup
                                     +3.39 ps, hold +7.81 ps at SS
-detailed routing   DRT_TIME         DRT_FIGURES
+detailed routing   (running)        see below
 =================  ===============  ============================================
 
 The tree stage added 9,589 hold cells against layout-3's 18,410, nearly all of
@@ -56,4 +56,17 @@ At global route the clock-leaf step found 13 leaves over 47 ps at SS (worst
 Detailed routing
 ----------------
 
-DRT_SECTION
+Detailed routing started at 22:44 on 70,967 instances (layout-3: 78,422). Its
+first pass took as long as layout-3's, 7 h 24 min of CPU and 39 min 53 s at
+14 threads, so the router's time follows the die rather than the cell count.
+
+=========  ==================  ==================
+iteration  layout-3            layout-4
+=========  ==================  ==================
+0          20,317, 37 min 37 s 21,573, 39 min 53 s
+1          3,024, 45 min 7 s   3,011, 51 min 11 s
+=========  ==================  ==================
+
+Iteration 1 shared the machine with run layout-5's tree stage at 4 threads.
+The rest of the run (routing, ECOs, sign-off) had not ended when this record
+was written.

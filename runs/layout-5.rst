@@ -50,7 +50,16 @@ Overflow 0 at 33.01% of resources, 763,185 um, setup +5.01 ps and hold
 at SS (worst 95.4 ps), made 5 drivers stronger and split 22 leaves in two
 passes, and ended with 3 leaves over 47 ps, the worst at 74.8 ps: the second
 whole route had moved a leaf that was under the target before it. The step
-now makes up to four passes (f19f373); the stage was being run again with
-that change when this record was written.
+now makes up to four passes (f19f373), and the stage run again with that
+change ended with one leaf over 47 ps, at 49.1 ps at SS, after making 8
+drivers stronger and splitting 26 leaves. Setup was then +5.04 ps and hold
++8.49 ps at SS after repair::
+
+   clock_slew: after pass 2, 1242 leaf nets, worst 74.8 ps at SS, 3 over 47 ps
+   clock_slew: after pass 3, 1244 leaf nets, worst 54.8 ps at SS, 4 over 47 ps
+   clock_slew: after pass 4, 1246 leaf nets, worst 49.1 ps at SS, 1 over 47 ps
+
+The overflow and wire length above are those of the first route; the later
+whole routes of the step print no congestion report.
 
 Not run: detailed routing, the ECOs and sign-off.

@@ -183,11 +183,11 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - layout-4
    * - layout-5
-     - a7a6c37 on layout-4's placement
+     - a7a6c37 and f19f373 on layout-4's placement
      - global route
-     - +5.01 at global route
+     - +5.04 at global route
      - 0.0
-     - +10.19 at SS after global route
+     - +8.49 at SS after global route
      - 0
      - --
      - --

@@ -47,11 +47,11 @@ was still in detailed routing when this was written. Its tree stage added
 9,589 hold cells against layout-3's 18,410 (538 in shift mode against 9,926),
 and global route ended with no overflow and +3.39 ps of setup at SS. But its
 tree clocked whole gate subtrees apart, and its port registers spread 60.0 ps
-from their mean at SS, past sign-off's 58.8 ps. Run layout-5 took the same
-placement through the tree and global route with the gate balance: port
-registers 41.8 ps from their mean at SS, 7,955 hold cells, no overflow and
-+5.01 ps of setup at SS. The records are `runs/layout-4.rst` and
-`runs/layout-5.rst`.
+from their mean at SS on placement parasitics, past sign-off's 58.8 ps. Run
+layout-5 took the same placement through the tree and global route with the
+gate balance: port registers 41.8 ps from their mean at SS, 7,955 hold cells,
+no overflow, and +5.04 ps of setup at SS with one clock leaf over its 47 ps
+target. The records are `runs/layout-4.rst` and `runs/layout-5.rst`.
 
 `signoff/pending` lists every open item with its figure and cause;
 `runs/signoff.csv` holds the figures that run layout-3 recorded.
