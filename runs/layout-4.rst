@@ -26,7 +26,7 @@ hold, func         2 min            -58.33 ps at FF, 3,980 endpoints, 9,051
 hold, shift        2 min            -56.57 ps at FF, 880 endpoints, 538 cells
 global route       6 min            overflow 0 at 32.55%, 753,673 um, setup
                                     +3.39 ps, hold +7.81 ps at SS
-detailed routing   (running)        see below
+detailed routing   2 h 22 min       stopped after iteration 2, 2,178 markers
 =================  ===============  ============================================
 
 The tree stage added 9,589 hold cells against layout-3's 18,410, nearly all of
@@ -65,8 +65,12 @@ iteration  layout-3            layout-4
 =========  ==================  ==================
 0          20,317, 37 min 37 s 21,573, 39 min 53 s
 1          3,024, 45 min 7 s   3,011, 51 min 11 s
+2          2,159, 29 min 18 s  2,178, 44 min 52 s
 =========  ==================  ==================
 
-Iteration 1 shared the machine with run layout-5's tree stage at 4 threads.
-The rest of the run (routing, ECOs, sign-off) had not ended when this record
-was written.
+Iterations 1 and 2 shared the machine with run layout-5's tree and global
+route at 4 threads and with a CI run at 8. The markers fell as in layout-3, so
+routing looked on course, but the run was stopped at 01:07, at the start of
+iteration 3, to give the machine to layout-5's detailed routing: this layout's
+port registers were already past sign-off's bar, and the machine holds one
+detailed routing at a time. The ECOs and sign-off were not run.

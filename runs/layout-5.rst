@@ -62,4 +62,7 @@ drivers stronger and splitting 26 leaves. Setup was then +5.04 ps and hold
 The overflow and wire length above are those of the first route; the later
 whole routes of the step print no congestion report.
 
-Not run: detailed routing, the ECOs and sign-off.
+Detailed routing (``make route THREADS=14`` in the same checkout, at
+5edbbe1, whose flow is that of f19f373) started at 01:07, once run layout-4
+had been stopped. It had not ended when this record was written, and the ECOs
+and sign-off were not run.

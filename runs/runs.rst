@@ -174,17 +174,17 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - eco-route-1
    * - layout-4
      - 67d7878
-     - detailed routing (in progress)
+     - detailed routing, stopped after iteration 2
      - +3.39 at global route
      - 0.0
      - +7.81 at SS after global route
      - 0
-     - --
+     - 2,178 router markers after iteration 2 (stopped)
      - --
      - layout-4
    * - layout-5
      - a7a6c37 and f19f373 on layout-4's placement
-     - global route
+     - global route; detailed routing started
      - +5.04 at global route
      - 0.0
      - +8.49 at SS after global route
