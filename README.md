@@ -130,7 +130,8 @@ The project needs the installed `signoff` command, which is its sign-off; only
 `SIGNOFF PASS` signs the design off. It also needs Yosys (with `read_slang`),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and the ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`. `make model` needs rumur (Debian package `rumur`),
-and `make picture` needs ImageMagick.
+`make picture` needs ImageMagick, and `make handoff-check` needs KLayout and
+Python 3 (with `tomllib`, 3.11 or later).
 
 ## Commands
 
