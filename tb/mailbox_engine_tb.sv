@@ -652,10 +652,28 @@ module mailbox_engine_tb;
     $display("transmit picker: %0d waits, worst %0d other lines and %0d cycles", model.transmit_windows,
              model.worst_transmit_picks, model.worst_transmit_cycles);
     $display("FIGURE snoop_latency_cycles %0d", model.worst_snoop_latency);
+    report_request_latency();
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
   endtask
+
+  // Request beat to its own at the coherent port. The line buffer write
+  // that comes between them is inside the engine, where the bench does not
+  // look, and the own is the first sign of it at the ports.
+  function automatic void report_request_latency();
+    int latencies[$];
+    int count;
+    latencies = model.request_latencies;
+    count = latencies.size();
+    if (count == 0)
+      bench_fail("no request beat reached the coherent port as an own, so the request latency cannot be given");
+    latencies.sort();
+    $display("request beat to own: %0d requests, worst %0d, median %0d cycles, %0d held or queued behind a hold left out",
+             count, latencies[count - 1], latencies[(count - 1) / 2], model.request_beats_waited);
+    $display("FIGURE request_own_cycles %0d", latencies[count - 1]);
+    $display("FIGURE request_own_median_cycles %0d", latencies[(count - 1) / 2]);
+  endfunction
 
   // Requests from the transport to every core with a connection
   task automatic start_traffic();

@@ -106,6 +106,8 @@ package mailbox_model_pkg;
     bit own_due[128];
     longint own_due_since[128];
     bit own_outstanding[128];
+    longint own_beat_arrival[128];
+    bit own_beat_waited[128];
 
     // Read-backs in flight
     bit startup_due[256];
@@ -146,6 +148,8 @@ package mailbox_model_pkg;
 
     // Figures and coverage
     int worst_snoop_latency;
+    int request_latencies[$];
+    int request_beats_waited;
     longint worst_readback_wait;
     int worst_readback_line;
     int worst_readback_picks;
@@ -203,6 +207,7 @@ package mailbox_model_pkg;
       foreach (copy[k])
         copy[k] = 0;
       worst_snoop_latency = 0;
+      request_beats_waited = 0;
       worst_readback_wait = 0;
       worst_readback_line = 0;
       worst_readback_picks = 0;
@@ -262,6 +267,8 @@ package mailbox_model_pkg;
         own_due[c] = 0;
         own_due_since[c] = 0;
         own_outstanding[c] = 0;
+        own_beat_arrival[c] = 0;
+        own_beat_waited[c] = 0;
         readback[c] = idle_readback();
         newer_answered[c] = 0;
         last_drop_reason[c] = "";
@@ -467,6 +474,8 @@ package mailbox_model_pkg;
       merge_mask[core] = beat.keep | 64'hFFFF;
       own_due[core] = 1;
       own_due_since[core] = cycle;
+      own_beat_arrival[core] = beat.arrival;
+      own_beat_waited[core] = cycle != beat.arrival;
       pending[core] = 1;
       last_stamped[core] = sequence_number;
       last_stamped_connection[core] = beat.connection;
@@ -497,6 +506,13 @@ package mailbox_model_pkg;
         own_outstanding[core] = 1;
         tag_is_read[tag] = 0;
         tag_startup[tag] = 0;
+
+        // A held beat, or one queued behind it, waits for the hold that the
+        // transport's broken rule caused, so it is left out of the latency.
+        if (own_beat_waited[core])
+          request_beats_waited++;
+        else
+          request_latencies.push_back(int'(cycle - own_beat_arrival[core]));
       end else begin
         tag_is_read[tag] = 1;
         tag_startup[tag] = startup_due[line];

@@ -22,6 +22,8 @@ foreach {- entry} [regexp -all -inline {"([^"]*)"} $list] {
 }
 
 set worst_latency {}
+set request_worst {}
+set request_median {}
 set per_line ""
 foreach run $runs {
     set log $folder/run.$run.log
@@ -40,8 +42,12 @@ foreach run $runs {
         continue
     }
     set latency ""
+    set own_worst ""
+    set own_median ""
     foreach line $lines {
         regexp {^FIGURE snoop_latency_cycles (\d+)$} $line -> latency
+        regexp {^FIGURE request_own_cycles (\d+)$} $line -> own_worst
+        regexp {^FIGURE request_own_median_cycles (\d+)$} $line -> own_median
         if {$run eq "test=workload"} {
             regexp {^FIGURE cycles_per_line ([0-9.]+)$} $line -> per_line
         }
@@ -51,7 +57,14 @@ foreach run $runs {
         incr failures
         continue
     }
+    if {$own_worst eq "" || $own_median eq ""} {
+        puts "rebank: FAIL run $run gives no request beat to own latency, worst and median"
+        incr failures
+        continue
+    }
     dict set worst_latency $run $latency
+    dict set request_worst $run $own_worst
+    dict set request_median $run $own_median
 }
 if {$per_line eq ""} {
     puts "rebank: FAIL the workload run gives no cycles per line"
@@ -71,6 +84,13 @@ puts "rebank: snoop to data response, worst over all runs: [lindex $values end] 
 puts "rebank: snoop to data response, median of the runs' worst: [lindex $values [expr {$count / 2}]] cycles"
 puts "rebank: sustained rate, workload run: $per_line cycles per line (goal 4.0)"
 
-# The request beat to the written request line is not among the figures
-# that the bench prints, so it is reported as missing rather than derived.
-puts "rebank: request beat to written request line: not printed by the bench"
+# Request beat to own
+# The bench sees no bank write, so the figure ends at the own, the first
+# sign of the written request line at the ports.
+set worst_run [lindex [lsort -integer -stride 2 -index 1 $request_worst] end-1]
+set medians [lsort -integer [dict values $request_median]]
+foreach run $runs {
+    puts "rebank: request beat to own, run $run: worst [dict get $request_worst $run], median [dict get $request_median $run] cycles"
+}
+puts "rebank: request beat to own, worst over all runs: [dict get $request_worst $worst_run] cycles (run $worst_run)"
+puts "rebank: request beat to own, median of the runs' medians: [lindex $medians [expr {$count / 2}]] cycles"
