@@ -39,18 +39,29 @@ from a run-time copy of ``func.sdc`` or ``shift.sdc`` without its
 ``set_driving_cell``, and the timing views with ideal input edges, so that
 the integrator's own drivers are timed at the top and not counted twice.
 
-Three properties of the timing views matter at the top:
+Four properties of the timing views matter at the top:
 
 * The arcs of the register port (``cfg_*``) count from ``clk_core``, because
   the tool relates every arc to a clock port and ``clk_cfg`` starts inside
   the block. A register-port path is therefore a two-cycle path of
   ``clk_core`` (``set_multicycle_path 2 -setup`` and ``1 -hold``), launched
   and captured on the edges that ``clk_cfg_en`` marks.
-* The block's clock insertion is in every arc and in the views'
-  ``min_clock_tree_path`` and ``max_clock_tree_path`` (292 to 459 ps at SS).
-  The top's clock must be propagated, because OpenSTA takes that insertion
-  back out of every arc of an ideal clock.
+* The block's clock insertion is in every arc and, without derates, in the
+  views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (292 to 459 ps
+  at SS). The top's clock must be propagated, because OpenSTA takes that
+  insertion back out of every arc of an ideal clock.
 * ``VDD`` and ``VSS`` appear as plain pins without arcs.
+* The arcs carry the block's derates (5% early and late, 10% on the SRAMs),
+  so the top must not derate the block's instance again.
+  ``write_timing_model`` leaves ``set_timing_derate`` out, so
+  ``flow/views.tcl`` writes the model without the derates, measures how far
+  they move each port's timing on the block, and ``flow/view_derates.tcl``
+  adds that to the port's arcs. An input's setup and hold constraints each
+  take their own shift. A clock-to-output table serves setup and hold alike,
+  so the SS and TT views give the latest derated arrival and the FF view the
+  earliest, each exact at the SDC's 4 fF. Setup through an output in the FF
+  view and hold through an output in the SS or TT view are therefore
+  optimistic, and should be taken from the other view.
 
 Read-back
 ~~~~~~~~~
@@ -67,7 +78,8 @@ LEF                                 OpenROAD    class BLOCK, the netlist's ports
                                                 macro in a floorplanned one-instance top
 Liberty, three corners              OpenROAD    the netlist's ports with their directions, in
                                                 the same top; the SS view timed against the
-                                                port budgets
+                                                port budgets, the FF view's hold against the
+                                                netlist's
 netlist, SPEF, SDC of both modes    OpenSTA     read and linked without a message, every
 at every corner                                 loaded net annotated, ``check_setup`` clean,
                                                 every SDC command known
@@ -85,42 +97,90 @@ output when its clock-to-output at the budgeted 4 fF is at most T + L - D -
 U. A port must have an arc in the view exactly when it has a timed path in
 the netlist. The view's slack at a port may not exceed the netlist's slack
 at that port by more than 0.5 ps, so that the view never promises more than
-the layout gives.
+the layout gives. The FF view is held to the netlist's hold slack by the
+same rule, with an input arriving at L + Dmin and an output held until
+L - Dmin, where L is the early arrival at FF, as in the netlist's own hold
+paths, and Dmin the SDC's ``-min`` delay.
 
 We ran ``make handoff handoff-check`` with ``FLOW_OUT`` on a copy of the
 final files of run layout-3. Every view reads back without a tool message,
-and every budgeted port meets its budget in the SS view, but the check fails
-for two reasons. The worst port of each group at SS:
+and the SS view agrees with the netlist within 0.001 ps at every
+``clk_core`` input, but the check fails for two reasons. The worst port of
+each group for setup at SS:
 
 ================  ========================  =========  ============
 ports             worst port                view (ps)  netlist (ps)
 ================  ========================  =========  ============
-coherent inputs   ``coh_rsp_data[487]``     24.9       -8.8
-coherent outputs  ``coh_snprsp_data[281]``  74.9       109.2
-stream inputs     ``rx_tdata[136]``         286.9      255.6
-stream outputs    ``tx_tdest[2]``           209.5      239.4
-``tx_tready``     ``tx_tready``             168.3      148.5
-register inputs   ``cfg_bready``            1,188.3    1,190.3
-register outputs  ``cfg_wready``            1,046.9    1,074.9
-``clk_cfg_en``    ``clk_cfg_en``            219.1      211.1
-scan inputs       ``scan_in[2]``            382.0      352.1
-scan outputs      ``scan_out[7]``           393.2      429.9
+coherent inputs   ``coh_rsp_data[487]``     -8.8       -8.8
+coherent outputs  ``coh_snprsp_data[281]``  50.7       109.2
+stream inputs     ``rx_tdata[136]``         255.6      255.6
+stream outputs    ``tx_tdest[2]``           180.8      239.4
+``tx_tready``     ``tx_tready``             148.5      148.5
+register inputs   ``cfg_bready``            1,166.0    1,190.3
+register outputs  ``cfg_wready``            1,024.9    1,074.9
+``clk_cfg_en``    ``clk_cfg_en``            211.1      211.1
+scan inputs       ``scan_in[2]``            352.1      352.1
+scan outputs      ``scan_out[7]``           371.3      429.9
 ================  ========================  =========  ============
 
-First, the SS view is more optimistic than the netlist at every ``clk_core``
-input, by up to 33.8 ps (``coh_rsp_data[461]``). At ``coh_rsp_data[487]`` it
-gives +24.9 ps where the netlist misses by 8.8 ps, which is the coherent-port
-miss in the README's status, here without the port driver. The gap matches
-the 5% early and late derates on the capture register's clock insertion
-(356 ps there), which the view's setup arcs do not carry apart. We have not
-traced it inside the tool. Until it is mended, the integrator should take the
-SS view's input setup as up to 34 ps optimistic. Outputs come out 29 to 42 ps
-pessimistic, which matches the clock reconvergence credit that the netlist
-takes between the launching register and the reference register.
+Every output is 58.5 ps more pessimistic in the view than in the netlist
+(50.0 ps on the register port). The check counts an output from the
+reference register's early clock arrival, and OpenSTA times the netlist's
+output against that register's late arrival, which is 58.5 ps later at SS
+(404.1 against 345.5 ps). The register inputs are 24.3 ps pessimistic,
+because the view leaves out the clock reconvergence credit that the netlist
+takes between the ``clk_cfg`` reference register and the capturing register.
+Both hang on the divider gate, and the integrator's register does not.
+
+For hold at FF the view agrees with the netlist within 0.001 ps at every
+port but the register inputs, which are 15.2 ps pessimistic for the same
+reason. There the view shows 43 hold misses, the worst 9.7 ps at
+``cfg_wdata[30]`` where the netlist has +5.5 ps, so the register port's
+inputs want at least 10 ps of ``-min`` delay at the top.
+
+================  ========================  =========  ============
+ports             worst port for hold       view (ps)  netlist (ps)
+================  ========================  =========  ============
+coherent inputs   ``coh_rsp_opcode[1]``     34.8       34.8
+coherent outputs  ``coh_snprsp_data[383]``  52.7       52.7
+stream inputs     ``rx_tdata[250]``         27.4       27.4
+stream outputs    ``tx_tdata[380]``         50.7       50.7
+``tx_tready``     ``tx_tready``             39.0       39.0
+register inputs   ``cfg_wdata[30]``         -9.7       5.5
+register outputs  ``cfg_rdata[0]``          64.0       64.0
+``clk_cfg_en``    ``clk_cfg_en``            150.0      150.0
+scan inputs       ``scan_in[12]``           19.6       19.6
+scan outputs      ``scan_out[6]``           20.4       20.4
+================  ========================  =========  ============
+
+First, 18 coherent inputs miss their budget in the SS view, by up to 8.8 ps
+at ``coh_rsp_data[487]``, and the netlist misses by as much. This is the
+coherent-port miss in the README's status, here without the port driver.
+Before the views carried the derates, the SS view gave +24.9 ps at that port
+and was up to 33.8 ps more optimistic than the netlist at every ``clk_core``
+input (``coh_rsp_data[461]``), and the FF view was up to 19.9 ps optimistic
+for hold at the inputs and 47.8 ps at the outputs (the same check run on
+those views). A model written in one session with and without
+``set_timing_derate`` came out identical, and at ``coh_rsp_data[487]`` the
+derates move the netlist's setup slack by exactly the 33.7 ps that the view
+lacked: 18.8 ps on the capture clock and 15.0 ps on the path from the pin.
 
 Second, in shift mode ``check_setup`` finds 19,118 unconstrained endpoints
-at every corner, because OpenSTA passes no clock edge through the kit's
-clock gate with ``scan_en`` held at 1 (see the README's known weaknesses).
+at every corner. Of the kit's clock gate's arcs from ``CLK`` to ``GCLK``,
+only the one without a condition passes a rising edge, and beside it are two
+falling arcs under conditions. With ``scan_en`` holding ``SE`` at 1 the
+condition ``ENA + !ENA * SE`` is true, and OpenSTA then turns off the arc
+without a condition (``report_edges`` gives "Disabled by constant"), so no
+rising edge passes any gate. Sign-off times these endpoints because it reads
+its own copy of the sequential library without that condition. We tried two
+changes to the hand-off shift SDC on the same files and kept neither. A
+generated clock on each gate output starts with no insertion, because the
+arc up to it is off, and gives a hold miss of -247.9 ps at SS that the
+layout does not have. Holding the flops' ``SE`` pins at 1 instead of
+``scan_en`` leaves the gates free, but then ``scan_en`` is timed into every
+gate from its 4,000 ps input delay, which sign-off does not do (worst setup
+3,266.8 ps at SS against 5,502.6 ps). An integrator who times shift mode in
+OpenSTA must read the clock gates without that condition, as sign-off does.
 The functional mode is clean at every corner.
 
 Outline and pins

@@ -138,7 +138,7 @@ FLOW_VIEW_SHIFT := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_OUT)/views/mailb
 FLOW_VIEWS := $(FLOW_VIEW_LIBS) $(FLOW_VIEW_SHIFT)
 FLOW_HANDOFF := $(FLOW_OUT)/handoff
 
-$(FLOW_OUT)/views/mailbox_engine_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl constraints/func.sdc
+$(FLOW_OUT)/views/mailbox_engine_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl flow/view_derates.tcl constraints/func.sdc
 	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=func $(FLOW_OPENROAD) flow/views.tcl \
 	  2>&1 | tee $(FLOW_LOGS)/7_view_func_$*.log
 

@@ -206,7 +206,8 @@ check_netlist_pg() {
 
 # Abstract and timing views in a one-instance top (OpenROAD)
 # The first session reads the three timing views and compares their ports,
-# the second reads the slow one alone and times the top against the budgets.
+# the second reads the slow one alone and times the top against the budgets,
+# and the third holds the fast one's hold to the netlist's.
 check_macro() {
     local dir=$1
     local log=$2
@@ -214,7 +215,7 @@ check_macro() {
     load=$(write_budgets 2>&1 > /dev/null) || { fail "budgets: $load"; return 1; }
     local bad=0
     local corners
-    for corners in "SS TT FF" SS; do
+    for corners in "SS TT FF" SS FF; do
         local session_log=$log.${corners// /_}
         HANDOFF_DIR=$dir HANDOFF_WORK=$work HANDOFF_BUDGETS=$work/budgets.txt HANDOFF_LOAD_FF=$load \
             HANDOFF_CORNERS=$corners \
@@ -265,8 +266,11 @@ fi
 # Self-test
 # The views are checked first. Each broken copy must then fail the step that
 # reads it with the message that names its fault, whatever the views
-# themselves gave.
-run_all "$views"
+# themselves gave. A message that the views gave word for word does not
+# count, because the views may fail for the same reason (the slow view of
+# run layout-3 misses the coherent port's budget by 8.8 ps).
+run_all "$views" > "$work/views.log" 2>&1
+cat "$work/views.log"
 echo "handoff: the views gave $failures failures"
 
 broken=$work/broken
@@ -279,8 +283,10 @@ try_case() {
     cases=$((cases + 1))
     echo "handoff: case $name"
     $step "$broken" > "$work/case_$name.log" 2>&1
-    if grep -q -- "$expected" "$work/case_$name.log"; then
-        grep -m1 -- "$expected" "$work/case_$name.log"
+    local found
+    found=$(grep -m1 -- "$expected" "$work/case_$name.log")
+    if [ -n "$found" ] && ! grep -qxF -- "$found" "$work/views.log"; then
+        echo "$found"
         echo "handoff: case $name caught"
         caught=$((caught + 1))
     else
@@ -324,6 +330,26 @@ awk '/timing_type : setup_rising;/ { setup = 1 }
      /^      }$/ { setup = 0 }
      { print }' "$views/mailbox_engine_SS.lib" > "$broken/mailbox_engine_SS.lib"
 try_case lib_setup_late macro_step 'ports miss their budgets in the slow view'
+
+# A slow view whose input setup is 300 ps earlier than the layout gives
+fresh_copy
+rm "$broken/mailbox_engine_SS.lib"
+awk '/timing_type : setup_rising;/ { setup = 1 }
+     setup && /values\("/ { match($0, /"[-0-9.]+"/); value = substr($0, RSTART + 1, RLENGTH - 2);
+         sub(/"[-0-9.]+"/, "\"" value - 300 "\""); }
+     /^      }$/ { setup = 0 }
+     { print }' "$views/mailbox_engine_SS.lib" > "$broken/mailbox_engine_SS.lib"
+try_case lib_setup_early macro_step 'the view is more optimistic than the netlist'
+
+# A fast view whose input hold is 300 ps shorter than the layout gives
+fresh_copy
+rm "$broken/mailbox_engine_FF.lib"
+awk '/timing_type : hold_rising;/ { hold = 1 }
+     hold && /values\("/ { match($0, /"[-0-9.]+"/); value = substr($0, RSTART + 1, RLENGTH - 2);
+         sub(/"[-0-9.]+"/, "\"" value - 300 "\""); }
+     /^      }$/ { hold = 0 }
+     { print }' "$views/mailbox_engine_FF.lib" > "$broken/mailbox_engine_FF.lib"
+try_case lib_hold_short macro_step 'hold is more optimistic than the netlist'
 
 # A view missing
 fresh_copy

@@ -213,7 +213,9 @@ if {[llength $corners] > 1} {
 # Each line of the budgets file is {pattern input_max_ns output_max_ns}, the
 # func entries of [[timing.port]], and the port's first match binds. The
 # netlist session wrote the SDC's delays, the reference registers' clock
-# arrival at SS and each port's slack on the netlist (tests/handoff/sta.tcl).
+# arrival and each port's slack on the netlist at this corner
+# (tests/handoff/sta.tcl). The slow view is timed for setup, the fast view
+# for hold.
 set budgets {}
 set handle [open $::env(HANDOFF_BUDGETS)]
 while {[gets $handle line] >= 0} {
@@ -222,17 +224,24 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+set corner $corners
+set hold [expr {$corner eq "FF"}]
 set netlist_slack {}
 set sdc_delay {}
 set reference_arrival {}
 set clock_period {}
 set clock_uncertainty {}
-set handle [open $work/ports_func_SS.txt]
+set hold_uncertainty {}
+set handle [open $work/ports_func_$corner.txt]
 while {[gets $handle line] >= 0} {
     switch [lindex $line 0] {
         port {
-            lassign $line - name direction slack - reaches
+            lassign $line - name direction slack_max slack_min reaches
+            set slack [expr {$hold ? $slack_min : $slack_max}]
             set timed [expr {$direction eq "input" ? $reaches ne "-" && $reaches > 0 : abs($slack) < 1e29}]
+            if {$hold} {
+                set timed [expr {$timed && abs($slack) < 1e29}]
+            }
             dict set netlist_slack $name [list $timed $slack]
         }
         delay {
@@ -248,8 +257,11 @@ while {[gets $handle line] >= 0} {
         uncertainty {
             dict set clock_uncertainty [lindex $line 1] [lindex $line 2]
         }
+        hold_uncertainty {
+            dict set hold_uncertainty [lindex $line 1] [lindex $line 2]
+        }
         default {
-            error "handoff: unparsed line of ports_func_SS.txt: $line"
+            error "handoff: unparsed line of ports_func_$corner.txt: $line"
         }
     }
 }
@@ -265,14 +277,20 @@ close $handle
 # setup uncertainty U, an input must meet L + D + setup <= T - U and an output
 # clock-to-output <= T + L - D - U at the budgeted load. clk_cfg ports have
 # two clk_core cycles, which the top gives as a multicycle path.
+#
+# Hold of the fast view
+# An input arrives at L + Dmin and an output must not change before L - Dmin,
+# with L the reference register's early arrival at FF, which is where the
+# netlist's own hold paths take it, and Dmin the SDC's -min delay. Hold has
+# no budget, so only the comparison with the netlist below counts.
 set core_period [dict get $clock_period clk_core]
-set core_uncertainty [dict get $clock_uncertainty clk_core]
+set core_uncertainty [dict get [expr {$hold ? $hold_uncertainty : $clock_uncertainty}] clk_core]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 # With an ideal clock OpenSTA takes the view's clock insertion
 # (min_clock_tree_path and max_clock_tree_path) back out of every arc, as a
 # clock tree inside an ideal clock. A propagated clock keeps it.
 set_propagated_clock [get_clocks clk_core]
-set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
+set_clock_uncertainty [expr {$hold ? "-hold" : "-setup"}] $core_uncertainty [get_clocks clk_core]
 set_input_transition 0 [all_inputs]
 set_load $::env(HANDOFF_LOAD_FF) [all_outputs]
 
@@ -289,12 +307,13 @@ foreach name [dict keys $netlist_ports] {
     }
     if {$budget eq ""} continue
     set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
-    if {![dict exists $sdc_delay $command,$name,-max]} {
-        fail "$name: budget of $budget ns but no $command -max in mailbox_engine_func_SS.sdc"
+    set side [expr {$hold ? "-min" : "-max"}]
+    if {![dict exists $sdc_delay $command,$name,$side]} {
+        fail "$name: budget of $budget ns but no $command $side in mailbox_engine_func_$corner.sdc"
         continue
     }
-    lassign [dict get $sdc_delay $command,$name,-max] value clock reference
-    if {$value < 1000.0 * $budget - 0.001} {
+    lassign [dict get $sdc_delay $command,$name,$side] value clock reference
+    if {!$hold && $value < 1000.0 * $budget - 0.001} {
         fail "$name: $command -max $value ps in the SDC is under the budget of $budget ns"
     }
     if {$reference eq ""} {
@@ -302,13 +321,23 @@ foreach name [dict keys $netlist_ports] {
         continue
     }
     lassign [dict get $reference_arrival $reference] late early
+    set port [get_ports $name]
+    if {$hold} {
+        set extra [expr {[dict get $hold_uncertainty $clock] - $core_uncertainty}]
+        if {$direction eq "input"} {
+            set_input_delay -min -clock clk_core [expr {$early + $value - $extra}] $port
+        } else {
+            set_output_delay -min -clock clk_core [expr {$value - $early - $extra}] $port
+        }
+        lappend checked [list $name $direction $clock $budget $value]
+        continue
+    }
     set period [dict get $clock_period $clock]
     set cycles [expr {round($period / $core_period)}]
     if {abs($cycles * $core_period - $period) > 0.001} {
         error "handoff: clock $clock is no whole multiple of clk_core"
     }
     set extra [expr {[dict get $clock_uncertainty $clock] - $core_uncertainty}]
-    set port [get_ports $name]
     if {$direction eq "input"} {
         set_input_delay -clock clk_core [expr {$late + $value + $extra}] $port
         if {$cycles > 1} {
@@ -325,25 +354,26 @@ foreach name [dict keys $netlist_ports] {
 puts "handoff: ports with a budget [llength $checked]"
 
 # The view against the netlist
-# The slow view must not promise more than the netlist gives with its
-# parasitics at the same port. A view that is more optimistic than the
-# netlist by over half a picosecond (the reports' rounding) fails, and a more
-# pessimistic one only shows in the table.
+# A view must not promise more than the netlist gives with its parasitics at
+# the same port. A view that is more optimistic than the netlist by over half
+# a picosecond (the reports' rounding) fails, and a more pessimistic one only
+# shows in the table.
 set infinite 1e29
 set rounding 0.5
-set dump [open $work/ports_view_SS.txt w]
+set check [expr {$hold ? "hold" : "setup"}]
+set dump [open $work/ports_view_$corner.txt w]
 set worst {}
 set optimistic {}
 set missed {}
 set untimed 0
 foreach entry $checked {
     lassign $entry name direction clock budget value
-    set view_slack [get_property [get_ports $name] slack_max]
+    set view_slack [get_property [get_ports $name] [expr {$hold ? "slack_min" : "slack_max"}]]
     lassign [dict get $netlist_slack $name] netlist_timed reference_slack
     set view_timed [expr {abs($view_slack) < $infinite}]
     puts $dump [list $name $direction $view_slack $reference_slack]
     if {$view_timed != $netlist_timed} {
-        fail "$name: [expr {$view_timed ? "timed" : "untimed"}] in the view,\
+        fail "$name: [expr {$view_timed ? "timed" : "untimed"}] for $check in the view,\
             [expr {$netlist_timed ? "timed" : "untimed"}] on the netlist"
         continue
     }
@@ -365,8 +395,8 @@ foreach entry $checked {
 }
 close $dump
 
-puts "handoff: [expr {[llength $checked] - $untimed}] ports timed, $untimed untimed in both the view and the netlist"
-puts [format "handoff: %-12s %-24s %10s %12s" group "worst port" "view (ps)" "netlist (ps)"]
+puts "handoff: [expr {[llength $checked] - $untimed}] ports timed for $check, $untimed untimed in both the view and the netlist"
+puts [format "handoff: %-12s %-24s %10s %12s" "$check $corner" "worst port" "view (ps)" "netlist (ps)"]
 foreach group [lsort [dict keys $worst]] {
     lassign [dict get $worst $group] slack name reference_slack
     puts [format "handoff: %-12s %-24s %10.1f %12.1f" $group $name $slack $reference_slack]
@@ -374,16 +404,21 @@ foreach group [lsort [dict keys $worst]] {
 
 foreach miss [lrange [lsort -real -index 0 $missed] 0 4] {
     lassign $miss slack name
-    puts "handoff: $name misses its budget by [format %.1f [expr {-$slack}]] ps in the slow view"
+    puts "handoff: $name misses its [expr {$hold ? "hold" : "budget"}] by [format %.1f [expr {-$slack}]] ps in the $corner view"
 }
-if {[llength $missed]} {
+if {[llength $missed] && !$hold} {
     fail "[llength $missed] ports miss their budgets in the slow view"
 }
 foreach group [lsort [dict keys $optimistic]] {
     set ports [lsort -real -decreasing -index 0 [dict get $optimistic $group]]
     lassign [lindex $ports 0] excess name
-    fail "$group: the view is more optimistic than the netlist at [llength $ports] ports,\
-        by up to [format %.1f $excess] ps ($name)"
+    if {$hold} {
+        fail "$group: the view's hold is more optimistic than the netlist at [llength $ports] ports,\
+            by up to [format %.1f $excess] ps ($name)"
+    } else {
+        fail "$group: the view is more optimistic than the netlist at [llength $ports] ports,\
+            by up to [format %.1f $excess] ps ($name)"
+    }
 }
 
 puts "handoff: macro check [expr {$failures ? "FAIL" : "PASS"}] ($failures failures)"

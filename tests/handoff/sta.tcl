@@ -99,8 +99,8 @@ foreach line [split $sdc_text "\n"] {
         }
         lappend delays [list $command $port $side $value $clock $reference]
     }
-    if {$command eq "set_clock_uncertainty" && [regexp {^set_clock_uncertainty -setup (\S+) (\S+)$} $line -> value clock]} {
-        lappend uncertainties [list $clock $value]
+    if {$command eq "set_clock_uncertainty" && [regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> check value clock]} {
+        lappend uncertainties [list [expr {$check eq "setup" ? "uncertainty" : "hold_uncertainty"}] $clock $value]
     }
 }
 puts "handoff: sdc commands $line_number, port delays [llength $delays], unparsed $unparsed"
@@ -138,7 +138,7 @@ foreach reference $references {
     puts $out [list reference $reference [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 foreach uncertainty $uncertainties {
-    puts $out [list uncertainty {*}$uncertainty]
+    puts $out $uncertainty
 }
 foreach clock [all_clocks] {
     puts $out [list clock [get_name $clock] [get_property $clock period]]
