@@ -165,23 +165,34 @@ those views). A model written in one session with and without
 derates move the netlist's setup slack by exactly the 33.7 ps that the view
 lacked: 18.8 ps on the capture clock and 15.0 ps on the path from the pin.
 
-Second, in shift mode ``check_setup`` finds 19,118 unconstrained endpoints
-at every corner. Of the kit's clock gate's arcs from ``CLK`` to ``GCLK``,
-only the one without a condition passes a rising edge, and beside it are two
-falling arcs under conditions. With ``scan_en`` holding ``SE`` at 1 the
-condition ``ENA + !ENA * SE`` is true, and OpenSTA then turns off the arc
-without a condition (``report_edges`` gives "Disabled by constant"), so no
-rising edge passes any gate. Sign-off times these endpoints because it reads
-its own copy of the sequential library without that condition. We tried two
-changes to the hand-off shift SDC on the same files and kept neither. A
-generated clock on each gate output starts with no insertion, because the
-arc up to it is off, and gives a hold miss of -247.9 ps at SS that the
-layout does not have. Holding the flops' ``SE`` pins at 1 instead of
-``scan_en`` leaves the gates free, but then ``scan_en`` is timed into every
-gate from its 4,000 ps input delay, which sign-off does not do (worst setup
-3,266.8 ps at SS against 5,502.6 ps). An integrator who times shift mode in
-OpenSTA must read the clock gates without that condition, as sign-off does.
-The functional mode is clean at every corner.
+Second, in shift mode ``check_setup`` found 19,118 unconstrained endpoints
+at every corner while the check read the kit's sequential libraries as they
+are. Of the clock gate's arcs from ``CLK`` to ``GCLK``, only the one without
+a condition passes a rising edge, and beside it are two falling arcs under
+conditions. With ``scan_en`` holding ``SE`` at 1 the condition
+``ENA + !ENA * SE`` is true, and OpenSTA then turns off the arc without a
+condition (``report_edges`` gives "Disabled by constant"), so no rising edge
+passes any of the 135 gates. The check now reads each sequential library from
+a copy in its work folder in which that one condition line is removed from
+every clock gate, which is how sign-off reads them. The script
+(``tests/handoff/clock_gate_liberty.tcl``) stops unless it makes exactly one
+edit in each of the ten clock gates of a library, and the check fails if a
+copy differs from the kit's file in any other line. An integrator who times
+the shift SDC in OpenSTA must read the clock gates the same way, or every
+register behind a gate is left without a clock. With the copies
+``check_setup`` is clean in shift mode at SS, TT and FF, and the functional
+port tables are identical to those read with the kit's files. Shift hold at
+FF now shows the scan-chain misses that sign-off reports for layout-3
+(-7.3 ps), here worst -5.25 ps at the ``SI`` pin of
+``u_response_parser.g_queue_slot[1].index[3]``. At TT we get +1.72 ps where
+sign-off gives -0.5 ps, and we have not traced the difference. Two changes
+to the hand-off shift SDC were tried first and neither was kept. A generated
+clock on each gate output starts with no insertion, because the arc up to it
+is off, and gives a hold miss of -247.9 ps at SS that the layout does not
+have. Holding the flops' ``SE`` pins at 1 instead of ``scan_en`` leaves the
+gates free, but then ``scan_en`` is timed into every gate from its 4,000 ps
+input delay, which sign-off does not do (worst setup 3,266.8 ps at SS
+against 5,502.6 ps). The functional mode is clean at every corner.
 
 Outline and pins
 ----------------

@@ -30,7 +30,7 @@ fail() {
     failures=$((failures + 1))
 }
 
-for tool in sta openroad klayout python3; do
+for tool in sta openroad klayout python3 tclsh; do
     command -v $tool > /dev/null || { echo "handoff: $tool is not installed"; echo "FAIL"; exit 1; }
 done
 [ -s "$PLATFORM_TCL" ] || { echo "handoff: no platform $PLATFORM_TCL"; echo "FAIL"; exit 1; }
@@ -106,6 +106,37 @@ print(load, file=sys.stderr)
 PYTHON
 }
 
+# Sequential libraries as sign-off reads them
+# Every OpenSTA session reads the kit's sequential libraries from copies in
+# the work folder, whose clock gates have lost the condition on one CLK to
+# GCLK arc (tests/handoff/clock_gate_liberty.tcl). Each copy may differ from
+# the kit's file by those lines alone.
+libs=$work/liberty/libs.tcl
+
+write_liberty() {
+    local log=$work/liberty.log
+    rm -rf "$work/liberty"
+    tclsh tests/handoff/clock_gate_liberty.tcl "$work/liberty" $corners > "$log" 2>&1
+    local status=$?
+    grep -v '^handoff: liberty edit' "$log"
+    if [ $status -ne 0 ] || [ ! -s "$libs" ]; then
+        fail "the sequential libraries were not copied (see $log)"
+        return 1
+    fi
+    local kit copy edits changes
+    while read -r kit copy edits; do
+        changes=$(diff "$kit" "$copy" | awk '
+            /^>/ { added++ }
+            /^</ { removed++; if ($0 !~ /^< +when : "\(ENA\) \+ \(!ENA \* SE\)";$/) other++ }
+            END { print removed + 0, added + 0, other + 0 }')
+        if [ "$changes" != "$edits 0 0" ]; then
+            fail "$(basename "$copy"): lines removed, added and other than the condition $changes, expected $edits 0 0"
+            return 1
+        fi
+    done < <(awk '/^handoff: liberty copy / { print $4, $5, $6 }' "$log")
+    echo "handoff: liberty copies differ from the kit's files by the $(grep -c '^handoff: liberty edit' "$log") edits alone"
+}
+
 # Layout (KLayout)
 check_gds() {
     local dir=$1
@@ -135,7 +166,7 @@ check_sta() {
     local mode=$2
     local corner=$3
     local log=$work/sta_${mode}_$corner.log
-    HANDOFF_DIR=$dir HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_WORK=$work \
+    HANDOFF_DIR=$dir HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_WORK=$work HANDOFF_LIBS=$libs \
         timeout 1800 sta -no_splash -exit tests/handoff/sta.tcl > "$log" 2>&1
     local status=$?
     local bad=0
@@ -177,7 +208,7 @@ check_sta() {
 check_netlist_pg() {
     local dir=$1
     local log=$work/sta_pg.log
-    HANDOFF_DIR=$dir timeout 1800 sta -no_splash -exit tests/handoff/netlist_pg.tcl > "$log" 2>&1
+    HANDOFF_DIR=$dir HANDOFF_LIBS=$libs timeout 1800 sta -no_splash -exit tests/handoff/netlist_pg.tcl > "$log" 2>&1
     local status=$?
     if [ $status -ne 0 ]; then
         fail "netlist with supplies: sta stopped with status $status (see $log)"
@@ -241,6 +272,7 @@ check_macro() {
 run_all() {
     local dir=$1
     check_files "$dir" || return 1
+    write_liberty || return 1
     check_gds "$dir"
     for mode in $modes; do
         for corner in $corners; do
@@ -355,6 +387,33 @@ try_case lib_hold_short macro_step 'hold is more optimistic than the netlist'
 fresh_copy
 rm "$broken/mailbox_engine_shift_FF.sdc"
 try_case shift_sdc_missing check_files 'FAIL view mailbox_engine_shift_FF.sdc is missing'
+
+# The kit's sequential libraries read as they are
+# The slow shift session reads unedited copies, so its clock gates pass no
+# rising edge and their registers are unconstrained.
+kit_liberty_step() {
+    local case_work=$work/kit_liberty
+    rm -rf "$case_work"
+    mkdir -p "$case_work"
+    awk '/^handoff: liberty copy / { print $4 }' "$work/liberty.log" | xargs -r cp -t "$case_work"
+    sed "s|$work/liberty/|$case_work/|g" "$libs" > "$case_work/libs.tcl"
+    work=$case_work libs=$case_work/libs.tcl check_sta "$1" shift SS
+}
+fresh_copy
+try_case kit_liberty kit_liberty_step 'FAIL shift SS: check_setup is not clean'
+
+# A clock gate whose condition differs from the one the copy removes
+altered_liberty_step() {
+    local case_work=$work/altered_liberty
+    rm -rf "$case_work"
+    mkdir -p "$case_work"
+    local kit
+    kit=$(awk '/^handoff: liberty copy .*_SEQ_RVT_SS_/ { print $4 }' "$work/liberty.log")
+    sed '0,/when : "(ENA) + (!ENA \* SE)";/s//when : "(ENA) + (SE)";/' "$kit" > "$case_work/$(basename "$kit")"
+    echo "set libs(SS) [list $case_work/$(basename "$kit")]" > "$case_work/platform.tcl"
+    work=$case_work libs=$case_work/liberty/libs.tcl corners=SS PLATFORM_TCL=$case_work/platform.tcl write_liberty
+}
+try_case altered_liberty altered_liberty_step 'edits in 10 clock gates, expected 10 with one edit each'
 
 echo "handoff: self-test $caught of $cases broken copies caught"
 if [ $caught -ne $cases ]; then

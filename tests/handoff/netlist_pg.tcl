@@ -1,5 +1,6 @@
 # Netlist with supplies (OpenSTA)
 source $::env(PLATFORM_TCL)
+source $::env(HANDOFF_LIBS)
 foreach lib [concat $libs(SS) $macro_libs] {
     read_liberty $lib
 }

@@ -4,6 +4,8 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set work $::env(HANDOFF_WORK)
 source $::env(PLATFORM_TCL)
+# Sequential libraries from the check's copies (tests/handoff/clock_gate_liberty.tcl)
+source $::env(HANDOFF_LIBS)
 
 # Kit and macro views
 # Their own warnings are the kit's, so the log is only read after the marker.
