@@ -105,8 +105,9 @@ paths, and Dmin the SDC's ``-min`` delay.
 We ran ``make handoff handoff-check`` with ``FLOW_OUT`` on a copy of the
 final files of run layout-3. Every view reads back without a tool message,
 and the SS view agrees with the netlist within 0.001 ps at every
-``clk_core`` input, but the check fails for two reasons. The worst port of
-each group for setup at SS:
+``clk_core`` input, but the check fails, because the layout itself misses
+the budget at 18 coherent inputs (below). The worst port of each group for
+setup at SS:
 
 ================  ========================  =========  ============
 ports             worst port                view (ps)  netlist (ps)
@@ -153,7 +154,7 @@ scan inputs       ``scan_in[12]``           19.6       19.6
 scan outputs      ``scan_out[6]``           20.4       20.4
 ================  ========================  =========  ============
 
-First, 18 coherent inputs miss their budget in the SS view, by up to 8.8 ps
+The 18 coherent inputs miss their budget in the SS view, by up to 8.8 ps
 at ``coh_rsp_data[487]``, and the netlist misses by as much. This is the
 coherent-port miss in the README's status, here without the port driver.
 Before the views carried the derates, the SS view gave +24.9 ps at that port
@@ -165,7 +166,7 @@ those views). A model written in one session with and without
 derates move the netlist's setup slack by exactly the 33.7 ps that the view
 lacked: 18.8 ps on the capture clock and 15.0 ps on the path from the pin.
 
-Second, in shift mode ``check_setup`` found 19,118 unconstrained endpoints
+In shift mode ``check_setup`` found 19,118 unconstrained endpoints
 at every corner while the check read the kit's sequential libraries as they
 are. Of the clock gate's arcs from ``CLK`` to ``GCLK``, only the one without
 a condition passes a rising edge, and beside it are two falling arcs under

@@ -96,14 +96,21 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
   in 25 minutes (run hold-1).
 * Late clock-gate subtrees are not made earlier; the balance only delays the
   early ones.
-* The hand-off check fails on two faults of the views (run layout-3's): the
-  SS Liberty view is up to 33.8 ps optimistic at `clk_core` inputs, and the
-  shift-mode SDC leaves 19,118 endpoints unconstrained in OpenSTA, because no
-  clock edge passes the kit's ICG with its SE held at 1.
+* The hand-off views are checked on run layout-3's final files only. There
+  the check fails because the layout misses the coherent port's budget (-8.8
+  ps at `coh_rsp_data[487]`). `write_timing_model` leaves the derates out of
+  every arc, so `flow/views.tcl` measures each port's shift and
+  `flow/view_derates.tcl` adds it. A Liberty view keeps one clock-to-output
+  table for both checks, so output hold in the SS and TT views and output
+  setup in the FF view are optimistic. OpenSTA passes no clock through the
+  kit's clock gate with `SE` held at 1, so the check reads the gates without
+  that arc's condition, as sign-off does, and an integrator using OpenSTA must
+  do the same for the shift SDC.
 * The bench asserts the transmit picker's bound as "no other core sends twice",
   not as a total of 127, since the specification gives no start at the ports
-  for that count. The bench prints only the worst snoop latency of each run
-  and not the time from a request beat to its written request line.
+  for that count. It prints the worst snoop latency of each run, and the time
+  from a request beat to the `own` of its line at the coherent port, since the
+  line-buffer write is inside the engine, where the bench does not look.
 * `flow/scan_reorder.tcl` and `flow/scan_stitch.tcl` each carry their own
   copies of the small netlist-walking procedures, as do `flow/hold.tcl` and
   `flow/eco_hold.sdc` for their mode handling.
@@ -130,8 +137,8 @@ The project needs the installed `signoff` command, which is its sign-off; only
 `SIGNOFF PASS` signs the design off. It also needs Yosys (with `read_slang`),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and the ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`. `make model` needs rumur (Debian package `rumur`),
-`make picture` needs ImageMagick, and `make handoff-check` needs KLayout and
-Python 3 (with `tomllib`, 3.11 or later).
+`make picture` needs ImageMagick, and `make handoff-check` needs KLayout, Tcl
+(`tclsh`) and Python 3 (with `tomllib`, 3.11 or later).
 
 ## Commands
 
