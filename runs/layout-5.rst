@@ -62,7 +62,70 @@ drivers stronger and splitting 26 leaves. Setup was then +5.04 ps and hold
 The overflow and wire length above are those of the first route; the later
 whole routes of the step print no congestion report.
 
-Detailed routing (``make route THREADS=14`` in the same checkout, at
-5edbbe1, whose flow is that of f19f373) started at 01:07, once run layout-4
-had been stopped. It had not ended when this record was written, and the ECOs
-and sign-off were not run.
+Detailed routing
+----------------
+
+``make route THREADS=14`` in the same checkout started at 01:07 and was
+stopped with the machine at 01:10, in pin access. It was started again at
+01:20 with the same flow (5edbbe1, whose flow is that of f19f373) and wrote
+``5_route.odb`` at 04:28, with no marker after seven iterations (3 h 3 min
+22 s, peak 33.5 GB, 634,857 um, 751,999 vias). Pin access took 5 min 7 s
+before it.
+
+=========  ==================  ====================  ===================
+iteration  layout-3 markers    layout-5 markers      layout-5 time
+=========  ==================  ====================  ===================
+0          20,317              22,120                36 min 44 s
+1          3,024               2,830                 52 min 5 s
+2          2,159               2,101                 32 min 30 s
+3          69                  82                    22 min 10 s
+4          2                   11                    8 min 44 s
+5          2                   11                    2 min 11 s
+6          0                   0                     28 min 51 s
+=========  ==================  ====================  ===================
+
+The routing took 36 minutes longer than layout-3's with 4,300 fewer cells,
+most of it in iteration 1 and in the last one, which took 29 minutes to
+clear 11 markers on M2 to M4.
+
+Hold on the routed layout
+-------------------------
+
+``make signoff THREADS=14`` in the same checkout, pulled to 40491b8 (whose
+flow after detailed routing is that of f19f373, apart from the hand-off
+views), started at 04:33 from the extraction. The hold ECO at FF with the SI
+pins timed found 204 endpoints, worst -16.36 ps at
+``u_line_buffer.u_bank2.u_macro/wd_in[33]``, and inserted 222 buffers::
+
+   eco: hold at FF, before
+   worst slack min -16.36
+   [INFO RSZ-0046] Found 204 endpoints with hold violations.
+       final |       0 |     222 |            0 |    +0.1% |   4.136 |   0.000 | u_stream_transmit.tx_tdata[39]$_DFF_P_/D
+
+We read the misses in sessions of our own at FF with ``flow/eco_hold.sdc``,
+on the routed layout with its extracted parasitics, on ``5_1_grt.odb`` with
+placement parasitics and the tree stage's clock wire setting (M5), and on
+``5_1_grt.odb`` routed globally again with global-route parasitics. Of 161
+endpoints under 0 ps routed (a per-pin count), 48 are write-data pins of
+line-buffer banks 0 to 3, 106 are register D pins (``tx_tdata``,
+``request_merge_data``, ``command_read_data``) and 7 are SI pins.
+
+==========================================  =========  ==========  =======
+``u_line_buffer.u_bank2.u_macro/wd_in[33]``  placement  global      routed
+                                            (M5 clock)  route
+==========================================  =========  ==========  =======
+launch register clock (``stage_data[161]``)  279.0      n/a         251.8
+bank clock pin                               290.5      n/a         274.6
+hold slack at FF                             -3.94      -1.74       -16.36
+==========================================  =========  ==========  =======
+
+Placement parasitics put the bank's clock, through its gate and five delay
+buffers, 15.9 ps later than routed, and the launching register's clock,
+through four levels of a large gated subtree, 27.2 ps later. The bank thus
+ends 22.8 ps after the register instead of 11.5 ps, and its 50 ps hold time is not met. Between global route and the
+routed layout, the hold slack of endpoints under 40 ps at global route moved
+by a median of -7.9 ps on bank pins (5th percentile -14.8 ps), -0.3 ps on D
+pins (-9.2 ps) and -0.7 ps on SI pins (-2.4 ps). A hold repair at FF on
+global-route parasitics with a 15 ps margin would have covered 159 of the
+161 routed misses, but would have worked on 2,035 endpoints, against 82
+under 0 ps there. The tree stage's margin is not enough on the bank pins.
