@@ -295,3 +295,66 @@ a clean checkout. Each is covered by a run or a test named in its row.
      - The model has the tracker's apply register and the bypass.
      - pipeline model (3,944,510 states, two new seeds); bench ``test=races``;
        run model-2.
+
+Layout run layout-5 and the hand-off views
+------------------------------------------
+
+These cases come from run layout-5, the first run through detailed routing
+with the reordered chains, the gate balance and the clock-leaf step, and from
+the hand-off check on run layout-3's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L8
+     - Hold at FF after routing: 204 endpoints, worst -16.36 ps at the write
+       data of line-buffer bank 2. Placement parasitics put the launching
+       registers' large gated subtrees 27 ps later than routed and the bank
+       clocks 16 ps later, so the banks end 23 ps after their registers
+       instead of 11.5 ps, against a 50 ps hold time. The clock-leaf step at
+       global route also moves clocks after the tree stage's hold repair at FF,
+       and the global-route stage repairs hold at SS alone.
+     - medium
+     - Open. The hold ECO repairs it at the cost of a whole routing pass.
+       Planned: a hold uncertainty of 8 + 15 ps on the bank clock pins in the
+       tree stage's hold repair (a pin's value replaces the clock's 8 ps; on
+       layout-5's global-route database it moves ``wd_in[33]`` by 7 ps for a
+       pin value of 15 ps), and a hold repair at FF after the clock-leaf step.
+     - run layout-5 (the slack of every endpoint at FF on global-route and
+       routed parasitics).
+   * - L9
+     - The hold ECO's routing stopped after 25 minutes with DRT-1231 on a scan
+       enable pin next to a new buffer, and started again.
+     - low
+     - Open. The flow clears the named net and routes again, as designed.
+       Clearing the nets of the new cells' neighbours before the first round
+       would avoid the second.
+     - run layout-5.
+   * - L10
+     - The timing views carried no derate: ``write_timing_model`` leaves
+       ``set_timing_derate`` out of every arc, and the SS view was up to
+       33.8 ps more optimistic than the netlist at the ``clk_core`` inputs.
+     - high
+     - ``flow/views.tcl`` measures each port's shift with and without the
+       derates in the corner's session, and ``flow/view_derates.tcl`` adds it
+       to the port's arcs.
+     - ``make handoff-check`` on layout-3's views (worst optimism 0.0005 ps
+       at SS for setup and 0.001 ps at FF for hold); its self-test cases
+       ``lib_setup_early`` and ``lib_hold_short``.
+   * - L11
+     - In shift mode OpenSTA passes no clock through the kit's clock gate with
+       ``SE`` held at 1 (19,118 unconstrained endpoints), because a true
+       condition on one of its falling arcs turns the unconditional arc off.
+     - medium
+     - The hand-off check reads the kit's sequential libraries from run-time
+       copies without that condition, as sign-off reads them, and the
+       integration notes tell an integrator to do the same.
+     - ``make handoff-check`` on layout-3's views (shift ``check_setup``
+       clean at every corner); self-test cases ``kit_liberty`` and
+       ``altered_liberty``.
