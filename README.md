@@ -43,17 +43,18 @@ sign-off with them:
   against each other (a7a6c37).
 
 Run layout-4 (`make signoff THREADS=14` from a clean checkout at 67d7878)
-was stopped in detailed routing after iteration 2 (2,178 markers, on course
-with layout-3), to route layout-5 instead. Its tree stage added
-9,589 hold cells against layout-3's 18,410 (538 in shift mode against 9,926),
-and global route ended with no overflow and +3.39 ps of setup at SS. But its
-tree clocked whole gate subtrees apart, and its port registers spread 60.0 ps
-from their mean at SS on placement parasitics, past sign-off's 58.8 ps. Run
-layout-5 took the same placement through the tree and global route with the
-gate balance: port registers 41.8 ps from their mean at SS, 7,955 hold cells,
-no overflow, and +5.04 ps of setup at SS with one clock leaf over its 47 ps
-target; its detailed routing had started when this was written. The records
-are `runs/layout-4.rst` and `runs/layout-5.rst`.
+was stopped in detailed routing, to route layout-5 instead. Its tree stage
+added 9,589 hold cells against layout-3's 18,410 (538 in shift mode against
+9,926), but its port registers spread 60.0 ps from their mean at SS. Run
+layout-5 took the same placement through the tree with the gate balance
+(port registers 41.8 ps from their mean at SS, 7,955 hold cells) and through
+global route (no overflow, +5.04 ps of setup at SS). Its detailed routing
+ended with no marker after 3 h 3 min. The hold ECO then found 204 endpoints
+at FF, worst -16.36 ps at the line-buffer banks' write data, where the
+estimates before routing had put the banks' clocks too close to their
+registers (design review, case L8); its 222 buffers were being routed, and
+the setup ECO and sign-off were still to come, when this was written. The
+records are `runs/layout-4.rst` and `runs/layout-5.rst`.
 
 `signoff/pending` lists every open item with its figure and cause;
 `runs/signoff.csv` holds the figures that run layout-3 recorded.
