@@ -110,22 +110,59 @@ endpoints under 0 ps routed (a per-pin count), 48 are write-data pins of
 line-buffer banks 0 to 3, 106 are register D pins (``tx_tdata``,
 ``request_merge_data``, ``command_read_data``) and 7 are SI pins.
 
-==========================================  =========  ==========  =======
-``u_line_buffer.u_bank2.u_macro/wd_in[33]``  placement  global      routed
-                                            (M5 clock)  route
-==========================================  =========  ==========  =======
-launch register clock (``stage_data[161]``)  279.0      n/a         251.8
-bank clock pin                               290.5      n/a         274.6
-hold slack at FF                             -3.94      -1.74       -16.36
-==========================================  =========  ==========  =======
+Write-data pin ``u_line_buffer.u_bank2.u_macro/wd_in[33]`` at FF (ps):
+
+=====================================  ==========  ============  =======
+                                       placement   global route  routed
+                                       (M5 clock)
+=====================================  ==========  ============  =======
+launch clock at ``stage_data[161]``    279.0       n/a           251.8
+bank clock pin                         290.5       n/a           274.6
+hold slack                             -3.94       -1.74         -16.36
+=====================================  ==========  ============  =======
 
 Placement parasitics put the bank's clock, through its gate and five delay
 buffers, 15.9 ps later than routed, and the launching register's clock,
 through four levels of a large gated subtree, 27.2 ps later. The bank thus
-ends 22.8 ps after the register instead of 11.5 ps, and its 50 ps hold time is not met. Between global route and the
-routed layout, the hold slack of endpoints under 40 ps at global route moved
-by a median of -7.9 ps on bank pins (5th percentile -14.8 ps), -0.3 ps on D
+ends 22.8 ps after the register instead of 11.5 ps, and its 50 ps hold
+time is not met. Between global route and the routed layout, the hold
+slack of endpoints under 40 ps at global route moved by a median of -7.9 ps on bank pins (5th percentile -14.8 ps), -0.3 ps on D
 pins (-9.2 ps) and -0.7 ps on SI pins (-2.4 ps). A hold repair at FF on
 global-route parasitics with a 15 ps margin would have covered 159 of the
 161 routed misses, but would have worked on 2,035 endpoints, against 82
 under 0 ps there. The tree stage's margin is not enough on the bank pins.
+
+Hold ECO routing
+----------------
+
+The ECO legalized its 222 buffers with every routed cell locked (largest
+move 12.7 um) and cleared 444 nets for the router. Its first routing round
+stopped at the end of iteration 0 (24 min 24 s, 780 markers) with DRT-1231 on
+a scan enable pin next to a new buffer::
+
+   [ERROR DRT-1231] Pin u_line_tracker.g_entry\[9\].mask\[36\]$_DFF_P_/SE does not have access point
+   eco: routing round 1 stopped with DRT-1231 on 1 pins, wires of 1 more nets removed
+
+The second round did not converge. We stopped it at 07:14, after iteration 4,
+because the markers fell by a few tens an iteration and the sign-off could
+not have followed within the session:
+
+=========  ===================  ========================  ===============
+iteration  layout-3 ECO         layout-5 ECO, round 2     round 2 time
+=========  ===================  ========================  ===============
+0          648                  1,680                     33 min 31 s
+1          460                  1,285                     37 min 6 s
+2          454                  1,275                     22 min 10 s
+3          13                   810                       19 min 17 s
+4          1                    784                       9 min 25 s
+=========  ===================  ========================  ===============
+
+After iteration 4, 391 of the 784 markers were metal spacing on M2 and 50 on
+M1, with 66 shorts on M2 and 78 on M3. Layout-3's single round, with 44
+buffers, had cleared in seven iterations. We have not found the cause. The
+round-1 wiring that the stopped router left in the database is the first
+suspect, since round 2 began with twice round 1's markers. The routed
+database before the ECO (``5_route.odb``, no marker) is kept in the build
+cache, and no ECO, finish or sign-off result exists for this run.
+
+Not run: the setup ECO, finish, GDS, sign-off and the own layout checks.

@@ -184,11 +184,11 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - layout-4
    * - layout-5
      - a7a6c37 and f19f373 on layout-4's placement
-     - global route; detailed routing started
+     - detailed routing; hold ECO routing stopped after iteration 4 of its second round
      - +5.04 at global route
      - 0.0
-     - +8.49 at SS after global route
+     - -16.36 at FF on the routed layout (204 endpoints), before the hold ECO
      - 0
-     - --
+     - 0 markers after detailed routing (3 h 3 min); 784 after iteration 4 of the hold ECO's second routing round (stopped)
      - --
      - layout-5

@@ -52,9 +52,11 @@ global route (no overflow, +5.04 ps of setup at SS). Its detailed routing
 ended with no marker after 3 h 3 min. The hold ECO then found 204 endpoints
 at FF, worst -16.36 ps at the line-buffer banks' write data, where the
 estimates before routing had put the banks' clocks too close to their
-registers (design review, case L8); its 222 buffers were being routed, and
-the setup ECO and sign-off were still to come, when this was written. The
-records are `runs/layout-4.rst` and `runs/layout-5.rst`.
+registers (design review, case L8). Routing its 222 buffers did not converge:
+after a restart on DRT-1231 the second round still had 784 markers after
+iteration 4, and it was stopped. So no run since layout-3 has been through
+sign-off, and the setup ECO, finish, GDS and sign-off of layout-5 were not
+run. The records are `runs/layout-4.rst` and `runs/layout-5.rst`.
 
 `signoff/pending` lists every open item with its figure and cause;
 `runs/signoff.csv` holds the figures that run layout-3 recorded.
@@ -85,11 +87,18 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
   setup miss (SDC read after the parasitics, 0b9c064), of shift-mode hold (one
   hold ECO for both modes) and of clock slew (leaves held at global route) are
   shown only on layout-3's databases and on the runs' own stage reports.
-* Detailed routing takes about 2 h 30 min at 14 threads whatever the cell
-  count: its first pass cost 7 h 24 min of CPU in both layout-3
-  and layout-4 (70,967 against 78,422 instances at detailed routing). Each ECO's routing walks the whole die (1 h 26
-  min for 44 buffers in layout-3), and routing only the changed nets left 7
-  markers (run eco-route-1). So `make signoff` is not yet under 5 hours.
+* Detailed routing takes 2 h 30 min to 3 h at 14 threads whatever the cell
+  count: its first pass cost about 7 h of CPU in layout-3, layout-4 and
+  layout-5, and layout-5's took 3 h 3 min with 4,300 fewer cells than
+  layout-3. Each ECO's routing walks the whole die (1 h 26 min for 44 buffers
+  in layout-3), and layout-5's, for 222 buffers, restarted on DRT-1231 and did
+  not converge (784 markers after iteration 4). Routing only the changed nets
+  left 7 markers (run eco-route-1). So `make signoff` is not yet under 5
+  hours, and a run needs more than one session.
+* Hold at FF moves after the tree stage's repair: the clock-leaf step at
+  global route changes the clocks, and routed parasitics put the line-buffer
+  banks' clocks 23 ps after their write-data registers, where the estimates
+  gave 11.5 ps (run layout-5, design review case L8).
 * The tree stage repairs hold on placement parasitics, where a BUFx2 gives
   about 10 ps at FF against 15 ps routed. On layout-3 the port inputs that
   missed setup at SS carried eight such buffers and had +71 ps of hold slack
