@@ -142,6 +142,16 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - bench-2
+   * - bench-3
+     - b9a07ff
+     - RTL bench, 12 runs, request beat to own
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench-3
    * - hold-1
      - 67d7878 flow on layout-3's placement
      - clock tree
