@@ -327,7 +327,8 @@ the hand-off check on run layout-3's views.
        layout-5's global-route database it moves ``wd_in[33]`` by 7 ps for a
        pin value of 15 ps), and a hold repair at FF after the clock-leaf step.
      - run layout-5 (the slack of every endpoint at FF on global-route and
-       routed parasitics).
+       routed parasitics; a tree-stage trial of the bank margin, 8,683 hold
+       buffers against 7,743).
    * - L9
      - The hold ECO's routing stopped after 25 minutes with DRT-1231 on a scan
        enable pin next to a new buffer, and started again.

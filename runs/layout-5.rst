@@ -132,6 +132,13 @@ global-route parasitics with a 15 ps margin would have covered 159 of the
 161 routed misses, but would have worked on 2,035 endpoints, against 82
 under 0 ps there. The tree stage's margin is not enough on the bank pins.
 
+A trial of the planned fix at the tree stage: ``flow/hold.tcl`` in functional
+mode on layout-5's ``4_2_cts_setup.odb`` (4 threads), with a hold uncertainty
+of 23 ps on the eleven bank clock pins (the clock's 8 ps plus 15 ps) during
+the repair, inserted 8,683 buffers against 7,743 without it (worst before
+repair -87.42 against -72.42 ps, 3,520 against 3,401 endpoints). The trial
+was not carried to routing, and the flow is unchanged.
+
 Hold ECO routing
 ----------------
 
