@@ -78,7 +78,10 @@ foreach inst [lrange $changed 0 9] {
 }
 
 # Only new and resized cells may move, so every routed cell is locked around
-# the legalizer.
+# the legalizer. New cells keep $eco_padding free sites on each side: in run
+# layout-5 a buffer set against a scan flop left its SE pin without an access
+# point (DRT-1231) and stopped the routing.
+set eco_padding 1
 if {[llength $changed]} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -87,7 +90,25 @@ if {[llength $changed]} {
             lappend locked $inst
         }
     }
+    set new_names {}
+    foreach inst $changed {
+        if {![dict exists $routed [$inst getName]]} {
+            lappend new_names [$inst getName]
+        }
+    }
+    set padded {}
+    if {[llength $new_names]} {
+        set padded [get_cells $new_names]
+        if {[llength $padded] != [llength $new_names]} {
+            error "eco: [llength $new_names] new cells, [llength $padded] found to pad"
+        }
+        set_placement_padding -instances -left $eco_padding -right $eco_padding $padded
+    }
+    puts "eco: [llength $new_names] new cells padded by $eco_padding sites each side"
     detailed_placement
+    if {[llength $padded]} {
+        set_placement_padding -instances -left 0 -right 0 $padded
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -113,6 +134,22 @@ if {[llength $changed]} {
             dict set nets $name $net
         }
     }
+    # Nets whose pins had no access point in an earlier round of this stage
+    # (ECO_CLEAR_NETS, written below) are routed again as well.
+    set cleared_before 0
+    if {[info exists ::env(ECO_CLEAR_NETS)] && [file exists $::env(ECO_CLEAR_NETS)]} {
+        set handle [open $::env(ECO_CLEAR_NETS)]
+        foreach name [split [string trim [read $handle]] "\n"] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of $::env(ECO_CLEAR_NETS) not found"
+            }
+            dict set nets $name $net
+            incr cleared_before
+        }
+        close $handle
+    }
+    puts "eco: $cleared_before nets named by an earlier round's DRT-1231"
     set destroyed 0
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} {
@@ -125,21 +162,26 @@ if {[llength $changed]} {
 
     # Routing
     # The router can stop with DRT-1231 on a pin that lost every access point
-    # next to a new cell, on a net that the ECO did not touch (run layout-2,
-    # 69 minutes in). The wires of those pins' nets are then removed as well
-    # and the routing runs again, up to $eco_route_rounds rounds.
-    for {set round 1} {1} {incr round} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} break
+    # next to a new cell, on a net that the ECO did not touch (runs layout-2
+    # and layout-5). A routing round run again in the same session began from
+    # the stopped round's wiring and did not converge (layout-5: 1,680 markers
+    # after its first iteration against 780 in the stopped round). So the
+    # round's pins' nets are added to ECO_CLEAR_NETS and the session stops;
+    # the make rule starts the stage again from the routed database, up to
+    # $eco_route_rounds rounds, and the repair, which is the same at a fixed
+    # thread count, is made again.
+    set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {$round >= $eco_route_rounds || [llength $pins] == 0} {
-            error "eco: routing round $round stopped: $message"
+        if {$round >= $eco_route_rounds || [llength $pins] == 0 || ![info exists ::env(ECO_CLEAR_NETS)]} {
+            error "eco: routing round $round of $eco_route_rounds stopped: $message"
         }
-        set again 0
+        set names {}
         foreach {match pin} $pins {
             # The router prints the database's own names, escapes included.
             set slash [string last / $pin]
@@ -148,12 +190,18 @@ if {[llength $changed]} {
                 error "eco: no instance for pin $pin named by DRT-1231"
             }
             set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr again
+            if {$net eq "NULL"} {
+                error "eco: pin $pin named by DRT-1231 has no net"
             }
+            lappend names [$net getName]
         }
-        puts "eco: routing round $round stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $again more nets removed"
+        set handle [open $::env(ECO_CLEAR_NETS) a]
+        puts $handle [join [lsort -unique $names] "\n"]
+        close $handle
+        set handle [open $::env(ECO_OUT).retry w]
+        puts $handle $round
+        close $handle
+        error "eco: routing round $round stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; their nets are added to $::env(ECO_CLEAR_NETS) for round [expr {$round + 1}]"
     }
 } else {
     global_route -end_incremental

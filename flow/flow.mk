@@ -100,7 +100,10 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
 # Hold at the fast corner, then setup at the slow corner, each a stage of its
 # own. The routed database's parasitics come from a session of their own
 # before each step. The hold step covers the SI pins of shift mode as well
-# (flow/eco_hold.sdc), adds buffers and routes once; the setup step swaps
+# (flow/eco_hold.sdc), adds buffers and routes them; when the router stops
+# on a pin without access the stage starts again in a new session from the
+# routed database, with that pin's net cleared too (flow/eco.tcl), up to the
+# rounds that flow/layout_settings.tcl allows. The setup step swaps
 # threshold voltages alone, which moves no pin (flow/eco_setup.tcl).
 FLOW_EXTRACT = $(FLOW_ENV) EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(FLOW_OPENROAD) flow/extract.tcl
 FLOW_ECO = $(FLOW_ENV) ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) ECO_STEP=$(5) \
@@ -109,8 +112,14 @@ FLOW_ECO = $(FLOW_ENV) ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) EC
 $(FLOW_OUT)/5_3_1_eco_hold.odb: $(FLOW_OUT)/5_route.odb $(FLOW_STAMPS)/eco.md5
 	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef) \
 	  2>&1 | tee $(FLOW_LOGS)/5_3_extract.log
-	set -o pipefail; $(call FLOW_ECO,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef,$@,FF,hold,flow/eco_hold.sdc) \
-	  2>&1 | tee $(FLOW_LOGS)/5_3_1_eco_hold.log
+	rm -f $@.clear_nets $@.retry $(FLOW_LOGS)/5_3_1_eco_hold.log
+	set -o pipefail; round=1; \
+	while ! ECO_ROUND=$$round ECO_CLEAR_NETS=$@.clear_nets \
+	  $(call FLOW_ECO,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef,$@,FF,hold,flow/eco_hold.sdc) \
+	  2>&1 | tee -a $(FLOW_LOGS)/5_3_1_eco_hold.log; do \
+	  test -f $@.retry || exit 1; \
+	  rm -f $@.retry; round=$$((round + 1)); \
+	done
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_1_eco_hold.odb $(FLOW_STAMPS)/eco_setup.md5
 	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_3_1_eco_hold.odb,$(FLOW_OUT)/5_3_1_eco_hold.spef) \
