@@ -102,12 +102,12 @@ if {[llength $changed]} {
         if {[llength $padded] != [llength $new_names]} {
             error "eco: [llength $new_names] new cells, [llength $padded] found to pad"
         }
-        set_placement_padding -instances -left $eco_padding -right $eco_padding $padded
+        set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
     }
     puts "eco: [llength $new_names] new cells padded by $eco_padding sites each side"
     detailed_placement
     if {[llength $padded]} {
-        set_placement_padding -instances -left 0 -right 0 $padded
+        set_placement_padding -instances $padded -left 0 -right 0
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
