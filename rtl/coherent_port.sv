@@ -63,6 +63,8 @@ module coherent_port
     input  logic [63:0]          grant_mask,
 
     output logic [1:0]           slot_valid,
+    output logic [1:0]           slot_load,
+    output logic                 slot_load_readback,
     output logic [1:0]           slot_readback,
     output logic [1:0]           slot_startup,
     output logic [1:0][7:0]      slot_index,
@@ -153,6 +155,11 @@ module coherent_port
     assign load_slot0 = response_port_valid & port_has_data & ~slot_valid[0];
     assign load_slot1 = response_port_valid & port_has_data & slot_valid[0] & ~slot_valid[1];
 
+    // Slots that take a line at this edge, for the line buffer's drain order
+    assign slot_load[0] = load_slot0 & grant_keep_data;
+    assign slot_load[1] = load_slot1 & grant_keep_data;
+    assign slot_load_readback = (response_port_opcode == OPCODE_GRANT_S_DATA);
+
     // Response slots
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
         logic         load;
@@ -186,7 +193,7 @@ module coherent_port
         always_ff @(posedge slot_clock) begin
             data <= response_port_data;
             tag <= response_port_tag;
-            readback <= (response_port_opcode == OPCODE_GRANT_S_DATA);
+            readback <= slot_load_readback;
             startup <= grant_startup;
             index <= grant_index;
             mask <= grant_mask;

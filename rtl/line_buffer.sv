@@ -18,6 +18,8 @@ module line_buffer
     output logic [511:0]      snoop_line_data,
 
     input  logic [1:0]        slot_valid,
+    input  logic [1:0]        slot_load,
+    input  logic              slot_load_readback,
     input  logic [1:0]        slot_readback,
     input  logic [1:0]        slot_startup,
     input  logic [1:0][7:0]   slot_index,
@@ -106,8 +108,6 @@ module line_buffer
 
     assign merge_candidates = slot_valid & ~slot_readback;
     assign readback_candidates = slot_valid & slot_readback;
-    assign merge_slot = ~merge_candidates[0];
-    assign readback_slot = ~readback_candidates[0];
 
     assign issue_grant_merge = loads_allowed & ~snoop_read & (|merge_candidates);
     assign load_readback = loads_allowed & ~issue_grant_merge & (|readback_candidates) & parser_ready;
@@ -130,6 +130,38 @@ module line_buffer
     end
 
     assign bank_address = write_now ? stage_index : read_index;
+
+    // Slot drain order
+    // Of two slots with the same kind of line the older goes first, so a
+    // slot that refills cannot keep the other one waiting. Both selects are
+    // registered from the slots' next state, because they steer the 512-bit
+    // slot data into the write stage and that path must start at a flop.
+    logic       slot_older;
+    logic       slot_older_next;
+    logic [1:0] merge_candidates_next;
+    logic [1:0] readback_candidates_next;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_candidates_next
+        assign merge_candidates_next[slot] = slot_load[slot] ? ~slot_load_readback
+                                                             : merge_candidates[slot] & ~slot_release[slot];
+        assign readback_candidates_next[slot] = slot_load[slot] ? slot_load_readback
+                                                                : readback_candidates[slot] & ~slot_release[slot];
+    end
+
+    // Set while slot 1 holds the older line
+    assign slot_older_next = slot_load[0] | (slot_older & ~slot_load[1]);
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            slot_older <= 1'b0;
+            merge_slot <= 1'b1;
+            readback_slot <= 1'b1;
+        end else begin
+            slot_older <= slot_older_next;
+            merge_slot <= (&merge_candidates_next) ? slot_older_next : ~merge_candidates_next[0];
+            readback_slot <= (&readback_candidates_next) ? slot_older_next : ~readback_candidates_next[0];
+        end
+    end
 
     // Banks
     logic [7:0][63:0] bank_read_data;

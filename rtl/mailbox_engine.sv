@@ -147,6 +147,8 @@ module mailbox_engine #(
     logic [7:0]     grant_index;
     logic [63:0]    grant_mask;
     logic [1:0]     slot_valid;
+    logic [1:0]     slot_load;
+    logic           slot_load_readback;
     logic [1:0]     slot_readback;
     logic [1:0]     slot_startup;
     logic [1:0][7:0]   slot_index;
@@ -390,6 +392,8 @@ module mailbox_engine #(
         .grant_index            (grant_index),
         .grant_mask             (grant_mask),
         .slot_valid             (slot_valid),
+        .slot_load              (slot_load),
+        .slot_load_readback     (slot_load_readback),
         .slot_readback          (slot_readback),
         .slot_startup           (slot_startup),
         .slot_index             (slot_index),
@@ -460,6 +464,8 @@ module mailbox_engine #(
         .snoop_issue_index      (snoop_issue_index),
         .snoop_line_data        (snoop_line_data),
         .slot_valid             (slot_valid),
+        .slot_load              (slot_load),
+        .slot_load_readback     (slot_load_readback),
         .slot_readback          (slot_readback),
         .slot_startup           (slot_startup),
         .slot_index             (slot_index),
