@@ -1174,7 +1174,8 @@ module mailbox_engine_tb;
   // marked lines always wait for the read-back picker, and then tx_tready
   // is high one cycle in ten, so that forwarded lines wait for the transmit
   // picker. A picker that took the lowest core first would leave the high
-  // cores waiting for as long as the load lasts.
+  // cores waiting for as long as the load lasts. A flood of read-backs
+  // follows, which holds both response slots full.
   task automatic test_responses();
     bring_up(32'h0000_5A00);
     program_connections(128);
@@ -1205,6 +1206,7 @@ module mailbox_engine_tb;
         bench_fail($sformatf("core %0d never wrote its repeated response", c));
     if (model.dropped_total < cores.duplicates_written)
       bench_fail("repeated responses were not all dropped");
+    flood_readbacks(5000);
   endtask
 
   // Races at the coherent port
@@ -2000,6 +2002,44 @@ module mailbox_engine_tb;
     stop_traffic();
   endtask
 
+  // A flood of read-backs. Response lines 128 to 255 are invalidated in
+  // turn, one every two cycles, which marks them faster than the tracker
+  // reads them, so grant_s_data arrives back to back and both response slots
+  // stay full. If one slot were always drained first, a line in the other
+  // would stay there for the whole flood and its next read-back would fall
+  // behind every other line.
+  task automatic flood_readbacks(int flood_cycles);
+    int credit_waits;
+    longint reads_before;
+    credit_waits = agent.grant_credit_waits;
+    reads_before = read_sent;
+    for (int k = 0; k < flood_cycles / 2; k++) begin
+      agent.inject_snoop(cycle, 128 + k % 128, SNOOP_INVALIDATE, 0);
+      wait_cycles(2);
+    end
+    credit_waits = agent.grant_credit_waits - credit_waits;
+    $display("cycle %0d: flood of %0d cycles, %0d read_shared, grants waited %0d cycles for a response credit", cycle,
+             flood_cycles, read_sent - reads_before, credit_waits);
+    if (credit_waits < flood_cycles / 4)
+      bench_fail($sformatf("grants waited only %0d cycles for a response credit during the flood", credit_waits));
+  endtask
+
+  task automatic test_flood();
+    int flood_cycles;
+    if (!$value$plusargs("flood=%d", flood_cycles))
+      flood_cycles = 5000;
+    bring_up(32'h0000_6E00);
+    program_connections(128);
+    start_traffic();
+    wait_cycles(1500);
+    stop_traffic();
+    wait_quiet(20000);
+    flood_readbacks(flood_cycles);
+    if (model.worst_readback_picks < 64)
+      bench_fail($sformatf("the flood left at most %0d read-backs ahead of a waiting line",
+                           model.worst_readback_picks));
+  endtask
+
   initial begin
     string test_name;
     bit [63:0] seed;
@@ -2026,6 +2066,7 @@ module mailbox_engine_tb;
       "startup": test_startup();
       "protocol": test_protocol();
       "mixed": test_mixed();
+      "flood": test_flood();
       "tracker": test_tracker();
       "reset_pulse": test_reset_pulse();
       default: bench_fail($sformatf("unknown test %s", test_name));
