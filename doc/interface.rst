@@ -13,10 +13,13 @@ the rising edge of ``clk_core``. The register port runs on ``clk_cfg``, which is
 
 The RTL was frozen at commit 53e01eb with ``TRACKER_ENTRIES`` at 36. A later
 change to the RTL needs a reason from a report, a review or a failing test, and
-that reason is named in its commit message. One such change has been made: the
-round-robin pickers of commit 10647f3 (section Order of read-backs and
-transmits), because a marked line waited 10,241 cycles under overload in run
-tracker-size. This specification describes the RTL of that commit.
+that reason is named in its commit message. Two such changes have been made.
+The round-robin pickers of commit 10647f3 (section Order of read-backs and
+transmits) came in because a marked line waited 10,241 cycles under overload in
+run tracker-size. The older-first response slots of commit 37b442f (section
+Response slots) came in because a line in the second slot waited for as long as
+a flood of read-backs lasted, and the testbench's flood then failed the
+read-back bound. This specification describes the RTL of commit 37b442f.
 
 Lines and addresses
 -------------------
@@ -191,7 +194,7 @@ returned in a cycle.
 channel            credits held by  initial   returned when
 =================  ===============  ========  =============================================
 coh_snp            agent            4         the engine has sent the snoop's answer
-coh_rsp            agent            2         the response leaves the engine's response queue
+coh_rsp            agent            2         the response leaves its response slot
 coh_req            engine           agent's   the agent has taken the request
 coh_snprsp         engine           agent's   the agent has taken the snoop response
 =================  ===============  ========  =============================================
@@ -262,6 +265,39 @@ grant               effect on the line named by the entry
 
 A response whose tag names no tracker entry that waits for that kind of grant is
 dropped and counted in ``STRAY_GRANTS``. Its credit is returned.
+
+Response slots
+~~~~~~~~~~~~~~
+
+The engine has two response slots, one for each response credit, and a grant
+with data waits in one until its line is taken into the line buffer. A
+``grant_m`` and a dropped response take no slot, so their credit is returned at
+once. A ``grant_m_data`` line is taken when it is merged with the engine's copy
+of the line, and a ``grant_s_data`` line when it goes on to the checks of
+section Responses. The slot's credit is then returned.
+
+A ``grant_m_data`` line is taken before a ``grant_s_data`` line. Of two lines of
+the same kind, the one whose grant arrived first is taken first. So a
+``grant_m_data`` line waits for at most one other line, the one that was already
+held when it arrived. A ``grant_s_data`` line waits for at most one older
+``grant_s_data`` line, and also for every ``grant_m_data`` that arrives while it
+waits.
+
+The checks take the ``grant_s_data`` lines one at a time, in the order in which
+they leave the slots, and a line leaves its slot only while fewer than two
+lines are in or waiting for the checks. One check takes 5 cycles. A ``grant_s_data``
+line therefore waits for at most three other checks: the two lines that left
+the slots before it and the older line in the other slot. Counted from the
+cycle in which its grant is at the port, the line leaves its slot within 11
+cycles and its check ends within 20, as long as no ``grant_m_data`` and no
+request beat reaches the line buffer in that time. Each snoop of a request line
+and each cycle in which a table command uses the line records can add one cycle
+to both.
+
+For example, if a ``grant_s_data`` for line 140 arrives while line 131 waits in
+the other slot and two earlier lines are in the checks, line 131 leaves first and
+line 140 follows it, even if further grants for other lines keep refilling the
+slot that line 131 left.
 
 Requests
 --------
@@ -344,7 +380,8 @@ transmit of the core's previous forwarded line, at most 127 + ``TRACKER_ENTRIES`
 ``read_shared`` requests for other response lines leave before the core's own,
 and none of those lines is read more than twice. If the marking snoop arrives
 while the line's previous read-back is still being checked, the line becomes a
-candidate only when that check ends, so the count starts there.
+candidate only when that check ends, so the count starts there. That check ends
+within the time given in section Response slots.
 
 Reset and start-up
 ------------------
@@ -480,6 +517,8 @@ table command and a request on one connection      order free; the request sees 
 requests of different cores                        complete in any order
 response lines marked for read-back together       read in round-robin order of core, each
                                                    after at most 127 other read-backs
+two grants with data held at once                  ``grant_m_data`` line taken first, else
+                                                   the older line first
 responses of different cores                       sent in round-robin order of core, each
                                                    after at most 127 other lines
 snoops to different lines                          answered in arrival order

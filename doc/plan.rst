@@ -431,6 +431,23 @@ Only a snoop can therefore find its line in the write stage, and it takes the
 data from there. Because snoop reads outrank the write stage, a run of snoops can
 keep a merged line waiting there for several cycles.
 
+Response slots
+~~~~~~~~~~~~~~
+
+Grant data waits in the adapter's two response slots. A grant merge goes before
+the direct load of a read-back line, and of two slots that hold the same kind
+of line the older goes first. A ``slot_older`` flop in the line buffer records
+which slot was loaded first. The frozen RTL always took slot 0 first. Under a
+flood of read-backs slot 0 was refilled about five cycles after each release,
+so a line in slot 1 could wait for as long as the flood lasted, and its tracker
+entry with it (Mailbox engine interface, section Response slots).
+
+The selects ``merge_slot`` and ``readback_slot`` steer the 512-bit slot data
+into the write stage, and that path (from ``merge2_valid``) missed by 26.8 ps
+in run layout-2. So they are flops, loaded each cycle from the slots' next state: the loads that the
+adapter reports (``slot_load``, ``slot_load_readback``) and this cycle's
+releases. The frozen RTL decoded them from the slot flops through one gate.
+
 Snoop merge
 ~~~~~~~~~~~
 

@@ -290,6 +290,14 @@ while another line's merge is in flight, or a request beat that waits for a
 tracker entry. The response line still competes for both entries and for the
 write stage.
 
+The pipeline model keeps its grants in arrival order and takes the older one of
+each kind first, as the RTL has done since the change to its response slots
+(Mailbox engine interface, section Response slots). With one request line and
+one response line it never holds two grants of one kind, so the order between
+two read-backs rests on the testbench (``test=flood``). The frozen RTL, which
+always took slot 0 first, differed from the model there, and the model could
+not show it.
+
 The pipeline model uses two snoop credits instead of four and two snoop
 response credits. The message model has one core, one request credit and one
 snoop response credit, and its agent has at most one snoop per line in
