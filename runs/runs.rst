@@ -202,3 +202,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0 markers after detailed routing (3 h 3 min); 784 after iteration 4 of the hold ECO's second routing round (stopped)
      - --
      - layout-5
+   * - slots-1
+     - 37b442f and 0d367c0
+     - RTL bench, mutants, coverage and models; detailed placement and early sign-off
+     - -4.21 at placement
+     - -0.018
+     - +40.05
+     - --
+     - --
+     - 7,644.5 (floorplan)
+     - slots-1
