@@ -198,8 +198,11 @@ against 5,502.6 ps). The functional mode is clean at every corner.
 Outline and pins
 ----------------
 
-The die is 204.174 x 145.800 um (29,769 um2, 1.4004 to 1) and is the block's
-outline. Its core lies 2.16 um inside each edge (floorplan of run layout-4).
+The die is 204.606 x 145.800 um (29,832 um2, 1.4033 to 1) and is the block's
+outline. Its core lies 2.16 um inside each edge (floorplan of run slots-1,
+the netlist with the older-first response slots). The last routed layout,
+run layout-6, is of the netlist before that change and has a die
+204.174 um wide.
 Pins are on M4 to M7 and the block uses no layer above M7 for signals, so M8
 and M9 carry only the supply straps.
 

@@ -16,10 +16,10 @@ change to the RTL needs a reason from a report, a review or a failing test, and
 that reason is named in its commit message. Two such changes have been made.
 The round-robin pickers of commit 10647f3 (section Order of read-backs and
 transmits) came in because a marked line waited 10,241 cycles under overload in
-run tracker-size. The older-first response slots of commit 37b442f (section
+run tracker-size. The older-first response slots of commit 2bb10e4 (section
 Response slots) came in because a line in the second slot waited for as long as
 a flood of read-backs lasted, and the testbench's flood then failed the
-read-back bound. This specification describes the RTL of commit 37b442f.
+read-back bound. This specification describes the RTL of commit 2bb10e4.
 
 Lines and addresses
 -------------------

@@ -705,21 +705,24 @@ The core height is a whole number of row pairs (0.54 um) and the width the
 fewest whole sites that hold that area. Of the heights near
 sqrt(core area / 1.4), the flow takes the one whose die comes nearest 1.4 to 1,
 so the die's aspect stays within a row pair of it (1.395 to 1.405). The locked
-limits cap the die at 29,850 um2. With the 7,611.6 um2 of cells of the
-round-robin pickers' netlist, the core needs (7,611.6 + 7,373.5) / 0.53 =
-28,274 um2, and the floorplan of run layout-4 gave these figures.
+limits cap the die at 29,850 um2. With the 7,644.5 um2 of cells of the
+netlist with the older-first response slots, the core needs
+(7,644.5 + 7,373.5) / 0.53 = 28,336 um2, and the floorplan of run slots-1
+gave these figures.
 
 ===============================  ============================
-figure (run layout-4)            value
+figure (run slots-1)             value
 ===============================  ============================
-core                             199.854 x 141.480 um
-die (2.16 um margin)             204.174 x 145.800 um, 29,769 um2
-die aspect                       1.4004
+core                             200.286 x 141.480 um
+die (2.16 um margin)             204.606 x 145.800 um, 29,832 um2
+die aspect                       1.4033
 utilization at the floorplan     53.00%
 ===============================  ============================
 
-Run layout-3 had the core at 1.4 and the margins outside it, which gave a die
-of 203.148 x 146.340 um (1.388 to 1).
+The round-robin pickers' netlist (7,611.6 um2 of cells) gave a die of
+204.174 x 145.800 um in run layout-4, eight sites narrower. Run layout-3 had
+the core at 1.4 and the margins outside it, which gave a die of
+203.148 x 146.340 um (1.388 to 1).
 
 The core is cut into three bands from north to south.
 

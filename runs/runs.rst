@@ -203,7 +203,7 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - layout-5
    * - slots-1
-     - 37b442f and 0d367c0
+     - 2bb10e4 and 2d08175
      - RTL bench, mutants, coverage and models; detailed placement and early sign-off
      - -4.21 at placement
      - -0.018

@@ -11,7 +11,7 @@ not retire, and a second mark on that line then waited behind every other
 read-back.
 
 The slots now drain the older line first when both hold the same kind, and a
-merge still goes before a read-back line (commit 37b442f). ``merge_slot`` and
+merge still goes before a read-back line (commit 2bb10e4). ``merge_slot`` and
 ``readback_slot`` drive the 512-bit slot mux ahead of ``stage_data``, so they
 are flops loaded from the slots' next state, with a ``slot_older`` flop, and
 no longer one gate behind the slot flops. The interface specification gives
@@ -96,7 +96,8 @@ Synthesis and placement
 -----------------------
 
 ``make synth``, ``make check-cells`` and ``make early`` with ``THREADS=2``. The
-frozen slots column is the flow's run on commit dfbe19a. Synthesis of dfbe19a by
+frozen slots column is run layout-6's placement (commit 537c183, whose stages
+up to routing are those of dfbe19a). Synthesis of dfbe19a by
 the same script gave the same netlist again (50,631 cells, 14,835.26 um2 with
 the macros).
 
@@ -135,6 +136,7 @@ What failed or was not checked
 
 The larger netlist widens the die by 0.432 um to 204.606 um, past the die width
 goal of 204.174 um in the sign-off configuration and past the outline in the
-integration notes, and leaves 18.4 um2 below the locked 29,850 um2. The goal and
-the outline were left as they stand. Gate-level simulation, the clock tree,
+integration notes, and leaves 18.4 um2 below the locked 29,850 um2. The goal,
+the plan's floorplan table and the outline in the integration notes now give
+the new die. Gate-level simulation, the clock tree,
 routing and the later stages were not run on the new RTL.

@@ -222,11 +222,12 @@ modes = ["func"]
 input_ns = [0.0, 0.4704]
 output_ns = [0.0, 0.4704]
 
-# Outline of the round-robin pickers' netlist: the die is 1.4 to 1, its
-# height whole row pairs and its width whole sites (flow/floorplan.tcl)
+# Outline of the netlist with the older-first response slots: the die is
+# 1.4 to 1, its height whole row pairs and its width whole sites
+# (flow/floorplan.tcl)
 [[goal]]
 figure = "die_width_um"
-max = 204.174
+max = 204.606
 
 [[goal]]
 figure = "die_height_um"
