@@ -359,3 +359,60 @@ the hand-off check on run layout-3's views.
      - ``make handoff-check`` on layout-3's views (shift ``check_setup``
        clean at every corner); self-test cases ``kit_liberty`` and
        ``altered_liberty``.
+
+Bench probes of the response path
+---------------------------------
+
+These cases come from probes of the bench after the round-robin pickers: a
+count of other picks at the ports while a line waits, and a count of the
+cycles that grant data spends in a response slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The line buffer always drained response slot 0 first, and slot 0
+       refilled about five cycles after each release. Under a steady stream
+       of ``grant_s_data`` a line in slot 1 waited as long as the stream
+       lasted: 942 cycles in a 5,000-cycle flood of ``snoop_invalidate``,
+       and over 6,000 cycles in a longer one, so the read-back picker's bound
+       of 127 other picks had no bound in time.
+     - high
+     - The older of two slots with the same kind of line drains first, with
+       both selects registered from the slots' next state (commit 2bb10e4,
+       an RTL change after freeze named in the interface specification,
+       section Response slots).
+     - ``test=flood`` and ``test=responses``, which fail on the frozen slots
+       with "line 131 waits behind 164 other read-backs" (run slots-1).
+   * - B2
+     - The bench checks the transmit picker per other core (at most two
+       lines each while a line waits) and only reports the total. Its window
+       opens at the line's ``grant_s_data``, before the line can be a
+       candidate, so a total of 127 plus the four lines of the transmit path
+       could be exceeded by a design that meets the specification. Before
+       B1's fix a line became a candidate up to 295 cycles after its grant
+       (``test=mixed``, seed 7, 52 other lines sent meanwhile). The worst
+       total seen at the ports was 128 other lines (``test=backpressure``).
+     - low
+     - Open. With B1's fix the specification bounds the time from grant to
+       check (section Response slots), which a total check at the ports
+       could now allow for.
+     - A probe of the bench on the frozen slots (worst totals per test); no
+       committed check.
+   * - B3
+     - The read-back total (127 plus ``TRACKER_ENTRIES`` other read-backs)
+       is asserted but never approached: a read-back picker that serves
+       cores in two-turn batches, which breaks the specification, passed all
+       12 runs with at most 106 of 163. No run keeps nearly every response
+       line marked at once.
+     - low
+     - Open. A run that marks almost every response line together would
+       stress it.
+     - A probe with the batch picker in a scratch copy of the RTL, before
+       B1's fix; no committed check.
