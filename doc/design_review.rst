@@ -331,12 +331,19 @@ the hand-off check on run layout-3's views.
        buffers against 7,743).
    * - L9
      - The hold ECO's routing stopped after 25 minutes with DRT-1231 on a scan
-       enable pin next to a new buffer, and started again.
-     - low
-     - Open. The flow clears the named net and routes again, as designed.
-       Clearing the nets of the new cells' neighbours before the first round
-       would avoid the second.
-     - run layout-5.
+       enable pin, and the second round, run in the same session, began from
+       the stopped round's wiring (1,680 markers after its first iteration
+       against 780) and did not converge (784 after iteration 4).
+     - medium
+     - A stopped round ends the session, and the make rule starts the stage
+       again from the routed database in a new session with the named pins'
+       nets cleared (dfbe19a). New cells keep a free site on each side, which
+       did not prevent the stop in layout-6: no new cell was near that pin.
+       Open: the new session cleared the inherited markers, but round 2
+       stopped on DRT-1231 at another scan pin in its third iteration. The
+       cause of the lost access points is not found.
+     - runs layout-5 and layout-6 (round 2 in a new session: 888 and 529
+       markers after iterations 0 and 1, then DRT-1231).
    * - L10
      - The timing views carried no derate: ``write_timing_model`` leaves
        ``set_timing_derate`` out of every arc, and the SS view was up to

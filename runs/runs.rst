@@ -202,6 +202,16 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0 markers after detailed routing (3 h 3 min); 784 after iteration 4 of the hold ECO's second routing round (stopped)
      - --
      - layout-5
+   * - layout-6
+     - 537c183 to routing, then dfbe19a and be72973 (RTL of 10647f3)
+     - detailed routing; hold ECO routing stopped by DRT-1231 in rounds 1 and 2, round 3 stopped unfinished
+     - +5.03 at global route
+     - 0.0
+     - -13.85 at FF on the routed layout (182 endpoints), before the hold ECO
+     - 0
+     - 0 markers after detailed routing (2 h 11 min); 529 after iteration 1 of the hold ECO's second round
+     - --
+     - layout-6
    * - slots-1
      - 2bb10e4 and 2d08175
      - RTL bench, mutants, coverage and models; detailed placement and early sign-off

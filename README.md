@@ -35,47 +35,52 @@ sign-off with them:
   for at most 127 other picks (commit 10647f3, an RTL change after freeze named
   in the interface specification). The bench asserts the bound, and the
   pipeline model now has the grant bypass (runs bench-2 and model-2).
+* The response slots drain the older line first, so granted data waits in a
+  slot for a bounded time (commit 2bb10e4, the second RTL change after freeze,
+  named in the interface specification). Before it, a line in slot 1 waited
+  as long as a stream of grants lasted; the bench's flood test fails on the
+  old slots and passes on the new (run slots-1). The netlist grew by 242 cells,
+  and the die is 204.606 um wide.
 * The die is 1.4 to 1 and fits the locked 29,850 um2 (8cd9974).
 * The scan chains are reordered on the built tree with lockup latches, shift
   hold repair may use the kit's delay cells, clock leaves are held to 47 ps at
   SS at global route, and one hold ECO covers both modes (67d7878; runs
   hold-1, clock-slew-1, eco-route-1). The clock-gate subtrees are balanced
   against each other (a7a6c37).
+* A hold ECO routing round stopped by DRT-1231 starts again in a new session
+  from the routed database (dfbe19a, be72973).
 
-Run layout-4 (`make signoff THREADS=14` from a clean checkout at 67d7878)
-was stopped in detailed routing, to route layout-5 instead. Its tree stage
-added 9,589 hold cells against layout-3's 18,410 (538 in shift mode against
-9,926), but its port registers spread 60.0 ps from their mean at SS. Run
-layout-5 took the same placement through the tree with the gate balance
-(port registers 41.8 ps from their mean at SS, 7,955 hold cells) and through
-global route (no overflow, +5.04 ps of setup at SS). Its detailed routing
-ended with no marker after 3 h 3 min. The hold ECO then found 204 endpoints
-at FF, worst -16.36 ps at the line-buffer banks' write data, where the
-estimates before routing had put the banks' clocks too close to their
-registers (design review, case L8). Routing its 222 buffers did not converge:
-after a restart on DRT-1231 the second round still had 784 markers after
-iteration 4, and it was stopped. So no run since layout-3 has been through
-sign-off, and the setup ECO, finish, GDS and sign-off of layout-5 were not
-run. The records are `runs/layout-4.rst` and `runs/layout-5.rst`.
+Runs layout-4 and layout-5 (records in `runs/`) reached detailed routing and
+the hold ECO; layout-5's ECO routing did not converge. Run layout-6 took the
+RTL before the older-first slots (10647f3) from an empty build folder through
+detailed routing, with no marker after 2 h 11 min, and into the hold ECO:
+190 buffers at FF (worst -13.85 ps before, at the line-buffer banks' write
+data, design review case L8). Its first routing round stopped on DRT-1231 at
+a scan enable pin, and the second, in a new session, fell to 529 markers
+and then stopped on DRT-1231 at another scan pin (design review, case L9).
+The third round could not finish in the time left and was stopped. The setup
+ECO, finish, GDS and sign-off of layout-6 were not run, so no run since
+layout-3 has been through sign-off. The stages up to the routed layout took
+3 h 39 min on 14 threads (`runs/layout-6.rst`).
 
 `signoff/pending` lists every open item with its figure and cause;
 `runs/signoff.csv` holds the figures that run layout-3 recorded.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,642 after synthesis of the round-robin pickers (36 tracker entries); layout-3's final layout had 74,382 without fill and taps | layout-4 synthesis, 10647f3; layout-3 |
+| standard cells | about 50,000 | 50,884 after synthesis with the older-first slots (36 tracker entries, 11 macros included), 50,642 before them; layout-3's final layout had 74,382 without fill and taps | slots-1, 2bb10e4; layout-6 synthesis, 10647f3; layout-3 |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-3 |
 | clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | missed in the whole run: -35.6 ps on 77 of 15,844 endpoints, the coherent port's inputs, which the flow's setup ECO did not see (SDC read before the parasitics); +0.455 ps in sign-off's slack check after the mended setup ECO on the same layout (123 swaps, a partial run) | layout-3, 8d567e7; 0b9c064 |
 | hold | no violation in either mode | func met at every corner; shift -7.3 ps at FF (6 SI pins) and -0.5 ps at TT (2), with no hold repair in shift after routing (sign-off) | layout-3 |
 | port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: none over; own report -18.4 to +22.5 ps about a mean of 421.3 ps at SS on the final layout (-19.9 to +29.3 ps after the tree) | layout-3 |
 | outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.606 x 145.800 um (29,832 um2, 1.4033 to 1), 53.00% at the floorplan | slots-1, 2bb10e4 |
 | global route | no overflow | 0, 31.45% of resources, 737,225 um | layout-3 |
-| picker fairness | bounded wait | a marked line waits for at most 127 other picks; worst seen 120 read-backs and 2,012 cycles | bench-2 |
+| picker fairness | bounded wait | a marked line waits for at most 127 other picks; worst seen 120 read-backs and 2,012 cycles (bench-2); in the flood, 94 read-backs and 475 cycles, where the old slots failed the bound (slots-1) | bench-2, slots-1 |
 | SLVT share | at most 32% of instances | 710 of 74,382 (1.0%) on the final layout (`make check-slvt`) | layout-3 |
-| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | bench-2 |
-| sustained rate | at most 4.0 cycles per line | 3.86 | bench-2 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | bench-2 |
-| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | bench-2 |
+| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | slots-1 (bench-2 before the slot change) |
+| sustained rate | at most 4.0 cycles per line | 3.86 | slots-1 (bench-2 before the slot change) |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | slots-1 |
+| coverage | 90% of lines and branches | 100% and 100% (897 lines, 425 branches, one exclusion) | slots-1 |
 | scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the final layout (310 s) | `tests/scan_shift.sh`, layout-3 |
 | static IR drop | within 3% per rail | 0.69% on VDD (4.81 mV), 0.88% on VSS (6.14 mV), with 1.2 mW per SRAM (sign-off `ir` passes) | layout-3 |
 | routing | no router marker | 0 after iteration 6 of detailed routing (2 h 27 min at 14 threads), 601,160 um; 0 after the hold ECO's routing (1 h 26 min); sign-off `routing` passes | layout-3 |
