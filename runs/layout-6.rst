@@ -1,5 +1,5 @@
-layout-6: a whole run with the hold ECO routed in fresh sessions
-================================================================
+layout-6: routing from an empty build folder, and the hold ECO in new sessions
+==============================================================================
 
 The machine came back without its build cache, so run layout-5's routed
 database was gone. We ran the flow again from an empty build folder:
