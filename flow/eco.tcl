@@ -55,8 +55,22 @@ global_route -start_incremental
 # layout this session's hold slack at FF (-6.10 ps) was sign-off's (-6.1 ps),
 # and the tree stage's 12 ps margin there asked for 1,277 buffers on 1,111
 # endpoints, whose routing then stopped (DRT-1231).
+#
+# Hold is repaired only when the worst hold slack is under $eco_hold_trigger,
+# and then to the margin. Sign-off fails hold under 0 ps, and this session's
+# slack matched sign-off's to 0.1 ps on layout-2. A repair, however small,
+# sends the router back over the routed layout, and in runs layout-5 and
+# layout-6 that routing stopped on DRT-1231 in every round (design review,
+# case L9), so endpoints between 0 and the margin are not worth that risk on
+# their own.
+set eco_hold_trigger 1.0
 if {$step eq "hold"} {
     set repair {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2}
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$worst_hold >= $eco_hold_trigger} {
+        puts [format "eco: worst hold slack %.2f ps is not under %.1f ps, no repair" $worst_hold $eco_hold_trigger]
+        set repair {}
+    }
 } else {
     set repair {repair_timing -setup -skip_pin_swap -setup_margin 0}
 }

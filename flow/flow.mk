@@ -76,7 +76,8 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
 FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/gate_balance.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
 	constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
-FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl flow/clock_slew.tcl $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl flow/clock_slew.tcl flow/route_adjust.tcl flow/grt_hold.tcl \
+	flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_route = flow/detail_route.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_eco_setup = flow/eco_setup.tcl flow/extract.tcl $(FLOW_LAYOUT_COMMON)
@@ -91,8 +92,15 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(FLOW_STAMPS)/cts.md5
 	set -o pipefail; $(FLOW_ENV) HOLD_IN=$(FLOW_OUT)/4_3_cts_hold.odb HOLD_OUT=$@ \
 	  HOLD_SDC=constraints/shift.sdc $(FLOW_OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_hold_shift.log
 
+# Global route with setup and hold repair at SS, then hold at FF and setup at
+# SS once more on global-route parasitics, each in a session of its own
+# (flow/grt_hold.tcl); the last writes the database and the guides.
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_STAMPS)/global_route.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
+	set -o pipefail; $(FLOW_ENV) GRT_STEP=hold GRT_IN=$(FLOW_OUT)/5_1_1_grt_setup.odb GRT_OUT=$(FLOW_OUT)/5_1_2_grt_hold.odb \
+	  $(FLOW_OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_2_grt_hold.log
+	set -o pipefail; $(FLOW_ENV) GRT_STEP=setup GRT_IN=$(FLOW_OUT)/5_1_2_grt_hold.odb GRT_OUT=$@ \
+	  $(FLOW_OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_3_grt_setup.log
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_detail_route.log

@@ -11,14 +11,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route
-# Capacity held back on each layer. In runs layout-1 and layout-2 the first
-# iteration of detailed routing left most of its 26,383 markers on M2 (7,323
-# end-of-line keep-out, 2,587 shorts) and M3, while M6 and M7 carried 35,402
-# and 11,800 um of 576,042. The flat 0.25 of those runs ($route_adjustment)
-# gives way to more held back on M2 to M4, which moves wires up to M5 to M7.
-foreach {layer adjustment} {M2 0.55 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] route_adjust.tcl]
 global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congestion.rpt -verbose
 
 # Repair on global-route parasitics
@@ -64,5 +57,6 @@ report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-write_db $out/5_1_grt.odb
-write_guides $out/5_1_route.guide
+# Hold at FF follows in a session of its own (flow/grt_hold.tcl), which
+# writes 5_1_grt.odb and the guides.
+write_db $out/5_1_1_grt_setup.odb
