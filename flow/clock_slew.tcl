@@ -46,18 +46,29 @@ proc center {iterm} {
 }
 
 # Split a leaf
-# The register sinks are cut in two halves along the net's longer side. A
-# copy of the driver, fed from the same net, takes the half farther from the
+# The net's loads are cut in two halves along the net's longer side. A copy
+# of the driver, fed from the same net, takes the half farther from the
 # driver, and each buffer moves to the middle of its own half. Both stay at
 # the same depth of the tree.
+#
+# Every load counts, not the registers alone. A net of the tree above the
+# leaves can carry a register too, such as a scan lockup latch, and is then
+# judged here as a leaf. In run layout-7's first global route the split took
+# the registers alone: the driver of
+# clknet_2_1__leaf_u_coherent_port.g_slot[0].slot_clock went to the middle
+# of its two lockup latches, 50 um from the nine leaf buffers that stayed on
+# its net, whose input then read 265 ps of slew and 88 ps of wire delay at FF
+# on global-route parasitics, and the registers behind them arrived 120 ps
+# after their launching registers (hold -59.9 ps at FF). Of that run's 37
+# splits, 12 were of nets with loads besides registers on the tree stage's
+# database: clock inverters on ten, and nine leaf buffers on each of the two
+# coherent-port slot nets.
 proc split_leaf {net pass} {
     global block
     set driver [[$net getFirstOutput] getInst]
     set loads {}
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm getIoType] ne "INPUT" || ![$master isSequential] || [$master isBlock]
-            || [string match ICG* [$master getName]]} continue
+        if {[$iterm getIoType] ne "INPUT"} continue
         lappend loads [concat $iterm [center $iterm]]
     }
     if {[llength $loads] < 2} {
