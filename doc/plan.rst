@@ -798,12 +798,17 @@ clock tree          ``4_cts.odb``            tree, a clock buffer after each ban
                                              func and in shift
 global route        ``5_1_grt.odb``          clock leaves held to 47 ps at SS, setup
                                              repair at SS on global-route parasitics,
-                                             then hold repair at SS
+                                             then hold repair at SS; then, each in a
+                                             session of its own, hold repair at FF
+                                             with the SI pins timed (15 ps margin,
+                                             22 ps at the macros) and setup repair
+                                             at SS again
 detailed route      ``5_route.odb``
 hold ECO            ``5_3_1_eco_hold.odb``   on extracted parasitics: hold repair at FF
                                              with a 4 ps margin, SI pins included,
                                              only new cells moving, their nets
-                                             routed again
+                                             routed again; nothing is done unless
+                                             some endpoint is under 1 ps
 setup ECO           ``5_3_eco.odb``          on extracted parasitics: setup repair at SS
                                              by threshold-voltage swaps alone
 finish              ``6_final.odb``          fill, netlist, DEF, abstract, SPEF

@@ -58,12 +58,13 @@ global_route -start_incremental
 #
 # Hold is repaired only when the worst hold slack is under $eco_hold_trigger,
 # and then to the margin. Sign-off fails hold under 0 ps, and this session's
-# slack matched sign-off's to 0.1 ps on layout-2. A repair, however small,
-# sends the router back over the routed layout, and in runs layout-5 and
-# layout-6 that routing stopped on DRT-1231 in every round (design review,
-# case L9), so endpoints between 0 and the margin are not worth that risk on
-# their own.
-set eco_hold_trigger 1.0
+# slack matched sign-off's to the 0.1 ps that sign-off prints on layout-2
+# (-6.10 and -6.1 ps). A repair, however small, sends the router back over
+# the routed layout, and in runs layout-5, layout-6 and layout-7 that routing
+# stopped on DRT-1231 (design review, case L9), so endpoints between the
+# trigger and the margin are not worth that risk on their own. Threshold-
+# voltage swaps, which route nothing, come first (flow/eco_hold_swap.tcl).
+set eco_hold_trigger 0.2
 if {$step eq "hold"} {
     set repair {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2}
     set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

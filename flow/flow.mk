@@ -79,7 +79,7 @@ FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/gate_balance.tc
 FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl flow/clock_slew.tcl flow/route_adjust.tcl flow/grt_hold.tcl \
 	flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_route = flow/detail_route.tcl $(FLOW_LAYOUT_COMMON)
-FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)
+FLOW_STAGE_INPUTS_eco = flow/eco.tcl flow/eco_hold_swap.tcl flow/extract.tcl flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_eco_setup = flow/eco_setup.tcl flow/extract.tcl $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_finish = flow/finish.tcl flow/stream.tcl $(FLOW_LAYOUT_COMMON)
 
@@ -108,7 +108,10 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
 # Hold at the fast corner, then setup at the slow corner, each a stage of its
 # own. The routed database's parasitics come from a session of their own
 # before each step. The hold step covers the SI pins of shift mode as well
-# (flow/eco_hold.sdc), adds buffers and routes them; when the router stops
+# (flow/eco_hold.sdc). It first gives cells on the failing paths their RVT
+# twins where setup at SS allows, in two sessions (flow/eco_hold_swap.tcl),
+# which routes nothing; then, if anything is still under the trigger of
+# flow/eco.tcl, it adds buffers and routes them; when the router stops
 # on a pin without access the stage starts again in a new session from the
 # routed database, with that pin's net cleared too (flow/eco.tcl), up to the
 # rounds that flow/layout_settings.tcl allows. The setup step swaps
@@ -120,10 +123,16 @@ FLOW_ECO = $(FLOW_ENV) ECO_IN=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) EC
 $(FLOW_OUT)/5_3_1_eco_hold.odb: $(FLOW_OUT)/5_route.odb $(FLOW_STAMPS)/eco.md5
 	set -o pipefail; $(call FLOW_EXTRACT,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef) \
 	  2>&1 | tee $(FLOW_LOGS)/5_3_extract.log
+	set -o pipefail; $(FLOW_ENV) SWAP_STEP=find SWAP_IN=$(FLOW_OUT)/5_route.odb SWAP_SPEF=$(FLOW_OUT)/5_route.spef \
+	  SWAP_LIST=$(FLOW_OUT)/5_3_0_eco_swap.list $(FLOW_OPENROAD) flow/eco_hold_swap.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/5_3_0_eco_swap.log
+	set -o pipefail; $(FLOW_ENV) SWAP_STEP=swap SWAP_IN=$(FLOW_OUT)/5_route.odb SWAP_SPEF=$(FLOW_OUT)/5_route.spef \
+	  SWAP_LIST=$(FLOW_OUT)/5_3_0_eco_swap.list SWAP_OUT=$(FLOW_OUT)/5_3_0_eco_swap.odb $(FLOW_OPENROAD) flow/eco_hold_swap.tcl \
+	  2>&1 | tee -a $(FLOW_LOGS)/5_3_0_eco_swap.log
 	rm -f $@.clear_nets $@.retry $(FLOW_LOGS)/5_3_1_eco_hold.log
 	set -o pipefail; round=1; \
 	while ! ECO_ROUND=$$round ECO_CLEAR_NETS=$@.clear_nets \
-	  $(call FLOW_ECO,$(FLOW_OUT)/5_route.odb,$(FLOW_OUT)/5_route.spef,$@,FF,hold,flow/eco_hold.sdc) \
+	  $(call FLOW_ECO,$(FLOW_OUT)/5_3_0_eco_swap.odb,$(FLOW_OUT)/5_route.spef,$@,FF,hold,flow/eco_hold.sdc) \
 	  2>&1 | tee -a $(FLOW_LOGS)/5_3_1_eco_hold.log; do \
 	  test -f $@.retry || exit 1; \
 	  rm -f $@.retry; round=$$((round + 1)); \
