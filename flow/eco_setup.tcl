@@ -60,6 +60,76 @@ if {[catch {repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 
     puts "eco_setup: repair stopped: $message"
 }
 
+# Slew by threshold-voltage swaps of the drivers
+# A pin over its slew limit gets its net's driver one step faster (R to L, L
+# to SL), which drives harder in the same footprint. Run layout-7 had 9 pins
+# over the 320 ps limit at SS, worst 332.7 ps, on nets of the hold buffers
+# put in at global route and of scan flops; sign-off failed on them, and this
+# session's figures were sign-off's to the picosecond. Faster drivers take
+# hold slack at FF, which sign-off judges.
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "eco_setup: slew line not understood: $line"
+        }
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "eco_setup: [llength $pins] slew violators read, [sta::max_slew_violation_count] counted"
+    }
+    return $pins
+}
+set db [ord::get_db]
+set slew_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins [slew_violators]
+    puts "eco_setup: slew pass $pass, [llength $pins] pins over their limit"
+    if {![llength $pins]} break
+    set drivers {}
+    foreach name $pins {
+        set pin [get_pins $name]
+        if {[llength $pin] != 1} {
+            error "eco_setup: slew pin $name not found"
+        }
+        set driver {}
+        foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            lappend driver $candidate
+        }
+        if {[llength $driver] != 1} {
+            puts "eco_setup: $name has [llength $driver] drivers, left alone"
+            continue
+        }
+        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    }
+    set swapped 0
+    foreach inst [dict keys $drivers] {
+        set old [[$inst getMaster] getName]
+        if {[regexp {^(.*_ASAP7_75t_)R$} $old -> stem]} {
+            set new ${stem}L
+        } elseif {[regexp {^(.*_ASAP7_75t_)L$} $old -> stem]} {
+            set new ${stem}SL
+        } else {
+            puts "eco_setup: [$inst getName] ($old) has no faster twin, left alone"
+            continue
+        }
+        if {[$db findMaster $new] eq "NULL"} {
+            puts "eco_setup: [$inst getName] ($old) has no $new, left alone"
+            continue
+        }
+        $inst swapMaster [$db findMaster $new]
+        puts "eco_setup: [$inst getName] $old to $new for slew"
+        incr swapped
+    }
+    incr slew_swaps $swapped
+    if {!$swapped} break
+}
+puts "eco_setup: $slew_swaps drivers swapped for slew, [sta::max_slew_violation_count] pins still over"
+
 # The footprint of a master: its size and every pin shape
 proc footprint {master} {
     set shapes [list [$master getWidth] [$master getHeight]]
@@ -74,7 +144,6 @@ proc footprint {master} {
     return $shapes
 }
 
-set db [ord::get_db]
 set swaps {}
 set moved {}
 set present {}
