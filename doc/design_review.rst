@@ -321,14 +321,18 @@ the hand-off check on run layout-3's views.
        global route also moves clocks after the tree stage's hold repair at FF,
        and the global-route stage repairs hold at SS alone.
      - medium
-     - Open. The hold ECO repairs it at the cost of a whole routing pass.
-       Planned: a hold uncertainty of 8 + 15 ps on the bank clock pins in the
-       tree stage's hold repair (a pin's value replaces the clock's 8 ps; on
-       layout-5's global-route database it moves ``wd_in[33]`` by 7 ps for a
-       pin value of 15 ps), and a hold repair at FF after the clock-leaf step.
+     - Hold is repaired at FF on global-route parasitics after the clock-leaf
+       step and the SS repairs, in a session of its own with the SI pins
+       timed, to 15 ps at the registers and 22 ps at the macros (a hold
+       uncertainty at the macro clock pins, which replaces the clock's 8 ps),
+       and setup is repaired at SS once more after it (``flow/grt_hold.tcl``).
+       The margins come from layout-6's routed less global-route slack.
      - run layout-5 (the slack of every endpoint at FF on global-route and
        routed parasitics; a tree-stage trial of the bank margin, 8,683 hold
-       buffers against 7,743).
+       buffers against 7,743); run layout-7: 1,449 buffers at global route,
+       then 5 endpoints under 4 ps and one under 0 ps once routed (-9.90 ps
+       at the line-record bank's ``addr_in[3]``), against 182 and 73 in
+       layout-6.
    * - L9
      - The hold ECO's routing stopped after 25 minutes with DRT-1231 on a scan
        enable pin, and the second round, run in the same session, began from
@@ -339,11 +343,18 @@ the hand-off check on run layout-3's views.
        again from the routed database in a new session with the named pins'
        nets cleared (dfbe19a). New cells keep a free site on each side, which
        did not prevent the stop in layout-6: no new cell was near that pin.
-       Open: the new session cleared the inherited markers, but round 2
-       stopped on DRT-1231 at another scan pin in its third iteration. The
-       cause of the lost access points is not found.
+       The new session cleared the inherited markers, but round 2 stopped on
+       DRT-1231 at another scan pin in its third iteration. The cause of the
+       lost access points is not found, so the flow now avoids the routing:
+       hold is repaired at FF at global route (L8), and the hold ECO first
+       gives the cells of each failing path their RVT twins where setup at
+       SS keeps 5 ps, which routes nothing (``flow/eco_hold_swap.tcl``);
+       buffers are added only for what is still under 0.2 ps.
      - runs layout-5 and layout-6 (round 2 in a new session: 888 and 529
-       markers after iterations 0 and 1, then DRT-1231).
+       markers after iterations 0 and 1, then DRT-1231); run layout-7 (the
+       buffer ECO's round 1 stopped on DRT-1231 at a data pin; five swaps
+       took the one miss from -9.90 ps to 0.42 ps or more, setup at SS
+       unchanged at +2.17 ps, nothing routed).
    * - L10
      - The timing views carried no derate: ``write_timing_model`` leaves
        ``set_timing_derate`` out of every arc, and the SS view was up to
@@ -366,6 +377,35 @@ the hand-off check on run layout-3's views.
      - ``make handoff-check`` on layout-3's views (shift ``check_setup``
        clean at every corner); self-test cases ``kit_liberty`` and
        ``altered_liberty``.
+
+Layout run layout-7
+-------------------
+
+This case comes from the first global route of run layout-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L12
+     - The clock-leaf step at global route split a net of the tree above the
+       leaves, which carried two registers (a lockup latch and a flop) beside
+       nine leaf buffers, and moved its driver to the middle of the registers
+       alone, 50 um from the leaf buffers: 265 ps of slew and 88 ps of wire
+       delay at their inputs at FF on global-route parasitics, and the
+       registers behind them up to 120 ps after their launching registers (hold -59.9 ps at FF, 2,292 hold
+       buffers). 12 of the step's 37 splits were of nets with loads other
+       than registers.
+     - high
+     - A split divides all of a net's loads, so each driver sits among its
+       own loads (a9dd0e1).
+     - run layout-7: the same tree after the fix, hold -16.49 ps at FF at
+       global route and 1,449 hold buffers, no leaf over 47 ps at SS.
 
 Bench probes of the response path
 ---------------------------------

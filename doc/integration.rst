@@ -102,6 +102,17 @@ same rule, with an input arriving at L + Dmin and an output held until
 L - Dmin, where L is the early arrival at FF, as in the netlist's own hold
 paths, and Dmin the SDC's ``-min`` delay.
 
+On the final files of run layout-7 (``make handoff-check`` in that run's
+build folder) the check fails as it did on layout-3's, for the reasons
+below, and by small amounts: in the SS view ``coh_snprsp_data[137]`` misses
+its budget by 0.7 ps (+57.3 ps in the netlist, the outputs' 58 ps of
+pessimism); in the FF view the register inputs miss hold by up to 7.3 ps at
+``cfg_wdata[1]`` (+10.2 ps in the netlist); and ``scan_in[5]`` misses its
+hold budget at FF by 0.7 ps in both the view and the netlist, where
+sign-off's shift hold at FF is +0.42 ps, a difference we have not traced.
+The macro top at SS stops only on that budget miss; its log has no tool
+warning or error.
+
 We ran ``make handoff handoff-check`` with ``FLOW_OUT`` on a copy of the
 final files of run layout-3. Every view reads back without a tool message,
 and the SS view agrees with the netlist within 0.001 ps at every
@@ -200,9 +211,8 @@ Outline and pins
 
 The die is 204.606 x 145.800 um (29,832 um2, 1.4033 to 1) and is the block's
 outline. Its core lies 2.16 um inside each edge (floorplan of run slots-1,
-the netlist with the older-first response slots). The last routed layout,
-run layout-6, is of the netlist before that change and has a die
-204.174 um wide.
+the netlist with the older-first response slots, and of the signed-off run
+layout-7).
 Pins are on M4 to M7 and the block uses no layer above M7 for signals, so M8
 and M9 carry only the supply straps.
 
@@ -226,21 +236,22 @@ clock gate on ``clk_core`` that ``clk_cfg_en`` enables, so the block has one
 clock input. The port budgets count from the mean clock arrival at the port
 registers, and the integrator balances the agent's and the transport's clocks
 to that point. The insertion delay to that mean is in the table below, from
-``flow/clock_report.tcl`` on the final layout of run layout-3 (extracted
+``flow/clock_report.tcl`` on the final layout of run layout-7 (extracted
 parasitics, one corner a session).
 
 =======================  ======  ==========  ===========================
 ``clk_core`` registers   corner  mean (ps)   spread about the mean (ps)
 =======================  ======  ==========  ===========================
-port registers (2,121)   SS      421.3       -18.4 to +22.5
-port registers (2,121)   FF      251.2       -16.1 to +23.2
-banks (11 macros)        SS      411.6       -18.5 to +10.8
-banks (11 macros)        FF      243.1       -10.5 to +4.9
+port registers (2,126)   SS      438.7       -31.4 to +45.4
+port registers (2,126)   FF      264.6       -22.9 to +25.0
+banks (11 macros)        SS      443.7       -23.5 to +41.6
+banks (11 macros)        FF      262.5       -20.2 to +27.3
 =======================  ======  ==========  ===========================
 
-The spread stays within the 30 ps that the plan budgets at the port
-registers, and sign-off's port-skew check (5% of the period, 58.8 ps) passes
-(run layout-3).
+At SS the spread is wider than the 30 ps that the plan budgets at the port
+registers. Sign-off's port-skew check, which counts from the mean arrival of
+443.4 ps at SS, gives 40.7 ps at worst and passes against its 58.8 ps (5% of
+the period; run layout-7). Run layout-3 had -18.4 to +22.5 ps at SS.
 
 Supplies
 --------

@@ -2,7 +2,7 @@ Runs
 ====
 
 One line for each run that decided something. ``runs/signoff.csv`` is
-written by ``signoff run --record`` (last: run layout-3), and sign-off's record
+written by ``signoff run --record`` (last: run layout-7), and sign-off's record
 check compares later runs with it. Stage is the last stage the
 run reached. Slack is at the slow corner (SS, 0.63 V, 100 C) in the ``func``
 mode with 5% derates and 35 ps setup uncertainty, on placement parasitics and
@@ -222,3 +222,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - 7,644.5 (floorplan)
      - slots-1
+   * - layout-7
+     - 902a911 to the clock tree, 875a7e4 and a9dd0e1 global route, a9dd0e1 routing, 57af0b2 hold ECO, 6b9d440 setup ECO to sign-off (RTL of 2bb10e4)
+     - SIGNOFF PASS (28 passed)
+     - +2.17 (sign-off)
+     - 0.0
+     - +0.42 (sign-off, shift at FF)
+     - 0
+     - 0 markers after detailed routing (1 h 5 min); nothing routed after it
+     - 10,520.2
+     - layout-7

@@ -12,7 +12,7 @@ banks and one 256x32 line-record bank; no 256x128).
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run layout-3 with its fill left out
+The picture shows the final layout of run layout-7 with its fill left out
 (`make picture`): the eight line-buffer banks
 in four facing pairs across the middle, the connection and line-record banks in
 the south-west corner, the coherent port (red pins) on the north edge, the
@@ -22,105 +22,92 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 ## Status
 
-The design is **not signed off**. The last whole `make signoff` is run layout-3
-(commit 8d567e7, frozen RTL of 53e01eb): a routed layout with no router marker
-on which 24 sign-off groups passed and three items stayed open, setup at SS
-(-35.6 ps on the coherent port's inputs), shift-mode hold (-7.3 ps at FF on 6
-SI pins) and clock slew at TT (4 of 14,911 clock pins over 60 ps).
+The design is **signed off**: run layout-7 ended in `SIGNOFF PASS` (28 groups
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
+and the project's own checks, run beside it, all passed. `signoff/pending` is
+empty, and `runs/signoff.csv` holds that run's figures. The RTL is that of
+2bb10e4 (round-robin pickers and older-first response slots).
 
-Since then the RTL and the flow have changed, and no run has yet been through
-sign-off with them:
+Layout-7 was not one uninterrupted run at one commit. It ran `make cts` at
+902a911 and `make signoff` at four later commits, each restart beginning at the
+first stage whose scripts had changed (the content stamps kept the rest); the
+last commit, 6b9d440, ran the setup ECO, finish, GDS and sign-off. Run
+layout-8, `make signoff THREADS=14` at 6b9d440 from an empty build folder, was
+started to show the same result in one go; until its record lands, the
+one-commit run is not shown (`runs/layout-7.rst`).
 
-* The read-back and transmit pickers are round robin, so a marked line waits
-  for at most 127 other picks (commit 10647f3, an RTL change after freeze named
-  in the interface specification). The bench asserts the bound, and the
-  pipeline model now has the grant bypass (runs bench-2 and model-2).
-* The response slots drain the older line first, so granted data waits in a
-  slot for a bounded time (commit 2bb10e4, the second RTL change after freeze,
-  named in the interface specification). Before it, a line in slot 1 waited
-  as long as a stream of grants lasted; the bench's flood test fails on the
-  old slots and passes on the new (run slots-1). The netlist grew by 242 cells,
-  and the die is 204.606 um wide.
-* The die is 1.4 to 1 and fits the locked 29,850 um2 (8cd9974).
-* The scan chains are reordered on the built tree with lockup latches, shift
-  hold repair may use the kit's delay cells, clock leaves are held to 47 ps at
-  SS at global route, and one hold ECO covers both modes (67d7878; runs
-  hold-1, clock-slew-1, eco-route-1). The clock-gate subtrees are balanced
-  against each other (a7a6c37).
-* A hold ECO routing round stopped by DRT-1231 starts again in a new session
-  from the routed database (dfbe19a, be72973).
+What took the block from layout-3's three open items to the pass:
 
-Runs layout-4 and layout-5 (records in `runs/`) reached detailed routing and
-the hold ECO; layout-5's ECO routing did not converge. Run layout-6 took the
-RTL before the older-first slots (10647f3) from an empty build folder through
-detailed routing, with no marker after 2 h 11 min, and into the hold ECO:
-190 buffers at FF (worst -13.85 ps before, at the line-buffer banks' write
-data, design review case L8). Its first routing round stopped on DRT-1231 at
-a scan enable pin, and the second, in a new session, fell to 529 markers
-and then stopped on DRT-1231 at another scan pin (design review, case L9).
-The third round could not finish in the time left and was stopped. The setup
-ECO, finish, GDS and sign-off of layout-6 were not run, so no run since
-layout-3 has been through sign-off. The stages up to the routed layout took
-3 h 39 min on 14 threads (`runs/layout-6.rst`).
-
-`signoff/pending` lists every open item with its figure and cause;
-`runs/signoff.csv` holds the figures that run layout-3 recorded.
+* Hold at FF is repaired on global-route parasitics after the clock-leaf step,
+  with margins taken from layout-6's routed slack (1,449 buffers), so the
+  routed layout had one endpoint under 0 ps at FF instead of 73 (design
+  review, case L8).
+* The routed-layout ECOs route nothing: the hold ECO swaps the cells of a
+  failing path to their RVT twins where setup at SS allows, and the setup ECO
+  mends slew by swapping drivers to faster twins. The buffer ECO's routing,
+  which stopped on DRT-1231 in layouts 5, 6 and 7, was not needed (case L9).
+* The clock-leaf step's split no longer moves a driver away from its
+  non-register loads (case L12), which had put 88 ps of wire delay into a
+  coherent-port slot clock.
+* The SDC is read after the parasitics (0b9c064), one hold step covers both
+  modes, the chains are reordered on the tree (551 shift hold cells against
+  9,926 in layout-3), and the clock leaves are held at global route.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,884 after synthesis with the older-first slots (36 tracker entries, 11 macros included), 50,642 before them; layout-3's final layout had 74,382 without fill and taps | slots-1, 2bb10e4; layout-6 synthesis, 10647f3; layout-3 |
-| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128`) | layout-3 |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | missed in the whole run: -35.6 ps on 77 of 15,844 endpoints, the coherent port's inputs, which the flow's setup ECO did not see (SDC read before the parasitics); +0.455 ps in sign-off's slack check after the mended setup ECO on the same layout (123 swaps, a partial run) | layout-3, 8d567e7; 0b9c064 |
-| hold | no violation in either mode | func met at every corner; shift -7.3 ps at FF (6 SI pins) and -0.5 ps at TT (2), with no hold repair in shift after routing (sign-off) | layout-3 |
-| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: none over; own report -18.4 to +22.5 ps about a mean of 421.3 ps at SS on the final layout (-19.9 to +29.3 ps after the tree) | layout-3 |
-| outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.606 x 145.800 um (29,832 um2, 1.4033 to 1), 53.00% at the floorplan | slots-1, 2bb10e4 |
-| global route | no overflow | 0, 31.45% of resources, 737,225 um | layout-3 |
+| standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells on the final layout without fill and taps | layout-7 |
+| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128` on the netlist and the final layout) | layout-7 |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met: +2.17 ps setup at SS (sign-off), +128.3 ps at TT, +194.8 ps at FF | layout-7, 6b9d440 |
+| hold | no violation in either mode | met at every corner: func +2.15 ps at FF, shift +0.42 ps at FF (sign-off) | layout-7 |
+| clock slew | 60 ps at clock pins at TT | 45.5 ps (sign-off) | layout-7 |
+| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: 40.7 ps at worst at SS (bar 58.8 ps); own report on the final layout at SS: -31.4 to +45.4 ps about the port registers' mean of 438.7 ps, so the plan's 30 ps is missed | layout-7 |
+| outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.606 x 145.800 um (29,832 um2, 1.4033 to 1), 53.00% at the floorplan | layout-7 |
+| global route | no overflow | 0, 33.56% of resources, 776,810 um | layout-7 |
 | picker fairness | bounded wait | a marked line waits for at most 127 other picks; worst seen 120 read-backs and 2,012 cycles (bench-2); in the flood, 94 read-backs and 475 cycles, where the old slots failed the bound (slots-1) | bench-2, slots-1 |
-| SLVT share | at most 32% of instances | 710 of 74,382 (1.0%) on the final layout (`make check-slvt`) | layout-3 |
-| snoop to data response | at most 6 cycles | 4 cycles, worst over all 12 bench runs | slots-1 (bench-2 before the slot change) |
-| sustained rate | at most 4.0 cycles per line | 3.86 | slots-1 (bench-2 before the slot change) |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | slots-1 |
-| coverage | 90% of lines and branches | 100% and 100% (897 lines, 425 branches, one exclusion) | slots-1 |
-| scan | 16 chains, full scan | 16 chains of 931 to 932 flops; the shift simulation passes on the final layout (310 s) | `tests/scan_shift.sh`, layout-3 |
-| static IR drop | within 3% per rail | 0.69% on VDD (4.81 mV), 0.88% on VSS (6.14 mV), with 1.2 mW per SRAM (sign-off `ir` passes) | layout-3 |
-| routing | no router marker | 0 after iteration 6 of detailed routing (2 h 27 min at 14 threads), 601,160 um; 0 after the hold ECO's routing (1 h 26 min); sign-off `routing` passes | layout-3 |
-| DRC, LVS, antennas | clean | sign-off `drc` and `lvs` pass; the kit has no antenna rules | layout-3 |
+| SLVT share | at most 32% of instances | 720 of 66,229 (1.1%) on the final layout (`make check-slvt`) | layout-7 |
+| snoop to data response | at most 6 cycles | 4 cycles, worst over the sign-off bench runs | layout-7 |
+| sustained rate | at most 4.0 cycles per line | 3.86 (sign-off bench) | layout-7 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (sign-off) | layout-7 |
+| coverage | 90% of lines and branches | 100% and 100% (sign-off) | layout-7 |
+| scan | 16 chains, full scan | 16 chains of 933 to 934 flops with 405 lockup latches; the shift simulation passes on the final layout (196 s) | `tests/scan_shift.sh`, layout-7 |
+| static IR drop | within 3% per rail | 1.07% (7.5 mV), with the SRAMs' power as stated (sign-off `ir`) | layout-7 |
+| power | -- | 33.79 mW in the bench workload, 22.21 mW of it in the SRAMs (estimates: typical-only SRAM views) | layout-7 |
+| routing | no router marker | 0 after iteration 5 of detailed routing (1 h 5 min at 14 threads), 644,854 um; nothing routed after it; sign-off `routing` passes | layout-7 |
+| DRC, LVS, antennas | clean | sign-off `drc` and `lvs` pass; the kit has no antenna rules | layout-7 |
+| run time | `make signoff` under 5 hours on 14 threads | the stages of layout-7 took about 2 h 20 min on 14 threads when each is counted once; not yet shown in one run | layout-7 |
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
 
-* No run since layout-3 has been through sign-off, so the fixes of the SS
-  setup miss (SDC read after the parasitics, 0b9c064), of shift-mode hold (one
-  hold ECO for both modes) and of clock slew (leaves held at global route) are
-  shown only on layout-3's databases and on the runs' own stage reports.
-* Detailed routing takes 2 h 30 min to 3 h at 14 threads whatever the cell
-  count: its first pass cost about 7 h of CPU in layout-3, layout-4 and
-  layout-5, and layout-5's took 3 h 3 min with 4,300 fewer cells than
-  layout-3. Each ECO's routing walks the whole die (1 h 26 min for 44 buffers
-  in layout-3), and layout-5's, for 222 buffers, restarted on DRT-1231 and did
-  not converge (784 markers after iteration 4). Routing only the changed nets
-  left 7 markers (run eco-route-1). So `make signoff` is not yet under 5
-  hours, and a run needs more than one session.
-* Hold at FF moves after the tree stage's repair: the clock-leaf step at
-  global route changes the clocks, and routed parasitics put the line-buffer
-  banks' clocks 23 ps after their write-data registers, where the estimates
-  gave 11.5 ps (run layout-5, design review case L8).
-* The tree stage repairs hold on placement parasitics, where a BUFx2 gives
-  about 10 ps at FF against 15 ps routed. On layout-3 the port inputs that
-  missed setup at SS carried eight such buffers and had +71 ps of hold slack
-  at FF after routing. Repair on global-route parasitics did not finish a pass
-  in 25 minutes (run hold-1).
+* The one-commit run (layout-8) had not ended when this was written.
+* The hold ECO's buffer step still routes, and its routing stopped on
+  DRT-1231 in every run that used it (layouts 5, 6 and 7); the cause of the
+  lost access points is not found. Layout-7 did not need it, but a layout
+  with a hold miss that swaps cannot mend would.
+* The hold margins at global route (15 ps at the registers, 22 ps at the
+  macros, 42 ps at `u_command_port.command_read_data`) come from one layout's
+  routed slack (layout-6). On layout-7 the line-record bank still missed by
+  9.90 ps once routed, which the swaps mended, and four endpoints ended
+  between 0.4 and 4 ps at FF.
+* The clock-leaf step judges only nets with registers on them; inside the
+  tree, pins of clock buffers read up to 146 ps of slew at SS on
+  global-route parasitics (layout-7), which sign-off does not limit beyond
+  Liberty's 320 ps.
+* The port registers of `clk_core` lie up to 45.4 ps from their mean at SS
+  on the final layout (own report; 40.7 ps in sign-off, which counts from a
+  mean of 443.4 ps), over the plan's 30 ps; sign-off's bar is 58.8 ps.
 * Late clock-gate subtrees are not made earlier; the balance only delays the
   early ones.
-* The hand-off views are checked on run layout-3's final files only. There
-  the check fails because the layout misses the coherent port's budget (-8.8
-  ps at `coh_rsp_data[487]`). `write_timing_model` leaves the derates out of
-  every arc, so `flow/views.tcl` measures each port's shift and
-  `flow/view_derates.tcl` adds it. A Liberty view keeps one clock-to-output
-  table for both checks, so output hold in the SS and TT views and output
-  setup in the FF view are optimistic. OpenSTA passes no clock through the
-  kit's clock gate with `SE` held at 1, so the check reads the gates without
-  that arc's condition, as sign-off does, and an integrator using OpenSTA must
-  do the same for the shift SDC.
+* The hand-off check fails on layout-7's views. The SS view is 58 ps more
+  pessimistic than the netlist at every output, and `coh_snprsp_data[137]`
+  misses its budget by 0.7 ps in the view (+57.3 ps in the netlist); the FF
+  view misses hold at the register port's inputs by up to 7.3 ps
+  (`cfg_wdata[1]`, +10.2 ps in the netlist); and `scan_in[5]` misses its hold
+  budget by 0.7 ps in both the view and the netlist at FF. A Liberty view
+  keeps one clock-to-output table for both checks, so output hold in the SS
+  and TT views and output setup in the FF view are optimistic. OpenSTA passes
+  no clock through the kit's clock gate with `SE` held at 1, so the check
+  reads the gates without that arc's condition, as sign-off does, and an
+  integrator using OpenSTA must do the same for the shift SDC.
 * The bench asserts the transmit picker's bound as "no other core sends twice",
   not as a total of 127, since the specification gives no start at the ports
   for that count. It prints the worst snoop latency of each run, and the time
