@@ -279,8 +279,11 @@ a clean checkout. Each is covered by a run or a test named in its row.
      - medium
      - Fewer cells (L1), one hold ECO round (L4), and the own layout checks run
        beside the sign-off command. Routing only the changed nets was tried
-       and left 7 markers that the router could not clear.
-     - run eco-route-1; the stage times of run layout-4.
+       and left 7 markers that the router could not clear. Since layout-7
+       nothing is routed after detailed routing (L8, L9).
+     - run eco-route-1; the stage times of run layout-4; run layout-7 (its
+       stages, each counted once, about 2 h 20 min on 14 threads, detailed
+       routing 1 h 7 min; not yet one uninterrupted run).
    * - L6
      - The read-back and transmit pickers take the lowest marked line, so under
        overload a high line waited 10,241 cycles (run tracker-size).
