@@ -804,13 +804,17 @@ global route        ``5_1_grt.odb``          clock leaves held to 47 ps at SS, s
                                              22 ps at the macros) and setup repair
                                              at SS again
 detailed route      ``5_route.odb``
-hold ECO            ``5_3_1_eco_hold.odb``   on extracted parasitics: hold repair at FF
-                                             with a 4 ps margin, SI pins included,
-                                             only new cells moving, their nets
-                                             routed again; nothing is done unless
-                                             some endpoint is under 1 ps
+hold ECO            ``5_3_1_eco_hold.odb``   on extracted parasitics, SI pins included:
+                                             cells of paths under 4 ps at FF take
+                                             their RVT twins where setup at SS keeps
+                                             5 ps; then, only if an endpoint is
+                                             still under 0.2 ps, hold repair at FF
+                                             with a 4 ps margin, only new cells
+                                             moving, their nets routed again
 setup ECO           ``5_3_eco.odb``          on extracted parasitics: setup repair at SS
-                                             by threshold-voltage swaps alone
+                                             by threshold-voltage swaps alone, and
+                                             pins over their slew limit get a faster
+                                             driver of the same footprint
 finish              ``6_final.odb``          fill, netlist, DEF, abstract, SPEF
 stream              ``6_final.gds``          the kit's cell layouts and layer map
 ==================  =======================  =============================================
