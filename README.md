@@ -55,7 +55,7 @@ What took the block from layout-3's three open items to the pass:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells on the final layout without fill and taps | layout-7 |
+| standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells on the final layout (sign-off's count) | layout-7 |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128` on the netlist and the final layout) | layout-7 |
 | clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met: +2.17 ps setup at SS (sign-off), +128.3 ps at TT, +194.8 ps at FF | layout-7, 6b9d440 |
 | hold | no violation in either mode | met at every corner: func +2.15 ps at FF, shift +0.42 ps at FF (sign-off) | layout-7 |
