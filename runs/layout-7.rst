@@ -25,12 +25,20 @@ a9dd0e1    22:29     the clock-leaf split divides all of a net's loads   global 
                      faster twins; the three pending rows go             SIGNOFF PASS at 00:58
 =========  ========  ==================================================  =======================
 
-So no single commit ran every stage. The stages that 6b9d440 would run
-differently from the commit that ran them were all run again at a later
-commit: each restart began at the first stage whose scripts' content had
-changed, and the stamps kept only stages whose inputs are the same at
-6b9d440. A run of ``make signoff THREADS=14`` at 6b9d440 from an empty build
-folder (run layout-8) was started at 01:01 to show it in one go.
+So no single commit ran every stage. Each restart began at the first stage
+whose scripts' content had changed, and the stamps kept only stages whose
+inputs are the same at 6b9d440. A run of ``make signoff THREADS=14`` at
+6b9d440 from an empty build folder (run layout-8) was started at 01:01 to
+show it in one go.
+
+Layout-8 does not replay layout-7, although its inputs and thread count are
+the same. Its netlist is the same file (same MD5), and its placement figures
+are layout-7's, but the tree stage parts: the detailed placement inside that
+stage read 532,036.4 um of HPWL before and mirrored 21,292 instances, where
+layout-7 read 532,036.5 um and mirrored 21,293, and from there the func hold
+repair put in 6,892 buffers (6,930 in layout-7) and the shift repair 568
+(551). So a whole run at one commit gives another layout, and layout-7's
+pass shows one layout that the committed scripts made, not every one.
 
 Stages before routing
 ---------------------

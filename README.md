@@ -34,7 +34,9 @@ first stage whose scripts had changed (the content stamps kept the rest); the
 last commit, 6b9d440, ran the setup ECO, finish, GDS and sign-off. Run
 layout-8, `make signoff THREADS=14` at 6b9d440 from an empty build folder, was
 started to show the same result in one go; until its record lands, the
-one-commit run is not shown (`runs/layout-7.rst`).
+one-commit run is not shown (`runs/layout-7.rst`). It is not a replay: with
+the same netlist and thread count, its tree stage already differs from
+layout-7's (6,892 func hold buffers against 6,930).
 
 What took the block from layout-3's three open items to the pass:
 
@@ -79,6 +81,10 @@ What took the block from layout-3's three open items to the pass:
 The runs table and a record of each run are in `runs/`. Known weaknesses:
 
 * The one-commit run (layout-8) had not ended when this was written.
+* The flow does not repeat to the cell at a fixed thread count: layout-8's
+  tree stage parted from layout-7's at a detailed placement (one instance
+  mirrored fewer), on the same netlist at 14 threads. Where the tool's
+  nondeterminism comes from was not found.
 * The hold ECO's buffer step still routes, and its routing stopped on
   DRT-1231 in every run that used it (layouts 5, 6 and 7); the cause of the
   lost access points is not found. Layout-7 did not need it, but a layout
