@@ -232,3 +232,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0 markers after detailed routing (1 h 5 min); nothing routed after it
      - 10,520.2
      - layout-7
+   * - layout-8
+     - 6b9d440 (RTL of 2bb10e4), every stage from an empty build folder
+     - in detailed routing when recorded
+     - +5.04 at global route
+     - 0.0
+     - --
+     - 0
+     - --
+     - --
+     - layout-8
