@@ -34,4 +34,6 @@ setup at SS              01:50     -44.30 ps on 265 endpoints,     -51.26 ps on 
                                    777,652 um
 =======================  ========  ==============================  ==============================
 
-Detailed routing began at 01:50.
+Detailed routing began at 01:50. At 02:43 it was in iteration 3, with
+21,844, 3,215 and 2,408 markers after iterations 0 to 2 (layout-7: 22,109,
+3,414 and 2,306).
