@@ -130,6 +130,121 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "eco_setup: $slew_swaps drivers swapped for slew, [sta::max_slew_violation_count] pins still over"
 
+# Outputs as the top sees them
+# The SDC counts an output's budget from the reference register's late clock
+# arrival, with no reconvergence credit to take back, so the block's own check
+# gives each output the whole 5% spread of that register's insertion. At the
+# top the capturing register hangs on the top's tree, which the top balances
+# to the reference's latency, and its early arrival binds: the hand-off
+# check times the SS view that way (tests/handoff/macro.tcl). On run layout-7
+# every output read 58 ps less there than in the netlist, and
+# coh_snprsp_data[137] missed its budget by 0.7 ps (+57.3 ps in the netlist).
+# An output under the margin below, once the spread is taken off, gets the
+# cells of its worst path from the launching register to the pin one step
+# faster (R to L, then L to SL), where a cell drives that path alone, so no
+# other endpoint gains speed. The register itself is left alone.
+set output_margin 5.0
+# The reference of each clock is the register that the SDC chose when this
+# session read it (sign-off's at_mean_arrival keeps it by clock and pin name).
+set spreads {}
+foreach clock [all_clocks] {
+    set chosen [array names ::clock_arrival::chosen "[get_name $clock],*"]
+    if {[llength $chosen] != 1} {
+        error "eco_setup: [llength $chosen] reference registers for [get_name $clock]"
+    }
+    set pin $::clock_arrival::chosen([lindex $chosen 0])
+    set spread [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    dict set spreads [get_name $clock] $spread
+    puts "eco_setup: reference of [get_name $clock] [get_full_name $pin], late less early [format %.2f $spread] ps"
+}
+proc outputs_at_top {spreads} {
+    set rows {}
+    foreach port [all_outputs] {
+        set slack [get_property $port slack_max]
+        if {abs($slack) > 1e29} continue
+        set ends [find_timing_paths -to $port -path_delay max -group_path_count 1]
+        if {[llength $ends] != 1} {
+            error "eco_setup: no path to output [get_full_name $port]"
+        }
+        set end [lindex $ends 0]
+        set clock [get_name [$end target_clk]]
+        if {![dict exists $spreads $clock]} {
+            error "eco_setup: output [get_full_name $port] is timed by $clock, which has no reference"
+        }
+        lappend rows [list [expr {$slack - [dict get $spreads $clock]}] [get_full_name $port]]
+    }
+    return [lsort -real -index 0 $rows]
+}
+# Cells of the worst path from an output back to its launching register,
+# where each drives only the next pin of the path. A path end lives only until
+# the next search, so the path is found again here and read at once.
+proc output_path_cells {name} {
+    set cells {}
+    set ends [find_timing_paths -to [get_ports $name] -path_delay max -group_path_count 1]
+    if {[llength $ends] != 1} {
+        error "eco_setup: no path to output $name"
+    }
+    set pins [[[lindex $ends 0] path] pins]
+    if {[get_full_name [lindex $pins 0]] ne $name} {
+        error "eco_setup: the path to $name ends at [get_full_name [lindex $pins 0]]"
+    }
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        set pin [lindex $pins $index]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+            break
+        }
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        set load_ports [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $loads] + [llength $load_ports] != 1} {
+            puts "eco_setup: [get_full_name $cell] drives [expr {[llength $loads] + [llength $load_ports]}] loads, left alone"
+            continue
+        }
+        lappend cells $cell
+    }
+    return $cells
+}
+set output_swaps 0
+set rows [outputs_at_top $spreads]
+puts "eco_setup: outputs at the top before, worst [format %.2f [lindex $rows 0 0]] ps ([lindex $rows 0 1])"
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set short {}
+    foreach row $rows {
+        if {[lindex $row 0] >= $output_margin} break
+        lappend short $row
+    }
+    puts "eco_setup: output pass $pass, [llength $short] outputs under $output_margin ps at the top"
+    if {![llength $short]} break
+    set swapped 0
+    foreach row $short {
+        lassign $row slack name
+        foreach cell [output_path_cells $name] {
+            set inst [sta::sta_to_db_inst $cell]
+            set old [[$inst getMaster] getName]
+            if {[regexp {^(.*_ASAP7_75t_)R$} $old -> stem]} {
+                set new ${stem}L
+            } elseif {[regexp {^(.*_ASAP7_75t_)L$} $old -> stem]} {
+                set new ${stem}SL
+            } else {
+                continue
+            }
+            if {[$db findMaster $new] eq "NULL"} {
+                puts "eco_setup: [$inst getName] ($old) has no $new, left alone"
+                continue
+            }
+            $inst swapMaster [$db findMaster $new]
+            puts "eco_setup: [$inst getName] $old to $new for $name ([format %.2f $slack] ps at the top)"
+            incr swapped
+        }
+    }
+    incr output_swaps $swapped
+    set rows [outputs_at_top $spreads]
+    if {!$swapped} break
+}
+puts "eco_setup: $output_swaps cells swapped for outputs, worst at the top [format %.2f [lindex $rows 0 0]] ps ([lindex $rows 0 1])"
+
 # The footprint of a master: its size and every pin shape
 proc footprint {master} {
     set shapes [list [$master getWidth] [$master getHeight]]

@@ -1,10 +1,12 @@
-layout-8: make signoff at 6b9d440 from an empty build folder (in progress when recorded)
-=========================================================================================
+layout-8: make signoff at 6b9d440 from an empty build folder (stopped in detailed routing)
+==========================================================================================
 
 ``make signoff THREADS=14`` in a fresh clone at 6b9d440, with an empty
 build folder, from 01:01, to show run layout-7's pass in one run at one
-commit. This record was written while the run was in detailed routing; the
-stages after it, the ECOs, finish and sign-off had not run.
+commit. The run stopped at 02:50, in iteration 3 of detailed routing, when
+the working session that had started it ended and its processes were
+stopped; the ECOs, finish and sign-off did not run. It has no verdict, and
+run layout-9 took its place.
 
 It is not a replay of layout-7. The netlist is the same file (same MD5) and
 the placement figures are layout-7's (setup -4.21 ps at SS, TNS -18.47 ps),
@@ -34,6 +36,7 @@ setup at SS              01:50     -44.30 ps on 265 endpoints,     -51.26 ps on 
                                    777,652 um
 =======================  ========  ==============================  ==============================
 
-Detailed routing began at 01:50. At 02:43 it was in iteration 3, with
-21,844, 3,215 and 2,408 markers after iterations 0 to 2 (layout-7: 22,109,
-3,414 and 2,306).
+Detailed routing began at 01:50. Its last line, at 02:49:58, was 90% of
+iteration 3 with 679 markers, after 21,844, 3,215 and 2,408 markers at the
+end of iterations 0 to 2 (layout-7: 22,109, 3,414 and 2,306). The log of
+that stage is the last thing the run wrote.

@@ -234,7 +234,7 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - layout-7
    * - layout-8
      - 6b9d440 (RTL of 2bb10e4), every stage from an empty build folder
-     - in detailed routing when recorded
+     - stopped in detailed routing (iteration 3, 679 markers) when the session ended; no verdict
      - +5.04 at global route
      - 0.0
      - --
