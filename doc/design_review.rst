@@ -409,6 +409,20 @@ This case comes from the first global route of run layout-7.
        own loads (a9dd0e1).
      - run layout-7: the same tree after the fix, hold -16.49 ps at FF at
        global route and 1,449 hold buffers, no leaf over 47 ps at SS.
+   * - L13
+     - The block's SDC times an output against the reference register's late
+       clock arrival and takes no reconvergence credit back, so each output
+       keeps the whole 5% spread of that register's insertion (58 ps at SS).
+       A top whose capturing register hangs on its own tree gets the early
+       arrival: on layout-7's views ``make handoff-check`` failed
+       ``coh_snprsp_data[137]`` by 0.7 ps in the SS view, which had +57.3 ps
+       in the netlist and in sign-off.
+     - medium
+     - The setup ECO times every output with the spread taken off and gives
+       the single-load cells of a path under 5 ps their faster twins, which
+       routes nothing (ef2e33a).
+     - run layout-10: 3 swaps, that port +42.4 ps in the SS view, worst
+       output +22.2 ps; ``make handoff-check`` passes; sign-off passes.
 
 Bench probes of the response path
 ---------------------------------

@@ -102,16 +102,67 @@ same rule, with an input arriving at L + Dmin and an output held until
 L - Dmin, where L is the early arrival at FF, as in the netlist's own hold
 paths, and Dmin the SDC's ``-min`` delay.
 
-On the final files of run layout-7 (``make handoff-check`` in that run's
-build folder) the check fails as it did on layout-3's, for the reasons
-below, and by small amounts: in the SS view ``coh_snprsp_data[137]`` misses
-its budget by 0.7 ps (+57.3 ps in the netlist, the outputs' 58 ps of
-pessimism); in the FF view the register inputs miss hold by up to 7.3 ps at
-``cfg_wdata[1]`` (+10.2 ps in the netlist); and ``scan_in[5]`` misses its
-hold budget at FF by 0.7 ps in both the view and the netlist, where
-sign-off's shift hold at FF is +0.42 ps, a difference we have not traced.
-The macro top at SS stops only on that budget miss; its log has no tool
-warning or error.
+The views of release 1.0 come from run layout-10, and ``make handoff-check``
+passes on them (in that run's build folder; ``runs/layout-10.rst``). Every
+view reads back without a tool message, and no port of the SS view misses
+its budget. The worst port of each group:
+
+================  ==========================  =========  ============
+ports, SS setup   worst port                  view (ps)  netlist (ps)
+================  ==========================  =========  ============
+coherent inputs   ``coh_rsp_data[120]``       29.1       29.1
+coherent outputs  ``coh_snprsp_data[213]``    22.2       80.2
+stream inputs     ``rx_tdata[223]``           255.0      255.0
+stream outputs    ``tx_tkeep[6]``             165.9      223.9
+``tx_tready``     ``tx_tready``               144.0      144.0
+register inputs   ``cfg_bready``              1,157.7    1,185.2
+register outputs  ``cfg_wready``              1,039.4    1,090.3
+``clk_cfg_en``    ``clk_cfg_en``              198.5      198.5
+scan inputs       ``scan_in[10]``             262.5      262.5
+scan outputs      ``scan_out[9]``             334.2      392.2
+================  ==========================  =========  ============
+
+================  ==========================  =========  ============
+ports, FF hold    worst port                  view (ps)  netlist (ps)
+================  ==========================  =========  ============
+coherent inputs   ``coh_rsp_tag[4]``          4.9        4.9
+coherent outputs  ``coh_req_valid``           48.4       48.4
+stream inputs     ``rx_tdata[501]``           3.9        3.9
+stream outputs    ``tx_tdata[234]``           54.6       54.6
+``tx_tready``     ``tx_tready``               20.9       20.9
+register inputs   ``cfg_wdata[1]``            -7.3       10.2
+register outputs  ``cfg_rdata[0]``            57.5       57.5
+``clk_cfg_en``    ``clk_cfg_en``              154.2      154.2
+scan inputs       ``scan_in[5]``              -0.7       -0.7
+scan outputs      ``scan_out[2]``             26.0       26.0
+================  ==========================  =========  ============
+
+Every output reads 58 ps less in the SS view than in the netlist (50 ps on
+the register port). The netlist's SDC times an output against the reference
+register's late clock arrival, with no reconvergence credit to take back,
+while the check, like a top whose capturing register hangs on its own tree,
+takes that register's early arrival. On layout-7's views
+``coh_snprsp_data[137]`` missed its budget by 0.7 ps that way (+57.3 ps in
+the netlist). The setup ECO now times every output with that spread taken
+off and gives the single-load cells of a path under 5 ps their faster twins
+(``flow/eco_setup.tcl``); on layout-10 it swapped the three cells of that
+port's path, which now reads +42.4 ps in the view and +100.4 ps in the
+netlist.
+
+For hold, the register port's inputs read up to 17.5 ps less in the FF view
+than in the netlist, which takes reconvergence credit between the
+``clk_cfg`` reference register and the capturing register; both hang on the
+divider gate, and the integrator's register does not. Give those inputs at
+least 8 ps of ``-min`` delay at the top. The scan inputs miss hold at FF on
+the netlist itself with the hand-off SDC: ``scan_in[5]`` by 0.67 ps in
+``func`` and 3.80 ps in ``shift``, ``scan_in[7]`` by 1.36 ps in ``shift``.
+The hand-off SDC has no ``set_driving_cell``, so the input edge is ideal;
+with the BUFx4 driver of ``func.sdc``, as sign-off reads it, ``scan_in[5]``
+has +5.15 ps in ``func`` at FF (a session of our own on layout-7's
+hand-off netlist and parasitics), and sign-off's shift hold at FF is
++0.42 ps. The tester's driver and wire must add at least 4 ps to the scan
+inputs. The check reports hold misses and fails only where a view is more
+optimistic than the netlist.
 
 We ran ``make handoff handoff-check`` with ``FLOW_OUT`` on a copy of the
 final files of run layout-3. Every view reads back without a tool message,
@@ -211,8 +262,8 @@ Outline and pins
 
 The die is 204.606 x 145.800 um (29,832 um2, 1.4033 to 1) and is the block's
 outline. Its core lies 2.16 um inside each edge (floorplan of run slots-1,
-the netlist with the older-first response slots, and of the signed-off run
-layout-7).
+the netlist with the older-first response slots, and of runs layout-7,
+layout-9 and layout-10, whose layouts differ only by layout-10's swaps).
 Pins are on M4 to M7 and the block uses no layer above M7 for signals, so M8
 and M9 carry only the supply straps.
 
@@ -236,8 +287,9 @@ clock gate on ``clk_core`` that ``clk_cfg_en`` enables, so the block has one
 clock input. The port budgets count from the mean clock arrival at the port
 registers, and the integrator balances the agent's and the transport's clocks
 to that point. The insertion delay to that mean is in the table below, from
-``flow/clock_report.tcl`` on the final layout of run layout-7 (extracted
-parasitics, one corner a session).
+``flow/clock_report.tcl`` on the final layout of run layout-10, release 1.0
+(extracted parasitics, one corner a session; the report is layout-7's line
+for line).
 
 =======================  ======  ==========  ===========================
 ``clk_core`` registers   corner  mean (ps)   spread about the mean (ps)
@@ -251,7 +303,7 @@ banks (11 macros)        FF      262.5       -20.2 to +27.3
 At SS the spread is wider than the 30 ps that the plan budgets at the port
 registers. Sign-off's port-skew check, which counts from the mean arrival of
 443.4 ps at SS, gives 40.7 ps at worst and passes against its 58.8 ps (5% of
-the period; run layout-7). Run layout-3 had -18.4 to +22.5 ps at SS.
+the period; runs layout-7, layout-9 and layout-10). Run layout-3 had -18.4 to +22.5 ps at SS.
 
 Supplies
 --------

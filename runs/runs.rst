@@ -242,3 +242,33 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - layout-8
+   * - layout-9
+     - 2ffe1aa (scripts of 6b9d440, RTL of 2bb10e4), every stage from an empty build folder in one make signoff, 2 h 43 min on 14 threads
+     - SIGNOFF PASS (28 passed); the same routed database as layout-7 (same MD5)
+     - +2.17 (sign-off)
+     - 0.0
+     - +0.42 (sign-off, shift at FF)
+     - 0
+     - 0 markers after detailed routing (1 h 15 min); nothing routed after it
+     - 10,520.2
+     - layout-9
+   * - layout-10
+     - ef2e33a, in a copy of layout-9's build folder; make signoff began at the setup ECO, whose outputs step is new (3 swaps)
+     - SIGNOFF PASS (28 passed); release 1.0
+     - +2.17 (sign-off)
+     - 0.0
+     - +0.42 (sign-off, shift at FF)
+     - 0
+     - 0 markers (layout-9's routing); nothing routed after it
+     - 10,520.2
+     - layout-10
+   * - layout-11
+     - ef2e33a, every stage from an empty build folder in one make signoff, started at 05:50
+     - in the tree stage when recorded
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - layout-11

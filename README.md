@@ -12,7 +12,7 @@ banks and one 256x32 line-record bank; no 256x128).
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run layout-7 with its fill left out
+The picture shows the final layout of run layout-10 (release 1.0) with its fill left out
 (`make picture`): the eight line-buffer banks
 in four facing pairs across the middle, the connection and line-record banks in
 the south-west corner, the coherent port (red pins) on the north edge, the
@@ -22,21 +22,25 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 ## Status
 
-The design is **signed off**: run layout-7 ended in `SIGNOFF PASS` (28 groups
-passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
-and the project's own checks, run beside it, all passed. `signoff/pending` is
-empty, and `runs/signoff.csv` holds that run's figures. The RTL is that of
-2bb10e4 (round-robin pickers and older-first response slots).
+The design is **signed off**, and release 1.0 is its hand-off (section
+Release below).
 
-Layout-7 was not one uninterrupted run at one commit. It ran `make cts` at
-902a911 and `make signoff` at four later commits, each restart beginning at the
-first stage whose scripts had changed (the content stamps kept the rest); the
-last commit, 6b9d440, ran the setup ECO, finish, GDS and sign-off. Run
-layout-8, `make signoff THREADS=14` at 6b9d440 from an empty build folder, was
-started to show the same result in one go; until its record lands, the
-one-commit run is not shown (`runs/layout-7.rst`). It is not a replay: with
-the same netlist and thread count, its tree stage already differs from
-layout-7's (6,892 func hold buffers against 6,930).
+* Run layout-9, one `make signoff THREADS=14` at 2ffe1aa from an empty build
+  folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed; frozen,
+  antenna, rebuilt, levels, faults and record not applicable) in 2 h 43 min,
+  and the project's own checks, run beside it, all passed
+  (`runs/layout-9.rst`). It made layout-7's layout again: its routed database
+  has the same MD5, and `runs/signoff.csv`, which it wrote, is layout-7's
+  line for line. `signoff/pending` is empty. The RTL is that of 2bb10e4
+  (round-robin pickers and older-first response slots).
+* Run layout-10, `make signoff THREADS=14` at ef2e33a in a copy of layout-9's
+  build folder, began at the setup ECO, whose new step times the outputs as
+  the top sees them (3 cells swapped), and ended in `SIGNOFF PASS` with the
+  same figures. It is the database of release 1.0, and `make handoff-check`
+  passes on its views (`runs/layout-10.rst`).
+* Run layout-11, `make signoff THREADS=14` at ef2e33a from an empty build
+  folder, was started at 05:50 to show the release commit in one run; it
+  had not ended when this was written.
 
 What took the block from layout-3's three open items to the pass:
 
@@ -57,33 +61,33 @@ What took the block from layout-3's three open items to the pass:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells on the final layout (sign-off's count) | layout-7 |
-| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128` on the netlist and the final layout) | layout-7 |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met: +2.17 ps setup at SS (sign-off), +128.3 ps at TT, +194.8 ps at FF | layout-7, 6b9d440 |
-| hold | no violation in either mode | met at every corner: func +2.15 ps at FF, shift +0.42 ps at FF (sign-off) | layout-7 |
-| clock slew | 60 ps at clock pins at TT | 45.5 ps (sign-off) | layout-7 |
-| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: 40.7 ps at worst at SS (bar 58.8 ps); own report on the final layout at SS: -31.4 to +45.4 ps about the port registers' mean of 438.7 ps, so the plan's 30 ps is missed | layout-7 |
-| outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.606 x 145.800 um (29,832 um2, 1.4033 to 1), 53.00% at the floorplan | layout-7 |
-| global route | no overflow | 0, 33.56% of resources, 776,810 um | layout-7 |
+| standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells on the final layout (sign-off's count) | layout-9 |
+| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128` on the netlist and the final layout) | layout-9 |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met: +2.17 ps setup at SS (sign-off), +128.3 ps at TT, +194.8 ps at FF | layout-9, 2ffe1aa |
+| hold | no violation in either mode | met at every corner: func +2.15 ps at FF, shift +0.42 ps at FF (sign-off) | layout-9 |
+| clock slew | 60 ps at clock pins at TT | 45.5 ps (sign-off) | layout-9 |
+| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off: 40.7 ps at worst at SS (bar 58.8 ps); own report on the final layout at SS: -31.4 to +45.4 ps about the port registers' mean of 438.7 ps, so the plan's 30 ps is missed | layout-9 |
+| outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.606 x 145.800 um (29,832 um2, 1.4033 to 1), 53.00% at the floorplan | layout-9 |
+| global route | no overflow | 0, 33.56% of resources, 776,810 um | layout-9 |
 | picker fairness | bounded wait | a marked line waits for at most 127 other picks; worst seen 120 read-backs and 2,012 cycles (bench-2); in the flood, 94 read-backs and 475 cycles, where the old slots failed the bound (slots-1) | bench-2, slots-1 |
-| SLVT share | at most 32% of instances | 720 of 66,229 (1.1%) on the final layout (`make check-slvt`) | layout-7 |
-| snoop to data response | at most 6 cycles | 4 cycles, worst over the sign-off bench runs | layout-7 |
-| sustained rate | at most 4.0 cycles per line | 3.86 (sign-off bench) | layout-7 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (sign-off) | layout-7 |
-| coverage | 90% of lines and branches | 100% and 100% (sign-off) | layout-7 |
-| scan | 16 chains, full scan | 16 chains of 933 to 934 flops with 405 lockup latches; the shift simulation passes on the final layout (196 s) | `tests/scan_shift.sh`, layout-7 |
-| static IR drop | within 3% per rail | 1.07% (7.5 mV), with the SRAMs' power as stated (sign-off `ir`) | layout-7 |
-| power | -- | 33.79 mW in the bench workload, 22.21 mW of it in the SRAMs (estimates: typical-only SRAM views) | layout-7 |
-| routing | no router marker | 0 after iteration 5 of detailed routing (1 h 5 min at 14 threads), 644,854 um; nothing routed after it; sign-off `routing` passes | layout-7 |
-| DRC, LVS, antennas | clean | sign-off `drc` and `lvs` pass; the kit has no antenna rules | layout-7 |
-| run time | `make signoff` under 5 hours on 14 threads | the stages of layout-7 took about 2 h 20 min on 14 threads when each is counted once; not yet shown in one run | layout-7 |
+| SLVT share | at most 32% of instances | 720 of 66,229 (1.1%) on the final layout (`make check-slvt`) | layout-9 |
+| snoop to data response | at most 6 cycles | 4 cycles, worst over the sign-off bench runs | layout-9 |
+| sustained rate | at most 4.0 cycles per line | 3.86 (sign-off bench) | layout-9 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (sign-off) | layout-9 |
+| coverage | 90% of lines and branches | 100% and 100% (sign-off) | layout-9 |
+| scan | 16 chains, full scan | 16 chains of 933 to 934 flops with 405 lockup latches; the shift simulation passes on the final layout (312 s) | `tests/scan_shift.sh`, layout-9 |
+| static IR drop | within 3% per rail | 1.07% (7.5 mV), with the SRAMs' power as stated (sign-off `ir`) | layout-9 |
+| power | -- | 33.79 mW in the bench workload, 22.21 mW of it in the SRAMs (estimates: typical-only SRAM views) | layout-9 |
+| routing | no router marker | 0 after iteration 5 of detailed routing (1 h 15 min at 14 threads), 644,854 um; nothing routed after it; sign-off `routing` passes | layout-9 |
+| DRC, LVS, antennas | clean | sign-off `drc` and `lvs` pass; the kit has no antenna rules | layout-9 |
+| run time | `make signoff` under 5 hours on 14 threads | 2 h 43 min for the whole `make signoff` from an empty build folder, sign-off and own checks included | layout-9, 2ffe1aa |
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
 
-* The one-commit run (layout-8) had not ended when this was written.
-* The flow does not repeat to the cell at a fixed thread count: layout-8's
-  tree stage parted from layout-7's at a detailed placement (one instance
-  mirrored fewer), on the same netlist at 14 threads. Where the tool's
+* The flow does not always repeat to the cell at a fixed thread count.
+  Layout-9 made layout-7's routed database bit for bit, but layout-8, with
+  the same inputs and 14 threads, parted from both at a detailed placement
+  in the tree stage (one instance mirrored fewer). Where the tool's
   nondeterminism comes from was not found.
 * The hold ECO's buffer step still routes, and its routing stopped on
   DRT-1231 in every run that used it (layouts 5, 6 and 7); the cause of the
@@ -103,17 +107,20 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
   mean of 443.4 ps), over the plan's 30 ps; sign-off's bar is 58.8 ps.
 * Late clock-gate subtrees are not made earlier; the balance only delays the
   early ones.
-* The hand-off check fails on layout-7's views. The SS view is 58 ps more
-  pessimistic than the netlist at every output, and `coh_snprsp_data[137]`
-  misses its budget by 0.7 ps in the view (+57.3 ps in the netlist); the FF
-  view misses hold at the register port's inputs by up to 7.3 ps
-  (`cfg_wdata[1]`, +10.2 ps in the netlist); and `scan_in[5]` misses its hold
-  budget by 0.7 ps in both the view and the netlist at FF. A Liberty view
-  keeps one clock-to-output table for both checks, so output hold in the SS
-  and TT views and output setup in the FF view are optimistic. OpenSTA passes
-  no clock through the kit's clock gate with `SE` held at 1, so the check
-  reads the gates without that arc's condition, as sign-off does, and an
-  integrator using OpenSTA must do the same for the shift SDC.
+* The timing views are pessimistic where the block takes clock
+  reconvergence credit that the top cannot: every output by the 5% spread of
+  its reference register's insertion (58 ps at SS), and the register port's
+  inputs for hold at FF (`cfg_wdata[1]` -7.3 ps in the FF view, +10.2 ps in
+  the netlist). The hand-off SDC has no `set_driving_cell`, so its input
+  edges are ideal, and on the netlist with it `scan_in[5]` misses hold at FF
+  by 0.67 ps in `func` and 3.80 ps in `shift` (`scan_in[7]` 1.36 ps), where
+  sign-off, with its driver, passes; the integrator's driver and wire must
+  add at least 4 ps there (integration notes, section Views). A Liberty
+  view keeps one clock-to-output table for both checks, so output hold in
+  the SS and TT views and output setup in the FF view are optimistic.
+  OpenSTA passes no clock through the kit's clock gate with `SE` held at 1,
+  so the check reads the gates without that arc's condition, as sign-off
+  does, and an integrator using OpenSTA must do the same for the shift SDC.
 * The bench asserts the transmit picker's bound as "no other core sends twice",
   not as a total of 127, since the specification gives no start at the ports
   for that count. It prints the worst snoop latency of each run, and the time
@@ -122,6 +129,34 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
 * `flow/scan_reorder.tcl` and `flow/scan_stitch.tcl` each carry their own
   copies of the small netlist-walking procedures, as do `flow/hold.tcl` and
   `flow/eco_hold.sdc` for their mode handling.
+
+## Release 1.0
+
+Release 1.0 is commit ef2e33a, tagged `v1.0`.
+
+* Signed off by run layout-10: `make signoff THREADS=14` at ef2e33a, which
+  began at the setup ECO in a copy of layout-9's build folder (every earlier
+  stage kept by its content stamp) and ended in `SIGNOFF PASS`
+  (`runs/layout-10.rst`). Layout-9, at 2ffe1aa, ran every stage in one
+  `make signoff` from an empty build folder; ef2e33a changes only the setup
+  ECO's script, besides two run records.
+* `signoff run signoff/mailbox_engine.toml --release` at ef2e33a, on
+  layout-10's files, 05:50 to 06:26 with `-j 4`: `SIGNOFF PASS mailbox_engine: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the
+  record check compares the figures with `runs/signoff.csv` and passes).
+* Hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist with
+  and without supplies, SPEF and the SDC of each mode at each corner, built
+  by `make handoff` from layout-10's final database and read back by `make
+  handoff-check`, which passes (integration notes, section Views).
+* Documents for the integrator: the interface specification, the
+  integration notes and the rebank note, with its measured latencies, in
+  `doc/`.
+
+To build it from a fresh clone: `make test` (about 7 minutes), then
+`make signoff THREADS=14`, which took 2 h 43 min on this machine's 15 cores
+(layout-9), peaked near 32 GB of memory in detailed routing and leaves about
+5 GB in `build/`; then `make handoff-check`. The flow's results depend on the
+thread count, so the figures above are those of 14 threads.
 
 ## Layout of the repository
 
