@@ -263,8 +263,8 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 10,520.2
      - layout-10
    * - layout-11
-     - ef2e33a, every stage from an empty build folder in one make signoff, started at 05:50
-     - in the tree stage when recorded
+     - ef2e33a, every stage from an empty build folder in one make signoff, started at 05:49
+     - in detailed routing when recorded; layout-8's path (6,892 func hold buffers)
      - --
      - --
      - --

@@ -39,8 +39,10 @@ Release below).
   same figures. It is the database of release 1.0, and `make handoff-check`
   passes on its views (`runs/layout-10.rst`).
 * Run layout-11, `make signoff THREADS=14` at ef2e33a from an empty build
-  folder, was started at 05:50 to show the release commit in one run; it
-  had not ended when this was written.
+  folder, was started at 05:50 to show the release commit in one run. It
+  took layout-8's path, not layout-9's (6,892 func hold buffers against
+  6,930), and was in detailed routing when this was written
+  (`runs/layout-11.rst`).
 
 What took the block from layout-3's three open items to the pass:
 
