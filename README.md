@@ -89,8 +89,10 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
 * The flow does not always repeat to the cell at a fixed thread count.
   Layout-9 made layout-7's routed database bit for bit, but layout-8, with
   the same inputs and 14 threads, parted from both at a detailed placement
-  in the tree stage (one instance mirrored fewer). Where the tool's
-  nondeterminism comes from was not found.
+  in the tree stage (one instance mirrored fewer), and layout-11 followed
+  layout-8 line for line: two layouts in four runs. Every line the tree
+  stage prints before that placement is the same in all four. Where the
+  tool's nondeterminism comes from was not found.
 * The hold ECO's buffer step still routes, and its routing stopped on
   DRT-1231 in every run that used it (layouts 5, 6 and 7); the cause of the
   lost access points is not found. Layout-7 did not need it, but a layout
