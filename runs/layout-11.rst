@@ -29,6 +29,25 @@ global route             06:51     leaves 48.9 ps at worst after   44.9 ps, 0 ov
                                    setup -44.30 to +5.04 ps
 =======================  ========  ==============================  ==============================
 
-Detailed routing began at 06:51. After iterations 0 to 2 it had 14,406,
-2,532 and 2,091 markers, as layout-8 had (layout-9: 14,430, 2,822 and
-1,955).
+Detailed routing began at 06:51 and wrote ``5_route.odb`` at 08:16 with no
+marker (1 h 21 min 47 s of router time). It needed more iterations than
+layout-9: 14,406, 2,532, 2,091, 93, 17, 16 and 16 markers at the end of
+iterations 0 to 6 (EOL, metal spacing, shorts and EOL keep-out on M2 to M6),
+then 0 after the seventh, a stubborn-tiles pass (layout-9: 0 after
+iteration 5).
+
+After routing:
+
+* Hold ECO: two paths under the 4 ps margin at FF, the worst 3.39 ps
+  (``u_response_parser.line_data[487]``), no swap to try, and nothing under
+  the 0.2 ps buffer trigger: nothing changed.
+* Setup ECO: -14.74 ps at SS before (TNS -344.61 ps), +1.32 ps after by
+  threshold-voltage swaps; 7 pins over the slew limit, cleared in one pass;
+  the outputs step found ``coh_snprsp_data[137]`` at -31.45 ps at the top
+  (reference spread 70.20 ps) and swapped its path's three cells, after
+  which the worst output was +7.23 ps (``coh_snprsp_data[213]``). 15 cells
+  swapped in all, 65,678 signal nets still wired.
+* Finish at 08:21, GDS at 08:22; sign-off and the own checks began then.
+
+The sign-off verdict had not come when this record was written; it is not
+known here.

@@ -41,7 +41,9 @@ Release below).
 * Run layout-11, `make signoff THREADS=14` at ef2e33a from an empty build
   folder, was started at 05:50 to show the release commit in one run. It
   took layout-8's path, not layout-9's (6,892 func hold buffers against
-  6,930), and was in detailed routing when this was written
+  6,930), routed with no marker after seven iterations, needed no hold
+  repair after routing and reached +1.32 ps at SS in the setup ECO (the
+  flow's figure); its sign-off had not ended when this was written
   (`runs/layout-11.rst`).
 
 What took the block from layout-3's three open items to the pass:
