@@ -49,5 +49,14 @@ After routing:
   swapped in all, 65,678 signal nets still wired.
 * Finish at 08:21, GDS at 08:22; sign-off and the own checks began then.
 
-The sign-off verdict had not come when this record was written; it is not
-known here.
+Sign-off (signoff 1.6d, ``-j 14``, 08:22 to 08:43)::
+
+   SIGNOFF PASS mailbox_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks beside it passed (15 and 16 passed, 0 failed), and make
+ended with status 0 at 08:43:54: the whole ``make signoff`` at the release
+commit took about 3 h 0 min on 14 threads. Sign-off figures: setup +1.32 ps
+at SS, hold +3.39 ps at FF (func), clock-pin slew 46.7 ps at TT, IR drop
+1.07%, 33.80 mW, 645,443 um, 66,262 placed cells. Its
+``runs/signoff.csv`` was not committed: the committed one is layout-9's,
+which layout-10's release run compared against.

@@ -41,10 +41,10 @@ Release below).
 * Run layout-11, `make signoff THREADS=14` at ef2e33a from an empty build
   folder, was started at 05:50 to show the release commit in one run. It
   took layout-8's path, not layout-9's (6,892 func hold buffers against
-  6,930), routed with no marker after seven iterations, needed no hold
-  repair after routing and reached +1.32 ps at SS in the setup ECO (the
-  flow's figure); its sign-off had not ended when this was written
-  (`runs/layout-11.rst`).
+  6,930), routed with no marker after seven iterations, and ended in
+  `SIGNOFF PASS` (setup +1.32 ps at SS, hold +3.39 ps at FF) with every own
+  check passing, in about 3 h 0 min (`runs/layout-11.rst`). So the release
+  commit passes in one run on both of the layouts that the flow has made.
 
 What took the block from layout-3's three open items to the pass:
 
