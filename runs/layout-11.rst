@@ -55,7 +55,7 @@ Sign-off (signoff 1.6d, ``-j 14``, 08:22 to 08:43)::
 
 The own checks beside it passed (15 and 16 passed, 0 failed), and make
 ended with status 0 at 08:43:54: the whole ``make signoff`` at the release
-commit took about 3 h 0 min on 14 threads. Sign-off figures: setup +1.32 ps
+commit took 2 h 54 min on 14 threads (05:49:48 to 08:43:54). Sign-off figures: setup +1.32 ps
 at SS, hold +3.39 ps at FF (func), clock-pin slew 46.7 ps at TT, IR drop
 1.07%, 33.80 mW, 645,443 um, 66,262 placed cells. Its
 ``runs/signoff.csv`` was not committed: the committed one is layout-9's,

@@ -264,7 +264,7 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - layout-10
    * - layout-11
      - ef2e33a, every stage from an empty build folder in one make signoff, started at 05:49
-     - SIGNOFF PASS (28 passed); layout-8's path (6,892 func hold buffers), 0 markers after seven iterations, about 3 h 0 min in all
+     - SIGNOFF PASS (28 passed); layout-8's path (6,892 func hold buffers), 0 markers after seven iterations, 2 h 54 min in all
      - --
      - --
      - --

@@ -43,7 +43,7 @@ Release below).
   took layout-8's path, not layout-9's (6,892 func hold buffers against
   6,930), routed with no marker after seven iterations, and ended in
   `SIGNOFF PASS` (setup +1.32 ps at SS, hold +3.39 ps at FF) with every own
-  check passing, in about 3 h 0 min (`runs/layout-11.rst`). So the release
+  check passing, in 2 h 54 min (`runs/layout-11.rst`). So the release
   commit passes in one run on both of the layouts that the flow has made.
 
 What took the block from layout-3's three open items to the pass:
