@@ -4,8 +4,14 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
 
-read_db $out/3_place.odb
-read_constraints $::env(SDC_FILE)
+set step $::env(CTS_STEP)
+
+if {$step eq "tree"} {
+    read_db $out/3_place.odb
+    read_constraints $::env(SDC_FILE)
+} else {
+    read_db $out/4_2_0_cts_repair.odb
+}
 source [file join [file dirname [info script]] supplies.tcl]
 source $rc_script
 set_dont_use $dont_use
@@ -16,51 +22,62 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # routed on M4 to M7, and M5's 19 ohm/um is the one that the router gives it.
 set_wire_rc -clock -layer M5
 
-# Tree
-# The tree builder finds no clk_core path through the divided clock's
-# registers (CTS-0179) and then put 29 delay buffers ahead of the divider's
-# gate, 500 ps of skew against clk_core. Without clk_cfg the divider is one
-# more clock gate of clk_core, and its registers are balanced with the rest.
-# The constraints are read again in full once the tree is built.
-delete_generated_clock [get_clocks clk_cfg]
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -repair_clock_nets
-write_db $out/4_1_cts_tree.odb
+if {$step eq "tree"} {
+    # Tree
+    # The tree builder finds no clk_core path through the divided clock's
+    # registers (CTS-0179) and then put 29 delay buffers ahead of the divider's
+    # gate, 500 ps of skew against clk_core. Without clk_cfg the divider is one
+    # more clock gate of clk_core, and its registers are balanced with the rest.
+    # The constraints are read again in full once the tree is built.
+    delete_generated_clock [get_clocks clk_cfg]
+    clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
+        -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter \
+        -repair_clock_nets
+    write_db $out/4_1_cts_tree.odb
 
-# Constraints on the built tree
-# Port delays now count from the registers' mean arrival, so the SDC is read
-# again with the tree marked as built.
+    # Constraints on the built tree
+    # Port delays now count from the registers' mean arrival, so the SDC is read
+    # again with the tree marked as built.
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    read_constraints $::env(SDC_FILE)
+    report_cts -out_file $out/4_cts_tree.rpt
+    source [file join [file dirname [info script]] clock_drivers.tcl]
+    estimate_parasitics -placement
+    source [file join [file dirname [info script]] port_skew.tcl]
+    estimate_parasitics -placement
+    report_clock_skew -digits 1
+
+    # Scan order on the built tree, ahead of repair so that the new scan nets are
+    # buffered with the rest
+    source [file join [file dirname [info script]] scan_reorder.tcl]
+    estimate_parasitics -placement
+
+    # Repair
+    # Case analysis holds scan_en, and the resizer leaves a constant net alone, so
+    # its 15,000 loads were still on the port's buffer. The net is repaired with
+    # the case analysis lifted, once the tree is built so that the clock nets are
+    # left to it.
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+    # Repair moves cells and loads the tree's nets, so the port registers are
+    # checked once more.
+    estimate_parasitics -placement
+    source [file join [file dirname [info script]] port_skew.tcl]
+    write_db $out/4_2_0_cts_repair.odb
+    exit
+}
+
+# Legalization
+# A session of its own, because optimize_mirroring placed differently from one
+# database after the repairs in the same session (flow/place.tcl).
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FILE)
-report_cts -out_file $out/4_cts_tree.rpt
-source [file join [file dirname [info script]] clock_drivers.tcl]
-estimate_parasitics -placement
-source [file join [file dirname [info script]] port_skew.tcl]
-estimate_parasitics -placement
-report_clock_skew -digits 1
-
-# Scan order on the built tree, ahead of repair so that the new scan nets are
-# buffered with the rest
-source [file join [file dirname [info script]] scan_reorder.tcl]
-estimate_parasitics -placement
-
-# Repair
-# Case analysis holds scan_en, and the resizer leaves a constant net alone, so
-# its 15,000 loads were still on the port's buffer. The net is repaired with
-# the case analysis lifted, once the tree is built so that the clock nets are
-# left to it.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-
-# Repair moves cells and loads the tree's nets, so the port registers are
-# checked once more.
-estimate_parasitics -placement
-source [file join [file dirname [info script]] port_skew.tcl]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -70,7 +70,8 @@ $(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/2_floorplan.odb $(FLOW_STAMPS)/place.m
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 	grep -qx 1 $(FLOW_OUT)/3_1_place_gp.timing_driven || \
 	  { rm -f $(FLOW_OUT)/3_1_place_gp.odb; $(MAKE) $(FLOW_OUT)/3_1_place_gp.odb; }
-	set -o pipefail; $(FLOW_ENV) PLACE_STEP=detail $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
+	set -o pipefail; $(FLOW_ENV) PLACE_STEP=repair $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_2_place_repair.log
+	set -o pipefail; $(FLOW_ENV) PLACE_STEP=legal $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 
 # Clock tree, routing, ECO and finishing
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
@@ -86,7 +87,8 @@ FLOW_STAGE_INPUTS_finish = flow/finish.tcl flow/stream.tcl $(FLOW_LAYOUT_COMMON)
 .PHONY: global-route eco gds clock-reports
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(FLOW_STAMPS)/cts.md5
-	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+	set -o pipefail; $(FLOW_ENV) CTS_STEP=tree $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+	set -o pipefail; $(FLOW_ENV) CTS_STEP=legal $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_2_cts_legal.log
 	set -o pipefail; $(FLOW_ENV) HOLD_IN=$(FLOW_OUT)/4_2_cts_setup.odb HOLD_OUT=$(FLOW_OUT)/4_3_cts_hold.odb \
 	  HOLD_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_3_hold_func.log
 	set -o pipefail; $(FLOW_ENV) HOLD_IN=$(FLOW_OUT)/4_3_cts_hold.odb HOLD_OUT=$@ \

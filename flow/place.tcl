@@ -2,14 +2,14 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-# Run with PLACE_STEP=global, then PLACE_STEP=detail. PLACE_TIMING_DRIVEN=0
+# Run with PLACE_STEP=global, then repair, then legal. PLACE_TIMING_DRIVEN=0
 # leaves out the timing weights.
 set step $::env(PLACE_STEP)
 
-if {$step eq "global"} {
-    read_db $out/2_floorplan.odb
-} else {
-    read_db $out/3_1_place_gp.odb
+switch $step {
+    global { read_db $out/2_floorplan.odb }
+    repair { read_db $out/3_1_place_gp.odb }
+    legal { read_db $out/3_2_place_repair.odb }
 }
 read_constraints $::env(SDC_FILE)
 source [file join [file dirname [info script]] supplies.tcl]
@@ -44,24 +44,31 @@ if {$step eq "global"} {
     exit
 }
 
-# Ports and electrical repair
-# buffer_ports skips inputs under case analysis, so scan_en gets its buffer
-# by hand.
-estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_enable getName]] \
-    -buffer_name scan_en_input_buffer -net_name scan_en_buffered
-repair_design
+if {$step eq "repair"} {
+    # Ports and electrical repair
+    # buffer_ports skips inputs under case analysis, so scan_en gets its
+    # buffer by hand.
+    estimate_parasitics -placement
+    buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+    set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_enable getName]] \
+        -buffer_name scan_en_input_buffer -net_name scan_en_buffered
+    repair_design
 
-# Setup repair at placement
-# The flow repairs timing here, on placement parasitics, so that the clock
-# tree starts from a design within a few percent of the period.
-repair_timing -setup -skip_pin_swap
-global_connect
-write_db $out/3_2_place_repair.odb
+    # Setup repair at placement
+    # The flow repairs timing here, on placement parasitics, so that the
+    # clock tree starts from a design within a few percent of the period.
+    repair_timing -setup -skip_pin_swap
+    global_connect
+    write_db $out/3_2_place_repair.odb
+    exit
+}
 
 # Detailed placement
+# optimize_mirroring gave three different placements from one database in
+# sessions that had run the repairs before it (runs layout-8 to layout-11),
+# and the same one every time in a session that read the database first. So
+# legalization runs in a session of its own.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
