@@ -211,6 +211,39 @@ clock-reports: $(FLOW_OUT)/6_final.odb
 	done
 	grep -h "clock_report\|registers" $(FLOW_OUT)/4_cts_clock_*.rpt $(FLOW_OUT)/6_final_clock_*.rpt
 
+# Clock tree in segments, its cells with their power and the slew inside it,
+# one corner a session on the final layout with sign-off's parasitics; then
+# hold before the tree stage's repair, and the hold cells of every stage by
+# the endpoint they serve. TREE_RUN and TREE_SIGNOFF can name the build and
+# sign-off folders of another run.
+TREE_RUN ?= $(FLOW_OUT)
+TREE_SIGNOFF ?= build/signoff/mailbox_engine
+TREE_REPORTS := $(FLOW_OUT)/tree_breakdown
+TREE_ENV = PLATFORM_TCL=$(TREE_RUN)/platform/platform.tcl THREADS=$(THREADS)
+TREE_STAGES = tree-func:$(TREE_RUN)/4_2_cts_setup.odb:$(TREE_RUN)/4_3_cts_hold.odb \
+	tree-shift:$(TREE_RUN)/4_3_cts_hold.odb:$(TREE_RUN)/4_cts.odb \
+	global-route:$(TREE_RUN)/5_1_1_grt_setup.odb:$(TREE_RUN)/5_1_2_grt_hold.odb \
+	routed-eco:$(TREE_RUN)/5_route.odb:$(TREE_RUN)/5_3_1_eco_hold.odb
+
+.PHONY: tree-breakdown
+tree-breakdown:
+	mkdir -p $(TREE_REPORTS)
+	for corner in SS TT FF; do \
+	  $(TREE_ENV) CORNER=$$corner TREE_DB=$(TREE_RUN)/6_final.odb \
+	    TREE_SPEF=$(TREE_SIGNOFF)/parasitics/$$corner.spef SDC_FILE=constraints/func.sdc \
+	    TREE_POWER=$(TREE_SIGNOFF)/power/instances.tsv TREE_MOVES=$(TREE_RUN)/logs/4_cts.log \
+	    $(FLOW_OPENROAD) flow/tree_breakdown.tcl > $(TREE_REPORTS)/tree_$$corner.rpt 2>&1 \
+	    || { tail -3 $(TREE_REPORTS)/tree_$$corner.rpt; exit 1; }; \
+	done
+	$(TREE_ENV) CORNER=FF HOLD_DB=$(TREE_RUN)/4_2_cts_setup.odb SDC_FILE=constraints/func.sdc \
+	  $(FLOW_OPENROAD) flow/hold_cells.tcl > $(TREE_REPORTS)/hold_before_FF.rpt 2>&1 \
+	  || { tail -3 $(TREE_REPORTS)/hold_before_FF.rpt; exit 1; }
+	$(TREE_ENV) CORNER=FF HOLD_DB=$(TREE_RUN)/6_final.odb HOLD_SPEF=$(TREE_SIGNOFF)/parasitics/FF.spef \
+	  SDC_FILE=flow/eco_hold.sdc HOLD_STAGES="$(TREE_STAGES)" \
+	  $(FLOW_OPENROAD) flow/hold_cells.tcl > $(TREE_REPORTS)/hold_cells_FF.rpt 2>&1 \
+	  || { tail -3 $(TREE_REPORTS)/hold_cells_FF.rpt; exit 1; }
+	grep -hv "^\[" $(TREE_REPORTS)/*.rpt
+
 # CI: synthesis, floorplan and global placement at full size. The placement
 # step stops on an unconstrained endpoint, an unmatched constraint, a bad
 # macro or a floating supply pin, and the floorplan check follows. CI places

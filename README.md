@@ -198,6 +198,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog and the ASAP7 platform in
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow to each stage; `make finish` ends with the GDS |
 | `make clock-reports` | insertion delay and skew at the port registers and the banks, one corner a session |
+| `make tree-breakdown` | the final layout's clock tree in segments (trunk, gate, subtree), its cells with their power, the slew inside it, and the hold cells of every stage by the endpoint they serve; `TREE_RUN` and `TREE_SIGNOFF` name another run's build and sign-off folders |
 | `make scan-shift` | the scan shift simulation through every chain of the final layout (`make scan-shift-self-test` checks it on broken copies) |
 | `make coverage` | line and branch coverage of all bench runs |
 | `make picture` | the layout picture from the newest database |
