@@ -272,3 +272,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - layout-11
+   * - tree-1
+     - 23bfeea, on layout-10's final layout and sign-off folder (release 1.0)
+     - measurement only (make tree-breakdown): insertion 438.7 ps at SS at the port registers, 120 to 227 ps of it in delay buffers; clock cells 4.69 mW; 8,930 hold cells, 4,160 on port inputs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tree-1
