@@ -69,21 +69,32 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 source [file join [file dirname [info script]] gate_balance.tcl]
 
 # Bank clock arrival
-# The tree balances a bank's gate as one sink, so the macro's clock pin
-# arrives a gate and a buffer after the gate's leaf, while the registers that
-# capture the bank's read data sit under gates of their own with subtrees
-# below. With sharp edges at the macros (above), run layout-3's first tree
-# clocked u_line_buffer.u_bank6 at 264 ps at SS and the register capturing its
-# rd_out[25] at 475 ps; against the macro's fixed clock-to-output that gave
-# -22.6 ps of hold at SS, 1.37 ns in all, which hold repair at FF never sees.
-# (The 388 ps edge of run layout-2 had hidden it.) Each macro's clock gets
-# clock buffers of the tree's kind in a chain until it arrives within
-# $macro_clock_band of the mean arrival at those registers, which also gives
-# the paths into the macro the time that the early clock took from them.
+# Each macro's clock is set $bank_clock_lead ps before the mean arrival at
+# the registers that capture its read data. The kit's SRAM view asks 50 ps of
+# hold on every input at every corner, and on layout-10, whose banks arrived
+# with their capture registers, the macro pins took 1,984 hold cells (run
+# tree-1). The read data leaves the macro a fixed clock-to-output (196 ps
+# with the early derate) after its clock, which covers the lead at SS. A bank
+# that arrives later moves its gate onto the tree net within
+# $bank_clock_reach um that brings it nearest the target, and a bank that is
+# still early gets clock buffers in a chain.
 proc pin_arrival {pin} {
     return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
+
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    lassign [$inst getLocation] x y
+    lappend tree_nets [list [$output getNet] [get_pins [$inst getName]/Y] $x $y]
+}
+if {[llength $tree_nets] == 0} {
+    error "clock_drivers: no tree net for the bank gates"
+}
+
 set delay_buffers 0
+set bank_moves 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -103,8 +114,41 @@ foreach inst [$block getInsts] {
     foreach pin $capture {
         set target [expr {$target + [pin_arrival $pin]}]
     }
-    set target [expr {$target / [llength $capture]}]
+    set target [expr {$target / [llength $capture] - $bank_clock_lead}]
     set before [pin_arrival $clock_pin]
+
+    # Gate of the bank, through its clock buffer
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    while {![string match ICG* [[$gate getMaster] getName]]} {
+        set gate [[[$gate findITerm A] getNet] getFirstOutput]
+        if {$gate eq "NULL"} {
+            error "clock_drivers: no clock gate ahead of $name"
+        }
+        set gate [$gate getInst]
+    }
+    set gate_clock [$gate findITerm CLK]
+    set gate_pin [get_pins [$gate getName]/CLK]
+    if {$before > $target + $macro_clock_band} {
+        set below [expr {$before - [pin_arrival $gate_pin]}]
+        lassign [$gate getLocation] gate_x gate_y
+        set best ""
+        set best_miss 0.0
+        foreach entry $tree_nets {
+            lassign $entry net driver x y
+            if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $bank_clock_reach} continue
+            set miss [expr {abs([pin_arrival $driver] + $below - $target)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+        }
+        if {$best ne "" && $best ne [$gate_clock getNet]} {
+            $gate_clock disconnect
+            $gate_clock connect $best
+            incr bank_moves
+            estimate_parasitics -placement
+        }
+    }
     set added 0
     while {[pin_arrival $clock_pin] < $target - $macro_clock_band && $added < $macro_clock_buffers} {
         set net [[[$inst findITerm clk] getNet] getName]
@@ -113,7 +157,7 @@ foreach inst [$block getInsts] {
         estimate_parasitics -placement
     }
     incr delay_buffers $added
-    puts [format "clock_drivers: %s clock %.1f ps, %d capture registers at %.1f ps mean, %d buffers, now %.1f ps" \
-        $name $before [llength $capture] $target $added [pin_arrival $clock_pin]]
+    puts [format "clock_drivers: %s clock %.1f ps, target %.1f ps, %d capture registers, gate on %s, %d buffers, now %.1f ps" \
+        $name $before $target [llength $capture] [[$gate_clock getNet] getName] $added [pin_arrival $clock_pin]]
 }
-puts "clock_drivers: $delay_buffers clock buffers ahead of the macros"
+puts "clock_drivers: $bank_moves bank gates moved, $delay_buffers clock buffers ahead of the macros"

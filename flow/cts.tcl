@@ -23,6 +23,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 if {$step eq "tree"} {
+    # The copies of a gate are legalized before the tree is built. On
+    # copies left where they were put, two of them on the same spot as
+    # another cell, the tree builder took 1,396 of 1,398 gate sinks and left
+    # the other two unclocked.
+    source [file join [file dirname [info script]] gate_split.tcl]
+    detailed_placement
+
+    # Nets that get a tree
+    # The tree builder buffers only the nets that it is given. A split gate
+    # drives its registers itself, and the divided clock's gate and the gates
+    # behind it with more than $gate_group_size registers get trees.
+    set divider [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks clk_cfg] sources]]]
+    set divider_net [[$divider findITerm GCLK] getNet]
+    set tree_nets [list clk_core [$divider_net getName]]
+    foreach iterm [$divider_net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $divider || ![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {[llength [$net getITerms]] > $gate_group_size + 1} {
+            lappend tree_nets [$net getName]
+        }
+    }
+    puts "cts: trees on [join $tree_nets {, }]"
+
     # Tree
     # The tree builder finds no clk_core path through the divided clock's
     # registers (CTS-0179) and then put 29 delay buffers ahead of the divider's
@@ -33,8 +57,18 @@ if {$step eq "tree"} {
     clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
         -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
         -sink_clustering_max_diameter $cts_cluster_diameter \
-        -repair_clock_nets
+        -macro_clustering_size $cts_gate_cluster_size \
+        -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+        -repair_clock_nets -clk_nets $tree_nets
     write_db $out/4_1_cts_tree.odb
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin {CLK clk} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+                error "cts: [$inst getName]/$pin left without a clock"
+            }
+        }
+    }
 
     # Constraints on the built tree
     # Port delays now count from the registers' mean arrival, so the SDC is read
@@ -43,6 +77,8 @@ if {$step eq "tree"} {
     estimate_parasitics -placement
     read_constraints $::env(SDC_FILE)
     report_cts -out_file $out/4_cts_tree.rpt
+    source [file join [file dirname [info script]] tree_balance.tcl]
+    estimate_parasitics -placement
     source [file join [file dirname [info script]] clock_drivers.tcl]
     estimate_parasitics -placement
     source [file join [file dirname [info script]] port_skew.tcl]

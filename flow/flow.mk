@@ -75,7 +75,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 
 # Clock tree, routing, ECO and finishing
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
-FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/clock_drivers.tcl flow/gate_balance.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
+FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/gate_split.tcl flow/tree_balance.tcl flow/clock_drivers.tcl flow/gate_balance.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
 	constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl flow/clock_slew.tcl flow/route_adjust.tcl flow/grt_hold.tcl \
 	flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)

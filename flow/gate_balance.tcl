@@ -89,30 +89,30 @@ proc core_mean {pins} {
 }
 
 # Delay the early gates
+# One buffer for each early gate in a pass, and the parasitics once a pass,
+# because the gates are cloned to their registers (flow/gate_split.tcl) and
+# number over a thousand.
 set clock_buffer [get_lib_cells */$cts_buffer]
 set target [core_mean $core_pins]
 set means [gate_means $groups]
-set early [lsort -real -index 1 -stride 2 [dict filter $means script {gate mean} {expr {$mean < $target - $gate_balance_band}}]]
+set early [dict filter $means script {gate mean} {expr {$mean < $target - $gate_balance_band}}]
 puts [format "gate_balance: %d gates over %d clk_core registers, mean %.1f ps, %d gates more than %.0f ps early" \
-    [dict size $groups] [llength $core_pins] $target [expr {[llength $early] / 2}] $gate_balance_band]
+    [dict size $groups] [llength $core_pins] $target [dict size $early] $gate_balance_band]
 set inserted 0
-foreach {gate mean} $early {
-    set inst [$block findInst $gate]
-    set pins [dict get $groups $gate]
-    set before $mean
-    set added 0
-    while {$mean < $target - $gate_balance_band && $added < $gate_balance_buffers} {
-        set clock_net [[$inst findITerm CLK] getNet]
+for {set pass 1} {$pass <= $gate_balance_buffers && [dict size $early] > 0} {incr pass} {
+    foreach gate [lsort [dict keys $early]] {
+        set clock_net [[[$block findInst $gate] findITerm CLK] getNet]
         insert_buffer -buffer_cell $clock_buffer -net [get_nets [$clock_net getName]] \
             -load_pins [get_pins $gate/CLK] -buffer_name ${gate}_balance
-        incr added
-        estimate_parasitics -placement
-        set mean [core_mean $pins]
+        incr inserted
     }
-    incr inserted $added
-    puts [format "gate_balance: %s, %d registers, %.1f ps, %d buffers, now %.1f ps" \
-        $gate [llength $pins] $before $added $mean]
+    estimate_parasitics -placement
+    set still {}
+    foreach gate [dict keys $early] {
+        dict set still $gate [dict get $groups $gate]
+    }
+    set means [gate_means $still]
+    set early [dict filter $means script {gate mean} {expr {$mean < $target - $gate_balance_band}}]
 }
-estimate_parasitics -placement
-puts [format "gate_balance: %d clock buffers ahead of gates, clk_core registers now at %.1f ps mean" \
-    $inserted [core_mean $core_pins]]
+puts [format "gate_balance: %d clock buffers ahead of gates, %d gates still early, clk_core registers now at %.1f ps mean" \
+    $inserted [dict size $early] [core_mean $core_pins]]

@@ -11,6 +11,25 @@ set cts_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 16
 set cts_cluster_diameter 30
 
+# Clock gates
+# A gate with more registers than this, or spread wider (um, x plus y), is
+# split into copies that each drive a group of its registers directly
+# (flow/gate_split.tcl). The copies are sinks of the main tree, clustered
+# like registers rather than the tree builder's default for gates (4 within
+# 84 um).
+set gate_group_size 16
+set gate_group_diameter 25.0
+set cts_gate_cluster_size 8
+set cts_gate_cluster_diameter 30
+
+# Free registers: buffers at the top of their branch while their mean is
+# more than this band (ps, SS) before the gated registers' mean
+# (flow/tree_balance.tcl). The coherent port's input registers are free, and
+# a 5 ps band put them 25 ps after the port registers' mean on a trial tree,
+# where each input needed five hold buffers.
+set tree_balance_band 15.0
+set tree_balance_buffers 6
+
 # Port registers
 # Sign-off holds them within 30 ps of their mean. Those beyond 20 ps move to
 # a leaf within 10 ps of the mean, at most three to a leaf in each pass. A
@@ -32,11 +51,14 @@ set gate_output_slew 40.0
 set gate_balance_band 15.0
 set gate_balance_buffers 8
 
-# Macro clocks: a chain of clock buffers brings each macro's clock within
-# this band (ps, SS, placement parasitics) of the mean arrival at the
-# registers that capture its read data, with at most this many buffers
+# Macro clocks: each macro's clock is aimed this lead (ps, SS, placement
+# parasitics) before the mean arrival at the registers that capture its read
+# data, within the band, by moving its gate to a tree net within the reach
+# (um) or by a chain of at most this many clock buffers
 set macro_clock_band 15.0
 set macro_clock_buffers 12
+set bank_clock_lead 40.0
+set bank_clock_reach 60.0
 
 # Scan order on the tree
 # Chains are reordered in windows this wide (um) along their band. In run
