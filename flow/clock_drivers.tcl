@@ -64,6 +64,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$swapped == 0} break
 }
 
+# Entry buffer and the free registers, once the gates have their sizes
+source [file join [file dirname [info script]] tree_balance.tcl]
+
 # Gate subtrees, ahead of the bank clocks, which follow their capture
 # registers' gates
 source [file join [file dirname [info script]] gate_balance.tcl]

@@ -77,8 +77,6 @@ if {$step eq "tree"} {
     estimate_parasitics -placement
     read_constraints $::env(SDC_FILE)
     report_cts -out_file $out/4_cts_tree.rpt
-    source [file join [file dirname [info script]] tree_balance.tcl]
-    estimate_parasitics -placement
     source [file join [file dirname [info script]] clock_drivers.tcl]
     estimate_parasitics -placement
     source [file join [file dirname [info script]] port_skew.tcl]

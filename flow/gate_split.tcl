@@ -76,15 +76,32 @@ if {[llength $gates] == 0} {
     error "gate_split: no clock gate with register loads"
 }
 
+# Gate size by group
+# The tree builder balances the free registers against the gates' own delay
+# as it finds it. Copies left as ICGx1 drove 16 registers at 200 ps of slew,
+# and once the gate step had made them stronger the free registers arrived
+# 50 ps after the gated ones on a trial tree.
+proc gate_master {template loads} {
+    regexp {^ICGx[0-9]+(_ASAP7_75t_[A-Z]+)$} [$template getName] -> suffix
+    set size [expr {$loads <= 4 ? 2 : ($loads <= 8 ? 3 : 4)}]
+    set master [[ord::get_db] findMaster ICGx$size$suffix]
+    if {$master eq "NULL"} {
+        error "gate_split: no ICGx$size$suffix"
+    }
+    return $master
+}
+
 # Split
 set clones 0
 set split 0
 foreach {gate loads} $gates {
     set groups [split_loads $loads $gate_group_size $diameter]
-    if {[llength $groups] == 1} continue
+    if {[llength $groups] == 1} {
+        $gate swapMaster [gate_master [$gate getMaster] [llength $loads]]
+        continue
+    }
     incr split
     set name [$gate getName]
-    set master [$gate getMaster]
     set inputs {}
     foreach pin {CLK ENA SE} {
         lappend inputs $pin [[$gate findITerm $pin] getNet]
@@ -92,8 +109,10 @@ foreach {gate loads} $gates {
     set index 0
     foreach group $groups {
         lassign [group_centre $group] x y
+        set master [gate_master [$gate getMaster] [llength $group]]
         if {$index == 0} {
             set copy $gate
+            $copy swapMaster $master
         } else {
             set copy [odb::dbInst_create $block $master ${name}_clone$index]
             foreach {pin net} $inputs {

@@ -1,35 +1,15 @@
-# Clock entry and the ungated branch
-# Sourced by flow/cts.tcl once the tree is built, with placement parasitics
-# at SS. The tree builder puts its root buffer at the middle of the sinks,
-# about 100 um from the clk_core pin on the west edge, and on layout-10 that
-# wire took 58 ps at SS behind the port's driver. A buffer of the tree's kind
-# goes next to the pin.
+# Free registers against the gated ones
+# Sourced by flow/clock_drivers.tcl once the gates have their sizes, with
+# placement parasitics at SS.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set clock_buffer [get_lib_cells */$cts_buffer]
 
-set port [$block findBTerm clk_core]
-set pin_box [$port getBBox]
-set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + 2.0}]
-set entry_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set root_pins {}
-foreach iterm [[$port getNet] getITerms] {
-    lappend root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-if {[llength $root_pins] == 0} {
-    error "tree_balance: nothing on the clk_core net"
-}
-insert_buffer -buffer_cell $clock_buffer -load_pins $root_pins -location [list $entry_x $entry_y] \
-    -buffer_name clk_core_entry -net_name clk_core_entry
-estimate_parasitics -placement
-
 # Ungated branch
-# The gates of clk_core are sinks of the same tree as the free registers and
-# drive their registers themselves (flow/gate_split.tcl), so a gated register
-# arrives a gate's delay after a free one. The free registers hang on one
-# branch of their own (clk_core_regs), which gets buffers of the tree's kind
-# at its top until its registers' mean is within $tree_balance_band of the
-# gated registers' mean.
+# The gates of clk_core drive their registers themselves
+# (flow/gate_split.tcl), and the tree builder pads the free registers' own
+# branch (clk_core_regs) by the gates' delay as it finds them. The branch
+# gets buffers of the tree's kind at its top while its registers' mean is
+# more than $tree_balance_band before the gated registers' mean.
 proc arrival {pin} {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
