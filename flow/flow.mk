@@ -158,21 +158,26 @@ eco: $(FLOW_OUT)/5_3_eco.odb
 gds: $(FLOW_OUT)/6_final.gds
 
 # Views for chip integration
-# Each corner's func session writes the timing view and the func SDC, and a
-# session of its own writes the shift SDC (flow/views.tcl).
+# Each corner's timing view (flow/views.tcl) and each mode's SDC at that
+# corner (flow/view_sdc.tcl) come from sessions of their own, because the
+# view is written without the SDC's port driver and the SDC with it.
 FLOW_VIEW_CORNERS := SS TT FF
 FLOW_VIEW_LIBS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_OUT)/views/mailbox_engine_$(corner).lib)
-FLOW_VIEW_SHIFT := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_OUT)/views/mailbox_engine_shift_$(corner).sdc)
-FLOW_VIEWS := $(FLOW_VIEW_LIBS) $(FLOW_VIEW_SHIFT)
+FLOW_VIEW_SDCS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(foreach mode,func shift,$(FLOW_OUT)/views/mailbox_engine_$(mode)_$(corner).sdc))
+FLOW_VIEWS := $(FLOW_VIEW_LIBS) $(FLOW_VIEW_SDCS)
 FLOW_HANDOFF := $(FLOW_OUT)/handoff
 
 $(FLOW_OUT)/views/mailbox_engine_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl flow/view_derates.tcl constraints/func.sdc
-	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=func $(FLOW_OPENROAD) flow/views.tcl \
-	  2>&1 | tee $(FLOW_LOGS)/7_view_func_$*.log
+	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/7_view_$*.log
 
-$(FLOW_OUT)/views/mailbox_engine_shift_%.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl constraints/shift.sdc
-	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(FLOW_OPENROAD) flow/views.tcl \
-	  2>&1 | tee $(FLOW_LOGS)/7_view_shift_$*.log
+$(FLOW_OUT)/views/mailbox_engine_func_%.sdc: $(FLOW_OUT)/6_final.odb flow/view_sdc.tcl constraints/func.sdc
+	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=func $(FLOW_OPENROAD) flow/view_sdc.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/7_sdc_func_$*.log
+
+$(FLOW_OUT)/views/mailbox_engine_shift_%.sdc: $(FLOW_OUT)/6_final.odb flow/view_sdc.tcl constraints/shift.sdc
+	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(FLOW_OPENROAD) flow/view_sdc.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/7_sdc_shift_$*.log
 
 .PHONY: views handoff handoff-check handoff-self-test
 views: $(FLOW_VIEWS)

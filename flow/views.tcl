@@ -1,10 +1,9 @@
-# Hand-off constraints of one mode at one corner, and in func its timing view
+# Timing view of one corner
 # A session holds one corner, because with several loaded the fast view took
 # the slow corner's clock-to-output and would hide hold misses at the top.
 source $::env(PLATFORM_TCL)
 set out $::env(OUT_DIR)
 set corner $::env(VIEW_CORNER)
-set mode $::env(VIEW_MODE)
 foreach lib [concat $libs($corner) $macro_libs] {
     read_liberty $lib
 }
@@ -12,11 +11,12 @@ read_db $out/6_final.odb
 set ::clock_tree_built 1
 
 # The SDC's port driver would be counted into every arc of the view (about
-# 25 ps), and the integrator's own drivers are timed at the top: the views
-# are written from a run-time copy of the SDC without set_driving_cell, and
-# the timing view with ideal input edges.
+# 25 ps), so the view is written from a run-time copy of func.sdc without
+# set_driving_cell and with ideal input edges. The delivered SDC keeps the
+# driver (flow/view_sdc.tcl), and a top that reads it puts the driver in
+# front of the view's pins once, as sign-off had it on the block.
 file mkdir $out/views
-set sdc_in [open constraints/$mode.sdc]
+set sdc_in [open constraints/func.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set kept {}
@@ -29,9 +29,9 @@ foreach line [split $sdc_text "\n"] {
     lappend kept $line
 }
 if {$dropped == 0} {
-    error "views: constraints/$mode.sdc has no set_driving_cell line to leave out"
+    error "views: constraints/func.sdc has no set_driving_cell line to leave out"
 }
-set view_sdc $out/views/${mode}_no_driver_$corner.sdc
+set view_sdc $out/views/func_no_driver_$corner.sdc
 set sdc_out [open $view_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
@@ -39,12 +39,6 @@ close $sdc_out
 # The constraints come after the parasitics (flow/common.tcl, read_constraints).
 read_spef $out/6_final.spef
 read_sdc $view_sdc
-write_sdc -no_timestamp $out/views/mailbox_engine_${mode}_$corner.sdc
-report_clock_latency -clocks clk_core
-
-if {$mode ne "func"} {
-    exit
-}
 
 # Derates of the timing view
 # write_timing_model leaves out set_timing_derate in every arc, which made

@@ -202,7 +202,43 @@ check_sta() {
     fi
     echo "handoff: $mode $corner: $(grep '^handoff: sdc commands' "$log" | cut -d' ' -f2-);" \
         "$(grep -h '^tns\|^worst slack' "$log" | tr '\n' ' ')"
+    if ! grep -q '^handoff: input drivers \S* on [0-9]* inputs, 0 without$' "$log"; then
+        grep '^handoff: \(input drivers\|no driver\)' "$log"
+        fail "$mode $corner: inputs without the block's driver in the SDC"
+        bad=1
+    fi
+    if [ "$corner" = FF ]; then
+        check_input_hold $mode "$work/ports_${mode}_FF.txt" || bad=1
+    fi
     return $bad
+}
+
+# Input hold at FF on the netlist with the delivered SDC
+# The worst input of each group, and a failure for every input under 0.
+check_input_hold() {
+    local mode=$1
+    local ports=$2
+    local report
+    report=$(awk -v mode=$mode '
+        $1 == "port" && $3 == "input" && $5 != "INF" && $6 != "-" && $6 > 0 {
+            name = $2; gsub(/[{}]/, "", name)
+            group = name; sub(/_.*/, "", group)
+            if (!(group in worst) || $5 < worst[group]) { worst[group] = $5; port[group] = name }
+            if ($5 < 0) { missed++; if ($5 < least) { least = $5; least_port = name } }
+            timed++
+        }
+        END {
+            for (group in worst)
+                printf "handoff: hold %s FF, %-4s inputs worst %+.2f ps at %s\n", mode, group, worst[group], port[group]
+            printf "handoff: hold %s FF: %d inputs timed, %d under 0", mode, timed, missed
+            if (missed) printf ", worst %.2f ps at %s", least, least_port
+            printf "\n"
+        }' "$ports" | sort)
+    echo "$report"
+    if ! echo "$report" | grep -q "inputs timed, 0 under 0$" || echo "$report" | grep -q ' 0 inputs timed'; then
+        fail "$mode FF: inputs miss hold with the delivered SDC"
+        return 1
+    fi
 }
 
 check_netlist_pg() {
@@ -232,6 +268,30 @@ check_netlist_pg() {
     fi
     for supply in VDD VSS; do
         grep -q "^handoff: supply $supply 1$" "$log" || fail "netlist with supplies has no port $supply"
+    done
+}
+
+# Netlist timing with ideal edges
+# The timing view is written from ideal edges at every pin, and its scalar
+# arcs cannot follow a driver's slew. The view is therefore held to a netlist
+# session whose SDC is the delivered one without its set_driving_cell lines,
+# the frame of the view, and takes its reference arrivals from there.
+check_ideal_edges() {
+    local dir=$1
+    local frame=$work/ideal_edges
+    local corner
+    rm -rf "$frame"
+    mkdir -p "$frame"
+    ln -s "$dir/mailbox_engine.v" "$dir/mailbox_engine.spef" "$frame/"
+    for corner in SS FF; do
+        grep -v '^set_driving_cell ' "$dir/mailbox_engine_func_$corner.sdc" > "$frame/mailbox_engine_func_$corner.sdc"
+        HANDOFF_DIR=$frame HANDOFF_MODE=func HANDOFF_CORNER=$corner HANDOFF_WORK=$frame HANDOFF_LIBS=$libs \
+            timeout 1800 sta -no_splash -exit tests/handoff/sta.tcl > "$frame/sta_func_$corner.log" 2>&1
+        if [ $? -ne 0 ] || ! grep -q '^reference ' "$frame/ports_func_$corner.txt"; then
+            fail "func $corner: the netlist with ideal edges was not timed (see $frame/sta_func_$corner.log)"
+            return 1
+        fi
+        echo "handoff: func $corner with ideal edges: $(grep -h '^worst slack' "$frame/sta_func_$corner.log" | tr '\n' ' ')"
     done
 }
 
@@ -281,6 +341,7 @@ run_all() {
     done
     check_netlist_pg "$dir"
     [ -s "$work/ports_func_SS.txt" ] || { fail "the netlist session wrote no port list"; return 1; }
+    check_ideal_edges "$dir" || return 1
     check_macro "$dir" "$work/macro.log"
 }
 
@@ -382,6 +443,23 @@ awk '/timing_type : hold_rising;/ { hold = 1 }
      /^      }$/ { hold = 0 }
      { print }' "$views/mailbox_engine_FF.lib" > "$broken/mailbox_engine_FF.lib"
 try_case lib_hold_short macro_step 'hold is more optimistic than the netlist'
+
+# Delivered SDC without the block's input drivers
+# Release 1.0's SDCs had ideal input edges, and scan_in[5] missed hold at
+# FF by 0.67 ps in func on the netlist and in the fast view. Both checks
+# must fail on such an SDC. The netlist case works in a folder of its own,
+# so that the views' port list stays for the view case.
+no_driver_step() {
+    local case_work=$work/no_driver
+    rm -rf "$case_work"
+    mkdir -p "$case_work"
+    work=$case_work check_sta "$1" func FF
+}
+fresh_copy
+rm "$broken/mailbox_engine_func_FF.sdc"
+grep -v '^set_driving_cell ' "$views/mailbox_engine_func_FF.sdc" > "$broken/mailbox_engine_func_FF.sdc"
+try_case sdc_no_driver no_driver_step 'FAIL func FF: inputs miss hold with the delivered SDC'
+try_case view_no_driver macro_step 'inputs miss hold in the fast view'
 
 # A view missing
 fresh_copy

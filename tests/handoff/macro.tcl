@@ -9,9 +9,17 @@ proc fail {message} {
 }
 
 # Kit views
+# A session of one corner also reads the kit's cells at that corner, for the
+# drivers that the delivered SDC puts on the inputs.
+set corners $::env(HANDOFF_CORNERS)
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
+}
+if {[llength $corners] == 1} {
+    foreach lib $libs($corners) {
+        read_liberty $lib
+    }
 }
 puts "handoff: views from here"
 
@@ -123,7 +131,6 @@ foreach mterm [$master getMTerms] {
 # Timing views
 # With one corner the session also times the top against the budgets. With
 # several, a port's slack would be the worst over the corners.
-set corners $::env(HANDOFF_CORNERS)
 if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -214,8 +221,10 @@ if {[llength $corners] > 1} {
 # func entries of [[timing.port]], and the port's first match binds. The
 # netlist session wrote the SDC's delays, the reference registers' clock
 # arrival and each port's slack on the netlist at this corner
-# (tests/handoff/sta.tcl). The slow view is timed for setup, the fast view
-# for hold.
+# (tests/handoff/sta.tcl). It is the session whose SDC has no drivers
+# (tests/handoff_check.sh, check_ideal_edges), because the view is written
+# from ideal edges and its arcs cannot follow a driver's slew. The slow view
+# is timed for setup, the fast view for hold.
 set budgets {}
 set handle [open $::env(HANDOFF_BUDGETS)]
 while {[gets $handle line] >= 0} {
@@ -232,7 +241,7 @@ set reference_arrival {}
 set clock_period {}
 set clock_uncertainty {}
 set hold_uncertainty {}
-set handle [open $work/ports_func_$corner.txt]
+set handle [open $work/ideal_edges/ports_func_$corner.txt]
 while {[gets $handle line] >= 0} {
     switch [lindex $line 0] {
         port {
@@ -261,7 +270,7 @@ while {[gets $handle line] >= 0} {
             dict set hold_uncertainty [lindex $line 1] [lindex $line 2]
         }
         default {
-            error "handoff: unparsed line of ports_func_$corner.txt: $line"
+            error "handoff: unparsed line of ideal_edges/ports_func_$corner.txt: $line"
         }
     }
 }
@@ -404,7 +413,7 @@ foreach group [lsort [dict keys $worst]] {
 
 foreach miss [lrange [lsort -real -index 0 $missed] 0 4] {
     lassign $miss slack name
-    puts "handoff: $name misses its [expr {$hold ? "hold" : "budget"}] by [format %.1f [expr {-$slack}]] ps in the $corner view"
+    puts "handoff: $name misses its [expr {$hold ? "hold" : "budget"}] by [format %.1f [expr {-$slack}]] ps in the $corner view[expr {$hold ? " with ideal edges" : ""}]"
 }
 if {[llength $missed] && !$hold} {
     fail "[llength $missed] ports miss their budgets in the slow view"
@@ -418,6 +427,53 @@ foreach group [lsort [dict keys $optimistic]] {
     } else {
         fail "$group: the view is more optimistic than the netlist at [llength $ports] ports,\
             by up to [format %.1f $excess] ps ($name)"
+    }
+}
+
+# Input hold with the drivers of the delivered SDC
+# The comparison above holds the view to the netlist with ideal edges, the
+# frame in which the view is written. The fast view is then timed again with
+# the SDC's drivers and loads in front of the data pins, as an integrator
+# who reads that SDC will, and every input must meet hold. The clock comes
+# from the top's own tree, so clk_core takes no driver here.
+if {$hold} {
+    set handle [open $views/mailbox_engine_func_$corner.sdc]
+    set port_lines [lsearch -all -inline -regexp [split [read $handle] "\n"] {^(set_driving_cell|set_load) }]
+    set port_lines [lsearch -all -inline -not -regexp $port_lines {^set_driving_cell .* \[get_ports \{clk_core\}\]$}]
+    close $handle
+    set port_sdc $work/drivers_func_$corner.sdc
+    set handle [open $port_sdc w]
+    puts $handle [join $port_lines "\n"]
+    close $handle
+    read_sdc $port_sdc
+    set_load $::env(HANDOFF_LOAD_FF) [all_outputs]
+    set driven [llength [lsearch -all -regexp $port_lines {^set_driving_cell }]]
+    puts "handoff: drivers of mailbox_engine_func_$corner.sdc on $driven of [llength [all_inputs -no_clocks]] data inputs"
+    set driven_worst {}
+    set driven_missed {}
+    foreach entry $checked {
+        lassign $entry name direction
+        if {$direction ne "input"} continue
+        set slack [get_property [get_ports $name] slack_min]
+        if {abs($slack) > $infinite} continue
+        set group [regsub {_.*} $name {}]
+        if {![dict exists $driven_worst $group] || $slack < [lindex [dict get $driven_worst $group] 0]} {
+            dict set driven_worst $group [list $slack $name]
+        }
+        if {$slack < 0} {
+            lappend driven_missed [list $slack $name]
+        }
+    }
+    foreach group [lsort [dict keys $driven_worst]] {
+        lassign [dict get $driven_worst $group] slack name
+        puts [format "handoff: hold FF with drivers, %-4s inputs worst %+.2f ps at %s" $group $slack $name]
+    }
+    foreach miss [lrange [lsort -real -index 0 $driven_missed] 0 4] {
+        lassign $miss slack name
+        puts "handoff: $name misses its hold by [format %.2f [expr {-$slack}]] ps in the FF view with the SDC's driver"
+    }
+    if {[llength $driven_missed]} {
+        fail "[llength $driven_missed] inputs miss hold in the fast view with the SDC's drivers"
     }
 }
 

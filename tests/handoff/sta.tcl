@@ -69,8 +69,10 @@ puts "handoff: instances [sta::network_leaf_instance_count]"
 # commands below. Anything else fails the check.
 set known {current_design create_clock create_generated_clock set_clock_uncertainty set_propagated_clock
     set_input_delay set_output_delay set_case_analysis set_false_path set_max_delay set_load
-    set_timing_derate set_input_transition set_max_transition set_max_fanout set_max_capacitance}
+    set_timing_derate set_input_transition set_max_transition set_max_fanout set_max_capacitance
+    set_driving_cell}
 set delay_pattern {^(set_input_delay|set_output_delay) (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] (?:(-min|-max) )?-add_delay(?: -reference_pin \[get_pins \{(\S+)\}\])? \[get_ports \{(\S+)\}\]$}
+set driver_pattern {^set_driving_cell -lib_cell (\S+) -pin \{(\S+)\}.* \[get_ports \{(\S+)\}\]$}
 # write_sdc breaks long commands with a backslash, so those lines are joined.
 set handle [open $sdc_file]
 set sdc_text [read $handle]
@@ -79,6 +81,7 @@ regsub -all {\\\n\s*} $sdc_text " " sdc_text
 set line_number 0
 set unparsed 0
 set delays {}
+set drivers {}
 set uncertainties {}
 foreach line [split $sdc_text "\n"] {
     incr line_number
@@ -101,11 +104,34 @@ foreach line [split $sdc_text "\n"] {
         }
         lappend delays [list $command $port $side $value $clock $reference]
     }
+    if {$command eq "set_driving_cell"} {
+        if {![regexp $driver_pattern $line -> cell pin port]} {
+            puts "handoff: unparsed command $line_number of $sdc_file: $line"
+            incr unparsed
+            continue
+        }
+        dict set drivers $port "$cell/$pin"
+    }
     if {$command eq "set_clock_uncertainty" && [regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> check value clock]} {
         lappend uncertainties [list [expr {$check eq "setup" ? "uncertainty" : "hold_uncertainty"}] $clock $value]
     }
 }
 puts "handoff: sdc commands $line_number, port delays [llength $delays], unparsed $unparsed"
+
+# Input drivers
+# The delivered SDC carries the block's own driver on every input, as
+# sign-off timed it (flow/view_sdc.tcl).
+set undriven {}
+foreach port [all_inputs] {
+    if {![dict exists $drivers [get_full_name $port]]} {
+        lappend undriven [get_full_name $port]
+    }
+}
+puts "handoff: input drivers [join [lsort -unique [dict values $drivers]] ,] on [dict size $drivers] inputs,\
+    [llength $undriven] without"
+if {[llength $undriven]} {
+    puts "handoff: no driver at [lrange [lsort -dictionary $undriven] 0 4]"
+}
 
 # Ports, their delays and slack, and the reference registers' clock arrival
 # The comparison with the timing view (tests/handoff/macro.tcl) reads this
