@@ -34,10 +34,15 @@ and the other five                 read at each corner, with the port delays res
 
 Each timing view comes from a session that loads its corner alone. With
 several corners loaded, a fast view takes the slow corner's clock-to-output
-and hides hold misses at the top. The views and the SDC files are written
-from a run-time copy of ``func.sdc`` or ``shift.sdc`` without its
-``set_driving_cell``, and the timing views with ideal input edges, so that
-the integrator's own drivers are timed at the top and not counted twice.
+and hides hold misses at the top. The timing views are written from a
+run-time copy of ``func.sdc`` without its ``set_driving_cell``, so their
+arcs start at ideal input edges, because ``write_timing_model`` would count
+the driver into every arc (about 25 ps). The SDC files are written from
+``func.sdc`` and ``shift.sdc`` as they are and keep the driver. Every input,
+``clk_core`` included, is driven by a ``BUFx4_ASAP7_75t_R`` as in sign-off,
+and every port carries 4 fF, so the netlist timed with a delivered SDC gives
+sign-off's figures. At the top the SDC's driver belongs in front of the
+view's data pins, and ``clk_core`` is driven by the top's own tree.
 
 Four properties of the timing views matter at the top:
 
@@ -79,10 +84,13 @@ LEF                                 OpenROAD    class BLOCK, the netlist's ports
 Liberty, three corners              OpenROAD    the netlist's ports with their directions, in
                                                 the same top; the SS view timed against the
                                                 port budgets, the FF view's hold against the
-                                                netlist's
+                                                netlist's; every input's hold at FF met in the
+                                                FF view with the SDC's drivers
 netlist, SPEF, SDC of both modes    OpenSTA     read and linked without a message, every
 at every corner                                 loaded net annotated, ``check_setup`` clean,
-                                                every SDC command known
+                                                every SDC command known, every input with a
+                                                driver; every input's hold met at FF in both
+                                                modes
 netlist with supplies               OpenSTA     the same instances, ports ``VDD`` and ``VSS``
 ==================================  ==========  ===============================================
 
@@ -100,26 +108,34 @@ at that port by more than 0.5 ps, so that the view never promises more than
 the layout gives. The FF view is held to the netlist's hold slack by the
 same rule, with an input arriving at L + Dmin and an output held until
 L - Dmin, where L is the early arrival at FF, as in the netlist's own hold
-paths, and Dmin the SDC's ``-min`` delay.
+paths, and Dmin the SDC's ``-min`` delay. For this comparison the netlist
+is timed with the delivered SDC less its ``set_driving_cell`` lines, the
+frame in which the view is written, and L comes from that session. With the
+driver, the view's scalar arcs cannot follow the slew at the first cell,
+and the SS view read up to 10.5 ps more optimistic than the netlist at the
+inputs (``rx_tdata[146]``) in a trial of the check with drivers at the top.
+The FF view is then timed once more with the SDC's drivers and loads in
+front of its data pins, and every input must meet hold there.
 
-The views of release 1.0 come from run layout-10, and ``make handoff-check``
-passes on them (in that run's build folder; ``runs/layout-10.rst``). Every
-view reads back without a tool message, and no port of the SS view misses
-its budget. The worst port of each group:
+The views below come from the final layout of run layout-10, the database
+of release 1.0, with the SDC files that carry the driver (run handoff-2,
+``make handoff-check THREADS=3``). Every view reads back without a tool
+message, and no port of the SS view misses its budget. The worst port of
+each group, with the netlist timed without drivers as above:
 
 ================  ==========================  =========  ============
 ports, SS setup   worst port                  view (ps)  netlist (ps)
 ================  ==========================  =========  ============
-coherent inputs   ``coh_rsp_data[120]``       29.1       29.1
-coherent outputs  ``coh_snprsp_data[213]``    22.2       80.2
-stream inputs     ``rx_tdata[223]``           255.0      255.0
-stream outputs    ``tx_tkeep[6]``             165.9      223.9
-``tx_tready``     ``tx_tready``               144.0      144.0
-register inputs   ``cfg_bready``              1,157.7    1,185.2
-register outputs  ``cfg_wready``              1,039.4    1,090.3
-``clk_cfg_en``    ``clk_cfg_en``              198.5      198.5
-scan inputs       ``scan_in[10]``             262.5      262.5
-scan outputs      ``scan_out[9]``             334.2      392.2
+coherent inputs   ``coh_rsp_data[120]``       26.2       26.2
+coherent outputs  ``coh_snprsp_data[213]``    20.0       83.1
+stream inputs     ``rx_tdata[223]``           252.2      252.2
+stream outputs    ``tx_tkeep[6]``             163.7      226.8
+``tx_tready``     ``tx_tready``               141.1      141.1
+register inputs   ``cfg_bready``              1,156.8    1,184.4
+register outputs  ``cfg_wready``              1,036.5    1,091.2
+``clk_cfg_en``    ``clk_cfg_en``              195.6      195.6
+scan inputs       ``scan_in[10]``             259.7      259.7
+scan outputs      ``scan_out[9]``             332.0      395.1
 ================  ==========================  =========  ============
 
 ================  ==========================  =========  ============
@@ -137,32 +153,56 @@ scan inputs       ``scan_in[5]``              -0.7       -0.7
 scan outputs      ``scan_out[2]``             26.0       26.0
 ================  ==========================  =========  ============
 
-Every output reads 58 ps less in the SS view than in the netlist (50 ps on
+Every output reads 63 ps less in the SS view than in the netlist (55 ps on
 the register port). The netlist's SDC times an output against the reference
 register's late clock arrival, with no reconvergence credit to take back,
 while the check, like a top whose capturing register hangs on its own tree,
-takes that register's early arrival. On layout-7's views
+takes that register's early arrival. The SDC with the driver chooses
+another reference register at SS than release 1.0's SDC did
+(``u_stream_transmit.g_slot[1].data[2]``, the one that the setup ECO
+uses), whose late-less-early spread there is 63 ps against 58 ps before. On layout-7's views
 ``coh_snprsp_data[137]`` missed its budget by 0.7 ps that way (+57.3 ps in
 the netlist). The setup ECO now times every output with that spread taken
 off and gives the single-load cells of a path under 5 ps their faster twins
 (``flow/eco_setup.tcl``); on layout-10 it swapped the three cells of that
-port's path, which now reads +42.4 ps in the view and +100.4 ps in the
-netlist.
+port's path.
 
-For hold, the register port's inputs read up to 17.5 ps less in the FF view
-than in the netlist, which takes reconvergence credit between the
-``clk_cfg`` reference register and the capturing register; both hang on the
-divider gate, and the integrator's register does not. Give those inputs at
-least 8 ps of ``-min`` delay at the top. The scan inputs miss hold at FF on
-the netlist itself with the hand-off SDC: ``scan_in[5]`` by 0.67 ps in
-``func`` and 3.80 ps in ``shift``, ``scan_in[7]`` by 1.36 ps in ``shift``.
-The hand-off SDC has no ``set_driving_cell``, so the input edge is ideal;
-with the BUFx4 driver of ``func.sdc``, as sign-off reads it, ``scan_in[5]``
-has +5.15 ps in ``func`` at FF (a session of our own on layout-7's
-hand-off netlist and parasitics), and sign-off's shift hold at FF is
-+0.42 ps. The tester's driver and wire must add at least 4 ps to the scan
-inputs. The check reports hold misses and fails only where a view is more
-optimistic than the netlist.
+Input drivers and hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's SDC files had no ``set_driving_cell``, so their input edges
+were ideal. On the netlist ``scan_in[5]`` then missed hold at FF by 0.67 ps
+in ``func`` and 3.80 ps in ``shift`` (``scan_in[7]`` by 1.36 ps in
+``shift``), where sign-off, with the BUFx4 driver, passed. The delivered
+SDC now carries that driver, and every input meets hold at FF in both
+modes. The worst input of each group at FF (run handoff-2):
+
+=================  =========================  =========================  =========================
+inputs             netlist, ``func`` (ps)     netlist, ``shift`` (ps)    FF view with drivers (ps)
+=================  =========================  =========================  =========================
+coherent port      ``coh_rsp_tag[4]`` 10.42   ``coh_rsp_tag[4]`` 7.43    ``coh_rsp_tag[4]`` 12.38
+receive stream     ``rx_tdata[501]`` 10.68    ``rx_tdata[501]`` 7.69     ``rx_tdata[501]`` 12.19
+``tx_tready``      27.11                      24.12                      28.95
+register port      ``cfg_wdata[1]`` 18.47     ``cfg_wdata[1]`` 27.87     ``cfg_wdata[1]`` 0.51
+``clk_cfg_en``     160.10                     157.11                     162.01
+scan               ``scan_in[5]`` 4.41        ``scan_in[5]`` 1.41        ``scan_in[5]`` 6.61
+resets             no hold check              ``rst_cfg_n`` 37.65        no hold check
+=================  =========================  =========================  =========================
+
+``scan_in[7]`` has 8.45 ps in ``func`` and 5.46 ps in ``shift``. The worst
+hold of the whole netlist with the delivered SDC is sign-off's own, +2.15 ps
+in ``func`` and +0.42 ps in ``shift`` at FF, and its worst setup at SS is
+sign-off's +2.17 ps.
+
+The register port's inputs read less in the FF view than in the netlist,
+which takes reconvergence credit between the ``clk_cfg`` reference register
+and the capturing register. Both hang on the divider gate, and the
+integrator's register does not. With the SDC's driver in front of the
+view's pins, ``cfg_wdata[1]`` still meets hold by 0.51 ps, so the register
+inputs need no ``-min`` delay at the top as long as their driver and wire
+are no faster than a BUFx4 into 4 fF. A faster driver must be made up with
+``-min`` delay on those inputs. The same holds for the scan inputs, which
+keep 1.41 ps in ``shift``.
 
 We ran ``make handoff handoff-check`` with ``FLOW_OUT`` on a copy of the
 final files of run layout-3. Every view reads back without a tool message,

@@ -282,3 +282,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - tree-1
+   * - handoff-2
+     - 3fdbe2b, on layout-10's final files (release 1.0)
+     - hand-off views only (make handoff-check): SDC files with the block's input drivers; every input meets hold at FF in both modes, scan_in[5] +4.41 ps (func) and +1.41 ps (shift), was -0.67 and -3.80
+     - +2.17 (netlist with the delivered SDC)
+     - 0.0
+     - +0.42 (shift, FF, netlist with the delivered SDC)
+     - --
+     - --
+     - --
+     - handoff-2

@@ -117,11 +117,12 @@ The runs table and a record of each run are in `runs/`. Known weaknesses:
   reconvergence credit that the top cannot: every output by the 5% spread of
   its reference register's insertion (58 ps at SS), and the register port's
   inputs for hold at FF (`cfg_wdata[1]` -7.3 ps in the FF view, +10.2 ps in
-  the netlist). The hand-off SDC has no `set_driving_cell`, so its input
-  edges are ideal, and on the netlist with it `scan_in[5]` misses hold at FF
-  by 0.67 ps in `func` and 3.80 ps in `shift` (`scan_in[7]` 1.36 ps), where
-  sign-off, with its driver, passes; the integrator's driver and wire must
-  add at least 4 ps there (integration notes, section Views). A Liberty
+  the netlist). The hand-off SDC carries sign-off's BUFx4 driver on every
+  input, and with it every input meets hold at FF in both modes; the
+  thinnest are `cfg_wdata[1]` at +0.51 ps in the FF view with that driver
+  and `scan_in[5]` at +1.41 ps in `shift` on the netlist, so a driver
+  faster than the SDC's must be made up with `-min` delay there
+  (integration notes, section Views). A Liberty
   view keeps one clock-to-output table for both checks, so output hold in
   the SS and TT views and output setup in the FF view are optimistic.
   OpenSTA passes no clock through the kit's clock gate with `SE` held at 1,
