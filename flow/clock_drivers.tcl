@@ -31,18 +31,17 @@ if {[llength $macro_gates] == 0} {
 }
 
 # Slow clock gates
-# A gate drives the root buffer of its own subtree. In run layout-2 the port
+# A gate drives its registers, or the root buffer of a subtree. In run layout-2 the port
 # register u_line_buffer.stage_data[45] sat 70.9 ps after the port registers'
 # mean behind u_line_buffer.u_stage_gate, an ICGx1 whose output slew was
 # 49 ps at SS on placement parasitics right after the tree (21 ps as ICGx3).
 # Any gate whose output is slower than $gate_output_slew steps up one size,
-# in up to three passes. The tree's own buffers are not resized: their
+# in up to five passes. The tree's own buffers are not resized: their
 # slowest sinks (65 ps at SS) owe their slew to the leaf wires, which no
 # stronger driver changed on that tree; the leaf clusters are kept smaller
 # instead (layout_settings.tcl).
-set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
     estimate_parasitics -placement
     set slow 0
     set swapped 0
@@ -53,7 +52,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$slew <= $gate_output_slew} continue
         incr slow
         set inst [sta::sta_to_db_inst $cell]
-        if {![regexp {^(ICGx[0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind suffix]} continue
+        if {![regexp {^(ICG[^_]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind suffix]} continue
         set index [lsearch -exact $gate_ladder $kind]
         if {$index < 0 || $index + 1 >= [llength $gate_ladder]} continue
         $inst swapMaster [$db findMaster [lindex $gate_ladder [expr {$index + 1}]]$suffix]
@@ -88,12 +87,41 @@ proc pin_arrival {pin} {
 set tree_nets {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
+    set clocks [get_property [get_pins [$inst getName]/Y] clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk_core"} continue
     set output [$inst findITerm Y]
     lassign [$inst getLocation] x y
     lappend tree_nets [list [$output getNet] [get_pins [$inst getName]/Y] $x $y]
 }
 if {[llength $tree_nets] == 0} {
     error "clock_drivers: no tree net for the bank gates"
+}
+
+# Moves a gate's clock pin to the tree net within the reach (um) that brings
+# a sink below the gate, now at the given arrival, nearest the target
+proc move_gate {gate arrival target reach} {
+    global tree_nets dbu
+    set gate_clock [$gate findITerm CLK]
+    set below [expr {$arrival - [pin_arrival [get_pins [$gate getName]/CLK]]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_miss 0.0
+    foreach entry $tree_nets {
+        lassign $entry net driver x y
+        if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $reach} continue
+        set miss [expr {abs([pin_arrival $driver] + $below - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $net
+            set best_miss $miss
+        }
+    }
+    if {$best eq "" || $best eq [$gate_clock getNet]} {
+        return 0
+    }
+    $gate_clock disconnect
+    $gate_clock connect $best
+    estimate_parasitics -placement
+    return 1
 }
 
 set delay_buffers 0
@@ -129,28 +157,8 @@ foreach inst [$block getInsts] {
         }
         set gate [$gate getInst]
     }
-    set gate_clock [$gate findITerm CLK]
-    set gate_pin [get_pins [$gate getName]/CLK]
     if {$before > $target + $macro_clock_band} {
-        set below [expr {$before - [pin_arrival $gate_pin]}]
-        lassign [$gate getLocation] gate_x gate_y
-        set best ""
-        set best_miss 0.0
-        foreach entry $tree_nets {
-            lassign $entry net driver x y
-            if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $bank_clock_reach} continue
-            set miss [expr {abs([pin_arrival $driver] + $below - $target)}]
-            if {$best eq "" || $miss < $best_miss} {
-                set best $net
-                set best_miss $miss
-            }
-        }
-        if {$best ne "" && $best ne [$gate_clock getNet]} {
-            $gate_clock disconnect
-            $gate_clock connect $best
-            incr bank_moves
-            estimate_parasitics -placement
-        }
+        incr bank_moves [move_gate $gate $before $target $bank_clock_reach]
     }
     set added 0
     while {[pin_arrival $clock_pin] < $target - $macro_clock_band && $added < $macro_clock_buffers} {
@@ -161,6 +169,45 @@ foreach inst [$block getInsts] {
     }
     incr delay_buffers $added
     puts [format "clock_drivers: %s clock %.1f ps, target %.1f ps, %d capture registers, gate on %s, %d buffers, now %.1f ps" \
-        $name $before $target [llength $capture] [[$gate_clock getNet] getName] $added [pin_arrival $clock_pin]]
+        $name $before $target [llength $capture] [[[$gate findITerm CLK] getNet] getName] $added [pin_arrival $clock_pin]]
 }
 puts "clock_drivers: $bank_moves bank gates moved, $delay_buffers clock buffers ahead of the macros"
+
+# Divided clock
+# The divider's gate is a sink of the main tree and drives a tree of its
+# own, so clk_cfg arrived 105 ps after clk_core on a trial tree (run tree-2),
+# and in shift mode, where clk_core clocks both, the paths into the register
+# file took 173 hold cells at its inputs alone. The gate moves to the tree
+# net that brings the clk_cfg registers' mean nearest clk_core's.
+set means {clk_core {0.0 0} clk_cfg {0.0 0}}
+foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_full_name $clocks]
+    if {![dict exists $means $clock]} continue
+    lassign [dict get $means $clock] sum count
+    dict set means $clock [list [expr {$sum + [pin_arrival $pin]}] [incr count]]
+}
+dict for {clock entry} $means {
+    lassign $entry sum count
+    if {$count == 0} {
+        error "clock_drivers: no $clock register"
+    }
+    dict set means $clock [expr {$sum / $count}]
+}
+set divider [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks clk_cfg] sources]]]
+set before [dict get $means clk_cfg]
+set moved [move_gate $divider $before [dict get $means clk_core] $divider_reach]
+set after 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk_cfg" &&
+        ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set after [expr {$after + [pin_arrival $pin]}]
+        incr count
+    }
+}
+puts [format "clock_drivers: clk_cfg registers at %.1f ps against clk_core's %.1f ps, divider %s, now %.1f ps" \
+    $before [dict get $means clk_core] [expr {$moved ? "moved" : "kept"}] [expr {$after / $count}]]

@@ -143,6 +143,22 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     foreach name $over {
         set net [$block findNet $name]
         set driver [[$net getFirstOutput] getInst]
+
+        # A gate copy drives its registers itself and only steps up
+        if {[regexp {^(ICG[^_]+)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> kind suffix]} {
+            set index [lsearch -exact $gate_ladder $kind]
+            if {$index >= 0 && $index + 1 < [llength $gate_ladder]} {
+                set stronger [lindex $gate_ladder [expr {$index + 1}]]$suffix
+                $driver swapMaster [$db findMaster $stronger]
+                incr resized
+                set action "to $stronger"
+            } else {
+                set action "left alone"
+            }
+            puts [format "clock_slew: pass %d, %s, %.1f ps at the worst sink, %s" \
+                $pass $name [dict get $slews $name] $action]
+            continue
+        }
         if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> kind suffix]} {
             puts "clock_slew: $name is driven by [[$driver getMaster] getName], left alone"
             continue

@@ -7,7 +7,7 @@
 # 14,635 clk_core registers, and its port registers spread from 377.1 to
 # 488.1 ps, past what the port-skew moves could mend.
 # Each gate whose registers arrive more than $gate_balance_band before the
-# mean of all clk_core registers gets clock buffers of the tree's kind ahead
+# mean of all clk_core registers gets small clock buffers ahead
 # of its clock pin, one at a time, until its registers' mean is within the
 # band. Late subtrees are left as they are. Gates of clk_cfg are left alone,
 # because the divided clock is balanced with clk_core through its own gate.
@@ -92,7 +92,7 @@ proc core_mean {pins} {
 # One buffer for each early gate in a pass, and the parasitics once a pass,
 # because the gates are cloned to their registers (flow/gate_split.tcl) and
 # number over a thousand.
-set clock_buffer [get_lib_cells */$cts_buffer]
+set clock_buffer [get_lib_cells */$gate_balance_buffer]
 set target [core_mean $core_pins]
 set means [gate_means $groups]
 set early [dict filter $means script {gate mean} {expr {$mean < $target - $gate_balance_band}}]

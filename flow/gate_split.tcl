@@ -82,7 +82,7 @@ if {[llength $gates] == 0} {
 # and once the gate step had made them stronger the free registers arrived
 # 50 ps after the gated ones on a trial tree.
 proc gate_master {template loads} {
-    regexp {^ICGx[0-9]+(_ASAP7_75t_[A-Z]+)$} [$template getName] -> suffix
+    regexp {^ICG[^_]+(_ASAP7_75t_[A-Z]+)$} [$template getName] -> suffix
     set size [expr {$loads <= 4 ? 2 : ($loads <= 8 ? 3 : 4)}]
     set master [[ord::get_db] findMaster ICGx$size$suffix]
     if {$master eq "NULL"} {

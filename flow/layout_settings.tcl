@@ -42,14 +42,23 @@ set port_skew_loads 3
 
 # Clock gates
 # A gate's output slew at SS on placement parasitics, above which it gets a
-# stronger cell once the tree is built (flow/clock_drivers.tcl).
-set gate_output_slew 40.0
+# stronger cell once the tree is built (flow/clock_drivers.tcl), and the
+# sizes it steps through. A gate copy drives up to 16 registers itself, and
+# ICGx5 still gave 72 ps there and 81 ps on global-route parasitics (run
+# layout-12), so the ladder goes on to the kit's DC gates (46 ps at 23 fF
+# at SS against 74 ps), whose extra output IQ is left open.
+set gate_output_slew 35.0
+set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 
 # Gate subtrees: a gate whose registers arrive more than this band (ps, SS,
 # placement parasitics) before the mean of all clk_core registers gets clock
 # buffers ahead of it, at most this many (flow/gate_balance.tcl)
 set gate_balance_band 15.0
 set gate_balance_buffers 8
+
+# A balance buffer drives one gate's clock pin. As BUFx12f, the 213 of run
+# layout-12 took 1.26 mW in the bench workload, since they never stop.
+set gate_balance_buffer BUFx4f_ASAP7_75t_L
 
 # Macro clocks: each macro's clock is aimed this lead (ps, SS, placement
 # parasitics) before the mean arrival at the registers that capture its read
@@ -59,6 +68,10 @@ set macro_clock_band 15.0
 set macro_clock_buffers 12
 set bank_clock_lead 40.0
 set bank_clock_reach 60.0
+
+# Divided clock: its gate may move this far (um) to a tree net that brings
+# clk_cfg's registers to clk_core's mean (flow/clock_drivers.tcl)
+set divider_reach 60.0
 
 # Scan order on the tree
 # Chains are reordered in windows this wide (um) along their band. In run
