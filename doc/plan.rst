@@ -593,29 +593,67 @@ cost setup at SS that a hold session at FF does not see.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from the ``clk_core`` pin on the west edge with
-``BUFx12f_ASAP7_75t_L`` at every level, in sink clusters of up to 20 registers
-within 40 um. We estimate its wires with M5's resistance (19 ohm/um) rather than
-the platform's default for clock nets (51 ohm/um), because the tree is routed on
-M4 to M7. LVT gives a shorter insertion delay than RVT and leaves the SLVT share
-to timing repair.
+Synthesis gives each enable one ``clock_gate``, and several of them clock
+500 to 577 registers across the whole width of the die (the coherent port's
+slots, the stream slots, the line buffer's stage). Release 1.0 let the tree
+builder hang each gate on the main tree and build a second die-wide tree
+below it, and then padded the free registers with 13 delay buffers to match,
+so the port registers sat at 438.7 ps at SS (run tree-1). The tree of
+release 1.1 is built in four steps.
 
-Every register group behind a ``clock_gate``, each SRAM macro included, hangs on
-the register tree through its gate, so the banks are balanced with their
-capture registers. The tree builder finds no ``clk_core`` path through the
-generated clock ``clk_cfg`` and then misjudged the whole branch, so the tree is
-built with ``clk_cfg`` removed and the divider gate treated as one more clock
-gate. The constraints are then read again in full.
+1. Gates are copied to their registers (``flow/gate_split.tcl``). The
+   registers of a gate are halved along the longer side of their spread
+   until each group holds at most 16 registers within 25 um (x plus y), and
+   each group gets a copy of the gate at its centre, on the same clock,
+   enable and test enable, sized by its group (``ICGx2`` to ``ICGx4``). The
+   divider's gate and the gates behind it are not copied, since the
+   constraints find the divider by its enable.
+2. The tree builder gets ``clk_core``, the divider's output and the nets of
+   the ``clk_cfg`` gates with more than 16 registers, and nothing else, so a
+   copy drives its group with no tree below it. The copies are clustered 8
+   within 30 um, and the registers 16 within 30 um, all with
+   ``BUFx12f_ASAP7_75t_L``. The wires are estimated with M5's resistance
+   (19 ohm/um) rather than the platform's default for clock nets
+   (51 ohm/um), because the tree is routed on M4 to M7.
+3. The clock step (``flow/clock_drivers.tcl``) puts a clock buffer after
+   each bank's gate, steps up any gate slower than 35 ps at SS through
+   ``ICGx1`` to ``ICGx8DC``, delays the free registers' branch only if it is
+   more than 15 ps early (``flow/tree_balance.tcl``), and gives gates more
+   than 15 ps early a buffer ahead of them, a pass at a time. It then moves
+   each bank's gate to the tree net that brings the macro's clock about
+   40 ps before the registers that capture its read data, because the SRAM
+   view asks 50 ps of hold on every input, and moves the divider's gate to
+   the tree net that brings ``clk_cfg``'s registers to ``clk_core``'s mean.
+4. Port registers more than 20 ps from their mean move to a nearby leaf, or
+   their gate copy does (``flow/port_skew.tcl``), after the tree and again
+   after setup repair.
 
-The port budgets count from the mean clock arrival at the port registers, and
-sign-off holds those registers within 30 ps of their mean. After the tree is
-built, and again after setup repair, a port register more than 20 ps from the
-mean is moved to a nearby leaf that arrives near it, at most three to a leaf in
-each pass. A register behind a clock gate cannot leave its gate, so the gate
-itself moves to another leaf within 30 um, which shifts its whole group. A gate
-moved further slowed its own output, which drives the root of its subtree. The insertion delay and skew at the port registers and
-the banks are reported by ``make clock-reports``, one corner a session. The
-figures are in the chapter Implementation.
+The tree builder finds no ``clk_core`` path through the generated clock
+``clk_cfg`` and then misjudged the whole branch, so the tree is built with
+``clk_cfg`` removed and the divider treated as one more gate. The
+constraints are read again in full afterwards.
+
+Insertion budget at SS to a gated port register, with one late register
+of the tree stage of run tree-2 (trial t4, ``u_coherent_port.g_slot[0].tag[5]``,
+placement parasitics) beside it. A free register has a leaf buffer and its
+wire where a gated one has the gate.
+
+========================================  ==========  ==========
+segment                                   budget ps   t4 ps
+========================================  ==========  ==========
+pin, driver and wire to the root buffer   65          65.2
+main tree to the leaf buffer, 4 levels    160         174.7
+leaf buffer and wire to the gate          40          43.9
+gate and its group                        55          48.0
+total                                     320         331.8
+========================================  ==========  ==========
+
+The port registers' mean in t4 is 304.0 ps (282.2 to 322.3 ps).
+
+The port registers are held within 30 ps of their mean at SS and at FF. The
+insertion delay and skew at the port registers and the banks are reported
+by ``make clock-reports``, one corner a session, and the whole tree by
+``make tree-breakdown``.
 
 Budgets
 -------
@@ -782,7 +820,11 @@ Implementation
 
 The flow is a sequence of Yosys and OpenROAD sessions, one for each stage, and
 each writes a database that the next one reads. ``make`` redoes a stage only
-when the content of its scripts or inputs changes.
+when the content of its scripts or inputs changes. The placement and tree
+stages end in a session that reads the repaired database and legalizes it,
+because ``optimize_mirroring`` placed one database three ways when it ran in
+the session of the repairs (run repeat-1). With that, two runs at 14 threads
+from empty build folders wrote the same databases through global route.
 
 ==================  =======================  =============================================
 stage               database                 what it does
@@ -791,8 +833,10 @@ synthesis           ``1_synth.v``            RVT cells at SS, flat, ICGs from th
 floorplan           ``2_floorplan.odb``      outline, macros by script, pins, taps, grid
 placement           ``3_place.odb``          scan swap, timing-driven global placement,
                                              scan stitch, port buffers, setup repair
-clock tree          ``4_cts.odb``            tree, a clock buffer after each bank gate,
-                                             stronger slow gates, port registers,
+clock tree          ``4_cts.odb``            gates copied to their registers, tree,
+                                             a clock buffer after each bank gate,
+                                             stronger slow gates, bank and divider
+                                             gates moved on the tree, port registers,
                                              scan chains reordered on the tree,
                                              setup repair at SS, hold repair at FF in
                                              func and in shift
@@ -830,8 +874,8 @@ change an input at the port registers' mean clock arrival.
 Right after the tree, ``flow/clock_drivers.tcl`` puts a clock buffer after each
 bank's gate, which otherwise drives the macro's clock pin alone (388 ps of slew
 at SS in run layout-2, over the 320 ps limit), and steps up any clock gate
-whose output is slower than 40 ps at SS on placement parasitics, since a gate
-drives the root buffer of its own subtree. Leaves hold at most 16 sinks within
+whose output is slower than 35 ps at SS on placement parasitics, since a gate
+copy drives up to 16 registers itself (section Clock tree). Leaves hold at most 16 sinks within
 30 um, for the 60 ps limit on clock pins at TT. Slew is repaired after the tree
 and at global route with a 25% margin, since routed parasitics gave about 220
 pins over the limit in run layout-2 after a repair without one.
