@@ -480,3 +480,87 @@ cycles that grant data spends in a response slot.
        stress it.
      - A probe with the batch picker in a scratch copy of the RTL, before
        B1's fix; no committed check.
+
+Release 1.1 work
+----------------
+
+These cases come from the records of release 1.0 read as a production block:
+its repeatability, its clock tree, its hold cells and its hand-off inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 14 threads the flow made three layouts in five runs from the same
+       inputs. ``optimize_mirroring`` gave three different placements of one
+       database when it ran in the session of the repairs, and the same one
+       every time in a session that read the database first.
+     - high
+     - The placement and tree stages legalize in a session of their own
+       (1e272b2).
+     - run repeat-1: two runs from empty folders wrote the same 14 stage
+       files through global route.
+   * - R2
+     - Synthesis gave each enable one clock gate, and gates of 500 to 577
+       registers spanned the die. The tree builder built a die-wide tree
+       below each gate and padded the free registers with 13 delay buffers,
+       so the port registers sat at 438.7 ps at SS (37% of the period), and
+       each input needed 10% of that in OCV as hold delay.
+     - high
+     - Gates are copied to groups of 16 registers that each copy drives
+       itself, and the tree builder buffers only ``clk_core`` and the
+       divided clock (371491e, 7bfd5b4).
+     - run layout-12: ``clk_core`` at 288.3 ps at SS in sign-off, port skew
+       31.1 ps, sign-off passes.
+   * - R3
+     - The new tree puts every tree buffer above a gate, where it never
+       stops, and its balance buffers were ``BUFx12f`` driving one pin: the
+       clock network took 8.10 mW against 4.69 mW, 37.21 mW in all.
+     - high
+     - Open. Balance buffers are ``BUFx4f`` from the commit after
+       layout-12 (6682609), which alone does not recover it.
+     - run layout-12 (sign-off power by instance).
+   * - R4
+     - Gate copies driving 16 registers as ``ICGx5`` read up to 80.8 ps at
+       SS at global route, and the clock-leaf step left them alone.
+     - medium
+     - Gates step up to ``ICGx8DC``, at the tree stage above 35 ps and at
+       global route (6682609).
+     - run tree-2, trial t5: no leaf over 47 ps at SS at global route.
+   * - R5
+     - The divider's gate is a sink of the main tree with a tree of its own
+       below it, so ``clk_cfg`` arrived 105 to 117 ps after ``clk_core``, and
+       shift mode needed hold cells into the register file.
+     - medium
+     - The divider's gate moves to the tree net that brings its registers
+       to ``clk_core``'s mean (6682609).
+     - run tree-2, trial t4: ``clk_cfg`` from 410.5 to 327.4 ps at SS,
+       func hold cells of the tree stage from 4,912 to 3,878.
+   * - R6
+     - Hold cells: 8,379 func and 551 shift in release 1.0, four a path on
+       the coherent and stream inputs.
+     - medium
+     - Lower insertion, banks clocked 40 ps before their capture registers,
+       and the tree changes above.
+     - run layout-12: 4,913 func and 977 shift; trial t4: 3,878 and 909 at
+       the tree stage. The aim of 4,000 func cells is not yet met in a
+       routed run.
+   * - R7
+     - The hand-off SDC had ideal input edges, where sign-off has a BUFx4
+       driver, and ``scan_in[5]`` missed hold at FF by 0.67 ps (func) and
+       3.80 ps (shift) on the netlist with it.
+     - medium
+     - The delivered SDC carries the block's drivers, written from the
+       same constraints; the views stay without (e30dcb2).
+     - run handoff-2 and ``make handoff-check`` on layout-10's files.
+   * - R8
+     - The buffer hold ECO stopped on DRT-1231 in layouts 5, 6 and 7.
+     - low
+     - Open. Layout-12 needed no hold repair after routing.
+     - None.
