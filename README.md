@@ -22,8 +22,11 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 ## Status
 
-The design is **signed off**, and release 1.0 is its hand-off (section
-Release below).
+The design is **signed off**, and release 1.0 (ef2e33a, tag `v1.0`) is its
+hand-off and the current release (section Release 1.0). The flow on main has
+moved on: it builds a shallower clock tree and repeats to the file, and its
+first layout passes sign-off but takes more power, so it is not released
+(section Release 1.1 work). The figures below are release 1.0's.
 
 * Run layout-9, one `make signoff THREADS=14` at 2ffe1aa from an empty build
   folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed; frozen,
@@ -88,13 +91,13 @@ What took the block from layout-3's three open items to the pass:
 
 The runs table and a record of each run are in `runs/`. Known weaknesses:
 
-* The flow does not always repeat to the cell at a fixed thread count.
-  Layout-9 made layout-7's routed database bit for bit, but layout-8, with
-  the same inputs and 14 threads, parted from both at a detailed placement
-  in the tree stage (one instance mirrored fewer), and layout-11 followed
-  layout-8 line for line: two layouts in four runs. Every line the tree
-  stage prints before that placement is the same in all four. Where the
-  tool's nondeterminism comes from was not found.
+* Release 1.0's flow does not always repeat to the cell at a fixed thread
+  count: layouts 7 and 9 were one layout, layouts 8 and 11 another, and a
+  fifth run a third, three layouts in five runs. The cause was
+  `optimize_mirroring` run in the session of the repairs (run repeat-1).
+  The flow on main legalizes in sessions of its own, and two runs of it from
+  empty folders at 14 threads wrote the same files through global route;
+  detailed routing and the later stages were not run twice.
 * The hold ECO's buffer step still routes, and its routing stopped on
   DRT-1231 in every run that used it (layouts 5, 6 and 7); the cause of the
   lost access points is not found. Layout-7 did not need it, but a layout
@@ -159,11 +162,49 @@ Release 1.0 is commit ef2e33a, tagged `v1.0`.
   integration notes and the rebank note, with its measured latencies, in
   `doc/`.
 
-To build it from a fresh clone: `make test` (about 7 minutes), then
-`make signoff THREADS=14`, which took 2 h 43 min on this machine's 15 cores
-(layout-9), peaked near 32 GB of memory in detailed routing and leaves about
-5 GB in `build/`; then `make handoff-check`. The flow's results depend on the
-thread count, so the figures above are those of 14 threads.
+To build it from a fresh clone: `git checkout v1.0` (ef2e33a), `make test`
+(about 7 minutes), then `make signoff THREADS=14`, which took 2 h 43 min on
+this machine's 15 cores (layout-9), peaked near 32 GB of memory in detailed
+routing and leaves about 5 GB in `build/`; then `make handoff-check`. The
+flow's results depend on the thread count, so the figures above are those
+of 14 threads. The same commands on main build the flow of section Release
+1.1 work instead.
+
+## Release 1.1 work
+
+Main carries three changes since release 1.0, on the same RTL and
+testbench:
+
+* Legalization runs in a session of its own at the end of the placement and
+  tree stages, which made the flow repeat to the file through global route
+  (run repeat-1).
+* The clock tree copies each clock gate to groups of 16 registers that each
+  copy drives itself, builds the tree over `clk_core` and the divided clock
+  only, and moves the bank and divider gates on the tree (plan, section
+  Clock tree; runs tree-1 and tree-2).
+* The delivered SDC files carry the block's input drivers, so the inputs
+  meet hold at FF in both modes with them (run handoff-2).
+
+Run layout-12, `make signoff THREADS=14` at 7bfd5b4 from an empty folder,
+ended in `SIGNOFF PASS` in 1 h 28 min (`runs/layout-12.rst`). Against the
+aims of the release:
+
+| aim | release 1.0 | layout-12 (7bfd5b4) |
+|---|---|---|
+| port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) |
+| port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF |
+| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 4,913 and 977 |
+| clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) |
+| placed cells at most 60,000 | 66,229 | 64,854 |
+| power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher |
+| setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps |
+| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min |
+
+The clock network takes 8.10 mW against 4.69 mW, because every tree buffer
+now sits above a gate and never stops (design review, case R3). Until that
+is recovered, release 1.0 stays current. The commit after layout-12 adds the
+divider move, stronger gates and small balance buffers, judged so far at the
+tree stage and at global route (run tree-2, trials t4 and t5).
 
 ## Layout of the repository
 
