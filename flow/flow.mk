@@ -236,7 +236,8 @@ tree-breakdown:
 	for corner in SS TT FF; do \
 	  $(TREE_ENV) CORNER=$$corner TREE_DB=$(TREE_RUN)/6_final.odb \
 	    TREE_SPEF=$(TREE_SIGNOFF)/parasitics/$$corner.spef SDC_FILE=constraints/func.sdc \
-	    TREE_POWER=$(TREE_SIGNOFF)/power/instances.tsv TREE_MOVES=$(TREE_RUN)/logs/4_cts.log \
+	    TREE_POWER=$(TREE_SIGNOFF)/power/instances.tsv TREE_SUMMARY=$(TREE_SIGNOFF)/report.json \
+	    TREE_MOVES=$(TREE_RUN)/logs/4_cts.log \
 	    $(FLOW_OPENROAD) flow/tree_breakdown.tcl > $(TREE_REPORTS)/tree_$$corner.rpt 2>&1 \
 	    || { tail -3 $(TREE_REPORTS)/tree_$$corner.rpt; exit 1; }; \
 	done

@@ -34,9 +34,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Cell kinds
 # Names come from the scripts that made the cells: the tree builder
 # (clkbuf, delaybuf, clkload), flow/clock_slew.tcl (_split),
-# flow/gate_balance.tcl (_balance) and flow/clock_drivers.tcl (_macro_buffer,
-# _clock_delay). A clone of a split leaf keeps its driver's name in front, so
-# _split is matched first.
+# flow/gate_balance.tcl (_balance), flow/clock_drivers.tcl (_macro_buffer,
+# _clock_delay) and flow/tree_balance.tcl (clk_core_regs_delay). A clone of a
+# split leaf keeps its driver's name in front, so _split is matched first.
+# Copies of a gate (_clone, flow/gate_split.tcl) are gates like the rest.
 proc cell_kind {name master} {
     if {[string match ICG* $master]} {
         return gate
@@ -46,6 +47,7 @@ proc cell_kind {name master} {
         *_balance* balance
         *_macro_buffer* bank_buffer
         *_clock_delay* bank_delay
+        clk_core_regs_delay* branch
         clkload* dummy
         delaybuf* tree_delay
         clkbuf* tree
@@ -65,8 +67,14 @@ set kind_titles {
     balance "gate balance buffers (_balance)"
     bank_buffer "bank gate buffers (_macro_buffer)"
     bank_delay "bank delay buffers (_clock_delay)"
+    branch "free branch buffers (clk_core_regs_delay)"
     lockup "lockup latches (DLL)"
 }
+
+# A tree without these is not measured. Release 1.1's tree has no bank delay
+# chains or tree delay buffers and may have no free branch buffers, so the
+# other kinds are reported as empty rows.
+set required_kinds {tree gate}
 
 # Clock network from the clk_core pin
 # Every cell met on the way must have a kind, and every kind must be found.
@@ -76,9 +84,10 @@ if {$root_term eq "NULL"} {
 }
 set network {}
 set sink_count 0
-set queue [list [$root_term getNet]]
+set copies 0
+set queue [list [list [$root_term getNet] 0]]
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net behind_gate
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -91,7 +100,7 @@ while {[llength $queue]} {
         }
         set master_name [$master getName]
         if {[string match DLL* $master_name]} {
-            dict set network $name [list lockup $inst]
+            dict set network $name [list lockup $inst $behind_gate]
             incr sink_count
             continue
         }
@@ -103,10 +112,13 @@ while {[llength $queue]} {
         if {$kind eq ""} {
             error "tree_breakdown: $name ($master_name) on the clock network has no kind"
         }
-        dict set network $name [list $kind $inst]
+        dict set network $name [list $kind $inst $behind_gate]
+        if {$kind eq "gate" && [regexp {_clone[0-9]+$} $name]} {
+            incr copies
+        }
         set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
+            lappend queue [list [$output getNet] [expr {$behind_gate || $kind eq "gate"}]]
         } elseif {$kind ne "dummy"} {
             error "tree_breakdown: $name ($master_name) drives nothing"
         }
@@ -124,9 +136,15 @@ dict for {name entry} $network {
     dict set census $kind,area [expr {[dict get $census $kind,area] + $area}]
 }
 foreach {kind title} $kind_titles {
-    if {![dict exists $census $kind,count]} {
+    if {[dict exists $census $kind,count]} continue
+    if {$kind in $required_kinds} {
         error "tree_breakdown: no $title on the clock network"
     }
+    dict set census $kind,count 0
+    dict set census $kind,area 0.0
+}
+if {$sink_count == 0} {
+    error "tree_breakdown: no register clock pin on the clock network"
 }
 puts "tree_breakdown: [dict size $network] clock cells, $sink_count register and macro clock pins"
 
@@ -138,15 +156,38 @@ set total_area 0.0
 foreach {kind title} $kind_titles {
     set count [dict get $census $kind,count]
     set area [dict get $census $kind,area]
-    puts [format "%-36s %6d %10.2f" $title $count $area]
+    puts [format "%-36s %6d %10.2f%s" $title $count $area [expr {$count ? "" : "  none on this tree"}]]
+    if {$kind eq "gate"} {
+        puts [format "  %-34s %6d" "of them, copies (_clone)" $copies]
+    }
     incr total_count $count
     set total_area [expr {$total_area + $area}]
 }
 puts [format "%-36s %6d %10.2f" total $total_count $total_area]
 
 # Power of the clock cells
-# TREE_POWER is sign-off's table of power per instance. A clock cell that is
-# missing from it stops the session.
+# TREE_POWER is sign-off's table of power per instance and TREE_SUMMARY its
+# report. A clock cell that is missing from the table stops the session.
+proc add_power {sums key values} {
+    upvar $sums table
+    foreach part {internal switching leakage total} value $values {
+        if {![dict exists $table $key,$part]} {
+            dict set table $key,$part 0.0
+        }
+        dict set table $key,$part [expr {[dict get $table $key,$part] + $value}]
+    }
+    dict incr table $key,count
+}
+
+proc power_row {sums key title} {
+    set row {}
+    foreach part {internal switching leakage total} {
+        lappend row [expr {[dict exists $sums $key,$part] ? [dict get $sums $key,$part] * 1e3 : 0.0}]
+    }
+    set count [expr {[dict exists $sums $key,count] ? [dict get $sums $key,count] : 0}]
+    puts [format "%-36s %6d %9.4f %9.4f %9.4f %9.4f" $title $count {*}$row]
+}
+
 if {[info exists ::env(TREE_POWER)] && $::env(TREE_POWER) ne ""} {
     set handle [open $::env(TREE_POWER)]
     gets $handle header
@@ -154,48 +195,123 @@ if {[info exists ::env(TREE_POWER)] && $::env(TREE_POWER) ne ""} {
         error "tree_breakdown: $::env(TREE_POWER) has an unknown header"
     }
     set power {}
-    set everything 0.0
-    set registers 0.0
+    set classes {}
     while {[gets $handle line] >= 0} {
         lassign [split $line \t] name cell internal switching leakage total
-        dict set power $name [list $internal $switching $leakage $total]
-        set everything [expr {$everything + $total}]
-        if {[string match SDFH* $cell]} {
-            set registers [expr {$registers + $total}]
+        set values [list $internal $switching $leakage $total]
+        dict set power $name $values
+        add_power classes all $values
+        if {[string match fakeram* $cell]} {
+            add_power classes macro $values
+        } elseif {[string match SDFH* $cell]} {
+            add_power classes flop $values
+        } elseif {[string match hold* $name]} {
+            add_power classes hold $values
         }
     }
     close $handle
+
+    # Clock cells by kind, and the buffers by their place on the tree
+    # A buffer ahead of the gates feeds a gate when one is below it, and
+    # otherwise only free registers, latches or dummies.
+    set feeds_gate {}
+    dict for {name entry} $network {
+        lassign $entry kind inst
+        if {$kind ne "gate"} continue
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[dict exists $feeds_gate [$driver getName]]} break
+            dict set feeds_gate [$driver getName] 1
+            set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+            set net [[$driver findITerm $input] getNet]
+        }
+    }
     set sums {}
     dict for {name entry} $network {
-        set kind [lindex $entry 0]
+        lassign $entry kind inst behind_gate
         set key [string map {\\ {}} $name]
         if {![dict exists $power $key]} {
             error "tree_breakdown: clock cell $key is not in $::env(TREE_POWER)"
         }
-        lassign [dict get $power $key] internal switching leakage total
-        foreach {part value} [list internal $internal switching $switching leakage $leakage total $total] {
-            if {![dict exists $sums $kind,$part]} {
-                dict set sums $kind,$part 0.0
+        set values [dict get $power $key]
+        add_power sums $kind $values
+        if {$kind ni {gate lockup}} {
+            if {$behind_gate} {
+                add_power sums behind $values
+            } else {
+                add_power sums ahead $values
+                add_power sums [expr {[dict exists $feeds_gate $name] ? "to_gates" : "to_free"}] $values
             }
-            dict set sums $kind,$part [expr {[dict get $sums $kind,$part] + $value}]
+        }
+        if {$kind ne "lockup"} {
+            add_power sums network $values
         }
     }
     puts "\nClock cell power, [file tail $::env(TREE_POWER)]"
-    puts [format "%-36s %9s %9s %9s %9s" kind "internal" "switching" "leakage" "total mW"]
-    set network_total 0.0
+    puts [format "%-36s %6s %9s %9s %9s %9s" kind count "internal" "switching" "leakage" "total mW"]
     foreach {kind title} $kind_titles {
-        set row {}
-        foreach part {internal switching leakage total} {
-            lappend row [expr {[dict get $sums $kind,$part] * 1e3}]
-        }
-        puts [format "%-36s %9.4f %9.4f %9.4f %9.4f" $title {*}$row]
-        if {$kind ne "lockup"} {
-            set network_total [expr {$network_total + [dict get $sums $kind,total]}]
+        power_row $sums $kind $title
+    }
+    power_row $sums network "clock cells without lockup latches"
+    power_row $sums ahead "  buffers and dummies ahead of gates"
+    power_row $sums to_gates "    with a gate below them"
+    power_row $sums to_free "    without one"
+    power_row $sums behind "  buffers and dummies behind a gate"
+
+    # Sign-off's clock power
+    # Sign-off counts the lockup latches as sequential, so its clock power is
+    # compared with the clock cells without them.
+    if {[info exists ::env(TREE_SUMMARY)] && $::env(TREE_SUMMARY) ne ""} {
+        set handle [open $::env(TREE_SUMMARY)]
+        set summary [read $handle]
+        close $handle
+        foreach figure {clock_power_mw power_mw macro_power_mw} {
+            if {![regexp "\"$figure\": (\[-0-9.eE+\]+)" $summary -> value]} {
+                error "tree_breakdown: no $figure in $::env(TREE_SUMMARY)"
+            }
+            puts [format "%-36s %6s %9s %9s %9s %9.4f" "sign-off's $figure" "" "" "" "" $value]
         }
     }
-    puts [format "%-36s %9s %9s %9s %9.5f" "clock cells without lockup latches" "" "" "" [expr {$network_total * 1e3}]]
-    puts [format "%-36s %9s %9s %9s %9.4f" "scan flops (SDFH), for comparison" "" "" "" [expr {$registers * 1e3}]]
-    puts [format "%-36s %9s %9s %9s %9.4f" "every instance" "" "" "" [expr {$everything * 1e3}]]
+
+    # Every instance by class
+    # Hold cells are the instances that the hold repairs named hold*.
+    set other {}
+    foreach part {internal switching leakage total} {
+        set value [dict get $classes all,$part]
+        foreach key {macro flop hold network lockup} {
+            set table [expr {$key in {network lockup} ? $sums : $classes}]
+            if {[dict exists $table $key,$part]} {
+                set value [expr {$value - [dict get $table $key,$part]}]
+            }
+        }
+        lappend other $value
+    }
+    set others [expr {[dict get $classes all,count] - [dict get $sums network,count]}]
+    foreach key {macro flop hold lockup} {
+        set table [expr {$key eq "lockup" ? $sums : $classes}]
+        if {[dict exists $table $key,count]} {
+            incr others -[dict get $table $key,count]
+        }
+    }
+    add_power classes other $other
+    dict set classes other,count $others
+    foreach part {internal switching leakage total} {
+        dict set classes outside,$part [expr {[dict get $classes all,$part] -
+            ([dict exists $classes macro,$part] ? [dict get $classes macro,$part] : 0.0)}]
+    }
+    dict set classes outside,count [expr {[dict get $classes all,count] -
+        ([dict exists $classes macro,count] ? [dict get $classes macro,count] : 0)}]
+    puts "\nInstance power by class, [file tail $::env(TREE_POWER)]"
+    puts [format "%-36s %6s %9s %9s %9s %9s" class count "internal" "switching" "leakage" "total mW"]
+    power_row $sums network "clock cells without lockup latches"
+    power_row $sums lockup "lockup latches (DLL)"
+    power_row $classes flop "flops (SDFH)"
+    power_row $classes hold "hold cells (hold*)"
+    power_row $classes other "other logic"
+    power_row $classes outside "outside the macros"
+    power_row $classes macro "macros (fakeram)"
+    power_row $classes all "every instance"
 }
 
 # Clock paths
@@ -257,11 +373,12 @@ proc clock_path {pin} {
     }
 }
 
-set delay_kinds {tree tree_delay split balance bank_buffer bank_delay gate}
+set delay_kinds {tree tree_delay split balance bank_buffer bank_delay branch gate}
 
 # Segments of one path: the trunk up to the last gate's clock pin, the gate,
-# and the subtree below it. The wire from the port to the first cell is
-# counted as port_wire.
+# and the subtree below it. A register without a gate has the trunk up to its
+# leaf buffer's input and the leaf, which is that buffer and its wire. The
+# wire from the port to the first cell is counted as port_wire.
 proc segments {pin} {
     global delay_kinds
     set path [clock_path $pin]
@@ -272,7 +389,7 @@ proc segments {pin} {
         }
     }
     set record {}
-    foreach segment {trunk gate subtree} {
+    foreach segment {trunk gate subtree leaf} {
         dict set record $segment,delay 0.0
         dict set record $segment,levels 0
         foreach kind [concat port_wire $delay_kinds] {
@@ -299,7 +416,11 @@ proc segments {pin} {
             dict set record subtree,wire_below_gate $below
             continue
         }
-        set segment [expr {$last_gate >= 0 && $i > $last_gate ? "subtree" : "trunk"}]
+        if {$last_gate >= 0} {
+            set segment [expr {$i > $last_gate ? "subtree" : "trunk"}]
+        } else {
+            set segment [expr {$i == [llength $path] - 2 ? "leaf" : "trunk"}]
+        }
         dict set record $segment,delay [expr {[dict get $record $segment,delay] + $share}]
         dict set record $segment,$kind [expr {[dict get $record $segment,$kind] + $share}]
         if {$kind ne "gate"} {
@@ -343,6 +464,7 @@ set kind_labels {
     balance "gate balance buffers"
     bank_buffer "bank gate buffers"
     bank_delay "bank delay buffers"
+    branch "free branch buffers"
     gate "upper clock gates"
     wire_below_gate "gate output wire"
 }
@@ -369,7 +491,7 @@ proc breakdown {title records} {
         if {![llength $group]} continue
         puts [format "%s, %d" [expr {$gated ? "behind a clock gate" : "without a clock gate"}] [llength $group]]
         puts [format "  %-34s %7s %7s %7s" "ps" mean min max]
-        set segments [expr {$gated ? {trunk gate subtree} : {trunk}}]
+        set segments [expr {$gated ? {trunk gate subtree} : {trunk leaf}}]
         foreach segment $segments {
             set values {}
             foreach record $group {
@@ -610,7 +732,11 @@ puts "\nSlew at clock input pins, corner $corner"
 puts [format "  %-34s %7s %7s %7s  %s" "ps" count mean max "worst pin"]
 foreach {group label} {buffer "tree buffer inputs (A)" gate "clock gate inputs (CLK)" dummy "dummy load inputs (A)"} {
     if {![dict exists $slews $group]} {
-        error "tree_breakdown: no $label"
+        if {$group ne "dummy"} {
+            error "tree_breakdown: no $label"
+        }
+        puts [format "  %-34s %7d %7s %7s  none on this tree" $label 0 -- --]
+        continue
     }
     lassign [stats [dict get $slews $group]] count mean low high
     puts [format "  %-34s %7d %7.1f %7.1f  %s" $label $count $mean $high [lindex [dict get $worst $group] 1]]
