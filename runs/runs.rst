@@ -292,3 +292,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - handoff-2
+   * - tree-3
+     - 1c16e72, on layout-12's final layout and sign-off folder (release 1.1 candidate), beside layout-10
+     - measurement only (make tree-breakdown): insertion 291.5 ps at SS at the port registers (layout-10 438.7), no subtree below the gates; clock cells 8.10 mW (4.69), 4.59 mW of it in the buffers ahead of the gates that feed them (1.00); 7,260 hold cells (8,930)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tree-3
