@@ -72,8 +72,8 @@ set kind_titles {
 }
 
 # A tree without these is not measured. Release 1.1's tree has no bank delay
-# chains or tree delay buffers and may have no free branch buffers, so the
-# other kinds are reported as empty rows.
+# chains and may have no free branch buffers, so any other kind that is
+# missing is reported as an empty row.
 set required_kinds {tree gate}
 
 # Clock network from the clk_core pin
