@@ -548,7 +548,7 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - medium
      - Lower insertion, banks clocked 40 ps before their capture registers,
        and the tree changes above.
-     - run layout-12: 4,913 func and 977 shift; trial t4: 3,878 and 909 at
+     - run layout-12: 6,283 func and 977 shift; trial t4: 3,878 and 909 at
        the tree stage. The aim of 4,000 func cells is not yet met in a
        routed run.
    * - R7

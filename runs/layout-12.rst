@@ -23,7 +23,7 @@ clock tree, hold    14:35   1,288 gate copies; func hold -98.94 ps, 4,912
                             buffers; shift -84.18 ps, 977 delay cells
 global route        14:45   clock leaves 80.8 ps at SS at worst after four
                             passes, 115 over 47 ps, all driven by ICGx5 copies
-                            (left alone); hold at FF -14.36 ps, 1 buffer; setup
+                            (left alone); hold at FF -14.36 ps, 1,371 buffers; setup
                             -3.70 to +5.20 ps
 detailed route      15:08   0 markers, 20 min 22 s (layout-9: 1 h 15 min)
 hold ECO            15:10   1.46 ps at worst, nothing to do
@@ -82,7 +82,11 @@ Left open
   route).
 * ``clk_cfg`` arrives 117 ps after ``clk_core`` at SS, which costs hold cells
   into the register file in shift mode. Trial t4 moves the divider's gate.
-* Func hold cells, tree stage and global route together, come to 4,913
-  against the aim of 4,000, and shift cells to 977 against 1,000.
+* Func hold cells, tree stage and global route together, come to 6,283
+  (4,912 and 1,371) against the aim of 4,000, and shift cells to 977
+  against 1,000. The hold sessions' own summary line undercounts here: it
+  reads 447 buffers in shift mode and 1 at global route, where the
+  databases differ by 977 and 1,371 cells (``make tree-breakdown``, run
+  tree-3), so the counts above are the databases'.
 * Views, ``make handoff-check`` and ``signoff run --release`` were not run
   on this layout, since it is not released.

@@ -282,6 +282,36 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - tree-1
+   * - repeat-1
+     - 6383493 scripts with a checkpoint after each command, layout-11's 3_place.odb; then 7bfd5b4 twice from empty folders
+     - tree stage and global route sessions run twice at 14 threads: only optimize_mirroring differs on the same input; after 1e272b2 two runs from empty folders write the same 14 stage files through global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - repeat-1
+   * - tree-2
+     - 371491e to 6682609, scratch clone on layout-11's 3_place.odb
+     - clock-tree trials to the tree stage and global route: copied gates, tree on clk_core only, divider move; port registers 304.0 ps at SS (449.8), tree-stage func hold cells 3,878 (6,892)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tree-2
+   * - layout-12
+     - 7bfd5b4, every stage from an empty build folder in one make signoff, started at 14:08
+     - SIGNOFF PASS (28 passed), 1 h 28 min; 0 markers after 20 min of detailed routing; clk_core at 288.3 ps at SS; 37.21 mW (33.79), so not released
+     - +2.27
+     - 0.0
+     - +1.46 (shift, FF)
+     - 0
+     - 0
+     - 10,541.5
+     - layout-12
    * - handoff-2
      - 3fdbe2b, on layout-10's final files (release 1.0)
      - hand-off views only (make handoff-check): SDC files with the block's input drivers; every input meets hold at FF in both modes, scan_in[5] +4.41 ps (func) and +1.41 ps (shift), was -0.67 and -3.80

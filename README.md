@@ -193,7 +193,7 @@ aims of the release:
 |---|---|---|
 | port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) |
 | port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF |
-| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 4,913 and 977 |
+| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 6,283 and 977 |
 | clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) |
 | placed cells at most 60,000 | 66,229 | 64,854 |
 | power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher |
