@@ -541,16 +541,16 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - The divider's gate moves to the tree net that brings its registers
        to ``clk_core``'s mean (6682609).
      - run tree-2, trial t4: ``clk_cfg`` from 410.5 to 327.4 ps at SS,
-       func hold cells of the tree stage from 4,912 to 3,878.
+       func hold cells of the tree stage from 4,912 to 3,878; run
+       layout-13: ``clk_cfg`` at 320.4 ps in sign-off.
    * - R6
      - Hold cells: 8,379 func and 551 shift in release 1.0, four a path on
        the coherent and stream inputs.
      - medium
      - Lower insertion, banks clocked 40 ps before their capture registers,
        and the tree changes above.
-     - run layout-12: 6,283 func and 977 shift; trial t4: 3,878 and 909 at
-       the tree stage. The aim of 4,000 func cells is not yet met in a
-       routed run.
+     - run layout-12: 6,283 func and 977 shift; run layout-13: 5,247 and
+       864. The aim of 4,000 func cells is not yet met.
    * - R7
      - The hand-off SDC had ideal input edges, where sign-off has a BUFx4
        driver, and ``scan_in[5]`` missed hold at FF by 0.67 ps (func) and
@@ -562,5 +562,6 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
    * - R8
      - The buffer hold ECO stopped on DRT-1231 in layouts 5, 6 and 7.
      - low
-     - Open. Layout-12 needed no hold repair after routing.
-     - None.
+     - Open, cause not found. Layout-12 needed no hold repair after routing,
+       and layout-13's 7 buffers routed clean in one round.
+     - run layout-13.

@@ -312,6 +312,16 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0
      - 10,541.5
      - layout-12
+   * - layout-13
+     - 7bb5045, every stage from an empty build folder in one make signoff, started at 15:42
+     - SIGNOFF PASS (28 passed), 1 h 52 min; clk_cfg at clk_core's mean, 5,247 func and 864 shift hold cells, 63,777 cells; 37.13 mW, so not released; buffer hold ECO routed clean
+     - +1.15
+     - 0.0
+     - +4.60 (shift, FF)
+     - 0
+     - 0
+     - 10,599.9
+     - layout-13
    * - handoff-2
      - 3fdbe2b, on layout-10's final files (release 1.0)
      - hand-off views only (make handoff-check): SDC files with the block's input drivers; every input meets hold at FF in both modes, scan_in[5] +4.41 ps (func) and +1.41 ps (shift), was -0.67 and -3.80

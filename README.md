@@ -185,26 +185,26 @@ testbench:
 * The delivered SDC files carry the block's input drivers, so the inputs
   meet hold at FF in both modes with them (run handoff-2).
 
-Run layout-12, `make signoff THREADS=14` at 7bfd5b4 from an empty folder,
-ended in `SIGNOFF PASS` in 1 h 28 min (`runs/layout-12.rst`). Against the
-aims of the release:
+Runs layout-12 (7bfd5b4) and layout-13 (7bb5045, the flow on main), each
+one `make signoff THREADS=14` from an empty folder, ended in `SIGNOFF PASS`
+with every own check passing (`runs/layout-12.rst`, `runs/layout-13.rst`).
+Against the aims of the release:
 
-| aim | release 1.0 | layout-12 (7bfd5b4) |
-|---|---|---|
-| port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) |
-| port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF |
-| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 6,283 and 977 |
-| clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) |
-| placed cells at most 60,000 | 66,229 | 64,854 |
-| power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher |
-| setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps |
-| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min |
+| aim | release 1.0 | layout-12 | layout-13 |
+|---|---|---|---|
+| port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) | 291.8 ps (sign-off) |
+| port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF | 34.0 ps at SS, 27.5 ps at FF at worst (sign-off) |
+| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 6,283 and 977 | 5,247 and 864 |
+| clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) | 52.0 ps (sign-off) |
+| placed cells at most 60,000 | 66,229 | 64,854 | 63,777 |
+| power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher | 14.92 mW, 29% higher |
+| setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps | yes, +1.15 ps and +4.60 ps |
+| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min | 1 h 52 min |
 
-The clock network takes 8.10 mW against 4.69 mW, because every tree buffer
-now sits above a gate and never stops (design review, case R3). Until that
-is recovered, release 1.0 stays current. The commit after layout-12 adds the
-divider move, stronger gates and small balance buffers, judged so far at the
-tree stage and at global route (run tree-2, trials t4 and t5).
+The clock network takes 8.01 mW against 4.69 mW, because every tree buffer
+now sits above a gate and never stops (design review, case R3; run tree-3).
+Until that is recovered, release 1.0 stays current, and the aims for hold
+cells, placed cells and power, and the plan's 30 ps at SS, are missed so far.
 
 ## Layout of the repository
 
