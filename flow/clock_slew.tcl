@@ -7,7 +7,8 @@
 # alone, which is never faster than TT, so the target is 60 / 1.27 = 47 ps at
 # SS.
 set clock_leaf_slew 47.0
-set clock_ladder {BUFx12f BUFx16f BUFx24}
+# Drivers step up through the kit's buffers from the tree's BUFx4f leaves
+set clock_ladder {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -144,7 +145,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set net [$block findNet $name]
         set driver [[$net getFirstOutput] getInst]
 
-        # A gate copy drives its registers itself and only steps up
+        # A gate that drives its registers itself only steps up
         if {[regexp {^(ICG[^_]+)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> kind suffix]} {
             set index [lsearch -exact $gate_ladder $kind]
             if {$index >= 0 && $index + 1 < [llength $gate_ladder]} {

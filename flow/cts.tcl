@@ -31,21 +31,22 @@ if {$step eq "tree"} {
     detailed_placement
 
     # Nets that get a tree
-    # The tree builder buffers only the nets that it is given. A split gate
-    # drives its registers itself, and the divided clock's gate and the gates
-    # behind it with more than $gate_group_size registers get trees.
+    # The tree builder buffers only the nets that it is given: clk_core, the
+    # divided clock's gate, and every gate with more than $gate_tree_loads
+    # registers, so that a gate's subtree stops with it. The names go as one
+    # string, since a Tcl list braces the names with brackets in them and the
+    # tree builder then found none of them (CTS-0056).
     set divider [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks clk_cfg] sources]]]
     set divider_net [[$divider findITerm GCLK] getNet]
     set tree_nets [list clk_core [$divider_net getName]]
-    foreach iterm [$divider_net getITerms] {
-        set inst [$iterm getInst]
+    foreach inst [[ord::get_db_block] getInsts] {
         if {$inst eq $divider || ![string match ICG* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
-        if {[llength [$net getITerms]] > $gate_group_size + 1} {
+        if {[llength [$net getITerms]] > $gate_tree_loads + 1} {
             lappend tree_nets [$net getName]
         }
     }
-    puts "cts: trees on [join $tree_nets {, }]"
+    puts "cts: trees on [llength $tree_nets] nets"
 
     # Tree
     # The tree builder finds no clk_core path through the divided clock's
@@ -55,11 +56,12 @@ if {$step eq "tree"} {
     # The constraints are read again in full once the tree is built.
     delete_generated_clock [get_clocks clk_cfg]
     clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
+        -sink_clustering_buffer $cts_leaf_buffer -dont_use_dummy_load \
         -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
         -sink_clustering_max_diameter $cts_cluster_diameter \
         -macro_clustering_size $cts_gate_cluster_size \
         -macro_clustering_max_diameter $cts_gate_cluster_diameter \
-        -repair_clock_nets -clk_nets $tree_nets
+        -repair_clock_nets -clk_nets [join $tree_nets]
     write_db $out/4_1_cts_tree.odb
     foreach inst [[ord::get_db_block] getInsts] {
         foreach pin {CLK clk} {

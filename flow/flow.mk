@@ -250,6 +250,22 @@ tree-breakdown:
 	  || { tail -3 $(TREE_REPORTS)/hold_cells_FF.rpt; exit 1; }
 	grep -hv "^\[" $(TREE_REPORTS)/*.rpt
 
+# Power in the bench workload on a stage's database (flow/power_estimate.tcl):
+# POWER_DB, POWER_ACTIVITY (sign-off's activity/activity.tcl of an earlier run
+# on the same RTL), POWER_SPEF for a routed database, POWER_RUN for the build
+# folder whose platform copy is read.
+POWER_RUN ?= $(FLOW_OUT)
+POWER_DB ?= $(FLOW_OUT)/4_cts.odb
+POWER_ACTIVITY ?= build/signoff/mailbox_engine/activity/activity.tcl
+POWER_SPEF ?=
+
+.PHONY: power-estimate
+power-estimate:
+	PLATFORM_TCL=$(POWER_RUN)/platform/platform.tcl THREADS=$(THREADS) POWER_DB=$(POWER_DB) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) SDC_FILE=constraints/func.sdc \
+	  $(FLOW_OPENROAD) flow/power_estimate.tcl 2>&1 | grep -v "^\[WARNING STA-1212\]"; \
+	  exit $${PIPESTATUS[0]}
+
 # CI: synthesis, floorplan and global placement at full size. The placement
 # step stops on an unconstrained endpoint, an unmatched constraint, a bad
 # macro or a floating supply pin, and the floorplan check follows. CI places

@@ -10,15 +10,26 @@ set cts_buffer BUFx12f_ASAP7_75t_L
 # leaves are smaller.
 set cts_cluster_size 16
 set cts_cluster_diameter 30
+# Leaves are BUFx4f, and the tree adds no dummy loads. In run layout-13 the
+# tree's 454 buffers were all BUFx12f and took 6.28 mW in the bench
+# workload, 2.39 mW of it their own internal power; leaves of BUFx4f took
+# the flow's estimate of power outside the macros from 13.57 to 11.74 mW on
+# the same tree stage (run tree-4, trials p3a and p3b).
+set cts_leaf_buffer BUFx4f_ASAP7_75t_L
 
 # Clock gates
 # A gate with more registers than this, or spread wider (um, x plus y), is
-# split into copies that each drive a group of its registers directly
-# (flow/gate_split.tcl). The copies are sinks of the main tree, clustered
-# like registers rather than the tree builder's default for gates (4 within
-# 84 um).
-set gate_group_size 16
-set gate_group_diameter 25.0
+# split into copies that each drive a group of its registers
+# (flow/gate_split.tcl), and a gate with more than $gate_tree_loads
+# registers gets a subtree of its own that stops with it. Gates copied to
+# groups of 16 that drove their registers themselves (run layout-13) put
+# every tree buffer ahead of a gate, where it runs every cycle: the clock
+# network took 8.01 mW against release 1.0's 4.69 mW. The copies are sinks
+# of the main tree, clustered like registers rather than the tree
+# builder's default for gates (4 within 84 um).
+set gate_group_size 64
+set gate_group_diameter 50.0
+set gate_tree_loads 4
 set cts_gate_cluster_size 8
 set cts_gate_cluster_diameter 30
 
@@ -56,9 +67,11 @@ set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set gate_balance_band 15.0
 set gate_balance_buffers 8
 
-# A balance buffer drives one gate's clock pin. As BUFx12f, the 213 of run
-# layout-12 took 1.26 mW in the bench workload, since they never stop.
-set gate_balance_buffer BUFx4f_ASAP7_75t_L
+# A balance buffer drives one gate's clock pin and never stops. As BUFx12f,
+# the 213 of run layout-12 took 1.26 mW in the bench workload; BUFx2 in
+# place of BUFx4f took the tree stage's estimate outside the macros from
+# 10.87 to 10.73 mW (run tree-4, trials p3d and p3e).
+set gate_balance_buffer BUFx2_ASAP7_75t_L
 
 # Macro clocks: each macro's clock is aimed this lead (ps, SS, placement
 # parasitics) before the mean arrival at the registers that capture its read

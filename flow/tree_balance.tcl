@@ -5,11 +5,10 @@ set block [ord::get_db_block]
 set clock_buffer [get_lib_cells */$cts_buffer]
 
 # Ungated branch
-# The gates of clk_core drive their registers themselves
-# (flow/gate_split.tcl), and the tree builder pads the free registers' own
-# branch (clk_core_regs) by the gates' delay as it finds them. The branch
-# gets buffers of the tree's kind at its top while its registers' mean is
-# more than $tree_balance_band before the gated registers' mean.
+# The tree builder pads the free registers' own branch (clk_core_regs) by
+# the gates' delay as it finds them. The branch gets buffers of the tree's
+# kind at its top while its registers' mean is more than $tree_balance_band
+# before the gated registers' mean.
 proc arrival {pin} {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
@@ -23,8 +22,7 @@ proc register_means {} {
         if {[$master isBlock] || [string match ICG* [$master getName]]} continue
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk_core"} continue
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        set kind [expr {[string match ICG* [[$driver getMaster] getName]] ? "gated" : "free"}]
+        set kind [expr {[behind_gate [clock_path $iterm]] ? "gated" : "free"}]
         dict set sums $kind [expr {[dict get $sums $kind] + [arrival $pin]}]
         dict incr counts $kind
     }
@@ -52,6 +50,17 @@ proc clock_path {iterm} {
     }
 }
 
+# A register is gated when a gate lies anywhere on its clock path, since a
+# gate with more than $gate_tree_loads registers drives a subtree of its own
+proc behind_gate {path} {
+    foreach inst $path {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set gated_cells {}
 set free_paths {}
 foreach pin [all_registers -clock_pins] {
@@ -61,7 +70,7 @@ foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk_core"} continue
     set path [clock_path $iterm]
-    if {[string match ICG* [[[lindex $path end] getMaster] getName]]} {
+    if {[behind_gate $path]} {
         foreach inst $path {
             dict set gated_cells [$inst getName] 1
         }
