@@ -38,13 +38,16 @@ First review
      - bench ``test=reset_core`` (agent model resets its link state with it, access
        in the first cycle after), ``test=errors`` (stray grant).
    * - R3
-     - ``window_base`` read directly by the core domain moves under held lines on a
-       ``rst_cfg_n`` alone or a rewrite.
+     - The new tree puts every tree buffer above a gate, where it never
+       stops, and its balance buffers were ``BUFx12f`` driving one pin: the
+       clock network took 8.10 mW against 4.69 mW, 37.21 mW in all.
      - high
-     - The core domain runs on its own copy, loaded at start; a write while running
-       gets SLVERR.
-     - bench ``test=reset_cfg`` (reset alone in mid-traffic, access in the first
-       cycle after), ``test=errors`` (SLVERR on a write while running).
+     - Gates are copied to groups of 64 within 50 um, each gate with more
+       than 4 registers gets a subtree that stops with it, leaves are
+       ``BUFx4f`` without dummy loads, balance buffers ``BUFx2``
+       (9e61d91).
+     - run tree-4: the tree stage's estimate outside the macros from 14.71
+       to 10.73 mW (release 1.0 11.71); run layout-14 (sign-off power).
    * - R4
      - One response that never matches keeps its core pending, and the core's next
        beat holds the receive stream for every core.
@@ -565,3 +568,21 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - Open, cause not found. Layout-12 needed no hold repair after routing,
        and layout-13's 7 buffers routed clean in one round.
      - run layout-13.
+   * - R9
+     - Gate nets with brackets in their names, passed to the tree builder
+       as a Tcl list, stopped it with CTS-0056, because the list braces
+       them and the names are split at spaces.
+     - low
+     - ``flow/cts.tcl`` joins the names into one string (9e61d91).
+     - run tree-4, trials p3a to p3e after the fix; run layout-14.
+   * - R10
+     - Power could be judged only by sign-off after routing. Left to
+       propagation, pins behind a new buffer behind a gate took the
+       ungated clock's activity, which put a trial's flops 0.8 mW high.
+     - medium
+     - ``make power-estimate`` (``flow/power_estimate.tcl``) applies an
+       earlier sign-off run's activities by name and gives the clock
+       network each gate's own activity behind it (9e61d91).
+     - run tree-4: 14.89 mW against sign-off's 14.92 mW on layout-13's
+       final database; it stops on an activity file that is not one
+       (checked with a file of one line).

@@ -598,57 +598,76 @@ Synthesis gives each enable one ``clock_gate``, and several of them clock
 slots, the stream slots, the line buffer's stage). Release 1.0 let the tree
 builder hang each gate on the main tree and build a second die-wide tree
 below it, and then padded the free registers with 13 delay buffers to match,
-so the port registers sat at 438.7 ps at SS (run tree-1). The tree of
-release 1.1 is built in four steps.
+so the port registers sat at 438.7 ps at SS (run tree-1). Copying the gates
+to groups of 16 registers that each copy drove itself (runs layout-12 and
+layout-13) took that to 291.8 ps, but put every tree buffer ahead of a gate,
+where it runs every cycle, and the clock network took 8.01 mW against
+4.69 mW (run tree-3). The tree is now built in four steps, so that most of
+its buffers sit behind a gate again (run tree-4).
 
 1. Gates are copied to their registers (``flow/gate_split.tcl``). The
    registers of a gate are halved along the longer side of their spread
-   until each group holds at most 16 registers within 25 um (x plus y), and
+   until each group holds at most 64 registers within 50 um (x plus y), and
    each group gets a copy of the gate at its centre, on the same clock,
-   enable and test enable, sized by its group (``ICGx2`` to ``ICGx4``). The
-   divider's gate and the gates behind it are not copied, since the
-   constraints find the divider by its enable.
-2. The tree builder gets ``clk_core``, the divider's output and the nets of
-   the ``clk_cfg`` gates with more than 16 registers, and nothing else, so a
-   copy drives its group with no tree below it. The copies are clustered 8
-   within 30 um, and the registers 16 within 30 um, all with
-   ``BUFx12f_ASAP7_75t_L``. The wires are estimated with M5's resistance
-   (19 ohm/um) rather than the platform's default for clock nets
-   (51 ohm/um), because the tree is routed on M4 to M7.
+   enable and test enable. The divider's gate and the gates behind it are
+   not copied, since the constraints find the divider by its enable.
+2. The tree builder gets ``clk_core``, the divider's output and the output
+   of every gate with more than 4 registers. Each such gate gets a subtree
+   of its own, which stops with the gate, and a gate with 4 registers or
+   fewer drives them itself. Gates are clustered 8 within 30 um, and
+   registers 16 within 30 um. The trunk is ``BUFx12f_ASAP7_75t_L``, the
+   leaves ``BUFx4f_ASAP7_75t_L``, and no dummy loads are added. The wires
+   are estimated with M5's resistance (19 ohm/um) rather than the
+   platform's default for clock nets (51 ohm/um), because the tree is
+   routed on M4 to M7.
 3. The clock step (``flow/clock_drivers.tcl``) puts a clock buffer after
    each bank's gate, steps up any gate slower than 35 ps at SS through
    ``ICGx1`` to ``ICGx8DC``, delays the free registers' branch only if it is
-   more than 15 ps early (``flow/tree_balance.tcl``), and gives gates more
-   than 15 ps early a buffer ahead of them, a pass at a time. It then moves
-   each bank's gate to the tree net that brings the macro's clock about
-   40 ps before the registers that capture its read data, because the SRAM
-   view asks 50 ps of hold on every input, and moves the divider's gate to
-   the tree net that brings ``clk_cfg``'s registers to ``clk_core``'s mean.
+   more than 15 ps early (``flow/tree_balance.tcl``), and gives gates whose
+   registers are more than 15 ps early ``BUFx2`` buffers ahead of them, a
+   pass at a time. It then moves each bank's gate to the tree net that
+   brings the macro's clock about 40 ps before the registers that capture
+   its read data, because the SRAM view asks 50 ps of hold on every input,
+   and moves the divider's gate to the tree net that brings ``clk_cfg``'s
+   registers to ``clk_core``'s mean.
 4. Port registers more than 20 ps from their mean move to a nearby leaf, or
    their gate copy does (``flow/port_skew.tcl``), after the tree and again
    after setup repair.
+
+At global route, a clock leaf over 47 ps at SS gets a stronger driver, from
+``BUFx4f`` up through ``BUFx6f``, ``BUFx8``, ``BUFx10``, ``BUFx12f``,
+``BUFx16f`` and ``BUFx24``, or is split (``flow/clock_slew.tcl``).
+
+The tree's power in the bench workload is estimated on the tree stage's
+database by ``make power-estimate``, with the activities of an earlier
+sign-off run (run tree-4).
 
 The tree builder finds no ``clk_core`` path through the generated clock
 ``clk_cfg`` and then misjudged the whole branch, so the tree is built with
 ``clk_cfg`` removed and the divider treated as one more gate. The
 constraints are read again in full afterwards.
 
-Insertion budget at SS to a gated port register, with one late register
-of the tree stage of run tree-2 (trial t4, ``u_coherent_port.g_slot[0].tag[5]``,
-placement parasitics) beside it. A free register has a leaf buffer and its
-wire where a gated one has the gate.
+Insertion budget at SS to a gated port register, with the latest gated port
+register of run layout-14's tree stage (``4_cts.odb`` at 9e61d91,
+``u_stream_transmit.tx_tdata[441]``, placement parasitics) beside it. A
+free register has a leaf buffer and its wire where a gated one has the
+gate and its subtree.
 
 ========================================  ==========  ==========
-segment                                   budget ps   t4 ps
+segment                                   budget ps   layout-14
 ========================================  ==========  ==========
-pin, driver and wire to the root buffer   65          65.2
-main tree to the leaf buffer, 4 levels    160         174.7
-leaf buffer and wire to the gate          40          43.9
-gate and its group                        55          48.0
-total                                     320         331.8
+pin, driver and wire to the root buffer   65          61.1
+main tree to the leaf buffer, 3 levels    130         130.9
+leaf buffer and wire to the gate          45          56.7
+gate                                      40          43.1
+the gate's subtree, 2 levels              40          55.8
+total                                     320         347.6
 ========================================  ==========  ==========
 
-The port registers' mean in t4 is 304.0 ps (282.2 to 322.3 ps).
+The port registers' mean at that stage is 324.9 ps (``flow/clock_report.tcl``).
+The leaf that feeds the gate (``BUFx4f`` with 14 gates on it) and the
+gate's subtree, whose two levels the tree builder made of ``BUFx12f``
+without clustering, are over their budgets.
 
 The port registers are held within 30 ps of their mean at SS and at FF. The
 insertion delay and skew at the port registers and the banks are reported
@@ -875,7 +894,7 @@ Right after the tree, ``flow/clock_drivers.tcl`` puts a clock buffer after each
 bank's gate, which otherwise drives the macro's clock pin alone (388 ps of slew
 at SS in run layout-2, over the 320 ps limit), and steps up any clock gate
 whose output is slower than 35 ps at SS on placement parasitics, since a gate
-copy drives up to 16 registers itself (section Clock tree). Leaves hold at most 16 sinks within
+drives its subtree's root or up to 4 registers itself (section Clock tree). Leaves hold at most 16 sinks within
 30 um, for the 60 ps limit on clock pins at TT. Slew is repaired after the tree
 and at global route with a 25% margin, since routed parasitics gave about 220
 pins over the limit in run layout-2 after a repair without one.

@@ -342,3 +342,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - tree-3
+   * - tree-4
+     - 2eb2748 with the third tree's changes (9e61d91), trials p3a to p3e on layout-13's placement
+     - tree stage only: gates with subtrees that stop, BUFx4f leaves, BUFx2 balance buffers; estimate outside the macros 10.73 mW (layout-13 14.71, release 1.0 11.71), port registers 324.9 ps at SS, 4,289 func hold cells
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tree-4
