@@ -553,7 +553,8 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - Lower insertion, banks clocked 40 ps before their capture registers,
        and the tree changes above.
      - run layout-12: 6,283 func and 977 shift; run layout-13: 5,247 and
-       864. The aim of 4,000 func cells is not yet met.
+       864; run layout-14 (third tree) through global route: 5,415 and
+       661. The aim of 4,000 func cells is not yet met.
    * - R7
      - The hand-off SDC had ideal input edges, where sign-off has a BUFx4
        driver, and ``scan_in[5]`` missed hold at FF by 0.67 ps (func) and

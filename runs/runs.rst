@@ -352,3 +352,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - tree-4
+   * - layout-14
+     - 9e61d91, every stage from an empty build folder in one make signoff, started at 20:20
+     - detailed routing (in progress when recorded): the third tree's tree stage as trial p3e to the MD5; 4,289 func and 661 shift hold cells at the tree stage, 1,126 at global route; clock leaves 46.7 ps at SS at global route; detailed routing three to four times slower than layout-13's, 3 markers after 6 iterations
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - layout-14

@@ -24,9 +24,9 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 The design is **signed off**, and release 1.0 (ef2e33a, tag `v1.0`) is its
 hand-off and the current release (section Release 1.0). The flow on main has
-moved on: it builds a shallower clock tree and repeats to the file, and its
-first layout passes sign-off but takes more power, so it is not released
-(section Release 1.1 work). The figures below are release 1.0's.
+moved on: it builds a shallower clock tree and repeats to the file; its
+first two trees passed sign-off but took more power, and the third is being
+routed (section Release 1.1 work). The figures below are release 1.0's.
 
 * Run layout-9, one `make signoff THREADS=14` at 2ffe1aa from an empty build
   folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed; frozen,
@@ -67,7 +67,7 @@ What took the block from layout-3's three open items to the pass:
   9,926 in layout-3), and the clock leaves are held at global route.
 
 | target | specification | measured | run, commit |
-|---|---|---|---|
+|---|---|---|---|---|
 | standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells on the final layout (sign-off's count) | layout-9 |
 | SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128` on the netlist and the final layout) | layout-9 |
 | clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met: +2.17 ps setup at SS (sign-off), +128.3 ps at TT, +194.8 ps at FF | layout-9, 2ffe1aa |
@@ -172,39 +172,54 @@ of 14 threads. The same commands on main build the flow of section Release
 
 ## Release 1.1 work
 
-Main carries three changes since release 1.0, on the same RTL and
+Main carries these changes since release 1.0, on the same RTL and
 testbench:
 
 * Legalization runs in a session of its own at the end of the placement and
   tree stages, which made the flow repeat to the file through global route
   (run repeat-1).
-* The clock tree copies each clock gate to groups of 16 registers that each
-  copy drives itself, builds the tree over `clk_core` and the divided clock
-  only, and moves the bank and divider gates on the tree (plan, section
-  Clock tree; runs tree-1 and tree-2).
+* The clock tree copies each clock gate to groups of at most 64 registers
+  within 50 um, gives every gate with more than 4 registers a subtree of its
+  own that stops with it, builds the trunk of `BUFx12f` with `BUFx4f`
+  leaves, and moves the bank and divider gates on the tree (plan, section
+  Clock tree; runs tree-1, tree-2 and tree-4). This is the third tree
+  (9e61d91). The second copied the gates to groups of 16 that each copy
+  drove itself (runs layout-12 and layout-13), which put every tree buffer
+  ahead of a gate, where it runs every cycle.
+* `make power-estimate` gives the power in the bench workload on any
+  stage's database from an earlier sign-off run's activities, within
+  0.03 mW of sign-off on layout-13's final layout (run tree-4).
 * The delivered SDC files carry the block's input drivers, so the inputs
   meet hold at FF in both modes with them (run handoff-2).
 
-Runs layout-12 (7bfd5b4) and layout-13 (7bb5045, the flow on main), each
-one `make signoff THREADS=14` from an empty folder, ended in `SIGNOFF PASS`
-with every own check passing (`runs/layout-12.rst`, `runs/layout-13.rst`).
-Against the aims of the release:
+Runs layout-12 (7bfd5b4) and layout-13 (7bb5045), each one `make signoff
+THREADS=14` from an empty folder, ended in `SIGNOFF PASS` with every own
+check passing (`runs/layout-12.rst`, `runs/layout-13.rst`). The third tree's
+figures in the table are those of its tree stage (run tree-4, trial p3e,
+whose `4_cts.odb` run layout-14 made again to the MD5 at 14 threads), and
+its power is the flow's estimate at that stage, where release 1.0 reads
+11.71 mW. Against the aims of the release:
 
-| aim | release 1.0 | layout-12 | layout-13 |
-|---|---|---|---|
-| port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) | 291.8 ps (sign-off) |
-| port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF | 34.0 ps at SS, 27.5 ps at FF at worst (sign-off) |
-| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 6,283 and 977 | 5,247 and 864 |
-| clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) | 52.0 ps (sign-off) |
-| placed cells at most 60,000 | 66,229 | 64,854 | 63,777 |
-| power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher | 14.92 mW, 29% higher |
-| setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps | yes, +1.15 ps and +4.60 ps |
-| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min | 1 h 52 min |
+| aim | release 1.0 | layout-12 | layout-13 | third tree, tree stage and global route (tree-4, layout-14) |
+|---|---|---|---|---|
+| port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) | 291.8 ps (sign-off) | 324.9 ps at the tree stage (own report; layout-13 303.4 ps there) |
+| port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF | 34.0 ps at SS, 27.5 ps at FF at worst (sign-off) | -21.4 to +22.7 ps at SS, -14.5 to +15.3 ps at FF at the tree stage |
+| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 6,283 and 977 | 5,247 and 864 | 5,415 (4,289 tree, 1,126 global route) and 661, from the databases |
+| clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) | 52.0 ps (sign-off) | 46.7 ps at SS at global route (layout-13 46.7 ps) |
+| placed cells at most 60,000 | 66,229 | 64,854 | 63,777 | 68,034 instances at global route, taps included (layout-13 67,939) |
+| power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher | 14.92 mW, 29% higher | 10.73 mW estimated at the tree stage against release 1.0's 11.71 mW there, 8.4% lower |
+| setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps | yes, +1.15 ps and +4.60 ps | not yet signed off |
+| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min | 1 h 52 min | not yet ended; detailed routing took 3 to 4 times as long as layout-13's |
 
-The clock network takes 8.01 mW against 4.69 mW, because every tree buffer
-now sits above a gate and never stops (design review, case R3; run tree-3).
-Until that is recovered, release 1.0 stays current, and the aims for hold
-cells, placed cells and power, and the plan's 30 ps at SS, are missed so far.
+In layouts 12 and 13 the clock network takes 8.01 mW against 4.69 mW,
+because every tree buffer sits above a gate and never stops (design review,
+case R3; run tree-3). The third tree puts most of its buffers behind a gate
+again (run tree-4): at the tree stage its clock network reads 3.83 mW
+against release 1.0's 4.67 mW, but its port registers sit at 324.9 ps at SS
+there, 21 ps later than layout-13's, and it takes slightly more hold cells.
+Run layout-14 (`runs/layout-14.rst`) routes it; until a layout of it is
+signed off, release 1.0 stays current, and the aims for hold cells, placed
+cells and power, and the plan's 30 ps at SS, are missed so far.
 
 ## Layout of the repository
 
