@@ -47,7 +47,9 @@ First review
        ``BUFx4f`` without dummy loads, balance buffers ``BUFx2``
        (9e61d91).
      - run tree-4: the tree stage's estimate outside the macros from 14.71
-       to 10.73 mW (release 1.0 11.71); run layout-14 (sign-off power).
+       to 10.73 mW (release 1.0 11.71); run layout-14: clock network
+       3.84 mW, 10.66 mW outside the SRAMs in sign-off (11.58), 8.0% lower
+       where the aim is 10%.
    * - R4
      - One response that never matches keeps its core pending, and the core's next
        beat holds the receive stream for every core.
@@ -553,8 +555,7 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - Lower insertion, banks clocked 40 ps before their capture registers,
        and the tree changes above.
      - run layout-12: 6,283 func and 977 shift; run layout-13: 5,247 and
-       864; run layout-14 (third tree) through global route: 5,415 and
-       661. The aim of 4,000 func cells is not yet met.
+       864; run layout-14 (third tree): 5,415 and 661. The aim of 4,000 func cells is not yet met.
    * - R7
      - The hand-off SDC had ideal input edges, where sign-off has a BUFx4
        driver, and ``scan_in[5]`` missed hold at FF by 0.67 ps (func) and
@@ -587,3 +588,12 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - run tree-4: 14.89 mW against sign-off's 14.92 mW on layout-13's
        final database; it stops on an activity file that is not one
        (checked with a file of one line).
+   * - R11
+     - With a subtree under each gate, the tree builder gave 902 clock
+       nets a double-spacing rule (16 in layout-13), and detailed routing
+       took three to four times as long on a global route of the same
+       congestion.
+     - medium
+     - Open: keep the rule on the trunk only, or build the subtrees with
+       ``-apply_ndr none``, and compare at detailed routing.
+     - run layout-14 (counts from ``5_1_grt.odb``).

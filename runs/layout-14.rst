@@ -2,9 +2,12 @@ layout-14: the third tree (gates with subtrees that stop), at 9e61d91
 =====================================================================
 
 ``make signoff THREADS=14`` in a fresh clone at 9e61d91 with an empty build
-folder, started at 20:20:11. The flow is layout-13's with the third tree
-(run tree-4, trial p3e). This record was written while the run was still
-going, and it ends where the run stood then.
+folder, 20:20:11 to 23:42:05 (3 h 22 min). The flow is layout-13's with
+the third tree (run tree-4, trial p3e).
+
+It ended in ``SIGNOFF PASS`` (28 passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable), and the own checks beside it passed (15
+passed, 0 failed, and the layout checks).
 
 ==================  ======  ====================================================
 stage               ended   notes
@@ -16,8 +19,52 @@ clock tree, hold    20:52   ``4_1_cts_tree.odb`` and ``4_cts.odb`` have the MD5
 global route        21:06   clock leaves from 65.0 ps at SS (15 over 47 ps) to
                             46.7 ps after four passes, 18 drivers made stronger
                             and one leaf split; 1,126 hold buffers
-detailed route      --      see below
+detailed route      23:15   0 markers after 8 iterations, 55 min (below)
+hold ECO            23:18   worst 1.83 ps at FF on extracted parasitics with
+                            the SI pins timed, nothing to repair; the swap step
+                            found 5 paths under 4 ps (3.29 ps at an SI pin)
+                            and no cell to swap
+setup ECO           23:19   -41.02 ps at SS before it (TNS -7.01 ns, 447
+                            endpoints at ``u_line_tracker.line_state``), +0.88
+                            ps after 5 cells swapped to another threshold
+                            voltage; outputs at the top 27.08 ps at worst
+finish              23:20   ``6_final.odb``
+sign-off            23:42   ``SIGNOFF PASS``
 ==================  ======  ====================================================
+
+Sign-off's figures (``report.json``) against release 1.0 and layout-13.
+Hold cells are counted from the databases (instances named ``hold*``); the
+routed-layout ECO added none.
+
+==================================  =============  =============  =============
+figure                              release 1.0    layout-13      layout-14
+==================================  =============  =============  =============
+setup at SS (ps)                    +2.17          +1.15          +0.88
+hold at FF, func / shift (ps)       +2.15 / +0.42  +5.08 / +4.60  +2.25 / +1.83
+clock-pin slew at TT (ps)           45.5           52.0           35.1
+clk_core arrival at SS (ps)         443.4          291.8          311.4
+clk_core arrival at FF (ps)         --             176.5          182.9
+clk_cfg arrival at SS (ps)          385.2          320.4          374.8
+clk_core port skew, SS / FF (ps)    40.7 / --      34.0 / 27.5    37.9 / 29.3
+clk_cfg port skew at SS (ps)        --             --             70.4
+func hold cells                     8,379          5,247          5,415
+shift hold cells                    551            864            661
+placed cells                        66,229         63,777         63,865
+cell area (um2)                     10,520.2       10,599.9       10,469.8
+wire length (um)                    644,854        632,991        624,727
+IR drop                             1.07%          1.09%          1.23%
+power (mW)                          33.79          37.13          32.86
+of it outside the SRAMs (mW)        11.58          14.92          10.66
+of it clock network (mW)            4.69           8.01           3.84
+==================================  =============  =============  =============
+
+Power outside the SRAMs is 8.0% under release 1.0's, short of the 10%
+aim by 0.24 mW; the tree stage's estimate (10.73 mW, run tree-4) was
+0.07 mW over sign-off's figure. The ``clk_core`` port registers sit at
+311.4 ps at SS, under the 320 ps aim, with 37.9 ps of skew at SS against
+the plan's 30 ps. The divided clock's registers arrive 63 ps after
+``clk_core``'s at SS, against 29 ps in layout-13: the divider step did not
+bring them to the mean on this tree, and we have not traced why.
 
 Hold cells are counted from the databases, as instances named ``hold*``:
 4,289 in ``4_3_cts_hold.odb``, 4,950 in ``4_cts.odb`` and 6,076 in
@@ -39,16 +86,20 @@ iteration  layout-13       layout-13      layout-14       layout-14
 4          10              23 s           16              7 min 14 s
 5          10              0 s            3               3 min 56 s
 6          0               19 s           3               2 min 13 s
+7                                         0               11 min 2 s
 =========  ==============  =============  ==============  =============
 
-At 23:10 the router was in its 7th iteration with 3 markers. We did not
-find why it is slower. The tree now has a subtree under each of about 450
-gates, each with a root net of its own, and the tree builder gives root
-nets a non-default rule (double spacing); we did not count those nets or
-test whether they are the cause.
+The 7th iteration took 11 min 2 s and ended with 0 markers. The tree now
+has a subtree under each of about 450 gates, and the tree builder gives
+the upper nets of each tree a non-default rule (double spacing). In the
+global route's database, 902 nets carry a non-default rule against 16 in
+layout-13's (2,863 clock nets against 2,073). That is the likely cause of
+the slower routing; it was not tested by a run without them.
 
-Not done at the time of writing: the routed-layout ECOs, the GDS, sign-off,
-the own checks, the views, ``make handoff-check`` and ``signoff run
---release``. The run's build folder is ``/var/cache/mbx-run13`` on this
-machine; ``make signoff THREADS=14`` in the same clone at 9e61d91 goes on
-from the last stage whose database exists.
+Not done: the views, ``make handoff-check``, ``signoff run --release``,
+the layout picture, ``make tree-breakdown`` and the rebank figures on this
+layout. ``runs/signoff.csv`` as the run wrote it (cell area 10,469.8 um2,
+hold slack 0.00183 ns, power 32.8624 mW, setup slack 0.000883 ns, 50,430
+timed endpoints, wire length 624,727 um; the other figures as release 1.0's)
+is not committed, since release 1.0 stays current until those are done.
+The run's build folder is ``/var/cache/mbx-run13`` on this machine.

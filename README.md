@@ -24,9 +24,9 @@ streams cyan, line buffer green, unnamed repair and logic cells grey).
 
 The design is **signed off**, and release 1.0 (ef2e33a, tag `v1.0`) is its
 hand-off and the current release (section Release 1.0). The flow on main has
-moved on: it builds a shallower clock tree and repeats to the file; its
-first two trees passed sign-off but took more power, and the third is being
-routed (section Release 1.1 work). The figures below are release 1.0's.
+moved on: it builds a shallower clock tree and repeats to the file, and its
+third tree (run layout-14) passes sign-off with less power than release 1.0;
+it is not yet released (section Release 1.1 work). The figures below are release 1.0's.
 
 * Run layout-9, one `make signoff THREADS=14` at 2ffe1aa from an empty build
   folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed; frozen,
@@ -192,34 +192,35 @@ testbench:
 * The delivered SDC files carry the block's input drivers, so the inputs
   meet hold at FF in both modes with them (run handoff-2).
 
-Runs layout-12 (7bfd5b4) and layout-13 (7bb5045), each one `make signoff
-THREADS=14` from an empty folder, ended in `SIGNOFF PASS` with every own
-check passing (`runs/layout-12.rst`, `runs/layout-13.rst`). The third tree's
-figures in the table are those of its tree stage (run tree-4, trial p3e,
-whose `4_cts.odb` run layout-14 made again to the MD5 at 14 threads), and
-its power is the flow's estimate at that stage, where release 1.0 reads
-11.71 mW. Against the aims of the release:
+Runs layout-12 (7bfd5b4), layout-13 (7bb5045) and layout-14 (9e61d91, the
+third tree and the flow on main), each one `make signoff THREADS=14` from an
+empty folder, ended in `SIGNOFF PASS` with every own check passing
+(`runs/layout-12.rst`, `runs/layout-13.rst`, `runs/layout-14.rst`). Against
+the aims of the release:
 
-| aim | release 1.0 | layout-12 | layout-13 | third tree, tree stage and global route (tree-4, layout-14) |
+| aim | release 1.0 | layout-12 | layout-13 | layout-14 (third tree) |
 |---|---|---|---|---|
-| port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) | 291.8 ps (sign-off) | 324.9 ps at the tree stage (own report; layout-13 303.4 ps there) |
-| port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF | 34.0 ps at SS, 27.5 ps at FF at worst (sign-off) | -21.4 to +22.7 ps at SS, -14.5 to +15.3 ps at FF at the tree stage |
-| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 6,283 and 977 | 5,247 and 864 | 5,415 (4,289 tree, 1,126 global route) and 661, from the databases |
-| clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) | 52.0 ps (sign-off) | 46.7 ps at SS at global route (layout-13 46.7 ps) |
-| placed cells at most 60,000 | 66,229 | 64,854 | 63,777 | 68,034 instances at global route, taps included (layout-13 67,939) |
-| power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher | 14.92 mW, 29% higher | 10.73 mW estimated at the tree stage against release 1.0's 11.71 mW there, 8.4% lower |
-| setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps | yes, +1.15 ps and +4.60 ps | not yet signed off |
-| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min | 1 h 52 min | not yet ended; detailed routing took 3 to 4 times as long as layout-13's |
+| port-register insertion at SS, at most 320 ps | 438.7 ps | 291.5 ps (own report), 288.3 ps (sign-off) | 291.8 ps (sign-off) | 311.4 ps (sign-off) |
+| port registers within 30 ps of their mean at SS and FF | -31.4 to +45.4 ps at SS | -30.1 to +27.9 ps at SS, -24.5 to +23.2 ps at FF | 34.0 ps at SS, 27.5 ps at FF at worst (sign-off) | 37.9 ps at SS, 29.3 ps at FF at worst (sign-off) |
+| func hold cells at most 4,000, shift under 1,000 | 8,379 and 551 | 6,283 and 977 | 5,247 and 864 | 5,415 (4,289 tree, 1,126 global route) and 661 |
+| clock pins at most 60 ps at TT | 45.5 ps | 55.3 ps (sign-off) | 52.0 ps (sign-off) | 35.1 ps (sign-off) |
+| placed cells at most 60,000 | 66,229 | 64,854 | 63,777 | 63,865 |
+| power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher | 14.92 mW, 29% higher | 10.66 mW, 8.0% lower |
+| setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps | yes, +1.15 ps and +4.60 ps | yes, +0.88 ps and +1.83 ps |
+| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min | 1 h 52 min | 3 h 22 min (detailed routing 55 min) |
 
 In layouts 12 and 13 the clock network takes 8.01 mW against 4.69 mW,
 because every tree buffer sits above a gate and never stops (design review,
 case R3; run tree-3). The third tree puts most of its buffers behind a gate
-again (run tree-4): at the tree stage its clock network reads 3.83 mW
-against release 1.0's 4.67 mW, but its port registers sit at 324.9 ps at SS
-there, 21 ps later than layout-13's, and it takes slightly more hold cells.
-Run layout-14 (`runs/layout-14.rst`) routes it; until a layout of it is
-signed off, release 1.0 stays current, and the aims for hold cells, placed
-cells and power, and the plan's 30 ps at SS, are missed so far.
+again (run tree-4), and layout-14's clock network takes 3.84 mW. Its power
+outside the SRAMs is 8.0% under release 1.0's, 0.24 mW short of the aim;
+its func hold cells and placed cells miss their aims, the `clk_core` port
+registers spread 37.9 ps at SS against the plan's 30 ps, and `clk_cfg`
+arrives 63 ps after `clk_core` at SS. Its detailed routing took 55 min,
+likely because the tree builder gave 902 clock nets a double-spacing rule
+(design review, case R11; not tested). Layout-14 is the candidate for release 1.1, which still
+needs its views and `make handoff-check`, `signoff run --release` at
+9e61d91 and the integration notes; until then release 1.0 stays current.
 
 ## Layout of the repository
 
