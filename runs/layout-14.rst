@@ -96,7 +96,12 @@ global route's database, 902 nets carry a non-default rule against 16 in
 layout-13's (2,863 clock nets against 2,073). That is the likely cause of
 the slower routing; it was not tested by a run without them.
 
-Not done: the views, ``make handoff-check``, ``signoff run --release``,
+``make handoff-check THREADS=6`` in the run's clone at 9e61d91, 23:47:27 to
+00:00:56, wrote the views and passed on them (log lines: "hold shift FF:
+1097 inputs timed, 0 under 0", "macro check PASS (0 failures)", "PASS").
+Its tables were not yet copied into the integration notes.
+
+Not done: ``signoff run --release``,
 the layout picture, ``make tree-breakdown`` and the rebank figures on this
 layout. ``runs/signoff.csv`` as the run wrote it (cell area 10,469.8 um2,
 hold slack 0.00183 ns, power 32.8624 mW, setup slack 0.000883 ns, 50,430

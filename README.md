@@ -218,9 +218,9 @@ its func hold cells and placed cells miss their aims, the `clk_core` port
 registers spread 37.9 ps at SS against the plan's 30 ps, and `clk_cfg`
 arrives 63 ps after `clk_core` at SS. Its detailed routing took 55 min,
 likely because the tree builder gave 902 clock nets a double-spacing rule
-(design review, case R11; not tested). Layout-14 is the candidate for release 1.1, which still
-needs its views and `make handoff-check`, `signoff run --release` at
-9e61d91 and the integration notes; until then release 1.0 stays current.
+(design review, case R11; not tested). Layout-14 is the candidate for release 1.1, and `make
+handoff-check` passes on its views; it still needs `signoff run --release`
+at 9e61d91 and the integration notes; until then release 1.0 stays current.
 
 ## Layout of the repository
 
