@@ -54,10 +54,12 @@ set port_skew_loads 3
 # Clock gates
 # A gate's output slew at SS on placement parasitics, above which it gets a
 # stronger cell once the tree is built (flow/clock_drivers.tcl), and the
-# sizes it steps through. A gate copy drives up to 16 registers itself, and
-# ICGx5 still gave 72 ps there and 81 ps on global-route parasitics (run
-# layout-12), so the ladder goes on to the kit's DC gates (46 ps at 23 fF
-# at SS against 74 ps), whose extra output IQ is left open.
+# sizes it steps through. A gate with at most gate_tree_loads registers
+# drives them itself, and one with more drives the root of its own subtree.
+# Where a gate copy drove up to 16 registers itself, ICGx5 still gave 72 ps
+# there and 81 ps on global-route parasitics (run layout-12), so the ladder
+# goes on to the kit's DC gates (46 ps at 23 fF at SS against 74 ps), whose
+# extra output IQ is left open.
 set gate_output_slew 35.0
 set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 
