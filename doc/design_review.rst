@@ -38,18 +38,13 @@ First review
      - bench ``test=reset_core`` (agent model resets its link state with it, access
        in the first cycle after), ``test=errors`` (stray grant).
    * - R3
-     - The new tree puts every tree buffer above a gate, where it never
-       stops, and its balance buffers were ``BUFx12f`` driving one pin: the
-       clock network took 8.10 mW against 4.69 mW, 37.21 mW in all.
+     - ``window_base`` read directly by the core domain moves under held lines on a
+       ``rst_cfg_n`` alone or a rewrite.
      - high
-     - Gates are copied to groups of 64 within 50 um, each gate with more
-       than 4 registers gets a subtree that stops with it, leaves are
-       ``BUFx4f`` without dummy loads, balance buffers ``BUFx2``
-       (9e61d91).
-     - run tree-4: the tree stage's estimate outside the macros from 14.71
-       to 10.73 mW (release 1.0 11.71); run layout-14: clock network
-       3.84 mW, 10.66 mW outside the SRAMs in sign-off (11.58), 8.0% lower
-       where the aim is 10%.
+     - The core domain runs on its own copy, loaded at start; a write while running
+       gets SLVERR.
+     - bench ``test=reset_cfg`` (reset alone in mid-traffic, access in the first
+       cycle after), ``test=errors`` (SLVERR on a write while running).
    * - R4
      - One response that never matches keeps its core pending, and the core's next
        beat holds the receive stream for every core.
@@ -528,9 +523,16 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
        stops, and its balance buffers were ``BUFx12f`` driving one pin: the
        clock network took 8.10 mW against 4.69 mW, 37.21 mW in all.
      - high
-     - Open. Balance buffers are ``BUFx4f`` from the commit after
-       layout-12 (6682609), which alone does not recover it.
-     - run layout-12 (sign-off power by instance).
+     - Balance buffers became ``BUFx4f`` after layout-12 (6682609), which
+       alone did not recover it. Then gates are copied to groups of 64
+       within 50 um, each gate with more than 4 registers gets a subtree
+       that stops with it, leaves are ``BUFx4f`` without dummy loads and
+       balance buffers ``BUFx2`` (9e61d91).
+     - run layout-12 (sign-off power by instance); run tree-4: the tree
+       stage's estimate outside the macros from 14.71 to 10.73 mW
+       (release 1.0 11.71); run layout-14: clock network 3.84 mW,
+       10.66 mW outside the SRAMs in sign-off (11.58), 8.0% lower where
+       the aim is 10%.
    * - R4
      - Gate copies driving 16 registers as ``ICGx5`` read up to 80.8 ps at
        SS at global route, and the clock-leaf step left them alone.
