@@ -593,8 +593,8 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
    * - R11
      - With a subtree under each gate, the tree builder gave 902 clock
        nets a double-spacing rule (16 in layout-13), and detailed routing
-       took three to four times as long on a global route of the same
-       congestion.
+       took about six times as long on a global route of the same
+       congestion (2 h 9 min against about 21 min of iterations).
      - medium
      - Open: keep the rule on the trunk only, or build the subtrees with
        ``-apply_ndr none``, and compare at detailed routing.

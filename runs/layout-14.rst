@@ -19,7 +19,7 @@ clock tree, hold    20:52   ``4_1_cts_tree.odb`` and ``4_cts.odb`` have the MD5
 global route        21:06   clock leaves from 65.0 ps at SS (15 over 47 ps) to
                             46.7 ps after four passes, 18 drivers made stronger
                             and one leaf split; 1,126 hold buffers
-detailed route      23:15   0 markers after 8 iterations, 55 min (below)
+detailed route      23:15   0 markers after 8 iterations, 2 h 9 min (below)
 hold ECO            23:18   worst 1.83 ps at FF on extracted parasitics with
                             the SI pins timed, nothing to repair; the swap step
                             found 5 paths under 4 ps (3.29 ps at an SI pin)
@@ -71,7 +71,7 @@ Hold cells are counted from the databases, as instances named ``hold*``:
 ``5_1_2_grt_hold.odb``. The global route's database has 68,034 instances,
 taps included, against layout-13's 67,939.
 
-Detailed routing took three to four times as long as layout-13's on a
+Detailed routing took about six times as long as layout-13's on a
 global route of the same congestion (32.60% against 32.74% of the
 resources used, no overflow on either):
 
@@ -89,7 +89,11 @@ iteration  layout-13       layout-13      layout-14       layout-14
 7                                         0               11 min 2 s
 =========  ==============  =============  ==============  =============
 
-The 7th iteration took 11 min 2 s and ended with 0 markers. The tree now
+The 7th iteration took 11 min 2 s and ended with 0 markers. The
+iterations add up to 2 h 4 min, and the stage ran from 21:06 to 23:15
+(2 h 9 min) against about 21 min of iterations in layout-13. An earlier
+version of this record, the README and the design review gave 55 min for
+it, which neither the table nor the stage times bear out. The tree now
 has a subtree under each of about 450 gates, and the tree builder gives
 the upper nets of each tree a non-default rule (double spacing). In the
 global route's database, 902 nets carry a non-default rule against 16 in

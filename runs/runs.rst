@@ -354,7 +354,7 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - tree-4
    * - layout-14
      - 9e61d91, every stage from an empty build folder in one make signoff, 20:20 to 23:42
-     - SIGNOFF PASS (28 passed), 3 h 22 min; the third tree: clk_core 311.4 ps at SS, clock pins 35.1 ps at TT, 5,415 func and 661 shift hold cells, 63,865 cells; 32.86 mW, 10.66 mW outside the SRAMs (8.0% under release 1.0), clock 3.84 mW; detailed routing 55 min with 902 double-spacing clock nets; views and --release not yet run
+     - SIGNOFF PASS (28 passed), 3 h 22 min; the third tree: clk_core 311.4 ps at SS, clock pins 35.1 ps at TT, 5,415 func and 661 shift hold cells, 63,865 cells; 32.86 mW, 10.66 mW outside the SRAMs (8.0% under release 1.0), clock 3.84 mW; detailed routing 2 h 9 min with 902 double-spacing clock nets; views and --release not yet run
      - +0.88
      - 0.0
      - +1.83 (shift, FF)

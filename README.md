@@ -207,7 +207,7 @@ the aims of the release:
 | placed cells at most 60,000 | 66,229 | 64,854 | 63,777 | 63,865 |
 | power outside the SRAMs 10% lower | 11.58 mW | 15.00 mW, 30% higher | 14.92 mW, 29% higher | 10.66 mW, 8.0% lower |
 | setup at SS and hold at FF met in sign-off | yes | yes, +2.27 ps and +1.46 ps | yes, +1.15 ps and +4.60 ps | yes, +0.88 ps and +1.83 ps |
-| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min | 1 h 52 min | 3 h 22 min (detailed routing 55 min) |
+| `make signoff` under 5 hours at 14 threads | 2 h 43 min | 1 h 28 min | 1 h 52 min | 3 h 22 min (detailed routing 2 h 9 min) |
 
 In layouts 12 and 13 the clock network takes 8.01 mW against 4.69 mW,
 because every tree buffer sits above a gate and never stops (design review,
@@ -216,7 +216,7 @@ again (run tree-4), and layout-14's clock network takes 3.84 mW. Its power
 outside the SRAMs is 8.0% under release 1.0's, 0.24 mW short of the aim;
 its func hold cells and placed cells miss their aims, the `clk_core` port
 registers spread 37.9 ps at SS against the plan's 30 ps, and `clk_cfg`
-arrives 63 ps after `clk_core` at SS. Its detailed routing took 55 min,
+arrives 63 ps after `clk_core` at SS. Its detailed routing took 2 h 9 min,
 likely because the tree builder gave 902 clock nets a double-spacing rule
 (design review, case R11; not tested). Layout-14 is the candidate for release 1.1, and `make
 handoff-check` passes on its views; it still needs `signoff run --release`
