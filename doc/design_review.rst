@@ -549,7 +549,11 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
        to ``clk_core``'s mean (6682609).
      - run tree-2, trial t4: ``clk_cfg`` from 410.5 to 327.4 ps at SS,
        func hold cells of the tree stage from 4,912 to 3,878; run
-       layout-13: ``clk_cfg`` at 320.4 ps in sign-off.
+       layout-13: ``clk_cfg`` at 320.4 ps in sign-off; run layout-15 (the
+       third tree): the 98 port registers at 322.4 ps, 8 ps after
+       ``clk_core``'s, but the 228 registers behind the register file's
+       gates, which now have subtrees, bring sign-off's mean of all 306 to
+       374.8 ps (open).
    * - R6
      - Hold cells: 8,379 func and 551 shift in release 1.0, four a path on
        the coherent and stream inputs.
@@ -557,7 +561,9 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - Lower insertion, banks clocked 40 ps before their capture registers,
        and the tree changes above.
      - run layout-12: 6,283 func and 977 shift; run layout-13: 5,247 and
-       864; run layout-14 (third tree): 5,415 and 661. The aim of 4,000 func cells is not yet met.
+       864; runs layout-14 and layout-15 (third tree, release 1.1): 5,415
+       and 661. The aim of 4,000 func cells is missed; the hold margins are
+       still layout-6's (case R12 below).
    * - R7
      - The hand-off SDC had ideal input edges, where sign-off has a BUFx4
        driver, and ``scan_in[5]`` missed hold at FF by 0.67 ps (func) and
@@ -598,4 +604,28 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - medium
      - Open: keep the rule on the trunk only, or build the subtrees with
        ``-apply_ndr none``, and compare at detailed routing.
-     - run layout-14 (counts from ``5_1_grt.odb``).
+     - run layout-14 (counts from ``5_1_grt.odb``); run layout-15 repeated
+       it (2 h 2 min of iterations, the same markers in each).
+   * - R12
+     - The hold margins of the tree stage (12 ps) and of global route
+       (15 ps at the registers, 22 ps at the macros) come from layout-6's
+       routed-less-estimated slack on release 1.0's tree. On release 1.1
+       the routed layout ends at +2.25 ps (func) and +1.83 ps (shift) at
+       FF with no ECO repair, and the func hold cells still number 5,415.
+     - medium
+     - Open: measure the routed-less-estimated hold slack per endpoint
+       class on layout-15 and set the margins from it.
+     - run layout-15 (``make tree-breakdown``: hold cells by endpoint
+       class and stage).
+   * - R13
+     - The clock-leaf step judges only nets with registers on them. On
+       release 1.1, 68 clock input pins inside the tree read more than
+       60 ps at TT (40 buffer inputs, 27 gate clock pins, one bank clock
+       pin), the worst 97.5 ps at the register file's table-data gates and
+       96.5 ps at the root buffer's input at the end of the west-edge pin's
+       wire; sign-off checks only the register clock pins (35.1 ps).
+     - medium
+     - Open: extend the slew step to every clock net, and buffer the
+       root's input wire.
+     - run layout-15 (``make tree-breakdown`` at SS and TT; the count of
+       pins from a probe of the same database, not committed).

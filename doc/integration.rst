@@ -117,92 +117,100 @@ inputs (``rx_tdata[146]``) in a trial of the check with drivers at the top.
 The FF view is then timed once more with the SDC's drivers and loads in
 front of its data pins, and every input must meet hold there.
 
-The views below come from the final layout of run layout-10, the database
-of release 1.0, with the SDC files that carry the driver (run handoff-2,
-``make handoff-check THREADS=3``). Every view reads back without a tool
-message, and no port of the SS view misses its budget. The worst port of
-each group, with the netlist timed without drivers as above:
+The views below come from the final layout of run layout-15, the database
+of release 1.1, with the SDC files that carry the driver (``make
+handoff-check THREADS=4`` in the run's clone at 2031ca8, 03:28 to 03:40).
+Every view reads back without a tool message, no port of the SS view
+misses its budget, and the check passes. The worst port of each group,
+with the netlist timed without drivers as above:
 
 ================  ==========================  =========  ============
 ports, SS setup   worst port                  view (ps)  netlist (ps)
 ================  ==========================  =========  ============
-coherent inputs   ``coh_rsp_data[120]``       26.2       26.2
-coherent outputs  ``coh_snprsp_data[213]``    20.0       83.1
-stream inputs     ``rx_tdata[223]``           252.2      252.2
-stream outputs    ``tx_tkeep[6]``             163.7      226.8
-``tx_tready``     ``tx_tready``               141.1      141.1
-register inputs   ``cfg_bready``              1,156.8    1,184.4
-register outputs  ``cfg_wready``              1,036.5    1,091.2
-``clk_cfg_en``    ``clk_cfg_en``              195.6      195.6
-scan inputs       ``scan_in[10]``             259.7      259.7
-scan outputs      ``scan_out[9]``             332.0      395.1
+coherent inputs   ``coh_rsp_data[429]``       44.1       44.1
+coherent outputs  ``coh_snprsp_data[34]``     33.3       82.7
+stream inputs     ``rx_tdata[200]``           277.7      277.7
+stream outputs    ``tx_tkeep[6]``             147.4      196.7
+``tx_tready``     ``tx_tready``               168.6      168.6
+register inputs   ``cfg_bready``              989.9      1,018.5
+register outputs  ``cfg_rdata[26]``           1,062.5    1,118.1
+``clk_cfg_en``    ``clk_cfg_en``              325.7      325.7
+scan inputs       ``scan_in[11]``             359.0      359.0
+scan outputs      ``scan_out[9]``             310.9      360.2
 ================  ==========================  =========  ============
 
 ================  ==========================  =========  ============
 ports, FF hold    worst port                  view (ps)  netlist (ps)
 ================  ==========================  =========  ============
-coherent inputs   ``coh_rsp_tag[4]``          4.9        4.9
-coherent outputs  ``coh_req_valid``           48.4       48.4
-stream inputs     ``rx_tdata[501]``           3.9        3.9
-stream outputs    ``tx_tdata[234]``           54.6       54.6
-``tx_tready``     ``tx_tready``               20.9       20.9
-register inputs   ``cfg_wdata[1]``            -7.3       10.2
-register outputs  ``cfg_rdata[0]``            57.5       57.5
-``clk_cfg_en``    ``clk_cfg_en``              154.2      154.2
-scan inputs       ``scan_in[5]``              -0.7       -0.7
-scan outputs      ``scan_out[2]``             26.0       26.0
+coherent inputs   ``coh_rsp_data[189]``       10.2       10.2
+coherent outputs  ``coh_link_ready``          53.8       53.8
+stream inputs     ``rx_tdata[378]``           5.5        5.5
+stream outputs    ``tx_tdata[72]``            58.3       58.3
+``tx_tready``     ``tx_tready``               15.0       15.0
+register inputs   ``cfg_wdata[26]``           47.6       65.6
+register outputs  ``cfg_bvalid``              27.5       27.5
+``clk_cfg_en``    ``clk_cfg_en``              77.9       77.9
+scan inputs       ``scan_in[13]``             15.7       15.7
+scan outputs      ``scan_out[10]``            52.9       52.9
 ================  ==========================  =========  ============
 
-Every output reads 63 ps less in the SS view than in the netlist (55 ps on
-the register port). The netlist's SDC times an output against the reference
-register's late clock arrival, with no reconvergence credit to take back,
-while the check, like a top whose capturing register hangs on its own tree,
-takes that register's early arrival. The SDC with the driver chooses
-another reference register at SS than release 1.0's SDC did
-(``u_stream_transmit.g_slot[1].data[2]``, the one that the setup ECO
-uses), whose late-less-early spread there is 63 ps against 58 ps before. On layout-7's views
-``coh_snprsp_data[137]`` missed its budget by 0.7 ps that way (+57.3 ps in
-the netlist). The setup ECO now times every output with that spread taken
-off and gives the single-load cells of a path under 5 ps their faster twins
-(``flow/eco_setup.tcl``); on layout-10 it swapped the three cells of that
-port's path.
+Every ``clk_core`` output reads 49.3 to 49.4 ps less in the SS view than in
+the netlist, and the register port's 55.6 ps less. The netlist's SDC times
+an output against the reference register's late clock arrival, with no
+reconvergence credit to take back, while the check, like a top whose
+capturing register hangs on its own tree, takes that register's early
+arrival. In release 1.0 (run layout-10) the difference was 63 ps (55 ps on
+the register port), and on layout-7's views ``coh_snprsp_data[137]``
+missed its budget by 0.7 ps that way (+57.3 ps in the netlist). The setup
+ECO times every output with that spread taken off and gives the
+single-load cells of a path under 5 ps their faster twins
+(``flow/eco_setup.tcl``); on layout-15 the worst output had 27.08 ps at
+the top and it swapped nothing for outputs.
 
 Input drivers and hold
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0's SDC files had no ``set_driving_cell``, so their input edges
-were ideal. On the netlist ``scan_in[5]`` then missed hold at FF by 0.67 ps
+were ideal. On its netlist ``scan_in[5]`` then missed hold at FF by 0.67 ps
 in ``func`` and 3.80 ps in ``shift`` (``scan_in[7]`` by 1.36 ps in
 ``shift``), where sign-off, with the BUFx4 driver, passed. The delivered
-SDC now carries that driver, and every input meets hold at FF in both
-modes. The worst input of each group at FF (run handoff-2):
+SDC now carries that driver (run handoff-2). On release 1.1 every input
+meets hold at FF in both modes with the SDC's drivers. The worst input of
+each group at FF (run layout-15):
 
 =================  =========================  =========================  =========================
 inputs             netlist, ``func`` (ps)     netlist, ``shift`` (ps)    FF view with drivers (ps)
 =================  =========================  =========================  =========================
-coherent port      ``coh_rsp_tag[4]`` 10.42   ``coh_rsp_tag[4]`` 7.43    ``coh_rsp_tag[4]`` 12.38
-receive stream     ``rx_tdata[501]`` 10.68    ``rx_tdata[501]`` 7.69     ``rx_tdata[501]`` 12.19
-``tx_tready``      27.11                      24.12                      28.95
-register port      ``cfg_wdata[1]`` 18.47     ``cfg_wdata[1]`` 27.87     ``cfg_wdata[1]`` 0.51
-``clk_cfg_en``     160.10                     157.11                     162.01
-scan               ``scan_in[5]`` 4.41        ``scan_in[5]`` 1.41        ``scan_in[5]`` 6.61
-resets             no hold check              ``rst_cfg_n`` 37.65        no hold check
+coherent port      ``coh_rsp_data[189]``      ``coh_rsp_data[189]``      ``coh_rsp_data[189]``
+                   16.66                      11.44                      18.14
+receive stream     ``rx_tdata[378]`` 11.26    ``rx_tdata[378]`` 6.04     ``rx_tdata[378]`` 13.05
+``tx_tready``      21.20                      15.98                      22.89
+register port      ``cfg_wdata[26]`` 72.33    ``cfg_wdata[26]`` 6.76     ``cfg_wdata[26]`` 55.01
+``clk_cfg_en``     83.86                      78.63                      85.75
+scan               ``scan_in[13]`` 21.07      ``scan_in[13]`` 15.85      ``scan_in[13]`` 23.03
+resets             no hold check              ``rst_cfg_n`` 7.90         no hold check
 =================  =========================  =========================  =========================
 
-``scan_in[7]`` has 8.45 ps in ``func`` and 5.46 ps in ``shift``. The worst
-hold of the whole netlist with the delivered SDC is sign-off's own, +2.15 ps
-in ``func`` and +0.42 ps in ``shift`` at FF, and its worst setup at SS is
-sign-off's +2.17 ps.
+With ideal input edges, as the netlist is timed for the view comparison
+above, the worst input in ``func`` at FF is ``rx_tdata[378]`` at +5.5 ps,
+and no input misses; the check does not time ``shift`` with ideal edges.
+The worst
+hold of the whole netlist with the delivered SDC is sign-off's, +2.25 ps
+in ``func`` and +1.83 ps in ``shift`` at FF, and its worst setup at SS is
+sign-off's +0.88 ps.
 
-The register port's inputs read less in the FF view than in the netlist,
-which takes reconvergence credit between the ``clk_cfg`` reference register
-and the capturing register. Both hang on the divider gate, and the
-integrator's register does not. With the SDC's driver in front of the
-view's pins, ``cfg_wdata[1]`` still meets hold by 0.51 ps, so the register
-inputs need no ``-min`` delay at the top as long as their driver and wire
-are no faster than a BUFx4 into 4 fF. A faster driver must be made up with
-``-min`` delay on those inputs. The same holds for the scan inputs, which
-keep 1.41 ps in ``shift``.
+The register port's inputs read 18.0 ps less in the FF view than in the
+netlist, which takes reconvergence credit between the ``clk_cfg``
+reference register and the capturing register. Both hang on the divider
+gate, and the integrator's register does not. With the SDC's driver in
+front of the view's pins, ``cfg_wdata[26]`` still meets hold by 55.01 ps,
+so the register inputs need no ``-min`` delay at the top unless their
+driver and wire are more than about 50 ps faster than a BUFx4 into 4 fF.
+In ``shift`` the register inputs keep 6.76 ps and the receive stream
+6.04 ps on the netlist, the thinnest inputs of the block; a driver faster
+than the SDC's must be made up with ``-min`` delay there. In release 1.0
+the thinnest were ``cfg_wdata[1]`` at +0.51 ps in the FF view with the
+driver and ``scan_in[5]`` at +1.41 ps in ``shift``.
 
 We ran ``make handoff handoff-check`` with ``FLOW_OUT`` on a copy of the
 final files of run layout-3. Every view reads back without a tool message,
@@ -302,8 +310,9 @@ Outline and pins
 
 The die is 204.606 x 145.800 um (29,832 um2, 1.4033 to 1) and is the block's
 outline. Its core lies 2.16 um inside each edge (floorplan of run slots-1,
-the netlist with the older-first response slots, and of runs layout-7,
-layout-9 and layout-10, whose layouts differ only by layout-10's swaps).
+the netlist with the older-first response slots, and of every later run;
+sign-off's figures for run layout-15, release 1.1). The floorplan, pins and
+macro places are release 1.0's.
 Pins are on M4 to M7 and the block uses no layer above M7 for signals, so M8
 and M9 carry only the supply straps.
 
@@ -327,23 +336,31 @@ clock gate on ``clk_core`` that ``clk_cfg_en`` enables, so the block has one
 clock input. The port budgets count from the mean clock arrival at the port
 registers, and the integrator balances the agent's and the transport's clocks
 to that point. The insertion delay to that mean is in the table below, from
-``flow/clock_report.tcl`` on the final layout of run layout-10, release 1.0
-(extracted parasitics, one corner a session; the report is layout-7's line
-for line).
+``flow/clock_report.tcl`` on the final layout of run layout-15, release 1.1
+(extracted parasitics, one corner a session), with release 1.0's (run
+layout-10) beside it.
 
-=======================  ======  ==========  ===========================
-``clk_core`` registers   corner  mean (ps)   spread about the mean (ps)
-=======================  ======  ==========  ===========================
-port registers (2,126)   SS      438.7       -31.4 to +45.4
-port registers (2,126)   FF      264.6       -22.9 to +25.0
-banks (11 macros)        SS      443.7       -23.5 to +41.6
-banks (11 macros)        FF      262.5       -20.2 to +27.3
-=======================  ======  ==========  ===========================
+=======================  ======  ===========  ================  ===========  ================
+``clk_core`` registers   corner  release 1.1  spread about the  release 1.0  spread about the
+                                 mean (ps)    mean (ps)         mean (ps)    mean (ps)
+=======================  ======  ===========  ================  ===========  ================
+port registers (2,126)   SS      314.4        -28.8 to +34.9    438.7        -31.4 to +45.4
+port registers (2,126)   FF      185.8        -21.0 to +26.4    264.6        -22.9 to +25.0
+banks (11 macros)        SS      278.5        -47.9 to +47.2    443.7        -23.5 to +41.6
+banks (11 macros)        FF      158.3        -30.5 to +23.7    262.5        -20.2 to +27.3
+=======================  ======  ===========  ================  ===========  ================
 
 At SS the spread is wider than the 30 ps that the plan budgets at the port
 registers. Sign-off's port-skew check, which counts from the mean arrival of
-443.4 ps at SS, gives 40.7 ps at worst and passes against its 58.8 ps (5% of
-the period; runs layout-7, layout-9 and layout-10). Run layout-3 had -18.4 to +22.5 ps at SS.
+311.4 ps at SS (release 1.0: 443.4 ps), gives 37.9 ps at worst at SS and
+29.3 ps at FF, and passes against its 58.8 ps (5% of the period; release
+1.0: 40.7 ps at SS). The banks sit 35.9 ps before the port registers' mean
+at SS, since the SRAM view asks 50 ps of hold on every input.
+
+``clk_cfg``'s 98 port registers, which the register port's budgets count
+from, sit at a mean of 322.4 ps at SS (-17.9 to +24.0 ps) and 195.6 ps at
+FF. Sign-off's figure for ``clk_cfg``, 374.8 ps at SS, is the mean of all
+306 of its registers, including those behind the register file's gates.
 
 Supplies
 --------

@@ -636,7 +636,12 @@ its buffers sit behind a gate again (run tree-4).
 
 At global route, a clock leaf over 47 ps at SS gets a stronger driver, from
 ``BUFx4f`` up through ``BUFx6f``, ``BUFx8``, ``BUFx10``, ``BUFx12f``,
-``BUFx16f`` and ``BUFx24``, or is split (``flow/clock_slew.tcl``).
+``BUFx16f`` and ``BUFx24``, or is split (``flow/clock_slew.tcl``). The
+step judges only nets with registers on them: on release 1.1's final
+layout (run layout-15) the register clock pins read at most 35.1 ps at TT,
+but 68 pins inside the tree read more than 60 ps, the worst 97.5 ps at the
+clock pins of the register file's table-data gates and 96.5 ps at the root
+buffer's input (design review, section Release 1.1 work, case R13).
 
 The tree's power in the bench workload is estimated on the tree stage's
 database by ``make power-estimate``, with the activities of an earlier

@@ -2,7 +2,7 @@ Runs
 ====
 
 One line for each run that decided something. ``runs/signoff.csv`` is
-written by ``signoff run --record`` (last: run layout-7), and sign-off's record
+written by ``signoff run --record`` (last: run layout-15), and sign-off's record
 check compares later runs with it. Stage is the last stage the
 run reached. Slack is at the slow corner (SS, 0.63 V, 100 C) in the ``func``
 mode with 5% derates and 35 ps setup uncertainty, on placement parasitics and
@@ -362,3 +362,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0
      - 10,469.8
      - layout-14
+   * - layout-15
+     - 2031ca8 (release 1.1), every stage from an empty build folder in one make signoff, 00:16 to 03:26, on a replaced machine
+     - SIGNOFF PASS (28 passed), 3 h 10 min, own checks passing; every sign-off figure and stage count as layout-14's (3_place.odb 724e7503); --release, make handoff-check, tree-breakdown, clock reports and rebank figures on it; 68 clock pins inside the tree over 60 ps at TT
+     - +0.88
+     - 0.0
+     - +1.83 (shift, FF)
+     - 0
+     - 0
+     - 10,469.8
+     - layout-15
