@@ -607,16 +607,22 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - run layout-14 (counts from ``5_1_grt.odb``); run layout-15 repeated
        it (2 h 2 min of iterations, the same markers in each).
    * - R12
-     - The hold margins of the tree stage (12 ps) and of global route
-       (15 ps at the registers, 22 ps at the macros) come from layout-6's
-       routed-less-estimated slack on release 1.0's tree. On release 1.1
+     - The hold margins of global route (15 ps at the registers, 22 ps
+       at the macros) come from layout-6's routed-less-estimated slack on
+       release 1.0's tree, and the tree stage repairs to 12 ps; neither
+       was measured on the new tree. On release 1.1
        the routed layout ends at +2.25 ps (func) and +1.83 ps (shift) at
        FF with no ECO repair, and the func hold cells still number 5,415.
      - medium
-     - Open: measure the routed-less-estimated hold slack per endpoint
-       class on layout-15 and set the margins from it.
+     - Open. ``make hold-delta`` (``flow/hold_delta.tcl``) measures the
+       routed-less-global-route hold slack pin by pin: on layout-15 no pin
+       under 20 ps at global route lost more than 7.29 ps once routed, and
+       no macro pin under 40 ps more than 9.02 ps, so the global-route
+       margins are larger than this tree needs. The tree stage's margin
+       on placement parasitics is not yet measured, and no margin has
+       been changed, which needs a layout run.
      - run layout-15 (``make tree-breakdown``: hold cells by endpoint
-       class and stage).
+       class and stage; ``make hold-delta``).
    * - R13
      - The clock-leaf step judges only nets with registers on them. On
        release 1.1, 68 clock input pins inside the tree read more than

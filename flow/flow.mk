@@ -250,6 +250,24 @@ tree-breakdown:
 	  || { tail -3 $(TREE_REPORTS)/hold_cells_FF.rpt; exit 1; }
 	grep -hv "^\[" $(TREE_REPORTS)/*.rpt
 
+# Hold slack at FF, routed less global route, per endpoint of a run's own
+# databases (flow/hold_delta.tcl), one session each; TREE_RUN names the run
+.PHONY: hold-delta
+hold-delta:
+	mkdir -p $(TREE_REPORTS)
+	$(TREE_ENV) OUT_DIR=$(TREE_REPORTS) SDC_FILE=constraints/func.sdc HOLD_DELTA_STEP=grt \
+	  HOLD_DELTA_DB=$(TREE_RUN)/5_1_grt.odb HOLD_DELTA_OUT=$(TREE_REPORTS)/hold_grt_FF.tsv \
+	  $(FLOW_OPENROAD) flow/hold_delta.tcl > $(TREE_REPORTS)/hold_grt_FF.log 2>&1 \
+	  || { tail -3 $(TREE_REPORTS)/hold_grt_FF.log; exit 1; }
+	$(TREE_ENV) OUT_DIR=$(TREE_REPORTS) SDC_FILE=constraints/func.sdc HOLD_DELTA_STEP=routed \
+	  HOLD_DELTA_DB=$(TREE_RUN)/5_route.odb HOLD_DELTA_SPEF=$(TREE_RUN)/5_route.spef \
+	  HOLD_DELTA_OUT=$(TREE_REPORTS)/hold_routed_FF.tsv \
+	  $(FLOW_OPENROAD) flow/hold_delta.tcl > $(TREE_REPORTS)/hold_routed_FF.log 2>&1 \
+	  || { tail -3 $(TREE_REPORTS)/hold_routed_FF.log; exit 1; }
+	HOLD_DELTA_STEP=compare HOLD_DELTA_GRT=$(TREE_REPORTS)/hold_grt_FF.tsv \
+	  HOLD_DELTA_ROUTED=$(TREE_REPORTS)/hold_routed_FF.tsv \
+	  $(FLOW_OPENROAD) flow/hold_delta.tcl | tee $(TREE_REPORTS)/hold_delta_FF.rpt
+
 # Power in the bench workload on a stage's database (flow/power_estimate.tcl):
 # POWER_DB, POWER_ACTIVITY (sign-off's activity/activity.tcl of an earlier run
 # on the same RTL), POWER_SPEF for a routed database, POWER_RUN for the build

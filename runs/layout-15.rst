@@ -10,7 +10,15 @@ is 9e61d91 (layout-14) with records and one comment in
 It ended in ``SIGNOFF PASS`` (28 passed; frozen, antenna, rebuilt, levels,
 faults and record not applicable), and the own checks beside it passed (15
 passed, 0 failed, and 16 passed, 0 failed in the scan shift simulation).
-This run is the database of release 1.1.
+This run is the database of release 1.1. In the run's clone, beside each
+other: ``signoff run signoff/mailbox_engine.toml --release -j 4 --out
+build/signoff-release``, 03:28:20 to 03:56:30, ended in ``SIGNOFF PASS
+mailbox_engine: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` (the record check compares with the ``runs/signoff.csv``
+that this run wrote); ``make handoff-check THREADS=4``, 03:28:20 to
+03:39:43, passed (integration notes, section Views); ``make
+tree-breakdown THREADS=2`` and ``tests/rebank_figures.sh`` on the run's
+folders, both passing; ``make picture`` gave the README's picture.
 
 ==================  ========  ==================================================
 stage               ended     notes
@@ -132,3 +140,43 @@ in layout-13 the copies drove them directly, and all 306 averaged 320.4 ps.
 Run layout-14's record said this had not been traced; the walk is as far
 as it was traced here, and the delay of those subtrees was not measured
 segment by segment.
+
+Hold slack, routed less global route
+------------------------------------
+
+``make hold-delta THREADS=2`` in the run's clone (``flow/hold_delta.tcl``,
+added after the release commit; it reads only the run's databases) timed
+hold at FF with ``flow/eco_hold.sdc`` on ``5_1_grt.odb`` with global-route
+parasitics and on ``5_route.odb`` (the same cells) with its extracted
+parasitics, pin by pin, without the extra uncertainty that global route's
+hold step adds at the macros and at ``command_read_data``. Routed less
+global-route slack, in ps, of the pins under a given global-route slack:
+
+=====================  =====  ======  =====  =====  ======
+pins                   count  median  5%     1%     worst
+=====================  =====  ======  =====  =====  ======
+under 20 ps: register  604    +1.73   -3.05  -4.71  -7.29
+under 20 ps: SI        591    -0.36   -2.26  -3.62  -4.50
+under 20 ps: macro     3      -2.76   -3.07  -3.07  -3.07
+under 40 ps: register  4,646  -0.85   -5.21  -9.80  -15.92
+under 40 ps: SI        11,575 -0.71   -2.17  -3.94  -11.05
+under 40 ps: macro     508    -1.76   -4.52  -6.28  -9.02
+=====================  =====  ======  =====  =====  ======
+
+The worst differences (-12.8 to -15.9 ps) are at coherent-port slot data
+registers that start 32 to 40 ps up on global route and end 17 to 27 ps
+up. Of the pins that global route's hold step worked on (under 20 ps), none
+lost more than 7.29 ps once routed (``u_register_file.g_table_data_byte[2].
+value[2]``, which ends at +2.25 ps, the layout's worst func hold), and the
+macro pins at most 9.02 ps of any under 40 ps. Release 1.0's tree lost up
+to 18 ps at the macros and 11 ps at the registers (run layout-6, in
+``flow/grt_hold.tcl``), and global route still repairs to 15 ps at the
+registers and 22 ps at the macros. On this tree those margins are larger
+than its routed deltas. By these deltas, margins of about 8 ps at the
+registers and 10 ps at the macros would have left no pin under 0 once
+routed, but a smaller margin repairs fewer pins and gives another layout
+with deltas of its own, so only a run can show it. The tree stage's
+12 ps margin on placement parasitics, which adds 4,289 of the 5,415 func
+hold cells, was not measured this way. Neither margin was changed, because
+a change needs a layout run of its own (design review, section Release 1.1
+work, case R12).
