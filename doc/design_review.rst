@@ -631,7 +631,12 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
        96.5 ps at the root buffer's input at the end of the west-edge pin's
        wire; sign-off checks only the register clock pins (35.1 ps).
      - medium
-     - Open: extend the slew step to every clock net, and buffer the
-       root's input wire.
+     - Open. A first attempt judged every clock net in the clock-slew
+       step at global route: 90 to 17 nets over 47 ps at SS, but the
+       root's port net (156 ps) and wire-bound trunk nets stay, and the
+       clock network's estimate rose by 0.16 mW, so it was not kept. The
+       trunk needs repeaters and the west-edge pin a buffer, which the
+       tree builder places.
      - run layout-15 (``make tree-breakdown`` at SS and TT; the count of
-       pins from a probe of the same database, not committed).
+       pins from a probe of the same database, not committed); run
+       clock-slew-2.

@@ -372,3 +372,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0
      - 10,469.8
      - layout-15
+   * - clock-slew-2
+     - 10be215 with runs/clock-slew-2.patch, global route only, on layout-15's tree stage
+     - global route: the clock-slew step on every clock net; 90 to 17 nets over 47 ps at SS, 172 drivers stronger, 966 hold buffers (1,126), clock network estimate 4.01 mW (3.85); the root's port net (156 ps) and wire-bound trunk nets left; not taken further
+     - +7.20
+     - --
+     - +10.58 (func, FF)
+     - --
+     - --
+     - --
+     - clock-slew-2
