@@ -634,9 +634,12 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - Open. A first attempt judged every clock net in the clock-slew
        step at global route: 90 to 17 nets over 47 ps at SS, but the
        root's port net (156 ps) and wire-bound trunk nets stay, and the
-       clock network's estimate rose by 0.16 mW, so it was not kept. The
-       trunk needs repeaters and the west-edge pin a buffer, which the
-       tree builder places.
+       clock network's estimate rose by 0.16 mW, so it was not kept. A
+       second added a buffer at the pin and split nets inside the tree:
+       the splits carried the miss up the trunk and back to the port's
+       net (158.5 ps), with 1,402 hold buffers and 4.17 mW, not kept. The
+       trunk wants repeaters that keep their drivers in place, and the
+       root at the pin, which the tree builder places.
      - run layout-15 (``make tree-breakdown`` at SS and TT; the count of
-       pins from a probe of the same database, not committed); run
-       clock-slew-2.
+       pins from a probe of the same database, not committed); runs
+       clock-slew-2 and clock-slew-3.

@@ -382,3 +382,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - clock-slew-2
+   * - clock-slew-3
+     - 10be215 with runs/clock-slew-3.patch, global route only, on layout-15's tree stage
+     - global route: clock-slew-2 plus a buffer at the clk_core pin and splits inside the tree; 8 nets over 47 ps but the port's net back at 158.5 ps after its buffer's net was split, 1,402 hold buffers, setup -26.33 ps before repair, clock network estimate 4.17 mW; not kept
+     - +4.47
+     - --
+     - +10.99 (func, FF)
+     - --
+     - --
+     - --
+     - clock-slew-3

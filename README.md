@@ -212,10 +212,13 @@ cells and 3,178 clock cells (488 of them gates, 353 of those copies). The port r
 spread at SS comes from two gates that the port-skew step could not move
 (`runs/layout-15.rst`). The internal clock pins were not an aim of the
 three trees; the clock-leaf step judges only nets with registers on them.
-One attempt at them so far (run clock-slew-2, global route only) judged
-every clock net: it mended the nets that a stronger driver can mend, but
-not the root's port net or the wire-bound trunk, and cost 0.16 mW, so it
-was not kept.
+Two attempts at them, each judged at global route and not kept: run
+clock-slew-2 judged every clock net and mended the nets that a stronger
+driver can mend, but not the root's port net or the wire-bound trunk, for
+0.16 mW more; run clock-slew-3 added a buffer at the pin and splits inside
+the tree, which carried the miss back up to the port's net (158.5 ps at SS)
+and cost hold buffers, setup and 0.33 mW. The trunk wants repeaters that
+keep their drivers in place, and the root at the pin.
 All figures are from `make tree-breakdown` and `make clock-reports` on
 layout-15.
 
