@@ -637,9 +637,12 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
        clock network's estimate rose by 0.16 mW, so it was not kept. A
        second added a buffer at the pin and split nets inside the tree:
        the splits carried the miss up the trunk and back to the port's
-       net (158.5 ps), with 1,402 hold buffers and 4.17 mW, not kept. The
-       trunk wants repeaters that keep their drivers in place, and the
-       root at the pin, which the tree builder places.
+       net (158.5 ps), with 1,402 hold buffers and 4.17 mW, not kept. A
+       third repeated nets inside the tree and left 2 nets over 47 ps at
+       SS, but the repeaters delay half of each net's loads: FF hold
+       -29.66 ps before repair and 1,840 hold cells at global route
+       against 1,126, not kept. The tree builder would have to build the
+       trunk with shorter wires and its root at the pin.
      - run layout-15 (``make tree-breakdown`` at SS and TT; the count of
        pins from a probe of the same database, not committed); runs
-       clock-slew-2 and clock-slew-3.
+       clock-slew-2, clock-slew-3 and clock-slew-4.

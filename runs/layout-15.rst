@@ -122,10 +122,14 @@ registers                      corner  tree stage   final mean (ps)   final spre
 =============================  ======  ===========  ================  ================
 
 The port registers of ``clk_core`` spread up to 34.9 ps from their mean at
-SS, over the plan's 30 ps; two gates that the port-skew step could not move
-are the cause it names (``u_register_file.u_read_gate.u_icg``, 33 port
-registers 24.9 ps late, and ``u_stream_transmit.u_output_gate.u_icg_clone3``,
-16 port registers 22.1 ps early, at the tree stage). The banks sit 35.9 ps
+SS, over the plan's 30 ps. The latest is ``u_stream_transmit.tx_tdata[441]``
+(sign-off's worst pin as well), whose path at the tree stage the plan
+breaks down in section Clock tree: the leaf that feeds its gate and the
+gate's subtree are over their budgets. The port-skew step found no leaf
+for two gates at the tree stage (``u_register_file.u_read_gate.u_icg``,
+33 port registers 24.9 ps late, and
+``u_stream_transmit.u_output_gate.u_icg_clone3``, 16 port registers
+22.1 ps early). The banks sit 35.9 ps
 before the port registers at SS on average, where the plan asks about 40.
 
 ``clk_cfg`` is 63 ps after ``clk_core`` in sign-off's figure, which is the

@@ -392,3 +392,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - clock-slew-3
+   * - clock-slew-4
+     - 10be215 with runs/clock-slew-4.patch, global route only, on layout-15's tree stage
+     - global route: repeaters inside the tree and a buffer at the clk_core pin; 2 nets over 47 ps at SS (the pin's net 49.5 ps, a bank delay buffer's 123.5 ps), but FF hold -29.66 ps before repair, 1,840 hold cells (1,126), repair stopped at its limit (+7.62 ps), clock network estimate 4.10 mW; not kept
+     - +5.56
+     - --
+     - +7.62 (func, FF)
+     - --
+     - --
+     - --
+     - clock-slew-4

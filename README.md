@@ -208,17 +208,24 @@ which never stop (1.46 mW of that in the 198 that lead only to free
 registers); the func hold cells serve the coherent and stream inputs
 (1,748 and 1,703 cells, about three a path), whose margins are still
 release 1.0's (above); and of the 63,865 placed cells, 6,076 are hold
-cells and 3,178 clock cells (488 of them gates, 353 of those copies). The port registers'
-spread at SS comes from two gates that the port-skew step could not move
-(`runs/layout-15.rst`). The internal clock pins were not an aim of the
+cells and 3,178 clock cells (488 of them gates, 353 of those copies). The latest port
+register at SS, `u_stream_transmit.tx_tdata[441]` (+34.9 ps), is the one
+whose path the plan breaks down in section Clock tree: the leaf that feeds
+its gate and the gate's subtree are over their budgets, and the port-skew
+step found no leaf for two gates (`runs/layout-15.rst`). The internal clock pins were not an aim of the
 three trees; the clock-leaf step judges only nets with registers on them.
-Two attempts at them, each judged at global route and not kept: run
+Three attempts at them, each judged at global route and not kept: run
 clock-slew-2 judged every clock net and mended the nets that a stronger
 driver can mend, but not the root's port net or the wire-bound trunk, for
 0.16 mW more; run clock-slew-3 added a buffer at the pin and splits inside
 the tree, which carried the miss back up to the port's net (158.5 ps at SS)
-and cost hold buffers, setup and 0.33 mW. The trunk wants repeaters that
-keep their drivers in place, and the root at the pin.
+and cost hold buffers, setup and 0.33 mW; run clock-slew-4 repeated the
+nets inside the tree and left 2 nets over 47 ps at SS, but its repeaters
+delay half of each net's loads, which took global route's hold cells from
+1,126 to 1,840 and power outside the macros up by 0.27 mW. What limits the
+aim is the trunk that the tree builder makes, with long wires and its root
+far from the pin, and a bank delay buffer (`BUFx2`) that drives a macro's
+clock pin.
 All figures are from `make tree-breakdown` and `make clock-reports` on
 layout-15.
 
