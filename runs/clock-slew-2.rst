@@ -1,5 +1,5 @@
 clock-slew-2: the clock-slew step on every clock net, a trial at global route
-==========================================================================
+=============================================================================
 
 Release 1.1 (run layout-15) has 68 clock input pins inside the tree over
 60 ps at TT once routed (design review, section Release 1.1 work, case

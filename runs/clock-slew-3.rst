@@ -1,5 +1,5 @@
 clock-slew-3: every clock net, with splits inside the tree and a buffer at the clock pin, a trial at global route
-===============================================================================================================
+=================================================================================================================
 
 The second attempt at the clock pins inside the tree (design review,
 section Release 1.1 work, case R13), after run clock-slew-2 left the

@@ -1,5 +1,5 @@
 clock-slew-4: every clock net, repeaters inside the tree and a buffer at the clock pin, a trial at global route
-==============================================================================================================
+===============================================================================================================
 
 The third attempt at the clock pins inside the tree (design review,
 section Release 1.1 work, case R13). Run clock-slew-3 showed that splitting

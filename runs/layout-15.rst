@@ -85,26 +85,26 @@ iteration  markers  time
 
 Sign-off's figures (``report.json``) against release 1.0:
 
-==================================  =============  =============
-figure                              release 1.0    layout-15
-==================================  =============  =============
-setup at SS (ps)                    +2.17          +0.88
-setup at TT / FF (ps)               +128.3 / +194.8  +150.6 / +210.0
-hold at FF, func / shift (ps)       +2.15 / +0.42  +2.25 / +1.83
-clock-pin slew at TT (ps)           45.5           35.1
-clk_core arrival at SS / FF (ps)    443.4 / --     311.4 / 182.9
-clk_cfg arrival at SS (ps)          385.2          374.8
-clk_core port skew, SS / FF (ps)    40.7 / --      37.9 / 29.3
-clk_cfg port skew at SS (ps)        --             70.4 (bar 117.6)
-placed cells                        66,229         63,865
-SLVT cells (own check)              720 (1.1%)     530 (0.8%)
-cell area (um2)                     10,520.2       10,469.8
-wire length (um)                    644,854        624,727
-IR drop                             1.07%          1.23% (8.6 mV)
-power (mW)                          33.79          32.86
-of it outside the SRAMs (mW)        11.58          10.66
-of it clock network (mW)            4.69           3.84
-==================================  =============  =============
+==================================  =================  =================
+figure                              release 1.0        layout-15
+==================================  =================  =================
+setup at SS (ps)                    +2.17              +0.88
+setup at TT / FF (ps)               +128.3 / +194.8    +150.6 / +210.0
+hold at FF, func / shift (ps)       +2.15 / +0.42      +2.25 / +1.83
+clock-pin slew at TT (ps)           45.5               35.1
+clk_core arrival at SS / FF (ps)    443.4 / --         311.4 / 182.9
+clk_cfg arrival at SS (ps)          385.2              374.8
+clk_core port skew, SS / FF (ps)    40.7 / --          37.9 / 29.3
+clk_cfg port skew at SS (ps)        --                 70.4 (bar 117.6)
+placed cells                        66,229             63,865
+SLVT cells (own check)              720 (1.1%)         530 (0.8%)
+cell area (um2)                     10,520.2           10,469.8
+wire length (um)                    644,854            624,727
+IR drop                             1.07%              1.23% (8.6 mV)
+power (mW)                          33.79              32.86
+of it outside the SRAMs (mW)        11.58              10.66
+of it clock network (mW)            4.69               3.84
+==================================  =================  =================
 
 ``flow/clock_report.tcl`` on the final layout (``make clock-reports``,
 extracted parasitics, one corner a session), against the tree stage:
@@ -156,16 +156,16 @@ parasitics, pin by pin, without the extra uncertainty that global route's
 hold step adds at the macros and at ``command_read_data``. Routed less
 global-route slack, in ps, of the pins under a given global-route slack:
 
-=====================  =====  ======  =====  =====  ======
-pins                   count  median  5%     1%     worst
-=====================  =====  ======  =====  =====  ======
-under 20 ps: register  604    +1.73   -3.05  -4.71  -7.29
-under 20 ps: SI        591    -0.36   -2.26  -3.62  -4.50
-under 20 ps: macro     3      -2.76   -3.07  -3.07  -3.07
-under 40 ps: register  4,646  -0.85   -5.21  -9.80  -15.92
-under 40 ps: SI        11,575 -0.71   -2.17  -3.94  -11.05
-under 40 ps: macro     508    -1.76   -4.52  -6.28  -9.02
-=====================  =====  ======  =====  =====  ======
+=====================  ======  ======  =====  =====  ======
+pins                   count   median  5%     1%     worst
+=====================  ======  ======  =====  =====  ======
+under 20 ps: register  604     +1.73   -3.05  -4.71  -7.29
+under 20 ps: SI        591     -0.36   -2.26  -3.62  -4.50
+under 20 ps: macro     3       -2.76   -3.07  -3.07  -3.07
+under 40 ps: register  4,646   -0.85   -5.21  -9.80  -15.92
+under 40 ps: SI        11,575  -0.71   -2.17  -3.94  -11.05
+under 40 ps: macro     508     -1.76   -4.52  -6.28  -9.02
+=====================  ======  ======  =====  =====  ======
 
 The worst differences (-12.8 to -15.9 ps) are at coherent-port slot data
 registers that start 32 to 40 ps up on global route and end 17 to 27 ps
