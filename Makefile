@@ -33,7 +33,7 @@ early: build/$(DESIGN)/3_place.odb
 
 # The project's own checks of the targets that sign-off does not measure
 own-checks: fourstate check-no256x128 check-slvt check-cells check-floorplan
-layout-checks: check-scan-enable scan-shift clock-reports
+layout-checks: check-scan-enable check-spares scan-shift clock-reports
 
 # Full sign-off from a clean checkout: every stage, then the command, which
 # renews runs/signoff.csv, and beside it the project's own scripts, each with

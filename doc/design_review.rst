@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-set of cases came later from a reading of the plan. Each row gives the failing
+Before design work, the plan was checked against the requirements by
+working concrete cases through it. A second set of cases came later from a
+reading of the plan. Each row gives the failing
 case, its severity, the fix that went into the specification (or why none was
 needed), and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``), as the design's description lists them.

@@ -856,8 +856,10 @@ stage               database                 what it does
 synthesis           ``1_synth.v``            RVT cells at SS, flat, ICGs from the RTL
 floorplan           ``2_floorplan.odb``      outline, macros by script, pins, taps, grid
 placement           ``3_place.odb``          scan swap, timing-driven global placement,
-                                             scan stitch, port buffers, setup repair
+                                             scan stitch, spare cells, port buffers,
+                                             setup repair
 clock tree          ``4_cts.odb``            gates copied to their registers, tree,
+                                             spare flops on their registers' leaves,
                                              a clock buffer after each bank gate,
                                              stronger slow gates, bank and divider
                                              gates moved on the tree, port registers,
@@ -932,6 +934,92 @@ clock gate follows ``scan_en`` through buffers alone.
 
 The design is flat and has one level, so there is no timing across levels to
 add. Sign-off times the whole layout in both modes at both corners.
+
+Spare cells
+-----------
+
+Every block gets late fixes, and after tape-out they must be made in metal
+alone. The block therefore carries spare cells in its base layers, in small
+clusters spread over every standard-cell region, so that a fix finds each
+kind of cell it needs within a short wire of the logic it mends.
+
+The mix follows the fixes that this design would plausibly take. A missed
+case in the tracker's match or state update needs a two-way select and a
+few gates of either polarity. A header check in the response parser or the
+correlator needs a compare bit and a three-term qualifier. A register field
+or its reset value needs a flop, a select for its write and an inverter. A
+credit count on the coherent port needs a sum bit and a flop for each bit of
+count. An output that needs one more qualifier needs a two-input gate and,
+if its load is far, a buffer.
+
+=========  ====================  ====  =====  ==========================================
+kind       cell                  base  extra  serves
+=========  ====================  ====  =====  ==========================================
+inv        ``INVx2``             2     1      polarity of an enable or a reset value
+buf        ``BUFx4``             1     0      an output's drive, a long new wire
+nand2      ``NAND2x1``           2     1      one more qualifier on an output or enable
+nor2       ``NOR2x1``            2     1      an extra clear or an OR of two conditions
+aoi22      ``AOI22x1``           1     1      a two-way select in a match, state update
+                                              or a register field's write
+oai22      ``OAI22x1``           1     0      the same select in the other polarity
+xnor2      ``XNOR2x1``           1     1      a compare bit, a count's sum bit
+nand3      ``NAND3x1``           1     0      a state, valid and match qualifier
+dff        ``DFFHQNx1``          1     1      a new register bit or count bit
+tielo      ``TIELOx1``           1     0      holds the cluster's spare inputs low
+=========  ====================  ====  =====  ==========================================
+
+Every cell is the RVT flavour (``_ASAP7_75t_R``) at the smallest size that
+the flow allows, because the dont_use list bars the ``xp`` sizes
+everywhere. A cluster holds the base mix, 13 cells with its tie cell. It
+holds the extra mix as well, 19 cells, where its reach takes in a tenth of
+the registers of the line tracker, the response parser and correlator, the
+register file or the coherent port's credit counters, since those units
+take most of the fixes above.
+
+Clusters are placed by ``flow/spares.tcl`` right after global placement,
+when every cell has its place but none is legal yet, and are legalized with
+the rest. The script cuts the core into squares of at most 24 um (9 by 6 on
+the 200 x 141 um core) and puts a site at each square's centre, or, where
+that falls on a bank or its halo, at the centre of the square's placed
+cells moved clear of the macro. It then adds a site wherever a placed cell
+is farther than 17 um from every site, which happens along the die's edges
+and in the bank row's pin channels. That leaves 3 um of the 20 um aim for a
+cluster's own size (about 2 by 1 um, in three rows) and for legalization.
+On release 1.1's global placement the script made 51 grid sites and 8 more
+for cells out of reach, 59 clusters in all, 24 of them with the extra mix,
+and 911 spare cells, about 1.4% of the final cell count.
+
+Every spare input is tied to its cluster's ``TIELOx1``, so a fix cuts a pin
+from the tie net and connects it where it is needed. Outputs are left
+open. The spare flops (``DFFHQNx1``, no scan input) have their data pin
+tied low. They are taken off ``clk_core`` before the tree is built, so that
+the tree builder adds no leaf for them, and ``flow/spare_clocks.tcl`` then
+puts each on the clock net of its nearest register. A spare flop therefore
+sits on the branch of the logic around it, gated or free-running, and is
+clocked only when that branch is. A fix that needs another branch moves its
+clock pin to a nearby leaf of that branch, which is a metal change. The
+spare flops are on no scan chain, because a spare on a chain would tie the
+chain's length and order to whether a fix uses it. A fix that uses one
+leaves that bit out of scan, and the release notes of that fix say so.
+
+Spare gates, tie cells and tie nets carry ``dont_touch`` from the moment
+they are made, so repair, resizing, buffering and removal pass them by in
+every later stage. The flops get it only once they are on their leaf,
+because the tree builder stops on a flop with ``dont_touch`` (ODB-0370).
+The ECO stages' own swaps and the clock-slew step change only cells on
+timed paths or in the tree, and a spare has no timed path since its inputs
+are constant and its outputs open. ``make check-spares`` reads the newest
+database and fails on a cluster short of a kind, on a placed cell farther
+than 20 um from every spare of some complete cluster, on a spare share
+outside 1% to 2% of the placed cells, and on a spare without
+``dont_touch`` once the tree is built. CI runs it after global placement,
+and again on a copy with ten clusters deleted, where it must fail.
+
+The spares' leakage at TT is about 0.11 uW (OpenSTA on the same trial
+placement), nothing beside the block's 10 mW. Their clock pins cost more:
+if all 83 flops ran every cycle they would take about 0.09 mW, and on their
+registers' branches they take that branch's share. Sign-off's power of the
+release run counts both.
 
 Protocol models
 ---------------

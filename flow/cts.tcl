@@ -27,6 +27,8 @@ if {$step eq "tree"} {
     # copies left where they were put, two of them on the same spot as
     # another cell, the tree builder took 1,396 of 1,398 gate sinks and left
     # the other two unclocked.
+    set spare_clock_step detach
+    source [file join [file dirname [info script]] spare_clocks.tcl]
     source [file join [file dirname [info script]] gate_split.tcl]
     detailed_placement
 
@@ -62,6 +64,8 @@ if {$step eq "tree"} {
         -macro_clustering_size $cts_gate_cluster_size \
         -macro_clustering_max_diameter $cts_gate_cluster_diameter \
         -repair_clock_nets -clk_nets [join $tree_nets]
+    set spare_clock_step attach
+    source [file join [file dirname [info script]] spare_clocks.tcl]
     write_db $out/4_1_cts_tree.odb
     foreach inst [[ord::get_db_block] getInsts] {
         foreach pin {CLK clk} {

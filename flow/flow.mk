@@ -31,7 +31,7 @@ FLOW_DATABASES = $(wildcard $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_OUT)/3_place.odb
 FLOW_LATEST_DB = $(firstword $(if $(FLOW_DATABASES),$(shell ls -t $(FLOW_DATABASES))) $(FLOW_OUT)/3_1_place_gp.odb)
 
 .PHONY: setup synth floorplan place cts route finish ci-flow
-.PHONY: check-floorplan check-cells check-slvt check-no256x128 check-scan-enable
+.PHONY: check-floorplan check-cells check-slvt check-no256x128 check-scan-enable check-spares check-spares-self-test
 
 setup: $(FLOW_PLATFORM)
 synth: $(FLOW_OUT)/1_synth.v
@@ -57,7 +57,7 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v $(FLOW_STAMPS)/floorplan.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
 
 # Placement
-FLOW_PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/gate.tcl $(FLOW_COMMON)
+FLOW_PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/gate.tcl $(FLOW_COMMON)
 
 FLOW_TIMING_DRIVEN := 1
 
@@ -75,7 +75,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_1_place_gp.odb $(FLOW_STAMPS)/place.md5
 
 # Clock tree, routing, ECO and finishing
 FLOW_LAYOUT_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl
-FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/gate_split.tcl flow/tree_balance.tcl flow/clock_drivers.tcl flow/gate_balance.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
+FLOW_STAGE_INPUTS_cts = flow/cts.tcl flow/spare_clocks.tcl flow/gate_split.tcl flow/tree_balance.tcl flow/clock_drivers.tcl flow/gate_balance.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/hold.tcl \
 	constraints/shift.sdc $(FLOW_LAYOUT_COMMON)
 FLOW_STAGE_INPUTS_global_route = flow/global_route.tcl flow/clock_slew.tcl flow/route_adjust.tcl flow/grt_hold.tcl \
 	flow/eco_hold.sdc $(FLOW_LAYOUT_COMMON)
@@ -315,6 +315,17 @@ scan-shift: $(FLOW_OUT)/6_final.odb
 
 scan-shift-self-test: $(FLOW_OUT)/3_place.odb
 	tests/scan_shift.sh --self-test $(FLOW_OUT)/3_place.odb
+
+# Spare cells on the newest database: mix, reach, share and dont_touch; the
+# self-test deletes clusters spare_c1* and passes only if the check fails
+check-spares: $(FLOW_OUT)/3_1_place_gp.odb
+	FLOW_SETTINGS=flow/settings.tcl CHECK_INPUT=$(FLOW_LATEST_DB) $(FLOW_OPENROAD) checks/spare_cover.tcl
+
+check-spares-self-test: $(FLOW_OUT)/3_1_place_gp.odb
+	set -o pipefail; ! FLOW_SETTINGS=flow/settings.tcl CHECK_INPUT=$(FLOW_LATEST_DB) SPARE_DROP='spare_c1*' \
+	  $(FLOW_OPENROAD) checks/spare_cover.tcl 2>&1 | tee $(FLOW_OUT)/spare_cover_self_test.log
+	grep -q "placed cells farther than" $(FLOW_OUT)/spare_cover_self_test.log
+	grep -q "deleted for the test" $(FLOW_OUT)/spare_cover_self_test.log
 
 check-scan-enable: $(FLOW_OUT)/6_final.odb
 	CHECK_INPUT=$(FLOW_OUT)/6_final.odb $(FLOW_OPENROAD) checks/scan_enable.tcl

@@ -1,21 +1,27 @@
-# Hold slack at FF per endpoint, on global-route parasitics and once routed,
-# one session each, and the routed-less-estimated difference by endpoint kind
-# HOLD_DELTA_STEP grt: HOLD_DELTA_DB is the database that global route last
-#   wrote (5_1_grt.odb); it is routed again on its guides' settings, as in
-#   flow/grt_hold.tcl, and timed on global-route parasitics.
-# HOLD_DELTA_STEP routed: HOLD_DELTA_DB is the routed database (5_route.odb,
-#   the same cells) and HOLD_DELTA_SPEF its extracted parasitics.
+# Hold slack at FF per endpoint at one stage of a run, one session each, and
+# the later-less-earlier difference by endpoint kind
+# HOLD_DELTA_STEP tree: HOLD_DELTA_DB is the tree stage's database (4_cts.odb),
+#   timed on placement parasitics with the clock wires on M5, as flow/hold.tcl
+#   repairs it.
+# HOLD_DELTA_STEP grt: HOLD_DELTA_DB is a database that global route wrote
+#   (5_1_1_grt_setup.odb before its hold repair, 5_1_grt.odb after); it is
+#   routed again on its guides' settings, as in flow/grt_hold.tcl, and timed on
+#   global-route parasitics.
+# HOLD_DELTA_STEP routed: HOLD_DELTA_DB is the routed database (5_route.odb)
+#   and HOLD_DELTA_SPEF its extracted parasitics.
 # Each writes HOLD_DELTA_OUT: one line per data pin of a register or macro,
-# "pin<TAB>hold slack ps". HOLD_DELTA_STEP compare reads HOLD_DELTA_GRT and
-# HOLD_DELTA_ROUTED and prints the differences of the pins whose global-route
-# slack is under HOLD_DELTA_BELOW ps (default 40), which are the ones that a
-# hold margin decides.
+# "pin<TAB>hold slack ps". HOLD_DELTA_STEP compare reads HOLD_DELTA_EARLY and
+# HOLD_DELTA_LATE (named HOLD_DELTA_EARLY_NAME and HOLD_DELTA_LATE_NAME;
+# HOLD_DELTA_GRT and HOLD_DELTA_ROUTED are the older names of global route
+# against routed) and prints the differences of the pins whose early slack is
+# under HOLD_DELTA_BELOW ps (default 40), which are the ones that a hold
+# margin decides.
 # The constraints are flow/eco_hold.sdc (functional, SI pins timed), without
 # the extra uncertainty that flow/grt_hold.tcl adds at some clock pins.
 
 set step $::env(HOLD_DELTA_STEP)
-if {$step ni {grt routed compare}} {
-    error "hold_delta: HOLD_DELTA_STEP is grt, routed or compare, not $step"
+if {$step ni {tree grt routed compare}} {
+    error "hold_delta: HOLD_DELTA_STEP is tree, grt, routed or compare, not $step"
 }
 
 proc read_table {file} {
@@ -49,15 +55,27 @@ proc percentile {values fraction} {
 
 if {$step eq "compare"} {
     set below [expr {[info exists ::env(HOLD_DELTA_BELOW)] ? $::env(HOLD_DELTA_BELOW) : 40.0}]
-    set grt [read_table $::env(HOLD_DELTA_GRT)]
-    set routed [read_table $::env(HOLD_DELTA_ROUTED)]
+    proc table_name {kind old default} {
+        if {[info exists ::env(HOLD_DELTA_$kind)]} {
+            return [list $::env(HOLD_DELTA_$kind) \
+                [expr {[info exists ::env(HOLD_DELTA_${kind}_NAME)] ? $::env(HOLD_DELTA_${kind}_NAME) : [string tolower $kind]}]]
+        }
+        if {[info exists ::env(HOLD_DELTA_$old)]} {
+            return [list $::env(HOLD_DELTA_$old) $default]
+        }
+        error "hold_delta: HOLD_DELTA_$kind is not set"
+    }
+    lassign [table_name EARLY GRT "global route"] early_file early_name
+    lassign [table_name LATE ROUTED "routed"] late_file late_name
+    set grt [read_table $early_file]
+    set routed [read_table $late_file]
     if {[dict size $grt] != [dict size $routed]} {
-        error "hold_delta: [dict size $grt] pins on global route against [dict size $routed] routed"
+        error "hold_delta: [dict size $grt] pins at $early_name against [dict size $routed] at $late_name"
     }
     set deltas {}
     dict for {pin slack} $grt {
         if {![dict exists $routed $pin]} {
-            error "hold_delta: $pin is not in the routed table"
+            error "hold_delta: $pin is not in the table of $late_name"
         }
         if {$slack >= $below} continue
         if {[string match */SI $pin]} {
@@ -73,9 +91,9 @@ if {$step eq "compare"} {
         dict lappend deltas "all" [expr {[dict get $routed $pin] - $slack}]
     }
     if {![dict exists $deltas all]} {
-        error "hold_delta: no pin under $below ps on global route"
+        error "hold_delta: no pin under $below ps at $early_name"
     }
-    puts "hold_delta: routed less global-route hold slack at FF, pins under $below ps on global route"
+    puts "hold_delta: $late_name less $early_name hold slack at FF, pins under $below ps at $early_name"
     puts [format "%-20s %7s %8s %8s %8s %8s" kind pins median "5%" "1%" worst]
     foreach kind {"register data pins" "SI pins" "macro pins" all} {
         if {![dict exists $deltas $kind]} {
@@ -96,7 +114,12 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
 read_db $::env(HOLD_DELTA_DB)
 set ::clock_tree_built 1
-if {$step eq "grt"} {
+if {$step eq "tree"} {
+    source $rc_script
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+} elseif {$step eq "grt"} {
     source $rc_script
     set_routing_layers -signal $signal_layers -clock $clock_layers
     source [file join [file dirname [info script]] route_adjust.tcl]

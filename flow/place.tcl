@@ -38,6 +38,7 @@ if {$step eq "global"} {
     # from 21,851 to 19,000 um and left the port inputs' slack as it was.
     place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
     source [file join [file dirname [info script]] scan_stitch.tcl]
+    source [file join [file dirname [info script]] spares.tcl]
     global_connect
     source [file join [file dirname [info script]] gate.tcl]
     write_db $out/3_1_place_gp.odb

@@ -35,6 +35,8 @@ step "floorplan check" make check-floorplan
 step "no 256x128 macro" make check-no256x128
 step "SLVT share" make check-slvt
 step "cell count" make check-cells
+step "spare cells" make check-spares
+step "spare check, own test" make check-spares-self-test
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -26,8 +26,11 @@ The design is **signed off**. Release 1.1 (commit 2031ca8, tag `v1.1`) is
 the current hand-off (section Release 1.1); release 1.0 (ef2e33a, tag
 `v1.0`) is the one before it (section Release 1.0). Both have the same RTL
 (that of 2bb10e4) and testbench. Release 1.1 has a shallower clock tree
-that stops with its gates, fewer hold cells, and a flow that repeats to the
-file.
+that stops with its gates and fewer hold cells. Its flow repeats to the
+file through global route: two runs at 14 threads from empty build folders
+wrote databases with the same MD5 up to `5_1_grt.odb` (run repeat-1), and
+layout-15 gave layout-14's figures, but whether detailed routing, the ECO
+stages and the GDS repeat to the file has not been shown.
 
 * Run layout-15, one `make signoff THREADS=14` at 2031ca8 from an empty build
   folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed; frozen,
