@@ -970,8 +970,8 @@ tielo      ``TIELOx1``           1     0      holds the cluster's spare inputs l
 
 Every cell is the RVT flavour (``_ASAP7_75t_R``) at the smallest size that
 the flow allows, because the dont_use list bars the ``xp`` sizes
-everywhere. A cluster holds the base mix, 13 cells with its tie cell. It
-holds the extra mix as well, 19 cells, where its reach takes in a tenth of
+everywhere. A cluster holds the base mix, 14 cells with its tie cell and
+its flop's loop inverter. It holds the extra mix as well, 21 cells, where its reach takes in a tenth of
 the registers of the line tracker, the response parser and correlator, the
 register file or the coherent port's credit counters, since those units
 take most of the fixes above.
@@ -987,12 +987,16 @@ and in the bank row's pin channels. That leaves 3 um of the 20 um aim for a
 cluster's own size (about 2 by 1 um, in three rows) and for legalization.
 On release 1.1's global placement the script made 51 grid sites and 8 more
 for cells out of reach, 59 clusters in all, 24 of them with the extra mix,
-and 911 spare cells, about 1.4% of the final cell count.
+and 994 spare cells, about 1.5% of the final cell count.
 
 Every spare input is tied to its cluster's ``TIELOx1``, so a fix cuts a pin
 from the tie net and connects it where it is needed. Outputs are left
-open. The spare flops (``DFFHQNx1``, no scan input) have their data pin
-tied low. They are taken off ``clk_core`` before the tree is built, so that
+open. A spare flop (``DFFHQNx1``, no scan input) cannot have its data pin
+tied, because a constant data pin is an unconstrained endpoint and
+sign-off's constraint check requires none. Each flop instead has its own
+``INVx1`` (``spare_cNN_loop_N``) from QN back to D, which holds whatever
+state it woke in, a timed path that never switches. A fix cuts D from the
+loop and gains a spare inverter. The flops are taken off ``clk_core`` before the tree is built, so that
 the tree builder adds no leaf for them, and ``flow/spare_clocks.tcl`` then
 puts each on the clock net of its nearest register. A spare flop therefore
 sits on the branch of the logic around it, gated or free-running, and is
