@@ -31,11 +31,18 @@
 # would have left, by the same deltas, 15 endpoints under 4 ps once routed
 # and 7 under 0, all at command_read_data, with 1,780 endpoints repaired; the
 # extra margin at command_read_data covers its worst delta.
-set grt_hold_margin 15
+#
+# Release 1.1's tree no longer has those deltas. On layout-15 (make
+# hold-delta, run hold-2), of the pins under 25 ps at global route none lost
+# more than 9.38 ps once routed, the macro pins 9.02 ps at most and
+# command_read_data 5.27 ps. So one 10 ps margin now serves every endpoint,
+# and the routed ECO's swaps take what the worst deltas leave under its own
+# 4 ps.
+set grt_hold_margin 10
 # Added to the hold uncertainty at the macros' clock pins
-set grt_macro_extra 7
+set grt_macro_extra 0
 # Added to the hold uncertainty at the clock pins of these registers
-set grt_register_extra {u_command_port.command_read_data* 27}
+set grt_register_extra {u_command_port.command_read_data* 0}
 set grt_buffer_percent 4
 
 set step $::env(GRT_STEP)

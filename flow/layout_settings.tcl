@@ -108,8 +108,13 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Routed parasitics gave about 220 data and scan pins up to 381 ps at SS
 # against the 320 ps limit in run layout-2, after repair on global-route
 # parasitics without a margin.
+# The tree stage's hold margin only spares global route some work, since
+# global route repairs hold again on better parasitics. On release 1.1's
+# databases the tree stage's FF hold slack was within 0.8 ps of global
+# route's at the median, and 12 ps there cost 4,289 func and 661 shift cells
+# (run hold-2). At 4 ps the tree stage and global route together took 3,326.
 set setup_margin 5
-set hold_margin 12
+set hold_margin 4
 set ss_hold_margin 5
 set slew_margin 25
 
