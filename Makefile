@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 all: test
 
 include flow/flow.mk
+include flow/eco_metal.mk
 -include model/model.mk
 
 # CI: function checks on the RTL, the flow through global placement, and the early constraint checks
