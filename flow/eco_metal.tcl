@@ -270,11 +270,13 @@ if {$step eq "apply"} {
 
         # Routing
         # No cell is added or moved here, so the buffer ECO's suspect for
-        # DRT-1231 (a new cell against a neighbour's pin) cannot arise. Run
-        # layout-6 stopped on a pin with no new cell near it, though, so the
-        # cause is not known to be gone: a stopped round adds the named pins'
-        # nets to ECO_CLEAR_NETS and ends the session, and the make rule starts
-        # again from the base, as for the hold ECO (flow/eco.tcl).
+        # DRT-1231 (a new cell against a neighbour's pin) cannot arise, and
+        # pin_access on the placed database with spares found a point on
+        # every pin, spare outputs included. Run layout-6 stopped on a pin
+        # with no new cell near it, though, so the cause is not known to be
+        # gone: a stopped round adds the named pins' nets to ECO_CLEAR_NETS
+        # and ends the session, and the make rule starts again from the base,
+        # as for the hold ECO (flow/eco.tcl).
         set eco_db $out/5_3_eco.odb
         set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
         utl::teeStringBegin
