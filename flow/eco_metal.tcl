@@ -138,8 +138,14 @@ if {$step eq "apply"} {
                 refuse "line $line_number: $name stays on its clock-tree leaf"
             }
             if {[$iterm isInputSignal]} {
-                if {$current eq "NULL" || [$current getName] ne "spare_c${cluster}_tie_lo"} {
-                    refuse "line $line_number: $name is not on its tie net spare_c${cluster}_tie_lo, so the spare is in use"
+                # A free spare flop's D is held by its own loop inverter.
+                set tie "spare_c${cluster}_tie_lo"
+                if {$kind eq "dff"} {
+                    regexp {_(\d+)$} [$inst getName] -> number
+                    set tie "spare_c${cluster}_dff_${number}_hold"
+                }
+                if {$current eq "NULL" || [$current getName] ne $tie} {
+                    refuse "line $line_number: $name is not on $tie, so the spare is in use"
                 }
             } elseif {[$iterm isOutputSignal]} {
                 if {$current ne "NULL"} {

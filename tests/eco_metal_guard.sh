@@ -2,7 +2,7 @@
 # Guard of the metal-only ECO on the change lists of tests/cases
 # Usage: tests/eco_metal_guard.sh DATABASE PLATFORM_TCL WORK_FOLDER
 # A list named refuse_*.eco must be refused with the text of its
-# "# refused:" line, and any other must pass the guard.
+# "# refused:" line, and one named accept_*.eco must pass the guard.
 set -u
 cd "$(dirname "$0")/.."
 if [ $# -ne 3 ]; then
@@ -44,7 +44,7 @@ verdict() {
 # Change lists
 refusals=0
 acceptances=0
-for list in tests/cases/*.eco; do
+for list in tests/cases/refuse_*.eco tests/cases/accept_*.eco; do
     name=$(basename "$list" .eco)
     out=$work/$name
     mkdir -p "$out"

@@ -37,6 +37,7 @@ step "SLVT share" make check-slvt
 step "cell count" make check-cells
 step "spare cells" make check-spares
 step "spare check, own test" make check-spares-self-test
+step "metal-only ECO guard" make eco-metal-guard-test ECO_GUARD_DB=build/mailbox_engine/3_1_place_gp.odb
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
