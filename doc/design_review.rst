@@ -646,3 +646,82 @@ its repeatability, its clock tree, its hold cells and its hand-off inputs.
      - run layout-15 (``make tree-breakdown`` at SS and TT; the count of
        pins from a probe of the same database, not committed); runs
        clock-slew-2, clock-slew-3 and clock-slew-4.
+
+Release 1.2 work
+----------------
+
+These cases come from reading release 1.1 as a block that must take late
+fixes in metal alone: spare cells, a metal-only ECO stage, a base that
+rebuilds to the file, and the hold margins that the release 1.1 records
+measured but did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The block had no spare cells, so any fix after the base layers are
+       frozen would need new masks for every layer.
+     - high
+     - Spare clusters after global placement (``flow/spares.tcl``; plan,
+       section Spare cells): a base mix of 14 cells in every cluster and
+       an extra 7 where the tracker, parser and correlator, register file
+       and credit counters sit; sites on a 24 um grid, with more until
+       every cell is within 17 um.
+     - ``make check-spares`` on every stage's newest database and in CI,
+       with its own test (ten clusters deleted, must fail); on layout-15's
+       final layout, which has no spares, it fails. Run layout-16.
+   * - S2
+     - ``global_connect`` skips a cell with ``dont_touch``
+       (ODB-0383), so spares protected at creation had no supply pins
+       connected. Seen in the first CI-flow trial of the spares.
+     - high
+     - The spare script connects supplies before it sets ``dont_touch``.
+     - the placement gate's supply check (``flow/gate.tcl``) in CI.
+   * - S3
+     - A spare flop with its D pin tied is an unconstrained endpoint, which
+       the placement gate and sign-off's constraint check refuse (82 pins
+       in the first CI-flow trial).
+     - high
+     - Each spare flop holds its state through its own ``INVx1`` from QN
+       to D, a timed path that never switches. A fix cuts D from the loop.
+     - ``signoff run --early`` and the placement gate in CI; sign-off of
+       layout-16 (constrained).
+   * - S4
+     - A spare flop with ``dont_touch`` stops the tree builder (ODB-0370),
+       and an unprotected one is a sink that the tree builder clusters and
+       buffers like any register.
+     - medium
+     - The flops leave ``clk_core`` before the tree and join their nearest
+       register's clock net after it (``flow/spare_clocks.tcl``), and only
+       then get ``dont_touch``. Layout-16: 15 of 83 on free-running
+       leaves, 68 behind a gate, the farthest register 6.2 um away.
+     - ``make check-spares`` (a flop without a clock or ``dont_touch``
+       fails it); run layout-16.
+   * - S5
+     - Three of the 59 clusters came out spread by legalization: two whose
+       site lies on the core's bottom edge, where the script's lowest row
+       falls below the core (26 x 14 um and 5 x 14 um), and one in a full
+       pin channel of the bank row (18 x 15 um). Their cells still lie
+       within the 20 um aim of every cell they serve.
+     - low
+     - Open: keep a cluster's rows inside the core and move a site out of
+       a channel that has no room.
+     - run layout-16 (the cluster boxes of ``5_1_grt.odb``).
+   * - R12
+     - See release 1.1 work. The tree stage's hold margin was never
+       measured and brought 4,289 of the 5,415 func hold cells.
+     - medium
+     - ``make hold-delta`` times the tree stage too. On layout-15 the tree
+       stage's estimate is right at the median and spread by about 12 ps;
+       global route loses at most 9.38 ps once routed for pins under
+       25 ps. Margins went from 12 and 15 ps (22 at the macros, 42 at
+       ``command_read_data``) to 4 and 10 ps (fff389a). Three trials left
+       4,280, 4,173 and 4,047 func hold cells: at a 0 ps tree margin the
+       built tree's own misses still take 2,631.
+     - run hold-2; run layout-16.

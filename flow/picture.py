@@ -36,9 +36,13 @@ def rectangle(x0, y0, x1, y1, fill, opacity=1.0, stroke="none"):
 
 
 rectangle(*die, fill="#f4f4f4", stroke="black")
+clusters = {}
 for kind, *corners, name in records[1:]:
     x0, y0, x1, y1 = map(float, corners)
-    if kind == "cell":
+    if kind == "cell" and name.startswith("spare_c"):
+        cluster = clusters.setdefault(name.split("_")[1], [x0, y0, x1, y1])
+        cluster[:] = [min(cluster[0], x0), min(cluster[1], y0), max(cluster[2], x1), max(cluster[3], y1)]
+    elif kind == "cell":
         colour = next((c for prefix, c in unit_colours if name.startswith(prefix)), "#888888")
         rectangle(x0, y0, x1, y1, colour, 0.6)
     elif kind.startswith("macro_"):
@@ -49,6 +53,10 @@ for kind, *corners, name in records[1:]:
     elif kind == "pin":
         colour = "#d62728" if name.startswith("coh") else "#1f77b4" if name.startswith(("rx", "tx")) else "#2ca02c"
         rectangle(x0 - 0.4, y0 - 0.4, x1 + 0.4, y1 + 0.4, colour)
+
+# Spare clusters, enlarged to show at the picture's scale
+for x0, y0, x1, y1 in clusters.values():
+    rectangle(x0 - 1.0, y0 - 1.0, x1 + 1.0, y1 + 1.0, "#000000")
 
 svg = '<svg xmlns="http://www.w3.org/2000/svg" width="%d" height="%d"><rect width="100%%" height="100%%" fill="white"/>%s</svg>' % (
     width + 2 * margin, height + 2 * margin, "".join(shapes))
