@@ -725,3 +725,43 @@ measured but did not change.
        4,280, 4,173 and 4,047 func hold cells: at a 0 ps tree margin the
        built tree's own misses still take 2,631.
      - run hold-2; run layout-16.
+   * - R14
+     - With the 10 ps margin, layout-16's routed layout had 29 FF hold
+       misses (-5.67 ps, SI pins but one). Each had missed already on a
+       fresh global route of the hold step's own output (-3.41 ps at
+       worst), although the step reported +6.01 ps after its repair, on
+       its incremental route of the new buffers. Layout-15's 15 ps hid the
+       gap. The buffer ECO that followed stopped on DRT-1231 (case R8).
+     - high
+     - Open: judge hold on a fresh global route of the repaired database
+       and repair again there, before the margins stay at 10 ps.
+     - run layout-16 (``make hold-delta`` on its databases).
+   * - R8
+     - See release 1.1 work. The hold ECO's buffer step routed for the
+       first time since layout-7 and stopped on DRT-1231 in all three
+       rounds, on a scan flop's SE, SI and D pins. None of the 29 new
+       buffers stands next to those flops (1.9 um and three rows, 14 um,
+       and over 20 um away), so a new cell against a neighbour's pin, the
+       old suspect, does not explain it. The metal-only stage adds no
+       cell, and pin access found a point on every pin of the placed
+       database with spares, but its routing has not run on a routed base.
+     - high
+     - Open: the cause is not found. The stage keeps the hold ECO's
+       rounds, clearing each named pin's net; three rounds were not enough
+       in layout-16.
+     - run layout-16 (a replay of the ECO's placement in a session of
+       our own gave the same buffers).
+   * - R11
+     - See release 1.1 work.
+     - medium
+     - Not tried in this work: it needs detailed routing runs to compare,
+       and layout-16 routed in 1 h 58 min with the same rule.
+     - run layout-16.
+   * - R15
+     - A base that rebuilds to the file needs two runs at the release
+       commit that agree by MD5 at every stage, ``6_final.gds`` included.
+       Only the stages through global route were shown (run repeat-1).
+     - medium
+     - Open: no release 1.2 commit exists yet. Layout-16's stage MD5s are
+       recorded for the next run at cab809f to compare with.
+     - run layout-16 (MD5 table).

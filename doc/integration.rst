@@ -377,3 +377,82 @@ chains from ``scan_in[k]`` to ``scan_out[k]``. The scan flop has only an
 inverting output, so a chain inverts when it has an odd number of flops.
 ``tests/scan_shift.sh`` traces each chain and prints its length and parity.
 In functional mode ``scan_en`` must be held low.
+
+Spare cells
+-----------
+
+Releases 1.0 and 1.1 have no spare cells. The flow on the main branch puts
+them in the base layers for fixes in metal alone, and the first run with
+them (layout-16) reached a routed layout but stopped in the hold ECO, so
+no signed-off release carries them yet. On that routed layout there are
+994 spare cells in 59 clusters, and no placed cell is farther than 20 um
+from every spare of some cluster (``make check-spares``). The mix and the
+reasons for it are in the plan, section Spare cells.
+
+=========  ==================  ======================  =====================
+kind       cell                per cluster             clusters
+=========  ==================  ======================  =====================
+inv        ``INVx2``           2 (3 with the extra)    59
+buf        ``BUFx4``           1                       59
+nand2      ``NAND2x1``         2 (3)                   59
+nor2       ``NOR2x1``          2 (3)                   59
+aoi22      ``AOI22x1``         1 (2)                   59
+oai22      ``OAI22x1``         1                       59
+xnor2      ``XNOR2x1``         1 (2)                   59
+nand3      ``NAND3x1``         1                       59
+dff        ``DFFHQNx1``        1 (2)                   59
+loop       ``INVx1``           one for each flop       59
+tielo      ``TIELOx1``         1                       59
+=========  ==================  ======================  =====================
+
+All cells are the RVT flavour. Cluster ``spare_cNN`` holds instances named
+``spare_cNN_KIND_I``. Its tie cell ``spare_cNN_tielo`` drives the net
+``spare_cNN_tie_lo``, which holds every spare input of the cluster low, and
+every spare output is open. A spare flop's QN drives its own inverter
+``spare_cNN_loop_I``, which drives its D, so that the flop holds its state
+on a timed path that never switches. Each spare flop shares the clock net
+of its nearest register, so it runs on that register's branch of
+``clk_core`` (15 of the 83 on free-running leaves and 68 behind a clock
+gate in run layout-16). The flops are on no scan chain. Every spare cell
+and spare net carries ``dont_touch``.
+
+The 24 clusters with the extra mix stand where the line tracker, the
+response parser and correlator, the register file and the coherent port's
+credit counters have their registers. The clusters are on a grid of
+24 um squares over the core, with eight more along the die's edges and in
+the bank row's pin channels (the layout picture shows them).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is written as a change list in ``tests/cases``, one edit a line:
+
+==============================  ===========================================
+line                            edit
+==============================  ===========================================
+``create_net NET``              a new net
+``connect SPARE/PIN NET``       a spare's input leaves its tie net (or a
+                                spare flop's D leaves its loop), or a
+                                spare's open output drives NET
+``move_load INSTANCE/PIN NET``  an existing cell's input moves to NET
+==============================  ===========================================
+
+Names are written as the database writes them, escapes included.
+The stage's guard has been run on a placed database with spares (``make
+eco-metal-guard-test``, also in CI); its routing has not yet run on a
+routed base.
+``make eco-metal ECO_CHANGES=tests/cases/NAME.eco ECO_BASE=FOLDER`` applies
+the list to ``FOLDER/6_final.odb`` and writes the ECO's own folder
+(``build/eco-NAME``) with its databases, netlist, parasitics and GDS. The
+stage refuses a list that would add, remove, move, resize or flip a cell,
+and it compares every cell, fill and tap of its result with the base. Only
+the touched nets lose their wires and are routed again. Sign-off runs on
+``signoff/mailbox_engine_eco.toml`` (``make eco-signoff``), which is the
+block's own configuration with a frozen table on the base's
+``6_final.odb``: base layers, ports, pins, pin order, outline, the clock
+tree and the M8 and M9 grid must stay as they are, and equivalence is
+proved against the synthesized netlist in the ECO's folder. The stage copies
+the base's there, which suits a change that keeps the function; a fix of
+the function needs the netlist of its own RTL in its place. A fix that needs a cell
+that no nearby cluster offers, or a stronger one, is not metal-only and
+goes through the full flow.

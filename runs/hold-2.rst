@@ -77,10 +77,14 @@ reaches the aims of 60,000 placed cells or 10.42 mW outside the SRAMs.
 
 Hold-2b's margins (tree stage 4 ps, global route 10 ps everywhere) went into
 fff389a and run layout-16, since hold-2c's 126 fewer cells came with 1 ps
-less setup and no margin at all ahead of global route. Whether the routed layout keeps hold with them
-is for layout-16's sign-off to show. By the deltas above, a pin repaired to
-10 ps at global route should end at +2.7 ps or better once routed, and the
-routed ECO's threshold-voltage swaps take what is left under its 4 ps.
+less setup and no margin at all ahead of global route. By the deltas above, a pin repaired to 10 ps at
+global route should have ended at +2.7 ps or better once routed. It did
+not: layout-16 had 29 SI pins under 0 ps once routed, which had missed
+already on a fresh global route of global route's repaired database,
+where the repair's own estimate read +6.01 ps (run layout-16). The deltas
+here compare a fresh global route with the routed layout, and say nothing
+of the repair's own estimate, so the 10 ps margin stands only with hold
+judged again on a fresh global route.
 
 Not done: the deltas were measured on layout-15's tree, not on layout-16's,
 which has spare cells and its own placement.

@@ -402,3 +402,43 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - clock-slew-4
+   * - hold-2a
+     - 536aac9 with the tree stage's hold margin at 8 ps and global route's at 10 ps, global route only, on layout-15's tree
+     - global route: func hold cells 3,759 and 521 (4,280 against 5,415), shift 364; 62,444 placed cells; power estimate 10.56 mW outside the SRAMs
+     - +3.97
+     - --
+     - +25.64 (SS)
+     - --
+     - --
+     - --
+     - hold-2
+   * - hold-2b
+     - as hold-2a with the tree stage at 4 ps
+     - global route: func hold cells 3,162 and 1,011 (4,173), shift 278; 62,248 placed cells; 10.56 mW; its margins went into fff389a
+     - +7.98
+     - --
+     - +28.39 (SS)
+     - --
+     - --
+     - --
+     - hold-2
+   * - hold-2c
+     - as hold-2a with the tree stage at 0 ps
+     - global route: func hold cells 2,631 and 1,416 (4,047), shift 291; 62,124 placed cells; 10.57 mW
+     - +6.93
+     - --
+     - +29.09 (SS)
+     - --
+     - --
+     - --
+     - hold-2
+   * - layout-16
+     - cab809f (spare cells, hold-2b's margins), one make signoff from an empty build folder, 05:42 to 10:24
+     - hold ECO: routed with 0 markers (1 h 58 min), then 29 FF hold misses (-5.67 ps) took the buffer step, whose routing stopped on DRT-1231 in all three rounds; no sign-off; 994 spare cells, check-spares passes on the routed layout
+     - --
+     - --
+     - -5.67 (FF, routed)
+     - 0
+     - 0
+     - --
+     - layout-16

@@ -32,6 +32,12 @@ wrote databases with the same MD5 up to `5_1_grt.odb` (run repeat-1), and
 layout-15 gave layout-14's figures, but whether detailed routing, the ECO
 stages and the GDS repeat to the file has not been shown.
 
+* The main branch has moved on from release 1.1 towards a release 1.2 with
+  spare cells in its base layers, a metal-only ECO stage and lower hold
+  margins (section Work towards release 1.2). Its one full run so far,
+  layout-16 at cab809f, routed cleanly but stopped in the hold ECO, so
+  the main branch's `make signoff` is not signed off. Build release 1.1
+  from its commit.
 * Run layout-15, one `make signoff THREADS=14` at 2031ca8 from an empty build
   folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed; frozen,
   antenna, rebuilt, levels, faults and record not applicable) in 3 h 10 min,
@@ -136,7 +142,42 @@ of release 1.1:
   the bench does not look.
 * `flow/scan_reorder.tcl` and `flow/scan_stitch.tcl` each carry their own
   copies of the small netlist-walking procedures, as do `flow/hold.tcl` and
-  `flow/eco_hold.sdc` for their mode handling.
+  `flow/eco_hold.sdc` for their mode handling, and `flow/eco_metal.tcl`
+  repeats the retry rounds of `flow/eco.tcl` (about 20 lines).
+
+## Work towards release 1.2
+
+These changes are on the main branch and have not been through a
+successful sign-off.
+
+* Spare cells (plan, section Spare cells): 59 clusters of a base mix of
+  14 cells, 24 of them with 7 more where the tracker, the parser and
+  correlator, the register file and the credit counters sit, put down after
+  global placement by `flow/spares.tcl`, protected by `dont_touch`, with
+  each spare flop on its nearest register's clock net and holding its state
+  through its own inverter. On layout-16's routed layout they are 994 of
+  63,356 placed cells (1.57%) and every cell is within 18.8 um of a
+  complete cluster (`make check-spares`, also in CI with its own test).
+* A metal-only ECO stage (`make eco-metal`, `flow/eco_metal.tcl`, change
+  lists in `tests/cases`, sign-off configuration
+  `signoff/mailbox_engine_eco.toml` with a frozen table; integration
+  notes, section Spare cells). Its guard refuses six kinds of list and is
+  run in CI; its routing and its sign-off have not yet run, because no
+  signed-off base with spares exists.
+* Hold margins from release 1.1's own deltas (run hold-2): the tree stage
+  at 4 ps and global route at 10 ps, which took the func hold cells at
+  global route from 5,415 to 4,173 on layout-15's tree and to 4,352 on
+  layout-16. The aim of 4,000 is missed in all three trials (best 4,047).
+* Run layout-16 (cab809f) stopped in the hold ECO: 29 SI pins missed hold
+  by up to 5.67 ps once routed. They missed already on a fresh global route
+  of global route's repaired database (-3.41 ps), where the repair's own
+  incremental estimate read +6.01 ps, a gap that the old 15 ps margin
+  covered and 10 ps does not. The buffer step's routing then stopped on
+  DRT-1231 in all three rounds, on pins that no new buffer stands beside
+  (design review, section Release 1.2 work, cases R8 and R14). Both are
+  open.
+* Not yet shown: a base that rebuilds to the file at every stage (two runs
+  at one commit), and the metal-only rehearsal on a signed-off base.
 
 ## Release 1.1
 
