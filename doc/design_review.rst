@@ -746,9 +746,11 @@ measured but did not change.
        cell, and pin access found a point on every pin of the placed
        database with spares, but its routing has not run on a routed base.
      - high
-     - Open: the cause is not found. The stage keeps the hold ECO's
-       rounds, clearing each named pin's net; three rounds were not enough
-       in layout-16.
+     - Open: the cause is not found. The metal-only stage, which adds no
+       cell, stopped on the same three pins in the same order on
+       layout-16's routed layout (run eco-metal-1), so the stops come from
+       routing that layout again, not from new cells. Clearing each named
+       pin's net for another round does not end them.
      - run layout-16 (a replay of the ECO's placement in a session of
        our own gave the same buffers).
    * - R11

@@ -442,3 +442,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0
      - --
      - layout-16
+   * - eco-metal-1
+     - 58516ca, make eco-metal's routing on layout-16's 5_route.odb (not signed off), a function-keeping inverter pair
+     - metal-only ECO: guard passed, 5 nets to route; every round stopped on DRT-1231 on layout-16's three pins in the same order; stopped at the session's end in round 3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eco-metal-1

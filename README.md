@@ -174,8 +174,10 @@ successful sign-off.
   incremental estimate read +6.01 ps, a gap that the old 15 ps margin
   covered and 10 ps does not. The buffer step's routing then stopped on
   DRT-1231 in all three rounds, on pins that no new buffer stands beside
-  (design review, section Release 1.2 work, cases R8 and R14). Both are
-  open.
+  (design review, section Release 1.2 work, cases R8 and R14). The
+  metal-only stage, which adds no cell, stopped on the same pins on that
+  routed layout (run eco-metal-1), so DRT-1231 comes from routing the
+  layout again, not from new cells. Both are open.
 * Not yet shown: a base that rebuilds to the file at every stage (two runs
   at one commit), and the metal-only rehearsal on a signed-off base.
 
