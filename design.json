@@ -62,7 +62,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=backpressure",
-      "+test=errors",
+      "+test=errors,record_read",
       "+test=responses",
       "+test=races",
       "+test=startup",

@@ -2040,6 +2040,86 @@ module mailbox_engine_tb;
                            model.worst_readback_picks));
   endtask
 
+  // A test that follows another in the same run goes on with the running
+  // engine once it is quiet
+  task automatic start_engine(bit [31:0] window_value);
+    if (model.ready)
+      wait_quiet(20000);
+    else
+      bring_up(window_value);
+    transport.ready_percent = 100;
+  endtask
+
+  // TABLE_DATA1 to 3 are read-write registers, which a record read must
+  // leave as written (it reads the record into TABLE_DATA0 alone). A
+  // connection write then takes them as the client word.
+  task automatic test_record_read();
+    int connection;
+    int core;
+    int stamps;
+    bit [31:0] words[4];
+    bit [31:0] value;
+    bit [1:0] response;
+    string failures[$];
+    connection = 209;
+    core = 71;
+    start_engine(32'h0005_5500);
+    for (int k = 1; k < 4; k++) begin
+      words[k] = 32'(random.next()) | 32'h0100_0001;
+      write_register(REG_TABLE_DATA0 + 12'(4 * k), words[k]);
+    end
+    write_register(REG_TABLE_INDEX, core);
+    write_register(REG_TABLE_COMMAND, COMMAND_RECORD_READ);
+    check_register(REG_TABLE_DATA0);
+    for (int k = 1; k < 4; k++) begin
+      read_register(REG_TABLE_DATA0 + 12'(4 * k), value, response);
+      if (value != words[k])
+        failures.push_back($sformatf("cycle %0d: TABLE_DATA%0d reads %08h after a record read, expected %08h as written (interface, section Registers: RW registers read back what was written; section Table commands: code 6 reads the record into TABLE_DATA0)",
+                                     cycle, k, value, words[k]));
+    end
+
+    // The entry takes TABLE_DATA1 to 3 as written before the record read
+    write_register(REG_TABLE_DATA0, core);
+    write_register(REG_TABLE_INDEX, connection);
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_WRITE);
+    transport.bind_connection(connection, core);
+    write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_READ);
+    for (int k = 1; k < 4; k++) begin
+      read_register(REG_TABLE_DATA0 + 12'(4 * k), value, response);
+      if (value != words[k])
+        failures.push_back($sformatf("cycle %0d: connection %0d reads %08h in bits %0d to %0d after a connection write, expected %08h from TABLE_DATA%0d (interface, section Table commands: code 1 writes TABLE_DATA0..3 as the entry)",
+                                     cycle, connection, value, 32 * k, 32 * k + 31, words[k], k));
+    end
+    foreach (failures[k])
+      $display("BENCH FAIL: %s", failures[k]);
+    if (failures.size() > 0)
+      bench_fail($sformatf("%0d failures of TABLE_DATA1 to 3 across a record read", failures.size()));
+
+    // A request on the connection carries them in header bytes 4 to 15
+    stamps = model.stamp_count[core];
+    transport.send_request(connection);
+    wait_until_core_saw(core, stamps, 2000);
+    if (agent.core_copy[core][127:32] != {words[3], words[2], words[1]})
+      bench_fail($sformatf("cycle %0d: core %0d sees client word %h in its request, expected %h", cycle, core,
+                           agent.core_copy[core][127:32], {words[3], words[2], words[1]}));
+
+    // A record write leaves them too
+    write_register(REG_TABLE_INDEX, 128 + core);
+    write_register(REG_TABLE_COMMAND, COMMAND_RECORD_READ);
+    for (int k = 1; k < 4; k++) begin
+      words[k] = 32'(random.next()) | 32'h0010_0100;
+      write_register(REG_TABLE_DATA0 + 12'(4 * k), words[k]);
+    end
+    write_register(REG_TABLE_COMMAND, COMMAND_RECORD_WRITE);
+    for (int k = 1; k < 4; k++) begin
+      read_register(REG_TABLE_DATA0 + 12'(4 * k), value, response);
+      if (value != words[k])
+        bench_fail($sformatf("cycle %0d: TABLE_DATA%0d reads %08h after a record write, expected %08h as written",
+                             cycle, k, value, words[k]));
+    end
+    wait_quiet(3000);
+  endtask
+
   initial begin
     string test_name;
     bit [63:0] seed;
@@ -2055,6 +2135,22 @@ module mailbox_engine_tb;
     master = new();
     objects_ready = 1'b1;
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    // Several tests, separated by commas, run one after the other
+    while (test_name != "") begin
+      string name;
+      int split;
+      split = 0;
+      while (split < test_name.len() && test_name[split] != ",")
+        split++;
+      name = test_name.substr(0, split - 1);
+      test_name = split < test_name.len() ? test_name.substr(split + 1, test_name.len() - 1) : "";
+      run_test(name);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string test_name);
     case (test_name)
       "workload": test_workload();
       "reset_core": test_reset_core();
@@ -2069,9 +2165,9 @@ module mailbox_engine_tb;
       "flood": test_flood();
       "tracker": test_tracker();
       "reset_pulse": test_reset_pulse();
+      "record_read": test_record_read();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
