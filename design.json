@@ -62,7 +62,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=backpressure",
-      "+test=errors,record_read",
+      "+test=errors,record_read,hold_limit_change",
       "+test=responses",
       "+test=races",
       "+test=startup",

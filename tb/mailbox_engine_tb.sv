@@ -178,6 +178,9 @@ module mailbox_engine_tb;
   longint own_behind_readbacks = 0;
   longint read_behind_readbacks = 0;
 
+  // Cycles within which a lowered hold limit must drop a held beat
+  localparam int HOLD_DROP_BOUND = 48;
+
   // Clock from the plusarg, and the clk_cfg phase
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2050,6 +2053,104 @@ module mailbox_engine_tb;
     transport.ready_percent = 100;
   endtask
 
+  // Polls HOLD_DROPS until the held beat's drop shows, which must come
+  // within a few tens of cycles of the change of the limit in force
+  task automatic expect_hold_drop(longint change_cycle, bit [31:0] drops_before, string cause);
+    bit [31:0] value;
+    bit [1:0] response;
+    value = drops_before;
+    while (value == drops_before) begin
+      read_register(REG_HOLD_DROPS, value, response);
+      if (value == drops_before && cycle - change_cycle > HOLD_DROP_BOUND)
+        bench_fail($sformatf("cycle %0d: %s, yet the held beat was not dropped within %0d cycles (interface, section Requests, step 2: after HOLD_LIMIT held cycles the beat is dropped)",
+                             cycle, cause, HOLD_DROP_BOUND));
+    end
+    if (value != drops_before + 1)
+      bench_fail($sformatf("cycle %0d: HOLD_DROPS went from %0d to %0d after %s", cycle, drops_before, value, cause));
+    $display("cycle %0d: held beat dropped within %0d cycles after %s", cycle, cycle - change_cycle, cause);
+  endtask
+
+  // HOLD_CYCLES grew by the cycles that the beat was held, and HOLD_FLAG
+  // names its connection
+  task automatic check_hold_counts(bit [31:0] cycles_before, longint held_at_change, int connection, string cause);
+    bit [31:0] value;
+    bit [1:0] response;
+    read_register(REG_HOLD_CYCLES, value, response);
+    if (longint'(value - cycles_before) < held_at_change - 16 ||
+        longint'(value - cycles_before) > held_at_change + HOLD_DROP_BOUND)
+      bench_fail($sformatf("cycle %0d: HOLD_CYCLES grew by %0d for a beat held %0d cycles when %s", cycle,
+                           value - cycles_before, held_at_change, cause));
+    read_register(REG_HOLD_FLAG, value, response);
+    if (value != (32'h100 | connection))
+      bench_fail($sformatf("cycle %0d: HOLD_FLAG reads %08h after the drop, expected %08h", cycle, value,
+                           32'h100 | connection));
+    check_register(REG_HOLD_CYCLES);
+    check_register(REG_HOLD_DROPS);
+    check_register(REG_HOLD_FLAG);
+    write_register(REG_HOLD_FLAG, 32'h0000_0100);
+  endtask
+
+  // A beat held for a core that stays pending, then HOLD_LIMIT lowered
+  // below the cycles already held: first by a write, then by rst_cfg_n,
+  // which brings back the reset value while the core domain runs on.
+  task automatic test_hold_limit_change();
+    int connection;
+    int core;
+    int stamps;
+    bit [31:0] drops;
+    bit [31:0] cycles_before;
+    bit [31:0] value;
+    bit [1:0] response;
+    longint hold_start;
+    longint change;
+    connection = 212;
+    core = 83;
+    start_engine(32'h0009_1100);
+    program_connection(connection, core, {random.next(), random.next()});
+    write_register(REG_HOLD_FLAG, 32'h0000_0100);
+    cores.deaf[core] = 1;
+    stamps = model.stamp_count[core];
+    transport.send_request(connection);
+    wait_until_core_saw(core, stamps, 2000);
+
+    // A write lowers the limit from 3,000 to 100 after 1,000 held cycles
+    write_register(REG_HOLD_LIMIT, 3000);
+    read_register(REG_HOLD_DROPS, drops, response);
+    read_register(REG_HOLD_CYCLES, cycles_before, response);
+    transport.send_raw(connection);
+    `WAIT_UNTIL(model.rx_queue.size() > 0 && model.rx_queue[0].held, 100, "the beat held")
+    hold_start = model.rx_queue[0].hold_start;
+    wait_cycles(1000);
+    write_register(REG_HOLD_LIMIT, 100);
+    change = cycle;
+    expect_hold_drop(change, drops, $sformatf("HOLD_LIMIT was written 100 with a beat held %0d cycles",
+                                              change - hold_start));
+    check_hold_counts(cycles_before, change - hold_start, connection, "HOLD_LIMIT was written 100");
+
+    // rst_cfg_n brings back 0x1000 under a beat held 5,000 cycles
+    write_register(REG_HOLD_LIMIT, 32'hFFFF);
+    read_register(REG_HOLD_DROPS, drops, response);
+    read_register(REG_HOLD_CYCLES, cycles_before, response);
+    transport.send_raw(connection);
+    `WAIT_UNTIL(model.rx_queue.size() > 0 && model.rx_queue[0].held, 100, "the beat held")
+    hold_start = model.rx_queue[0].hold_start;
+    wait_cycles(5000);
+    cfg_reset_begin();
+    change = cycle;
+    wait_cycles(3);
+    cfg_reset_end();
+    read_register(REG_HOLD_LIMIT, value, response);
+    if (value != 32'h1000)
+      bench_fail($sformatf("cycle %0d: HOLD_LIMIT reads %08h after rst_cfg_n, expected 00001000", cycle, value));
+    expect_hold_drop(change, drops, $sformatf("rst_cfg_n brought HOLD_LIMIT back to 0x1000 with a beat held %0d cycles",
+                                              change - hold_start));
+    check_hold_counts(cycles_before, change - hold_start, connection, "rst_cfg_n brought HOLD_LIMIT back");
+
+    cores.deaf[core] = 0;
+    cores.answer_late(cycle, core, model.last_stamped[core], model.last_stamped_connection[core]);
+    wait_quiet(3000);
+  endtask
+
   // TABLE_DATA1 to 3 are read-write registers, which a record read must
   // leave as written (it reads the record into TABLE_DATA0 alone). A
   // connection write then takes them as the client word.
@@ -2165,6 +2266,7 @@ module mailbox_engine_tb;
       "flood": test_flood();
       "tracker": test_tracker();
       "reset_pulse": test_reset_pulse();
+      "hold_limit_change": test_hold_limit_change();
       "record_read": test_record_read();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase

@@ -9,6 +9,8 @@ package mailbox_model_pkg;
     longint arrival;
     bit held;
     longint hold_start;
+    bit limit_changed;
+    longint held_at_change;
   } request_beat_t;
 
   // Read-back bookkeeping of one response line
@@ -317,6 +319,7 @@ package mailbox_model_pkg;
       control = 0;
       window_register = 0;
       hold_limit = 32'h1000;
+      note_hold_limit_change(cycle);
       // HOLD_FLAG may live on either side of the crossing, so its value is
       // not predicted until software clears it.
       hold_flag_known = 0;
@@ -392,6 +395,13 @@ package mailbox_model_pkg;
 
     // Receive stream
 
+    function void note_hold_limit_change(longint cycle);
+      if (rx_queue.size() > 0 && rx_queue[0].held && !rx_queue[0].limit_changed) begin
+        rx_queue[0].limit_changed = 1;
+        rx_queue[0].held_at_change = cycle - rx_queue[0].hold_start;
+      end
+    endfunction
+
     function void on_rx_beat(longint cycle, bit [7:0] connection, line_data_t data, byte_mask_t keep);
       request_beat_t beat;
       beat.connection = connection;
@@ -400,6 +410,8 @@ package mailbox_model_pkg;
       beat.arrival = cycle;
       beat.held = 0;
       beat.hold_start = 0;
+      beat.limit_changed = 0;
+      beat.held_at_change = 0;
       rx_queue.push_back(beat);
       service_rx(cycle);
     endfunction
@@ -427,8 +439,19 @@ package mailbox_model_pkg;
           if (held >= longint'(hold_limit[15:0]) + HOLD_MARGIN) begin
             counters[COUNT_HOLD_DROPS]++;
             hold_drop_events++;
-            hold_cycles_low += longint'(hold_limit[15:0]) - 2;
-            hold_cycles_high += longint'(hold_limit[15:0]) + 2;
+            // A limit that changes while the beat is held, by a write or by
+            // rst_cfg_n, counts from the same start. One lowered below the
+            // cycles already held drops the beat within a few cycles.
+            if (beat.limit_changed) begin
+              longint counted;
+              counted = beat.held_at_change > longint'(hold_limit[15:0]) ? beat.held_at_change
+                                                                          : longint'(hold_limit[15:0]);
+              hold_cycles_low += counted - HOLD_COUNT_SLACK;
+              hold_cycles_high += counted + HOLD_COUNT_SLACK;
+            end else begin
+              hold_cycles_low += longint'(hold_limit[15:0]) - 2;
+              hold_cycles_high += longint'(hold_limit[15:0]) + 2;
+            end
             hold_flag_known = 1;
             hold_flag_valid = 1;
             hold_flag_connection = beat.connection;
@@ -978,8 +1001,10 @@ package mailbox_model_pkg;
             return RESP_SLVERR;
           window_register = apply_strobes(window_register, data, strobe);
         end
-        REG_HOLD_LIMIT:
+        REG_HOLD_LIMIT: begin
           hold_limit = apply_strobes(hold_limit, data, strobe) & 32'hFFFF;
+          note_hold_limit_change(cycle);
+        end
         REG_HOLD_FLAG:
           if (strobe[1] && data[8]) begin
             hold_flag_known = 1;
