@@ -64,7 +64,7 @@
       "+test=backpressure",
       "+test=errors,record_read,hold_limit_change",
       "+test=responses",
-      "+test=races",
+      "+test=races,table_race",
       "+test=startup",
       "+test=protocol",
       "+test=mixed +seed=7",

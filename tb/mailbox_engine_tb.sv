@@ -178,7 +178,9 @@ module mailbox_engine_tb;
   longint own_behind_readbacks = 0;
   longint read_behind_readbacks = 0;
 
-  // Cycles within which a lowered hold limit must drop a held beat
+  // Commands raced against a request beat, and the cycles within which a
+  // lowered hold limit must drop a held beat
+  localparam bit [2:0] COMMANDS_RACED[2] = '{COMMAND_CONNECTION_WRITE, COMMAND_CONNECTION_INVALIDATE};
   localparam int HOLD_DROP_BOUND = 48;
 
   // Clock from the plusarg, and the clk_cfg phase
@@ -394,6 +396,8 @@ module mailbox_engine_tb;
                                  output bit [31:0] read_data, output bit [1:0] response);
     int id;
     int waited;
+    if (write && {address[11:2], 2'b00} == REG_TABLE_COMMAND)
+      model.command_issued(data[2:0]);
     id = write ? master.write(address, data, strobe) : master.read(address);
     waited = 0;
     while (!master.done.exists(id)) begin
@@ -411,11 +415,13 @@ module mailbox_engine_tb;
     bit [31:0] ignored;
     bit [1:0] response;
     bit [1:0] expected;
+    string note;
     register_access(1, address, data, strobe, ignored, response);
-    expected = model.register_write(cycle, address, data, strobe);
+    expected = model.register_write(cycle, address, data, strobe, response);
+    note = ({address[11:2], 2'b00} == REG_TABLE_COMMAND && model.command_note != "") ? {": ", model.command_note} : "";
     if (response != expected)
-      bench_fail($sformatf("cycle %0d: write of %08h to %03h answered %b, expected %b", cycle, data, address,
-                           response, expected));
+      bench_fail($sformatf("cycle %0d: write of %08h to %03h answered %b, expected %b%s", cycle, data, address,
+                           response, expected, note));
   endtask
 
   task automatic read_register(bit [11:0] address, output bit [31:0] value, output bit [1:0] response);
@@ -2053,6 +2059,148 @@ module mailbox_engine_tb;
     transport.ready_percent = 100;
   endtask
 
+  // One connection write or invalidate and one request beat on the same
+  // connection. The command's write is presented in cycle present, at a
+  // clk_cfg edge, and the beat in cycle present + offset.
+  task automatic table_race_case(int connection, int old_core, bit [95:0] old_client, bit [2:0] code,
+                                 bit [127:0] new_entry, int offset, output bit [1:0] response);
+    longint present;
+    int id;
+    int waited;
+    int new_core;
+    int old_stamps;
+    int new_stamps;
+    int drops;
+    bit beat_queued;
+    bit command_queued;
+    bit old_stamped;
+    bit new_stamped;
+    bit dropped;
+    bit [1:0] expected;
+    string command_name;
+    string command_text;
+    string outcome;
+
+    if (!model.conn_valid[connection] || model.conn_entry[connection] != {old_client, 25'd0, 7'(old_core)})
+      program_connection(connection, old_core, old_client);
+    if (code == COMMAND_CONNECTION_WRITE)
+      set_table(connection, new_entry);
+    else if (model.table_index[7:0] != connection[7:0])
+      write_register(REG_TABLE_INDEX, connection);
+    new_core = new_entry[6:0];
+    old_stamps = model.stamp_count[old_core];
+    new_stamps = model.stamp_count[new_core];
+    drops = model.unprogrammed_events;
+    command_name = "connection invalidate";
+    if (code == COMMAND_CONNECTION_WRITE)
+      command_name = "connection write";
+    command_text = $sformatf("%s of connection %0d with its beat offered %0d cycles after the command", command_name,
+                             connection, offset);
+    model.command_issued(code);
+
+    // The master presents a queued write at the next clk_cfg edge
+    @(negedge clk_core);
+    present = cycle + (clk_cfg_en ? 1 : 2) + 8;
+    beat_queued = 0;
+    command_queued = 0;
+    while (!beat_queued || !command_queued || cycle < present + 1) begin
+      if (cycle == present + offset - 1) begin
+        transport.send_raw(connection);
+        beat_queued = 1;
+      end
+      if (cycle == present - 1) begin
+        id = master.write(REG_TABLE_COMMAND, {29'd0, code}, 4'hF);
+        command_queued = 1;
+      end
+      @(negedge clk_core);
+      if (cycle == present && !(cfg_awvalid && cfg_awaddr == REG_TABLE_COMMAND))
+        bench_fail($sformatf("cycle %0d: the TABLE_COMMAND write was not presented in the planned cycle", cycle));
+      if (beat_queued && cycle == present + offset && !rx_tvalid)
+        bench_fail($sformatf("cycle %0d: the request beat was not offered in the planned cycle", cycle));
+    end
+
+    waited = 0;
+    while (!master.done.exists(id)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 400)
+        bench_fail($sformatf("cycle %0d: no response to the %s", cycle, command_text));
+    end
+    response = master.result_response[id];
+    expected = model.register_write(cycle, REG_TABLE_COMMAND, {29'd0, code}, 4'hF, response);
+    if (response != expected)
+      bench_fail($sformatf("cycle %0d: %s answered %s, which fits no order: %s (interface, section Where requests meet)",
+                           cycle, command_text, response == RESP_OKAY ? "OKAY" : "SLVERR", model.command_note));
+    wait_quiet(4000);
+
+    // The beat's fate must be the one that the response gives
+    old_stamped = model.stamp_count[old_core] != old_stamps;
+    new_stamped = new_core != old_core && model.stamp_count[new_core] != new_stamps;
+    dropped = model.unprogrammed_events != drops;
+    if (int'(old_stamped) + int'(new_stamped) + int'(dropped) != 1)
+      bench_fail($sformatf("cycle %0d: %s: the beat was stamped for the old core %0b, for the new core %0b, dropped %0b",
+                           cycle, command_text, old_stamped, new_stamped, dropped));
+    if (response == RESP_SLVERR && !old_stamped)
+      bench_fail($sformatf("cycle %0d: %s was refused, yet its beat did not get the old entry (interface, section Where requests meet)",
+                           cycle, command_text));
+    if (response == RESP_OKAY && !(code == COMMAND_CONNECTION_WRITE ? new_stamped : dropped))
+      bench_fail($sformatf("cycle %0d: %s answered OKAY, yet its beat did not see the command's result (interface, section Where requests meet)",
+                           cycle, command_text));
+    check_counters();
+    if (model.conn_valid[connection]) begin
+      write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_READ);
+      for (int k = 0; k < 4; k++)
+        check_register(REG_TABLE_DATA0 + 12'(4 * k));
+    end
+    if (old_stamped)
+      outcome = $sformatf("beat stamped for core %0d from the old entry", old_core);
+    else if (new_stamped)
+      outcome = $sformatf("beat stamped for core %0d from the new entry", new_core);
+    else
+      outcome = "beat dropped as unprogrammed";
+    $display("cycle %0d: table race: %s: %s, %s", cycle, command_text, response == RESP_OKAY ? "OKAY" : "SLVERR",
+             outcome);
+  endtask
+
+  // A connection write that rebinds the connection to another core, and an
+  // invalidate, each with one request beat on the same connection offered
+  // from four cycles before the command's write to twenty after it. Either
+  // order is allowed, but the outcome must fit one: SLVERR with the beat
+  // stamped from the old entry, OKAY with the beat stamped from the new
+  // entry, or OKAY with the beat dropped as unprogrammed after an
+  // invalidate. The model waits for the first sign of the order taken and
+  // then checks everything after it, including the core's response.
+  task automatic test_table_race();
+    int connection;
+    int old_core;
+    int new_core;
+    bit [95:0] old_client;
+    bit [127:0] new_entry;
+    bit [1:0] response;
+    int refused_cases;
+    int taken_cases;
+    connection = 206;
+    old_core = 6;
+    new_core = 77;
+    start_engine(32'h0006_1200);
+    old_client = {random.next(), random.next()};
+    new_entry = {random.next(), random.next()} & ~128'hFFFF_FFFF | 128'(new_core);
+    program_connection(connection, old_core, old_client);
+    foreach (COMMANDS_RACED[pass]) begin
+      refused_cases = 0;
+      taken_cases = 0;
+      for (int offset = -4; offset <= 20; offset++) begin
+        table_race_case(connection, old_core, old_client, COMMANDS_RACED[pass], new_entry, offset, response);
+        refused_cases += response == RESP_SLVERR;
+        taken_cases += response == RESP_OKAY;
+      end
+      if (refused_cases == 0 || taken_cases == 0)
+        bench_fail($sformatf("the sweep of command %0d gave %0d refusals and %0d commands taken, so it missed one order",
+                             COMMANDS_RACED[pass], refused_cases, taken_cases));
+    end
+    program_connection(connection, old_core, old_client);
+  endtask
+
   // Polls HOLD_DROPS until the held beat's drop shows, which must come
   // within a few tens of cycles of the change of the limit in force
   task automatic expect_hold_drop(longint change_cycle, bit [31:0] drops_before, string cause);
@@ -2266,6 +2414,7 @@ module mailbox_engine_tb;
       "flood": test_flood();
       "tracker": test_tracker();
       "reset_pulse": test_reset_pulse();
+      "table_race": test_table_race();
       "hold_limit_change": test_hold_limit_change();
       "record_read": test_record_read();
       default: bench_fail($sformatf("unknown test %s", test_name));

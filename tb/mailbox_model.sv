@@ -82,6 +82,18 @@ package mailbox_model_pkg;
     bit refused;
     bit refused_known;
 
+    // A connection write or invalidate between its TABLE_COMMAND write and
+    // the response. A beat on that connection meanwhile may see the entry
+    // before or after it, so the beat waits here until the ports show which.
+    int command_connection;
+    bit [2:0] command_code;
+    bit command_done_early;
+    bit [1:0] command_early_response;
+    bit beat_deferred;
+    int stale_core;
+    int stale_connection;
+    string command_note;
+
     // Core domain
     bit core_in_reset;
     bit cfg_in_reset;
@@ -200,6 +212,14 @@ package mailbox_model_pkg;
       end
       refused = 0;
       refused_known = 1;
+      command_connection = -1;
+      command_code = 0;
+      command_done_early = 0;
+      command_early_response = RESP_OKAY;
+      beat_deferred = 0;
+      stale_core = -1;
+      stale_connection = -1;
+      command_note = "";
       core_in_reset = 1;
       cfg_in_reset = 1;
       foreach (conn_known[k]) begin
@@ -298,6 +318,8 @@ package mailbox_model_pkg;
         tag_request_cycle[k] = -1;
       end
       tags_outstanding = 0;
+      beat_deferred = 0;
+      stale_core = -1;
       rx_queue.delete();
       snoop_queue.delete();
       transmit_expected.delete();
@@ -422,6 +444,10 @@ package mailbox_model_pkg;
         bit [6:0] core;
         longint held;
         beat = rx_queue[0];
+        if (command_meets(beat.connection)) begin
+          beat_deferred = 1;
+          break;
+        end
         if (!conn_valid[beat.connection]) begin
           counters[COUNT_UNPROGRAMMED_DROPS]++;
           unprogrammed_events++;
@@ -471,6 +497,74 @@ package mailbox_model_pkg;
         accept_request(cycle, beat, core);
         void'(rx_queue.pop_front());
       end
+    endfunction
+
+    // Table command and request on one connection
+
+    function void command_issued(bit [2:0] code);
+      command_connection = table_index[7:0];
+      command_code = code;
+      command_done_early = 0;
+      command_early_response = RESP_OKAY;
+      stale_core = -1;
+      command_note = "";
+    endfunction
+
+    // A beat whose core is pending is held, and the command is refused
+    // whichever goes first, so only a beat that could be stamped waits.
+    function bit command_meets(bit [7:0] connection);
+      if (command_connection != int'(connection) || command_done_early)
+        return 0;
+      if (command_code != COMMAND_CONNECTION_WRITE && command_code != COMMAND_CONNECTION_INVALIDATE)
+        return 0;
+      return !(conn_valid[connection] && pending[conn_entry[connection][6:0]]);
+    endfunction
+
+    function void settle_beat_first(longint cycle);
+      int saved;
+      int core;
+      int stamps;
+      core = conn_entry[command_connection][6:0];
+      stamps = stamp_count[core];
+      saved = command_connection;
+      command_connection = -1;
+      beat_deferred = 0;
+      service_rx(cycle);
+      command_connection = saved;
+      if (stamp_count[core] != stamps)
+        command_note = $sformatf("the beat on connection %0d was stamped from the entry before the command (core %0d), so that core is pending and the command must be refused",
+                                 command_connection, core);
+    endfunction
+
+    function void settle_command_first(longint cycle);
+      bit old_valid;
+      bit [6:0] old_core;
+      old_valid = conn_valid[command_connection];
+      old_core = conn_entry[command_connection][6:0];
+      command_done_early = 1;
+      command_early_response = table_command(cycle, command_code);
+      beat_deferred = 0;
+      if (old_valid && command_early_response == RESP_OKAY &&
+          (command_code == COMMAND_CONNECTION_INVALIDATE || conn_entry[command_connection][6:0] != old_core)) begin
+        stale_core = old_core;
+        stale_connection = command_connection;
+      end
+      service_rx(cycle);
+    endfunction
+
+    // An own settles the order: the old core's means the beat went first,
+    // the new core's means the command did.
+    function void settle_by_own(longint cycle, int core);
+      bit old_valid;
+      int old_core;
+      int new_core;
+      old_valid = conn_valid[command_connection];
+      old_core = conn_entry[command_connection][6:0];
+      new_core = table_data[0][6:0];
+      if (command_code == COMMAND_CONNECTION_WRITE && core == new_core && !(old_valid && core == old_core))
+        settle_command_first(cycle);
+      else if (old_valid && core == old_core)
+        settle_beat_first(cycle);
     endfunction
 
     function void accept_request(longint cycle, request_beat_t beat, bit [6:0] core);
@@ -523,6 +617,11 @@ package mailbox_model_pkg;
       if (opcode == OP_OWN) begin
         if (line[7])
           bench_fail($sformatf("cycle %0d: own for response line %0d", cycle, line));
+        if (beat_deferred && !own_due[core])
+          settle_by_own(cycle, core);
+        if (!own_due[core] && core == stale_core)
+          bench_fail($sformatf("cycle %0d: table command and a request on connection %0d: the command took effect first (OKAY), yet the beat was stamped from the old entry, own for core %0d (interface, section Where requests meet)",
+                               cycle, stale_connection, core));
         if (!own_due[core])
           bench_fail($sformatf("cycle %0d: own for line %0d with no accepted request", cycle, line));
         own_due[core] = 0;
@@ -985,8 +1084,11 @@ package mailbox_model_pkg;
       return word == REG_TABLE_COMMAND || word == REG_PENDING_CLEAR || word == REG_HOLD_FLAG;
     endfunction
 
-    // Predicts and applies one write; returns the expected response.
-    function bit [1:0] register_write(longint cycle, bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    // Predicts and applies one write; returns the expected response. Where
+    // the order of a table command and a beat is free, the observed response
+    // tells which order the engine took.
+    function bit [1:0] register_write(longint cycle, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                      bit [1:0] observed = 2'b11);
       bit [11:0] word;
       word = {address[11:2], 2'b00};
       if (!mapped(address))
@@ -1019,7 +1121,7 @@ package mailbox_model_pkg;
         REG_TABLE_INDEX:
           table_index = apply_strobes(table_index, data, strobe) & 32'hFF;
         REG_TABLE_COMMAND:
-          return table_command(cycle, data[2:0]);
+          return command_answered(cycle, data[2:0], observed);
         REG_TABLE_DATA0, REG_TABLE_DATA0 + 12'h4, REG_TABLE_DATA0 + 12'h8, REG_TABLE_DATA0 + 12'hC: begin
           int k;
           k = (word - REG_TABLE_DATA0) / 4;
@@ -1031,6 +1133,26 @@ package mailbox_model_pkg;
         default: ;
       endcase
       return RESP_OKAY;
+    endfunction
+
+    function bit [1:0] command_answered(longint cycle, bit [2:0] code, bit [1:0] observed);
+      bit [1:0] response;
+      if (beat_deferred) begin
+        if (observed == RESP_OKAY)
+          settle_command_first(cycle);
+        else
+          settle_beat_first(cycle);
+      end
+      if (command_done_early) begin
+        response = command_early_response;
+        refused = response != RESP_OKAY;
+        refused_known = 1;
+      end else begin
+        response = table_command(cycle, code);
+      end
+      command_connection = -1;
+      command_done_early = 0;
+      return response;
     endfunction
 
     function bit [1:0] table_command(longint cycle, bit [2:0] code);
