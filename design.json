@@ -63,7 +63,7 @@
       "+test=reset_cfg",
       "+test=backpressure",
       "+test=errors,record_read,hold_limit_change",
-      "+test=responses",
+      "+test=responses,readback_order,transmit_order",
       "+test=races,table_race",
       "+test=startup",
       "+test=protocol",

@@ -2059,6 +2059,21 @@ module mailbox_engine_tb;
     transport.ready_percent = 100;
   endtask
 
+  // Connection c bound to core c, for tests that name cores
+  task automatic bind_cores(int cores_used[$]);
+    foreach (cores_used[k])
+      if (!model.conn_valid[cores_used[k]] || model.conn_entry[cores_used[k]][6:0] != cores_used[k][6:0])
+        program_connection(cores_used[k], cores_used[k], {random.next(), random.next()});
+  endtask
+
+  function automatic string core_list(int cores_used[$]);
+    string text;
+    text = "";
+    foreach (cores_used[k])
+      text = {text, $sformatf(" %0d", cores_used[k])};
+    return text;
+  endfunction
+
   // One connection write or invalidate and one request beat on the same
   // connection. The command's write is presented in cycle present, at a
   // clk_cfg edge, and the beat in cycle present + offset.
@@ -2199,6 +2214,134 @@ module mailbox_engine_tb;
                              COMMANDS_RACED[pass], refused_cases, taken_cases));
     end
     program_connection(connection, old_core, old_client);
+  endtask
+
+  // Read-back picker. The line of core last is read alone, so that it is
+  // the last pick. Every tracker entry is then taken by an own whose grant
+  // the agent holds back, the lines of the marked cores are marked in the
+  // order given, and the grants are released one at a time, each of which
+  // frees one entry for one read-back.
+  task automatic readback_order_case(int last, int marked[$], int expected[$], int holders[$]);
+    int picks_before;
+    int stamps[$];
+    int seen[$];
+    wait_quiet(5000);
+    picks_before = model.readback_order.size();
+    agent.inject_snoop(cycle, 128 + last, SNOOP_INVALIDATE, 0);
+    `WAIT_UNTIL(model.readback_order.size() > picks_before, 2000, "the read-back of the last pick")
+    wait_quiet(3000);
+
+    agent.request_latency = 1000000;
+    foreach (holders[k]) begin
+      stamps.push_back(model.stamp_count[holders[k]]);
+      cores.deaf[holders[k]] = 1;
+      transport.send_request(holders[k]);
+    end
+    `WAIT_UNTIL(model.tags_outstanding == TRACKER_ENTRIES, 2000, "every tracker entry taken by an own")
+    foreach (marked[k]) begin
+      agent.inject_snoop(cycle, 128 + marked[k], SNOOP_INVALIDATE, 0);
+      `WAIT_UNTIL(model.mark_answered[marked[k]], 200, "the answer to a marking snoop")
+      wait_cycles(16);
+    end
+    if (model.readback_order.size() != picks_before + 1)
+      bench_fail($sformatf("cycle %0d: a read-back left while every tracker entry was taken", cycle));
+
+    agent.request_latency = 64;
+    foreach (marked[k]) begin
+      agent.inbound[0].order_time = cycle;
+      `WAIT_UNTIL(model.readback_order.size() > picks_before + 1 + k, 600, "a read-back after a released grant")
+    end
+    foreach (agent.inbound[k])
+      agent.inbound[k].order_time = cycle;
+    for (int k = 0; k < marked.size(); k++)
+      seen.push_back(model.readback_order[picks_before + 1 + k]);
+    if (seen != expected)
+      bench_fail($sformatf("read-back picker: last pick core %0d, then cores%s marked: read%s, expected%s (interface, section Order of read-backs and transmits)",
+                           last, core_list(marked), core_list(seen), core_list(expected)));
+    $display("cycle %0d: read-back picker: last pick core %0d, cores%s marked, read%s", cycle, last,
+             core_list(marked), core_list(seen));
+
+    foreach (holders[k])
+      wait_until_core_saw(holders[k], stamps[k], 3000);
+    foreach (holders[k]) begin
+      cores.deaf[holders[k]] = 0;
+      cores.answer_late(cycle, holders[k], model.last_stamped[holders[k]], model.last_stamped_connection[holders[k]]);
+    end
+    wait_quiet(8000);
+  endtask
+
+  // Transmit picker. With tx_tready low, the cores in fill are forwarded
+  // one at a time, each picked into the transmit path before the next, so
+  // that the path is full. The cores in later are forwarded next, and then
+  // tx_tready rises.
+  task automatic transmit_order_case(int fill[$], int later[$], int expected[$]);
+    int all[$];
+    int stamps[$];
+    int seen[$];
+    int picks_before;
+    all = {fill, later};
+    wait_quiet(5000);
+    foreach (all[k]) begin
+      stamps.push_back(model.stamp_count[all[k]]);
+      cores.deaf[all[k]] = 1;
+      transport.send_request(all[k]);
+    end
+    foreach (all[k])
+      wait_until_core_saw(all[k], stamps[k], 3000);
+
+    transport.stall_until = cycle + 1000000;
+    picks_before = model.transmit_order.size();
+    foreach (all[k]) begin
+      cores.answer_late(cycle, all[k], model.last_stamped[all[k]], model.last_stamped_connection[all[k]]);
+      `WAIT_UNTIL(model.transmit_waiting[all[k]], 1000, "a forwarded response")
+      wait_cycles(40);
+    end
+    if (model.transmit_order.size() != picks_before)
+      bench_fail($sformatf("cycle %0d: a line left on the transmit stream while tx_tready was low", cycle));
+    transport.stall_until = cycle;
+    `WAIT_UNTIL(model.transmit_order.size() >= picks_before + all.size(), 2000, "the forwarded lines on the transmit stream")
+    for (int k = 0; k < all.size(); k++)
+      seen.push_back(model.transmit_order[picks_before + k]);
+    if (seen != expected)
+      bench_fail($sformatf("transmit picker: cores%s forwarded in turn while tx_tready was low, then cores%s: sent%s, expected%s (interface, section Order of read-backs and transmits)",
+                           core_list(fill), core_list(later), core_list(seen), core_list(expected)));
+    $display("cycle %0d: transmit picker: cores%s, then%s forwarded, sent%s", cycle, core_list(fill),
+             core_list(later), core_list(seen));
+    foreach (all[k])
+      cores.deaf[all[k]] = 0;
+    wait_quiet(5000);
+  endtask
+
+  // Both round-robin pickers keep their last pick while they find no
+  // candidate, so the next pick is the lowest candidate above it. The
+  // first case of each picker is the example of the specification.
+  task automatic test_readback_order();
+    int used[$];
+    int holders[$];
+    start_engine(32'h0007_7700);
+    used = '{90, 100, 40, 5, 60, 70, 20, 10, 127, 50, 3, 64, 120, 65};
+    for (int c = 0; c < 128 && holders.size() < TRACKER_ENTRIES; c++)
+      if (!(c inside {used}))
+        holders.push_back(c);
+    bind_cores(used);
+    bind_cores(holders);
+
+    readback_order_case(90, '{100, 40, 5}, '{100, 5, 40}, holders);
+    readback_order_case(60, '{70, 20}, '{70, 20}, holders);
+    readback_order_case(10, '{20, 5}, '{20, 5}, holders);
+    readback_order_case(64, '{3, 120, 65}, '{65, 120, 3}, holders);
+    readback_order_case(100, '{40, 5}, '{5, 40}, holders);
+    readback_order_case(127, '{50, 3}, '{3, 50}, holders);
+  endtask
+
+  task automatic test_transmit_order();
+    start_engine(32'h0007_7700);
+    bind_cores('{60, 70, 80, 90, 100, 5, 40, 10, 20, 30, 120, 125, 64, 1, 2, 3, 4, 6, 0, 127, 50});
+
+    transmit_order_case('{60, 70, 80, 90}, '{100, 5, 40}, '{60, 70, 80, 90, 100, 5, 40});
+    transmit_order_case('{10, 20, 30, 120}, '{5, 125, 64}, '{10, 20, 30, 120, 125, 5, 64});
+    transmit_order_case('{1, 2, 3, 4}, '{6, 0, 5}, '{1, 2, 3, 4, 5, 6, 0});
+    transmit_order_case('{30, 60, 90, 127}, '{100, 3, 50}, '{30, 60, 90, 127, 3, 50, 100});
   endtask
 
   // Polls HOLD_DROPS until the held beat's drop shows, which must come
@@ -2415,6 +2558,8 @@ module mailbox_engine_tb;
       "tracker": test_tracker();
       "reset_pulse": test_reset_pulse();
       "table_race": test_table_race();
+      "readback_order": test_readback_order();
+      "transmit_order": test_transmit_order();
       "hold_limit_change": test_hold_limit_change();
       "record_read": test_record_read();
       default: bench_fail($sformatf("unknown test %s", test_name));

@@ -69,6 +69,12 @@ package mailbox_model_pkg;
 
     localparam int SNOOP_RECORDS = 512;
 
+    // A line marked while its previous read-back is still being checked
+    // becomes a candidate when the check ends, which we do not see, so its
+    // wait counts for the pick order only this long after its last grant.
+    localparam int CHECK_ALLOWANCE = 200;
+    localparam int PICK_ORDER_MARGIN = 8;
+
     // Register domain
     bit [31:0] control;
     bit [31:0] window_register;
@@ -142,6 +148,12 @@ package mailbox_model_pkg;
     longint transmit_waiting_since[128];
     int transmit_picks_seen[128];
     byte transmit_picks_of[128][128];
+
+    // Last pick of each picker, as seen at the ports, and every pick in order
+    int readback_last_pick;
+    int transmit_last_pick;
+    int readback_order[$];
+    int transmit_order[$];
 
     // Tags seen at the port
     bit tag_busy[64];
@@ -318,6 +330,8 @@ package mailbox_model_pkg;
         tag_request_cycle[k] = -1;
       end
       tags_outstanding = 0;
+      readback_last_pick = -1;
+      transmit_last_pick = -1;
       beat_deferred = 0;
       stale_core = -1;
       rx_queue.delete();
@@ -653,6 +667,7 @@ package mailbox_model_pkg;
           end
           readback[core].due = 0;
           readbacks_for_core[core]++;
+          check_readback_order(cycle, core);
           readback_picked(cycle, core);
         end
         if (line[7] && readback[core].outstanding)
@@ -926,6 +941,7 @@ package mailbox_model_pkg;
         bench_fail($sformatf("cycle %0d: unexpected tx line tdest %02h: %s (%0d lines expected)", cycle,
                              destination, line_text(data), transmit_expected.size()));
       transmit_expected.delete(found);
+      check_transmit_order(cycle, data[30:24]);
       transmit_picked(cycle, data[30:24]);
       start_readback_wait(cycle, data[30:24]);
     endfunction
@@ -942,6 +958,46 @@ package mailbox_model_pkg;
       readback_picks_seen[core] = 0;
       for (int c = 0; c < 128; c++)
         readback_picks_of[core][c] = 0;
+    endfunction
+
+    // Cores after the last pick in the order a picker searches them
+    function int pick_distance(int last, int core);
+      return (core - last - 1 + 256) % 128;
+    endfunction
+
+    // A pick takes the lowest candidate above the last pick. A core counts
+    // as a candidate once it surely was one in the engine before the
+    // picked core could have become one.
+    function void check_readback_order(longint cycle, int core);
+      for (int c = 0; c < 128; c++) begin
+        longint certain;
+        if (!readback_waiting[c] || c == core)
+          continue;
+        certain = readback_waiting_since[c];
+        if (last_grant_cycle[128 + c] + CHECK_ALLOWANCE > certain)
+          certain = last_grant_cycle[128 + c] + CHECK_ALLOWANCE;
+        if (certain + PICK_ORDER_MARGIN < readback[core].due_since &&
+            pick_distance(readback_last_pick, c) < pick_distance(readback_last_pick, core))
+          bench_fail($sformatf("cycle %0d: read-back picker order: after core %0d, line %0d was read while line %0d, waiting since cycle %0d, lies nearer above the last pick (interface, section Order of read-backs and transmits)",
+                               cycle, readback_last_pick, 128 + core, 128 + c, readback_waiting_since[c]));
+      end
+      readback_last_pick = core;
+      readback_order.push_back(core);
+    endfunction
+
+    // Checks take grant_s_data lines oldest first, so a line granted
+    // earlier was forwarded before a later one.
+    function void check_transmit_order(longint cycle, int core);
+      for (int c = 0; c < 128; c++) begin
+        if (!transmit_waiting[c] || c == core)
+          continue;
+        if (transmit_waiting_since[c] < transmit_waiting_since[core] &&
+            pick_distance(transmit_last_pick, c) < pick_distance(transmit_last_pick, core))
+          bench_fail($sformatf("cycle %0d: transmit picker order: after core %0d, core %0d was sent while core %0d, forwarded earlier, lies nearer above the last pick (interface, section Order of read-backs and transmits)",
+                               cycle, transmit_last_pick, core, c));
+      end
+      transmit_last_pick = core;
+      transmit_order.push_back(core);
     endfunction
 
     // While a line waits, every other core is picked at most once. One
