@@ -3,7 +3,8 @@
 // command_acknowledge until the request falls. Table commands are refused
 // until the engine is ready. A connection write or invalidate reads the old
 // entry first and is refused if the connection is programmed and its bound
-// core has a request pending.
+// core has a request pending, or a beat on the connection has read the entry
+// and not yet made its core pending.
 
 module command_port
   import mailbox_pkg::*;
@@ -32,8 +33,11 @@ module command_port
     input  logic         record_data_valid,
     input  logic [31:0]  record_read_data,
 
+    output logic         connection_hold,
     input  logic [255:0] connection_valid,
     input  logic [127:0] pending,
+    input  logic         request_active,
+    input  logic [7:0]   request_destination,
     output logic         connection_set_valid,
     output logic         connection_clear_valid,
     output logic         pending_clear_valid,
@@ -80,8 +84,13 @@ module command_port
         end
     end
 
-    assign bound_core_pending = pending[bound_core];
+    // A beat between its lookup and its stamp has read the entry, but its
+    // core is not pending yet. It counts as first, and the check cycle keeps
+    // new lookups off the table until the write.
+    assign bound_core_pending = pending[bound_core]
+                              | (request_active & (request_destination == command_index));
     assign connection_busy = connection_valid[command_index] & bound_core_pending;
+    assign connection_hold = (step == STEP_CHECK_CONNECTION);
 
     // Table requests
     assign connection_request = (step == STEP_READ_CONNECTION) | (step == STEP_WRITE_CONNECTION);

@@ -12,6 +12,7 @@ module connection_table (
 
     input  logic         command_request,
     input  logic         command_write,
+    input  logic         command_hold,
     input  logic [7:0]   command_index,
     input  logic [127:0] command_write_data,
     output logic         command_grant,
@@ -22,13 +23,14 @@ module connection_table (
 
     // Port arbitration
     // Commands go first, so that a command finishes within its bound
-    // whatever the receive stream does.
+    // whatever the receive stream does. A held command keeps lookups off the
+    // table between its check and its write.
     logic       access;
     logic       write_enable;
     logic [7:0] address;
 
     assign command_grant = command_request;
-    assign lookup_grant = lookup_request & ~command_request;
+    assign lookup_grant = lookup_request & ~command_request & ~command_hold;
     assign access = command_grant | lookup_grant;
     assign write_enable = command_grant & command_write;
     assign address = command_grant ? command_index : lookup_index;

@@ -266,22 +266,43 @@ module line_tracker
     // Round robin from the core above the one taken last. The pick is
     // registered, so it can be one cycle old. It is still a candidate,
     // because only its own allocation clears its mark, and a line's transmit
-    // mark never rises after its read-back mark.
+    // mark never rises after its read-back mark. The search from core 0 is
+    // used only when no candidate lies at or above the start, so that the
+    // start keeps the last pick until the next one.
+    logic [127:0] pick_candidates;
     logic [6:0]   pick_start;
+    logic         pick_above_found;
+    logic [6:0]   pick_above_index;
+    logic         pick_wrap_found;
+    logic [6:0]   pick_wrap_index;
     logic         pick_found;
     logic [6:0]   pick_index;
     logic         pick_valid;
     logic [6:0]   pick_core;
     logic         pick_taken;
 
+    assign pick_candidates = readback_pending & ~transmit_pending;
+
     priority_encoder #(
         .WIDTH (128)
     ) u_pick (
-        .request (readback_pending & ~transmit_pending),
+        .request (pick_candidates),
         .start   (pick_start),
-        .found   (pick_found),
-        .index   (pick_index)
+        .found   (pick_above_found),
+        .index   (pick_above_index)
     );
+
+    priority_encoder #(
+        .WIDTH (128)
+    ) u_pick_wrap (
+        .request (pick_candidates),
+        .start   (7'd0),
+        .found   (pick_wrap_found),
+        .index   (pick_wrap_index)
+    );
+
+    assign pick_found = pick_above_found | pick_wrap_found;
+    assign pick_index = pick_above_found ? pick_above_index : pick_wrap_index;
 
     // A taken pick is dropped for a cycle, because this cycle's search still
     // sees its mark.
@@ -296,9 +317,6 @@ module line_tracker
         end else begin
             pick_valid <= pick_found;
             pick_core <= pick_index;
-            if (!pick_found) begin
-                pick_start <= 7'd0;
-            end
         end
     end
 

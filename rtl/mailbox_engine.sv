@@ -213,6 +213,7 @@ module mailbox_engine #(
 
     // Core state shared by the request path, parser and commands
     logic [127:0] pending;
+    logic         request_active;
     logic [255:0] connection_valid;
     logic         response_clear_valid;
     logic [6:0]   response_clear_core;
@@ -231,6 +232,7 @@ module mailbox_engine #(
     logic         lookup_data_valid;
     logic         connection_command_request;
     logic         connection_command_write;
+    logic         connection_command_hold;
     logic         connection_command_grant;
     logic         connection_command_data_valid;
     logic [127:0] connection_read_data;
@@ -334,8 +336,11 @@ module mailbox_engine #(
         .record_grant           (record_command_grant),
         .record_data_valid      (record_command_data_valid),
         .record_read_data       (record_read_data),
+        .connection_hold        (connection_command_hold),
         .connection_valid       (connection_valid),
         .pending                (pending),
+        .request_active         (request_active),
+        .request_destination    (beat_destination),
         .connection_set_valid   (connection_set_valid),
         .connection_clear_valid (connection_clear_valid),
         .pending_clear_valid    (pending_clear_valid),
@@ -519,6 +524,7 @@ module mailbox_engine #(
         .stamp_data_valid         (stamp_data_valid),
         .record_read_data         (record_read_data),
         .pending                  (pending),
+        .request_active           (request_active),
         .connection_valid         (connection_valid),
         .response_clear_valid     (response_clear_valid),
         .response_clear_core      (response_clear_core),
@@ -597,6 +603,7 @@ module mailbox_engine #(
         .lookup_data_valid  (lookup_data_valid),
         .command_request    (connection_command_request),
         .command_write      (connection_command_write),
+        .command_hold       (connection_command_hold),
         .command_index      (command_index),
         .command_write_data (command_data),
         .command_grant      (connection_command_grant),

@@ -203,12 +203,14 @@ module register_file (
     logic command_failed;
     logic command_is_table;
     logic command_result_load;
+    logic command_record_load;
     logic command_clock;
 
     assign command_finish = command_active & (core_reset | (command_request & command_acknowledge));
     assign command_failed = core_reset | command_refused;
     assign command_is_table = (command_code != PENDING_CLEAR_CODE) & (command_code != HOLD_FLAG_CLEAR);
-    assign command_result_load = command_finish & ~command_failed & ((command_code == CONNECTION_READ) | (command_code == RECORD_READ));
+    assign command_result_load = command_finish & ~command_failed & (command_code == CONNECTION_READ);
+    assign command_record_load = command_finish & ~command_failed & (command_code == RECORD_READ);
 
     always_ff @(posedge clk_cfg) begin
         if (reset) begin
@@ -348,17 +350,20 @@ module register_file (
     end
 
     // TABLE_DATA0..3
-    // A read command loads all four words at once from the core domain.
+    // A connection read loads all four words at once from the core domain,
+    // a record read TABLE_DATA0 alone.
     for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_table_data_byte
         logic       byte_write;
+        logic       byte_load;
         logic       byte_clock;
         logic [7:0] value;
 
         assign byte_write = write_table_data[byte_index / 4] & write_strobe[byte_index % 4];
+        assign byte_load = command_result_load | ((byte_index < 4) & command_record_load);
 
         clock_gate u_clock_gate (
             .clock       (clk_cfg),
-            .enable      (byte_write | command_result_load | reset),
+            .enable      (byte_write | byte_load | reset),
             .test_enable (test_enable),
             .gated_clock (byte_clock)
         );
@@ -366,7 +371,7 @@ module register_file (
         always_ff @(posedge byte_clock) begin
             if (reset) begin
                 value <= 8'h00;
-            end else if (command_result_load) begin
+            end else if (byte_load) begin
                 value <= command_read_data[8 * byte_index +: 8];
             end else begin
                 value <= write_data[8 * (byte_index % 4) +: 8];

@@ -40,6 +40,7 @@ module request_path (
     /* verilator lint_on UNUSEDSIGNAL */
 
     output logic [127:0]   pending,
+    output logic           request_active,
     output logic [255:0]   connection_valid,
     input  logic           response_clear_valid,
     input  logic [6:0]     response_clear_core,
@@ -121,8 +122,9 @@ module request_path (
     assign drop_unprogrammed = entry_returns & ~destination_valid;
     assign lookup_request = (step == STEP_IDLE) & beat_valid;
     assign lookup_index = beat_destination;
-    assign hold_cycle = (step == STEP_CHECK) & core_pending & (held_cycles != hold_limit);
-    assign drop_held = (step == STEP_CHECK) & core_pending & (held_cycles == hold_limit);
+    // The limit can be lowered below the cycles already held.
+    assign hold_cycle = (step == STEP_CHECK) & core_pending & (held_cycles < hold_limit);
+    assign drop_held = (step == STEP_CHECK) & core_pending & (held_cycles >= hold_limit);
 
     assign record_read = checking & ~core_pending;
     assign stamping = (record_arrives | (step == STEP_STAMP)) & merge_free;
@@ -135,6 +137,7 @@ module request_path (
     assign stamp_done = stamping & stamp_grant;
 
     assign beat_ready = drop_unprogrammed | drop_held | stamp_done;
+    assign request_active = (step != STEP_IDLE);
 
     always_ff @(posedge clock) begin
         if (reset) begin

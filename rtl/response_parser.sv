@@ -238,9 +238,14 @@ module response_parser (
     // A pending core is picked into a register one cycle before its read is
     // requested, round robin from the core above the one sent last. Its
     // number is held until the read returns, since the returning line clears
-    // its transmit mark.
+    // its transmit mark. The search from core 0 is used only when no
+    // candidate lies at or above the start.
     logic       transmit_in_flight;
     logic [6:0] pick_start;
+    logic       pick_above_found;
+    logic [6:0] pick_above_core;
+    logic       pick_wrap_found;
+    logic [6:0] pick_wrap_core;
     logic       pick_found;
     logic [6:0] pick_core;
     logic       candidate_valid;
@@ -254,9 +259,21 @@ module response_parser (
     ) u_pick (
         .request (transmit_pending),
         .start   (pick_start),
-        .found   (pick_found),
-        .index   (pick_core)
+        .found   (pick_above_found),
+        .index   (pick_above_core)
     );
+
+    priority_encoder #(
+        .WIDTH (128)
+    ) u_pick_wrap (
+        .request (transmit_pending),
+        .start   (7'd0),
+        .found   (pick_wrap_found),
+        .index   (pick_wrap_core)
+    );
+
+    assign pick_found = pick_above_found | pick_wrap_found;
+    assign pick_core = pick_above_found ? pick_above_core : pick_wrap_core;
 
     assign picking = ~transmit_in_flight & ~transmit_grant;
 
@@ -271,9 +288,6 @@ module response_parser (
         end else if (picking) begin
             candidate_valid <= pick_found;
             candidate_core <= pick_core;
-            if (!pick_found) begin
-                pick_start <= 7'd0;
-            end
         end
     end
 
