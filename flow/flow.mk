@@ -94,15 +94,18 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(FLOW_STAMPS)/cts.md5
 	set -o pipefail; $(FLOW_ENV) HOLD_IN=$(FLOW_OUT)/4_3_cts_hold.odb HOLD_OUT=$@ \
 	  HOLD_SDC=constraints/shift.sdc $(FLOW_OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_hold_shift.log
 
-# Global route with setup and hold repair at SS, then hold at FF and setup at
-# SS once more on global-route parasitics, each in a session of its own
-# (flow/grt_hold.tcl); the last writes the database and the guides.
+# Global route with setup and hold repair at SS, then hold at FF twice and
+# setup at SS once more on global-route parasitics, each in a session of its
+# own (flow/grt_hold.tcl); the last writes the database and the guides. The
+# second hold session judges the first one's repair on a fresh global route.
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_STAMPS)/global_route.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
 	set -o pipefail; $(FLOW_ENV) GRT_STEP=hold GRT_IN=$(FLOW_OUT)/5_1_1_grt_setup.odb GRT_OUT=$(FLOW_OUT)/5_1_2_grt_hold.odb \
 	  $(FLOW_OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_2_grt_hold.log
-	set -o pipefail; $(FLOW_ENV) GRT_STEP=setup GRT_IN=$(FLOW_OUT)/5_1_2_grt_hold.odb GRT_OUT=$@ \
-	  $(FLOW_OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_3_grt_setup.log
+	set -o pipefail; $(FLOW_ENV) GRT_STEP=hold GRT_IN=$(FLOW_OUT)/5_1_2_grt_hold.odb GRT_OUT=$(FLOW_OUT)/5_1_3_grt_hold.odb \
+	  $(FLOW_OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_3_grt_hold.log
+	set -o pipefail; $(FLOW_ENV) GRT_STEP=setup GRT_IN=$(FLOW_OUT)/5_1_3_grt_hold.odb GRT_OUT=$@ \
+	  $(FLOW_OPENROAD) flow/grt_hold.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_4_grt_setup.log
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
 	set -o pipefail; $(FLOW_ENV) $(FLOW_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_detail_route.log
@@ -227,7 +230,7 @@ TREE_REPORTS := $(FLOW_OUT)/tree_breakdown
 TREE_ENV = PLATFORM_TCL=$(TREE_RUN)/platform/platform.tcl THREADS=$(THREADS)
 TREE_STAGES = tree-func:$(TREE_RUN)/4_2_cts_setup.odb:$(TREE_RUN)/4_3_cts_hold.odb \
 	tree-shift:$(TREE_RUN)/4_3_cts_hold.odb:$(TREE_RUN)/4_cts.odb \
-	global-route:$(TREE_RUN)/5_1_1_grt_setup.odb:$(TREE_RUN)/5_1_2_grt_hold.odb \
+	global-route:$(TREE_RUN)/5_1_1_grt_setup.odb:$(TREE_RUN)/5_1_3_grt_hold.odb \
 	routed-eco:$(TREE_RUN)/5_route.odb:$(TREE_RUN)/5_3_1_eco_hold.odb
 
 .PHONY: tree-breakdown

@@ -1,12 +1,14 @@
 # Global-route timing repair after flow/global_route.tcl, one corner a session
 # GRT_STEP hold: hold at FF with the SI pins timed (flow/eco_hold.sdc), from
-#   GRT_IN, written to GRT_OUT.
+#   GRT_IN, written to GRT_OUT. The flow runs it twice, the second time on
+#   the first one's database.
 # GRT_STEP setup: setup at SS once more, for what the hold buffers cost,
 #   keeping them; it writes GRT_OUT and the router's guides.
 #
 # Why hold is repaired at FF here
-# The tree stage repairs hold at FF on placement parasitics with a 12 ps
-# margin, and nothing repaired FF hold after it. On run layout-6's routed
+# The tree stage repairs hold at FF on placement parasitics with a 4 ps
+# margin, and before this step nothing repaired FF
+# hold after it. On run layout-6's routed
 # layout (extracted parasitics, FF, SI pins timed) 182 endpoints were under
 # the routed-layout ECO's 4 ps margin and 73 under 0, worst -13.85 ps at the
 # write data of line-buffer bank 2; the same database on global-route
@@ -38,6 +40,14 @@
 # command_read_data 5.27 ps. So one 10 ps margin now serves every endpoint,
 # and the routed ECO's swaps take what the worst deltas leave under its own
 # 4 ps.
+#
+# Why hold is repaired twice
+# The repair's own incremental route can read more slack on its nets than a
+# fresh global route of the same database. On layout-16, 29 pins read +6.01
+# ps after the repair and -3.41 ps on a fresh route of its database, and
+# missed by up to 5.67 ps once routed (design review, case R14). So a second
+# session starts from a fresh route of the first one's database and repairs
+# what it finds under the margin.
 set grt_hold_margin 10
 # Added to the hold uncertainty at the macros' clock pins
 set grt_macro_extra 0
