@@ -44,6 +44,16 @@ for {set pairs [expr {$estimate - 3}]} {$pairs <= $estimate + 3} {incr pairs} {
         set core_width $width
     }
 }
+puts [format "floorplan: core %.3f x %.3f um for %.0f%% utilization" $core_width $core_height [expr {100 * $utilization}]]
+
+# Frozen outline
+lassign $frozen_core core_width core_height
+set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: frozen core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height [expr {100 * $frozen_utilization}]]
+if {$frozen_utilization > $frozen_utilization_limit} {
+    error [format "floorplan: the cells fill the frozen core to %.2f%%, over %.0f%%" \
+        [expr {100 * $frozen_utilization}] [expr {100 * $frozen_utilization_limit}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

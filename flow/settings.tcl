@@ -4,6 +4,10 @@
 set utilization 0.53
 set aspect 1.4
 set core_margin 2.16
+# The outline was fixed at RTL freeze (run slots-1), and a later RTL change
+# keeps it while its cells fill the core within a point of 53%.
+set frozen_core {200.286 141.480}
+set frozen_utilization_limit 0.54
 set macro_halo 2.0
 set north_band 40.0
 set register_file_column 18.0
