@@ -147,15 +147,19 @@ All of them change and are sampled on ``clk_cfg`` edges only, which are the
 testbench see the phase through ``clk_cfg_en``.
 
 The slave takes one write and one read at a time. ``cfg_awready`` and
-``cfg_wready`` are raised together, for one ``clk_cfg`` cycle, when both
-``cfg_awvalid`` and ``cfg_wvalid`` are high and no write response is waiting.
-``cfg_bvalid`` follows one ``clk_cfg`` cycle later, except for a write to
-``TABLE_COMMAND``, ``PENDING_CLEAR`` or ``HOLD_FLAG``, whose response waits until
-the core domain has carried it out (at most 16 ``clk_cfg`` cycles). ``cfg_arready`` is raised for one cycle when
-``cfg_arvalid`` is high and no read data is waiting, and ``cfg_rvalid`` follows one
-``clk_cfg`` cycle later. Byte strobes are honoured on every read-write register.
-The low two address bits are ignored. A read of an address that is not in the map
-returns zero with SLVERR, and a write to one has no effect and gets SLVERR.
+``cfg_wready`` are raised together, for one ``clk_cfg`` cycle, in the second
+``clk_cfg`` cycle after both ``cfg_awvalid`` and ``cfg_wvalid`` are first high,
+and not while a write response is waiting. ``cfg_bvalid`` follows one ``clk_cfg``
+cycle later, except for a write to ``TABLE_COMMAND``, ``PENDING_CLEAR`` or
+``HOLD_FLAG``, whose response waits until the core domain has carried it out (at
+most 16 ``clk_cfg`` cycles). ``cfg_arready`` is raised for one cycle in the second
+cycle after ``cfg_arvalid`` is first high, and not while read data is waiting, and
+``cfg_rvalid`` follows one ``clk_cfg`` cycle later. Byte strobes are honoured on
+every read-write register. A write to ``TABLE_COMMAND`` or ``PENDING_CLEAR`` with
+``cfg_wstrb[0]`` low does nothing and gets OKAY. A write to a read-only register
+has no effect and gets OKAY. The low two address bits are ignored. A read of an
+address that is not in the map returns zero with SLVERR, and a write to one has no
+effect and gets SLVERR.
 
 Opcodes
 -------
@@ -247,7 +251,7 @@ than the grant is answered from the state before the grant. So a poll and a
 ``grant_m_data`` in the same cycle give ``rsp_modified`` with the merged line.
 
 The agent sends ``grant_m`` without data only when the engine's copy of the line is
-S at the agent's ordering point. Otherwise it sends ``grant_m_data``. An ``own``
+S or M at the agent's ordering point. Otherwise it sends ``grant_m_data``. An ``own``
 for a line that the agent sees the engine holding in M is answered ``grant_m``.
 
 Grants
@@ -271,10 +275,12 @@ Response slots
 
 The engine has two response slots, one for each response credit, and a grant
 with data waits in one until its line is taken into the line buffer. A
-``grant_m`` and a dropped response take no slot, so their credit is returned at
-once. A ``grant_m_data`` line is taken when it is merged with the engine's copy
-of the line, and a ``grant_s_data`` line when it goes on to the checks of
-section Responses. The slot's credit is then returned.
+``grant_m`` and a dropped response take no slot, and their credit pulse is at the
+port 3 cycles after the response. A ``grant_m_data`` line is taken when it is
+merged with the engine's copy of the line, and a ``grant_s_data`` line when it
+goes on to the checks of section Responses. The slot's credit pulse is at the port
+2 cycles after the cycle in which its line is taken. A credit that falls due in
+the same cycle as another goes out one cycle later.
 
 A ``grant_m_data`` line is taken before a ``grant_s_data`` line. Of two lines of
 the same kind, the one whose grant arrived first is taken first. So a
@@ -304,14 +310,16 @@ Requests
 
 A request beat on the receive stream goes through these steps.
 
-1. If the connection in ``rx_tdest`` has never been written since the last
-   ``clk_core`` reset, the beat is dropped and counted in ``UNPROGRAMMED_DROPS``.
+1. If the connection in ``rx_tdest`` is unprogrammed (not written since the last
+   ``clk_core`` reset, or invalidated), the beat is dropped and counted in
+   ``UNPROGRAMMED_DROPS``.
 2. The connection entry gives the bound core. If that core already has a request
    pending, the beat is held at the head of the stream (``rx_tready`` falls once the
    engine's buffers are full) and every held cycle is counted in ``HOLD_CYCLES``. If
-   the core's pending state clears, the beat goes on. After ``HOLD_LIMIT`` held cycles
-   the beat is dropped, counted in ``HOLD_DROPS``, and ``HOLD_FLAG`` records its
-   connection.
+   the core's pending state clears, the beat goes on. A held beat is dropped as soon
+   as its held cycles are at or above the ``HOLD_LIMIT`` in force, also when
+   ``HOLD_LIMIT`` is lowered or reset while it is held. The drop is counted in
+   ``HOLD_DROPS``, and ``HOLD_FLAG`` records the beat's connection.
 3. The core's request-line record gives the last sequence number. The beat gets
    the next one (modulo 65,536), and its header bytes 0 to 15 are replaced by the
    sequence word and the connection's client word. The core becomes pending.
@@ -343,7 +351,7 @@ A forwarded line clears the core's pending state and records its sequence number
 as forwarded, so a second read of the same response is dropped. A line that fails
 any check is dropped and counted in ``MISMATCH_DROPS``; the core's next write to the
 line snoops the engine again. A response line that waits for the transmit stream
-is not read again until it has been sent.
+is not read again until the transmit path has read it from the line buffer.
 
 Order of read-backs and transmits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,18 +402,20 @@ reset its ports accept nothing.
 ``rst_core_n`` is a link reset. The agent drops its state for the engine's lines
 at the same time, and resets its own credit state. The reset clears every line
 state to I, the tracker, the queues, all credits, the pending state of every core,
-the connection-valid bits, the core-domain counters and the core-domain copy of
+the connection-valid bits, the counters, ``HOLD_FLAG`` and the core-domain copy of
 ``WINDOW_BASE``. The memories keep their contents. ``rx_tready``, ``tx_tvalid``,
 every valid and every credit output on the coherent port stay low. The register
-port goes on working during it. A ``TABLE_COMMAND`` written while the core domain
-is in reset gets SLVERR.
+port goes on working during it. A write to ``TABLE_COMMAND`` or ``PENDING_CLEAR``,
+or one that clears ``HOLD_FLAG``, while the core domain is in reset gets SLVERR
+and has no effect.
 
-``rst_cfg_n`` resets the register port and every register in the map, and leaves
-the core domain running on its copy of ``WINDOW_BASE``. The AXI4-Lite ready and
-valid outputs stay low during it. A table command already passed to the core
-domain completes there, and its result is lost. After it, ``CONTROL.enable`` reads
-0 while ``STATUS.running`` still reads 1, ``WINDOW_BASE`` reads the running copy, and
-``HOLD_LIMIT`` is back at its reset value.
+``rst_cfg_n`` resets the register port and every register in the map except the
+counters, ``HOLD_FLAG`` and the connection-valid bits, and leaves the core domain
+running on its copy of ``WINDOW_BASE``. The AXI4-Lite ready and valid outputs stay
+low during it. A table command that ``rst_cfg_n`` interrupts either completes in
+the core domain or has no effect, and its result is lost. After it,
+``CONTROL.enable`` reads 0 while ``STATUS.running`` still reads 1, ``WINDOW_BASE``
+reads the running copy, and ``HOLD_LIMIT`` is back at its reset value.
 
 The engine starts when ``CONTROL.enable`` is 1, the core domain is out of reset and
 not yet running. It then loads its copy of ``WINDOW_BASE``, sets ``STATUS.running``, and reads all
@@ -418,28 +428,33 @@ and ``rx_tready`` may rise, about 1,100 cycles after the start with 36 tracker
 entries. Every line is then
 S. An enable bit that is
 still 1 after a ``clk_core`` reset restarts the engine with no new write.
-Connections must be written again after a ``clk_core`` reset.
+Writing 0 to ``CONTROL.enable`` does not stop a running engine. It only keeps the
+engine from starting again after a ``clk_core`` reset. Connections must be written
+again after a ``clk_core`` reset.
 
 Registers
 ---------
 
-Byte addresses on the register port. RW registers read back what was written.
+Byte addresses on the register port. RW registers read back what was written to
+their fields, and other bits read 0.
 
 =======  ===================  ====  ===========  =====================================
 offset   name                 type  reset        fields
 =======  ===================  ====  ===========  =====================================
 0x000    CONTROL              RW    0            [0] enable
-0x004    STATUS               RO    0            [0] running, [1] ready, [2] link up,
-                                                 [3] core domain in reset, [4] table
-                                                 command busy, [5] last table command
-                                                 refused
+0x004    STATUS               RO    0            [0] running, [1] ready, [2] link up
+                                                 (``coh_agent_ready`` seen high since
+                                                 the core domain left reset), [3] core
+                                                 domain in reset, [4] table command
+                                                 busy, [5] last table command refused
 0x008    WINDOW_BASE          RW    0            [31:0] address bits 45:14; SLVERR
                                                  and no change while running; reads the
                                                  running copy while running
 0x00C    HOLD_LIMIT           RW    0x1000       [15:0] held cycles before a drop
 0x010    HOLD_FLAG            RW1C  0            [8] a beat was dropped after the hold
-                                                 limit, [7:0] its connection; write 1 to
-                                                 bit 8 to clear both
+                                                 limit, [7:0] the connection of the
+                                                 latest such beat; write 1 to bit 8 to
+                                                 clear both
 0x014    PENDING_CLEAR        WO    --           write [6:0] = core to clear its pending
                                                  state; reads 0; the write response
                                                  waits like a table command's
@@ -461,8 +476,8 @@ offset   name                 type  reset        fields
                                                  32k to 32k + 31
 =======  ===================  ====  ===========  =====================================
 
-Counters are 32 bits, wrap, live in the core domain and are cleared by
-``rst_core_n`` alone. The connection-valid bits too.
+Counters are 32 bits and wrap. Counters, ``HOLD_FLAG`` and the connection-valid
+bits live in the core domain and are cleared by ``rst_core_n`` alone.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -492,7 +507,8 @@ A connection entry holds the bound core in bits 6:0 and the client word in bits
 A line record is 32 bits. Record ``c`` (a request line) holds the last sequence
 number stamped for core ``c`` in bits 15:0 and its connection in bits 23:16.
 Record ``128 + c`` (a response line) holds the last sequence number forwarded for
-core ``c`` in bits 15:0. Other bits are stored and read back.
+core ``c`` in bits 15:0. Other bits are stored and read back. The engine's own
+record writes (start-up seeding, stamping, forwarding) set the other bits to 0.
 
 Where requests meet
 -------------------

@@ -1055,23 +1055,27 @@ rules. Inside the engine, each reset alone does the following.
      - what the ports show
    * - ``rst_core_n``
      - line states (to I), tracker entries, read-back marks, queues, credits,
-       pending bits, connection-valid bits, core-domain counters, the running
+       pending bits, connection-valid bits, counters, ``HOLD_FLAG``, the running
        flag and the running copy of ``WINDOW_BASE``. Requests and snoops in
        flight are lost, and the agent drops its side of them. The memories keep
        their contents
-     - the register file and ``clk_cfg``, at its phase. A table command written
-       during the reset gets SLVERR. With ``CONTROL.enable`` still 1 the engine
+     - the register file and ``clk_cfg``, at its phase. A write to
+       ``TABLE_COMMAND`` or ``PENDING_CLEAR``, or one that clears ``HOLD_FLAG``,
+       during the reset gets SLVERR and has no effect. With ``CONTROL.enable`` still 1 the engine
        restarts afterwards, reads all 256 lines again and seeds the line records
        from them
      - ``rx_tready``, ``tx_tvalid``, ``coh_link_ready`` and all coherent valid
        and credit outputs low. A transmit beat not yet taken is withdrawn.
        ``rx_tready`` rises again once the start-up reads are complete
    * - ``rst_cfg_n``
-     - the register port and all registers in the map. ``HOLD_LIMIT`` returns
-       to ``0x1000``. A write or read in flight on the AXI4-Lite port is lost
+     - the register port and all registers in the map except the counters,
+       ``HOLD_FLAG`` and the connection-valid bits, which live in the core
+       domain. ``HOLD_LIMIT`` returns to ``0x1000``. A write or read in flight
+       on the AXI4-Lite port is lost
      - the whole core domain on its running flag and running copy of
-       ``WINDOW_BASE``, counters included. A table command already passed to
-       the core domain completes there and its result is lost
+       ``WINDOW_BASE``, counters and ``HOLD_FLAG`` included. A table command
+       that ``rst_cfg_n`` interrupts either completes in the core domain or has
+       no effect, and its result is lost
      - AXI4-Lite ready and valid outputs low. Afterwards ``CONTROL.enable``
        reads 0 while ``STATUS.running`` reads 1
 
