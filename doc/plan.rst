@@ -391,14 +391,29 @@ entry. So ``TRACKER_ENTRIES`` is 36, the RTL's default. The bench at each size
 figure (run tracker-size)                    48        36        35
 ===========================================  ========  ========  ========
 standard cells after synthesis               52,708    50,054    49,763
-cycles per line in the workload (goal 4.0)   3.63      3.88      3.97
 worst snoop latency, in every run            4         4         4
 start-up, from enable to the last read       837       1,075     1,093
 ===========================================  ========  ========  ========
 
-At 35 entries the workload comes within 1% of the goal, which leaves no margin
-for the measurement window. Our estimate before synthesis of about 35,000 cells
-at 32 entries was low.
+Our estimate before synthesis of about 35,000 cells at 32 entries was low.
+
+The count above holds only while the tracker is the limit. The workload at
+sizes from 35 to 48 on the RTL of commit 69507f2 gave these figures (run
+rate-1), where a line is a request beat taken or a response line sent.
+
+=======================================  =====  =====  =====  =====  =====
+figure (run rate-1)                      35     36     38     40     48
+=======================================  =====  =====  =====  =====  =====
+cycles per line (goal 4.0)               3.96   3.86   3.73   3.65   3.64
+tracker limit, 138 / entries             3.94   3.83   3.63   3.45   2.88
+mean entries in use                      34.5   35.4   36.8   37.7   37.9
+=======================================  =====  =====  =====  =====  =====
+
+Up to 36 entries the tracker sets the rate, which stays within 1% of its limit.
+From 40 entries the receive side sets it at about 3.64 cycles a line, and about
+38 entries are in use whatever the size, while request beats wait for
+``rx_tready``. At 35 entries the workload comes within 1% of the goal, which
+leaves no margin for the measurement window.
 
 The tracker is timed and placed at the chosen size, because the snoop match in
 cycle 2 grows with it. Placed timing is not yet closed. Run place-1 had a WNS of

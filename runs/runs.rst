@@ -452,3 +452,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - eco-metal-1
+   * - rate-1
+     - ce19599 (RTL of 69507f2), bench copies with ``TRACKER_ENTRIES`` passed
+     - RTL bench, ``test=workload`` at 35 to 48 entries; 3.96 cycles a line at 35, 3.86 at 36, 3.64 at 48, the receive side setting the rate from 40 entries
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - rate-1
