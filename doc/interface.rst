@@ -13,13 +13,16 @@ the rising edge of ``clk_core``. The register port runs on ``clk_cfg``, which is
 
 The RTL was frozen at commit 53e01eb with ``TRACKER_ENTRIES`` at 36. A later
 change to the RTL needs a reason from a report, a review or a failing test, and
-that reason is named in its commit message. Two such changes have been made.
+that reason is named in its commit message. Three such changes have been made.
 The round-robin pickers of commit 10647f3 (section Order of read-backs and
 transmits) came in because a marked line waited 10,241 cycles under overload in
 run tracker-size. The older-first response slots of commit 2bb10e4 (section
 Response slots) came in because a line in the second slot waited for as long as
 a flood of read-backs lasted, and the testbench's flood then failed the
-read-back bound. This specification describes the RTL of commit 2bb10e4.
+read-back bound. The repairs of commit 69507f2 (the pickers' start, the hold
+limit, record reads and the refusal of connection commands) came in because
+verifying the block from this specification found the RTL at odds with it in
+those four places. This specification describes the RTL of commit 69507f2.
 
 Lines and addresses
 -------------------
@@ -491,11 +494,14 @@ code   command                 effect
 =====  ======================  ===========================================================
 1      connection write        writes ``TABLE_DATA0..3`` as the 128-bit entry and marks the
                                connection programmed; refused if the connection is
-                               programmed and its bound core is pending
+                               programmed and its bound core is pending, or a request
+                               beat on the connection has read the entry and not yet
+                               made its core pending
 2      connection read         reads the entry into ``TABLE_DATA0..3``
 3      connection invalidate   marks the connection unprogrammed; refused like code 1
 5      record write            writes ``TABLE_DATA0`` to line record ``TABLE_INDEX``
-6      record read             reads line record ``TABLE_INDEX`` into ``TABLE_DATA0``
+6      record read             reads line record ``TABLE_INDEX`` into ``TABLE_DATA0``;
+                               ``TABLE_DATA1..3`` keep their values
 =====  ======================  ===========================================================
 
 Other codes are refused. Every command is refused while the core domain is in
@@ -529,7 +535,10 @@ connection write while its core is pending         SLVERR, entry unchanged
                                                    response is dropped as a mismatch
 ``WINDOW_BASE`` write while running                SLVERR, value unchanged
 table command and a request on one connection      order free; the request sees the entry
-                                                   either before or after the command
+                                                   either before or after the command, and
+                                                   a write or invalidate is refused from
+                                                   the request's lookup until its core is
+                                                   no longer pending
 requests of different cores                        complete in any order
 response lines marked for read-back together       read in round-robin order of core, each
                                                    after at most 127 other read-backs

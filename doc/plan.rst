@@ -318,11 +318,13 @@ Pickers
 
 The read-back picker (``line_tracker``) and the transmit picker
 (``response_parser``) share one design. Each keeps a 7-bit start, the core above
-the one it picked last, and searches its 128 candidates with ``priority_encoder``
-for the lowest one at or above the start. A search that finds none sets the start
-to 0, so the next search wraps. A pick of core 127 sets it to 0 as well. The
-read-back picker's candidates are ``readback_pending & ~transmit_pending``, the
-transmit picker's are ``transmit_pending``.
+the one it picked last, and only a pick moves it (a pick of core 127 sets it to
+0). Two ``priority_encoder`` instances search the 128 candidates in the same
+cycle. One finds the lowest candidate at or above the start, and the other, with
+its start tied to 0, the lowest candidate of all. The second result is used only
+when the first search finds nothing, which is the wrap. The read-back picker's
+candidates are ``readback_pending & ~transmit_pending``, the transmit picker's
+are ``transmit_pending``.
 
 The start mask costs little because it is split in two. The start's low 4 bits
 (member) and high 3 bits (group of 16) are decoded apart. At the leaves, a bit
@@ -331,9 +333,10 @@ groups pass. Groups below the start's group are then dropped at the group level
 of the tree, with 8 gates. In the read-back picker the leaf gate merges into the
 AND with ``~transmit_pending``. The data path gains one gate at the leaves and
 one at the group level over the plain encoder, and the decode of the start runs
-beside the candidate flops' path into the leaves. Both pickers together added
-54.4 um2 of cell area at the floorplan (7,557.2 to 7,611.6 um2) and 588 cells
-after synthesis (50,054 to 50,642).
+beside the candidate flops' path into the leaves. With its start at 0 the wrap
+search has no mask and is the plain encoder. The pick then takes a 7-bit select
+between the two results. The two wrap searches with their selects cost 888 cells
+and 78.7 um2 after synthesis (run wrap-1).
 
 Both picks are registered. The read-back pick is loaded every cycle and used by
 allocation one cycle later. A pick that is one cycle old is still a candidate,
@@ -346,14 +349,16 @@ one line in about 3.8 cycles. The transmit pick is loaded while no transmit read
 is outstanding, and the start moves when the read is granted.
 
 The bound in the Mailbox engine interface, section Order of read-backs and
-transmits, follows from this. Between wraps the picks rise strictly, and a
-search wraps only when no candidate lies at or above the start. Take a core c
-that becomes a candidate. If c is at or above the start, every pick up to c's
-lies between the start and c. Otherwise the picks run up from the start to 127
-and then from 0 to c. A pick loaded in the cycle before c became a candidate
-can still be used, but it lies above the start, so it only begins the run up to
-127. Either way no other core is picked twice, and at most 127 others are picked
-before c.
+transmits, follows from this. A pick is the lowest candidate at or above the
+start, or the lowest of all when there is none, and it moves the start above
+itself. Take a core c that becomes a candidate, and let s be the start of the
+first search that sees c and whose pick is used. If c is at or above s, the
+picks rise from s to c with no wrap. Otherwise they rise from s towards 127, one
+wrap picks a core at or below c, and the picks rise from there to c. The pick of
+the cycle before, made without c, can still be used. It then sets s, so it lies
+below s, and when c lies below s it lies above c, so the runs up to c do not
+pick it again. Either way no other core is picked twice, and at most 127 others
+are picked before c.
 
 Size and rate
 ~~~~~~~~~~~~~
@@ -502,8 +507,12 @@ line's header. The request path reads and writes the request records. The
 correlator reads the request record of the core and the response record of the
 line, and writes the response record on a match. Table commands from the register
 file use the same ports and go first, so that a command finishes within its
-bound. A table command and a request on the same connection may be served in
-either order.
+bound. A connection write or invalidate reads the entry, checks it and then
+writes it. The check refuses the command while the bound core is pending, and
+also while a request beat on that connection is between its lookup and its
+stamp, since that beat has read the entry and its core is about to be pending.
+No lookup is granted from the check to the write, so a request on the same
+connection sees the entry either before or after the command.
 
 Memories
 --------

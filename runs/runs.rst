@@ -462,3 +462,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - rate-1
+   * - wrap-1
+     - ce19599 (RTL of 69507f2), and copies with the pickers of 2bb10e4 and with all of 2bb10e4's RTL
+     - synthesis only; the pickers' wrap search costs 888 cells and 78.66 um2 (51,579 cells against 50,691)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14,917.65 with the macros (synthesis)
+     - wrap-1
