@@ -560,7 +560,7 @@ in arrival order.
 In the testbench's sustained workload, with the agent's round trip at 128
 cycles, the engine takes a request beat or sends a response line every 4 cycles
 or fewer on average at every tracker size from 35 to 48 entries (3.96 cycles at
-35, 3.86 at 36 and 3.64 at 48, run rate-1). Up to 36 entries the tracker sets the rate, with
-``TRACKER_ENTRIES`` lines in flight, requests and read-backs together, each for
-the agent's round trip plus about 10 of the engine's own cycles. From 40 entries
-the receive side sets it, at about 3.64 cycles a line.
+35, 3.86 at 36 and 3.64 at 48, run rate-1). Up to 36 entries the tracker sets
+the rate, with ``TRACKER_ENTRIES`` lines in flight, requests and read-backs
+together, each for the agent's round trip plus about 10 of the engine's own
+cycles. From 40 entries the receive side sets it, at about 3.64 cycles a line.
