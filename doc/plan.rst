@@ -810,6 +810,14 @@ The round-robin pickers' netlist (7,611.6 um2 of cells) gave a die of
 the core at 1.4 and the margins outside it, which gave a die of
 203.148 x 146.340 um (1.388 to 1).
 
+This outline was fixed at RTL freeze, and the flow keeps it
+(``frozen_core`` in ``flow/settings.tcl``). An RTL change after the freeze
+fills the same core a little more, and the flow stops if the cells would take
+it over 54%. The RTL of commit 69507f2 has 7,694.0 um2 of cells, which fill
+the core to 53.17% (floorplan of run layout-17). Sized for 53.00%, the same
+netlist would have needed a core one row pair taller and a die of
+29,926 um2, over the limit.
+
 The core is cut into three bands from north to south.
 
 * The north band, 40 um, holds the coherent port registers and queues along
