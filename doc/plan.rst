@@ -318,11 +318,13 @@ Pickers
 
 The read-back picker (``line_tracker``) and the transmit picker
 (``response_parser``) share one design. Each keeps a 7-bit start, the core above
-the one it picked last, and searches its 128 candidates with ``priority_encoder``
-for the lowest one at or above the start. A search that finds none sets the start
-to 0, so the next search wraps. A pick of core 127 sets it to 0 as well. The
-read-back picker's candidates are ``readback_pending & ~transmit_pending``, the
-transmit picker's are ``transmit_pending``.
+the one it picked last, and only a pick moves it (a pick of core 127 sets it to
+0). Two ``priority_encoder`` instances search the 128 candidates in the same
+cycle. One finds the lowest candidate at or above the start, and the other, with
+its start tied to 0, the lowest candidate of all. The second result is used only
+when the first search finds nothing, which is the wrap. The read-back picker's
+candidates are ``readback_pending & ~transmit_pending``, the transmit picker's
+are ``transmit_pending``.
 
 The start mask costs little because it is split in two. The start's low 4 bits
 (member) and high 3 bits (group of 16) are decoded apart. At the leaves, a bit
@@ -331,9 +333,10 @@ groups pass. Groups below the start's group are then dropped at the group level
 of the tree, with 8 gates. In the read-back picker the leaf gate merges into the
 AND with ``~transmit_pending``. The data path gains one gate at the leaves and
 one at the group level over the plain encoder, and the decode of the start runs
-beside the candidate flops' path into the leaves. Both pickers together added
-54.4 um2 of cell area at the floorplan (7,557.2 to 7,611.6 um2) and 588 cells
-after synthesis (50,054 to 50,642).
+beside the candidate flops' path into the leaves. With its start at 0 the wrap
+search has no mask and is the plain encoder. The pick then takes a 7-bit select
+between the two results. The two wrap searches with their selects cost 888 cells
+and 78.7 um2 after synthesis (run wrap-1).
 
 Both picks are registered. The read-back pick is loaded every cycle and used by
 allocation one cycle later. A pick that is one cycle old is still a candidate,
@@ -346,14 +349,16 @@ one line in about 3.8 cycles. The transmit pick is loaded while no transmit read
 is outstanding, and the start moves when the read is granted.
 
 The bound in the Mailbox engine interface, section Order of read-backs and
-transmits, follows from this. Between wraps the picks rise strictly, and a
-search wraps only when no candidate lies at or above the start. Take a core c
-that becomes a candidate. If c is at or above the start, every pick up to c's
-lies between the start and c. Otherwise the picks run up from the start to 127
-and then from 0 to c. A pick loaded in the cycle before c became a candidate
-can still be used, but it lies above the start, so it only begins the run up to
-127. Either way no other core is picked twice, and at most 127 others are picked
-before c.
+transmits, follows from this. A pick is the lowest candidate at or above the
+start, or the lowest of all when there is none, and it moves the start above
+itself. Take a core c that becomes a candidate, and let s be the start of the
+first search that sees c and whose pick is used. If c is at or above s, the
+picks rise from s to c with no wrap. Otherwise they rise from s towards 127, one
+wrap picks a core at or below c, and the picks rise from there to c. The pick of
+the cycle before, made without c, can still be used. It then sets s, so it lies
+below s, and when c lies below s it lies above c, so the runs up to c do not
+pick it again. Either way no other core is picked twice, and at most 127 others
+are picked before c.
 
 Size and rate
 ~~~~~~~~~~~~~
@@ -391,14 +396,29 @@ entry. So ``TRACKER_ENTRIES`` is 36, the RTL's default. The bench at each size
 figure (run tracker-size)                    48        36        35
 ===========================================  ========  ========  ========
 standard cells after synthesis               52,708    50,054    49,763
-cycles per line in the workload (goal 4.0)   3.63      3.88      3.97
 worst snoop latency, in every run            4         4         4
 start-up, from enable to the last read       837       1,075     1,093
 ===========================================  ========  ========  ========
 
-At 35 entries the workload comes within 1% of the goal, which leaves no margin
-for the measurement window. Our estimate before synthesis of about 35,000 cells
-at 32 entries was low.
+Our estimate before synthesis of about 35,000 cells at 32 entries was low.
+
+The count above holds only while the tracker is the limit. The workload at
+sizes from 35 to 48 on the RTL of commit 69507f2 gave these figures (run
+rate-1), where a line is a request beat taken or a response line sent.
+
+=======================================  =====  =====  =====  =====  =====
+figure (run rate-1)                      35     36     38     40     48
+=======================================  =====  =====  =====  =====  =====
+cycles per line (goal 4.0)               3.96   3.86   3.73   3.65   3.64
+tracker limit, 138 / entries             3.94   3.83   3.63   3.45   2.88
+mean entries in use                      34.5   35.4   36.8   37.7   37.9
+=======================================  =====  =====  =====  =====  =====
+
+Up to 36 entries the tracker sets the rate, which stays within 1% of its limit.
+From 40 entries the receive side sets it at about 3.64 cycles a line, and about
+38 entries are in use whatever the size, while request beats wait for
+``rx_tready``. At 35 entries the workload comes within 1% of the goal, which
+leaves no margin for the measurement window.
 
 The tracker is timed and placed at the chosen size, because the snoop match in
 cycle 2 grows with it. Placed timing is not yet closed. Run place-1 had a WNS of
@@ -487,8 +507,12 @@ line's header. The request path reads and writes the request records. The
 correlator reads the request record of the core and the response record of the
 line, and writes the response record on a match. Table commands from the register
 file use the same ports and go first, so that a command finishes within its
-bound. A table command and a request on the same connection may be served in
-either order.
+bound. A connection write or invalidate reads the entry, checks it and then
+writes it. The check refuses the command while the bound core is pending, and
+also while a request beat on that connection is between its lookup and its
+stamp, since that beat has read the entry and its core is about to be pending.
+No lookup is granted from the check to the write, so a request on the same
+connection sees the entry either before or after the command.
 
 Memories
 --------
@@ -786,6 +810,14 @@ The round-robin pickers' netlist (7,611.6 um2 of cells) gave a die of
 the core at 1.4 and the margins outside it, which gave a die of
 203.148 x 146.340 um (1.388 to 1).
 
+This outline was fixed at RTL freeze, and the flow keeps it
+(``frozen_core`` in ``flow/settings.tcl``). An RTL change after the freeze
+fills the same core a little more, and the flow stops if the cells would take
+it over 54%. The RTL of commit 69507f2 has 7,694.0 um2 of cells, which fill
+the core to 53.17% (floorplan of run layout-17). Sized for 53.00%, the same
+netlist would have needed a core one row pair taller and a die of
+29,926 um2, over the limit.
+
 The core is cut into three bands from north to south.
 
 * The north band, 40 um, holds the coherent port registers and queues along
@@ -1055,23 +1087,27 @@ rules. Inside the engine, each reset alone does the following.
      - what the ports show
    * - ``rst_core_n``
      - line states (to I), tracker entries, read-back marks, queues, credits,
-       pending bits, connection-valid bits, core-domain counters, the running
+       pending bits, connection-valid bits, counters, ``HOLD_FLAG``, the running
        flag and the running copy of ``WINDOW_BASE``. Requests and snoops in
        flight are lost, and the agent drops its side of them. The memories keep
        their contents
-     - the register file and ``clk_cfg``, at its phase. A table command written
-       during the reset gets SLVERR. With ``CONTROL.enable`` still 1 the engine
+     - the register file and ``clk_cfg``, at its phase. A write to
+       ``TABLE_COMMAND`` or ``PENDING_CLEAR``, or one that clears ``HOLD_FLAG``,
+       during the reset gets SLVERR and has no effect. With ``CONTROL.enable`` still 1 the engine
        restarts afterwards, reads all 256 lines again and seeds the line records
        from them
      - ``rx_tready``, ``tx_tvalid``, ``coh_link_ready`` and all coherent valid
        and credit outputs low. A transmit beat not yet taken is withdrawn.
        ``rx_tready`` rises again once the start-up reads are complete
    * - ``rst_cfg_n``
-     - the register port and all registers in the map. ``HOLD_LIMIT`` returns
-       to ``0x1000``. A write or read in flight on the AXI4-Lite port is lost
+     - the register port and all registers in the map except the counters,
+       ``HOLD_FLAG`` and the connection-valid bits, which live in the core
+       domain. ``HOLD_LIMIT`` returns to ``0x1000``. A write or read in flight
+       on the AXI4-Lite port is lost
      - the whole core domain on its running flag and running copy of
-       ``WINDOW_BASE``, counters included. A table command already passed to
-       the core domain completes there and its result is lost
+       ``WINDOW_BASE``, counters and ``HOLD_FLAG`` included. A table command
+       that ``rst_cfg_n`` interrupts either completes in the core domain or has
+       no effect, and its result is lost
      - AXI4-Lite ready and valid outputs low. Afterwards ``CONTROL.enable``
        reads 0 while ``STATUS.running`` reads 1
 
