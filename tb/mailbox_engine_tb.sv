@@ -2094,6 +2094,7 @@ module mailbox_engine_tb;
     bit [1:0] expected;
     string command_name;
     string command_text;
+    string answer;
     string outcome;
 
     if (!model.conn_valid[connection] || model.conn_entry[connection] != {old_client, 25'd0, 7'(old_core)})
@@ -2144,8 +2145,8 @@ module mailbox_engine_tb;
     response = master.result_response[id];
     expected = model.register_write(cycle, REG_TABLE_COMMAND, {29'd0, code}, 4'hF, response);
     if (response != expected)
-      bench_fail($sformatf("cycle %0d: %s answered %s, which fits no order: %s (interface, section Where requests meet)",
-                           cycle, command_text, response == RESP_OKAY ? "OKAY" : "SLVERR", model.command_note));
+      bench_fail($sformatf("cycle %0d: %s answered %b, which fits no order: %s (interface, section Where requests meet)",
+                           cycle, command_text, response, model.command_note));
     wait_quiet(4000);
 
     // The beat's fate must be the one that the response gives
@@ -2167,14 +2168,16 @@ module mailbox_engine_tb;
       for (int k = 0; k < 4; k++)
         check_register(REG_TABLE_DATA0 + 12'(4 * k));
     end
+    answer = "SLVERR";
+    if (response == RESP_OKAY)
+      answer = "OKAY";
     if (old_stamped)
       outcome = $sformatf("beat stamped for core %0d from the old entry", old_core);
     else if (new_stamped)
       outcome = $sformatf("beat stamped for core %0d from the new entry", new_core);
     else
       outcome = "beat dropped as unprogrammed";
-    $display("cycle %0d: table race: %s: %s, %s", cycle, command_text, response == RESP_OKAY ? "OKAY" : "SLVERR",
-             outcome);
+    $display("cycle %0d: table race: %s: %s, %s", cycle, command_text, answer, outcome);
   endtask
 
   // A connection write that rebinds the connection to another core, and an
