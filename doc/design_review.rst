@@ -767,3 +767,84 @@ measured but did not change.
      - Open: no release 1.2 commit exists yet. Layout-16's stage MD5s are
        recorded for the next run at cab809f to compare with.
      - run layout-16 (MD5 table).
+
+Verification from the documents
+-------------------------------
+
+These cases come from checking release 1.1's RTL at the ports against the
+Mailbox engine interface alone, on the default build (36 entries) and a
+48-entry build. Each was repaired in commit 69507f2, and each test below
+fails on the RTL of 2bb10e4 and passes on the repair. The outline case
+followed from the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A connection write or invalidate presented 6 to 14 cycles before a
+       request beat on its connection was answered OKAY while the beat was
+       stamped from the old entry. The command's check saw the bound core
+       not pending, because a beat sets its core pending about four cycles
+       after its lookup, and a lookup in the check cycle read the entry
+       that the write then replaced. After an invalidate the core's answer
+       was dropped and the core stayed pending; after a rebind it left with
+       the new client's connection.
+     - high
+     - The command is refused while a beat on its connection is between its
+       lookup and its stamp (``command_port``), and the check cycle keeps
+       lookups off the connection table until the write
+       (``connection_table``). The check and the write stay in one
+       ``clk_cfg`` cycle, so a command cut by ``rst_cfg_n`` still completes
+       or has no effect.
+     - ``table_race`` (in the ``races`` run): a rebind and an invalidate,
+       each against a beat offered from 4 cycles before to 20 after the
+       command, with the outcome held to one order; the model lets the two
+       go in either order.
+   * - V2
+     - Both round-robin pickers set their start to 0 in every cycle in which
+       no candidate lay at or above it, so the last pick was lost before the
+       next pick. After core 90, with 100, 40 and 5 marked, the read-back
+       picker read 5, 40, 100 (100, 5, 40 is due), and the transmit picker
+       did the same. The bound of 127 other picks still held.
+     - medium
+     - The start moves only on a pick, and a second search from core 0 is
+       used only when none lies at or above the start (plan, section
+       Pickers). 888 cells and 78.66 um2 after synthesis (run wrap-1).
+     - ``readback_order`` and ``transmit_order`` (in the ``responses`` run),
+       six and four directed cases; the model checks both pickers' order in
+       every run.
+   * - V3
+     - A hold limit lowered below the cycles a beat had already been held,
+       by a write or by ``rst_cfg_n``, was never reached: the held count was
+       compared for equality and wrapped at 65,536 first, so the receive
+       stream stayed blocked for about 65,000 cycles.
+     - medium
+     - The beat is dropped once its held cycles are at or above the limit
+       (``request_path``).
+     - ``hold_limit_change`` (in the ``errors`` run): both cases must drop
+       within 48 cycles, with ``HOLD_DROPS``, ``HOLD_FLAG`` and
+       ``HOLD_CYCLES`` checked.
+   * - V4
+     - A record read (code 6) loaded all 16 bytes of ``TABLE_DATA`` from a
+       result whose upper 12 were zero, so ``TABLE_DATA1`` to ``3`` read 0
+       and a following connection write stored a zero client word.
+     - medium
+     - A record read loads ``TABLE_DATA0`` alone (``register_file``).
+     - ``record_read`` (in the ``errors`` run), which also checks the client
+       word of a later request's header.
+   * - V5
+     - The repaired RTL has 7,694.0 um2 of cells. Sized for 53.00%, its core
+       needed one more row pair, and the die came to 29,926 um2, over the
+       locked 29,850 um2 (CI dry run at ce19599).
+     - high
+     - The flow keeps the outline fixed at RTL freeze and stops if the cells
+       would fill it over 54% (plan, section Floorplan). The repaired RTL
+       fills it to 53.17%.
+     - ``make check-floorplan`` in CI; sign-off's die goals. The flow's stop
+       was seen with a limit of 53%.
