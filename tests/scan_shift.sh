@@ -180,11 +180,12 @@ declare -A expected=(
     [sync_renamed]="which is not a named synchronizer first stage"
     [se_tied]="SE pins are not driven by scan_en"
     [plain_flop]="registers are not scan flops"
+    [spare_used]="registers are not scan flops"
     [port_missing]="scan_in ports, expected 16"
     [latch_high]="registers are not scan flops"
     [clock_cut]=""
 )
-cases="si_swap si_tied si_fork loop sync_end sync_renamed se_tied plain_flop port_missing latch_high clock_cut"
+cases="si_swap si_tied si_fork loop sync_end sync_renamed se_tied plain_flop spare_used port_missing latch_high clock_cut"
 
 structural_case() {
     local case=$1

@@ -132,6 +132,17 @@ switch $case {
         [$flop findITerm QN] connect [odb::dbNet_create $block scan_selftest_plain_output]
         set changed [$flop getName]
     }
+    spare_used {
+        # A spare flop whose data pin is moved from its loop into the logic
+        set flop [$block findInst spare_c00_dff_0]
+        if {$flop eq "NULL"} {
+            error "corrupt: no spare flop spare_c00_dff_0"
+        }
+        $flop setDoNotTouch 0
+        [[$flop findITerm D] getNet] setDoNotTouch 0
+        reconnect [$flop findITerm D] [[[flop_at 6 100] findITerm QN] getNet]
+        set changed [$flop getName]
+    }
     port_missing {
         # The last scan_in port removed. write_verilog would still declare
         # it from the bus, so this copy must be written as a database.

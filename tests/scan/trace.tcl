@@ -16,6 +16,45 @@ proc is_scan_flop {inst} {
     regexp {^SDFHx[0-9]+_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]
 }
 
+# Unused spare flops
+# A spare flop that holds its state through its own inverter, and drives and
+# takes nothing else, is outside the function and outside the chains. Once a
+# change uses it, it fails here like any other register that is not a scan
+# flop.
+proc is_unused_spare {inst} {
+    if {![regexp {^spare_c[0-9]+_dff_[0-9]+$} [$inst getName]]} {
+        return 0
+    }
+    set state [[$inst findITerm QN] getNet]
+    set hold [[$inst findITerm D] getNet]
+    if {$state eq "NULL" || $hold eq "NULL"} {
+        return 0
+    }
+    if {[llength [$state getBTerms]] || [llength [$hold getBTerms]]} {
+        return 0
+    }
+    set state_pins [$state getITerms]
+    set hold_pins [$hold getITerms]
+    if {[llength $state_pins] != 2 || [llength $hold_pins] != 2} {
+        return 0
+    }
+    set loop ""
+    foreach iterm $state_pins {
+        if {[$iterm getInst] ne $inst} {
+            set loop [$iterm getInst]
+        }
+    }
+    if {$loop eq "" || ![regexp {^INVx} [[$loop getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm $hold_pins {
+        if {[$iterm getInst] ne $inst && [$iterm getInst] ne $loop} {
+            return 0
+        }
+    }
+    return [expr {[[$loop findITerm A] getNet] eq $state && [[$loop findITerm Y] getNet] eq $hold}]
+}
+
 # Loads behind buffers and inverters
 # Returns {pin ITERM inversions} for each cell input and {port BTERM
 # inversions} for each output port reached from the net. With scan set, a
@@ -134,11 +173,14 @@ close $listing
 
 # Flops off every chain, and registers that are not scan flops
 set scan_flops 0
+set unused_spares 0
 set unchained {}
 set other_registers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[is_scan_flop $inst]} {
+    if {[is_unused_spare $inst]} {
+        incr unused_spares
+    } elseif {[is_scan_flop $inst]} {
         incr scan_flops
         if {![dict exists $chain_of [$inst getName]]} {
             lappend unchained [$inst getName]
@@ -147,6 +189,7 @@ foreach inst [$block getInsts] {
         lappend other_registers "[$inst getName] ($master)"
     }
 }
+puts "scan_trace: $unused_spares unused spare flops, outside the chains"
 if {[llength $unchained]} {
     fail "[llength $unchained] of $scan_flops scan flops are on no chain, for example [join [lrange $unchained 0 4] {, }]"
 }
