@@ -733,9 +733,13 @@ measured but did not change.
        its incremental route of the new buffers. Layout-15's 15 ps hid the
        gap. The buffer ECO that followed stopped on DRT-1231 (case R8).
      - high
-     - Open: judge hold on a fresh global route of the repaired database
-       and repair again there, before the margins stay at 10 ps.
-     - run layout-16 (``make hold-delta`` on its databases).
+     - A second hold session at global route starts from a fresh global
+       route of the first one's database and repairs what it finds under
+       the margin (ce19599). On layout-17 it found 187 endpoints under
+       10 ps (-2.61 ps at worst) and added 185 cells, and the routed layout
+       held +1.32 ps at FF with no buffer ECO.
+     - run layout-16 (``make hold-delta`` on its databases); run layout-17
+       (sign-off hold at FF).
    * - R8
      - See release 1.1 work. The hold ECO's buffer step routed for the
        first time since layout-7 and stopped on DRT-1231 in all three
@@ -750,9 +754,10 @@ measured but did not change.
        cell, stopped on the same three pins in the same order on
        layout-16's routed layout (run eco-metal-1), so the stops come from
        routing that layout again, not from new cells. Clearing each named
-       pin's net for another round does not end them.
+       pin's net for another round does not end them. Layout-17 needed no
+       buffer ECO (case R14), so its routed base has not been routed again.
      - run layout-16 (a replay of the ECO's placement in a session of
-       our own gave the same buffers).
+       our own gave the same buffers); run eco-metal-1.
    * - R11
      - See release 1.1 work.
      - medium
@@ -764,9 +769,10 @@ measured but did not change.
        commit that agree by MD5 at every stage, ``6_final.gds`` included.
        Only the stages through global route were shown (run repeat-1).
      - medium
-     - Open: no release 1.2 commit exists yet. Layout-16's stage MD5s are
-       recorded for the next run at cab809f to compare with.
-     - run layout-16 (MD5 table).
+     - Open: release 1.2 (layout-17 at be5eb94) has been built once. Its
+       stage MD5s are recorded for a second run at the same flow to compare
+       with.
+     - runs layout-16 and layout-17 (MD5 tables).
 
 Verification from the documents
 -------------------------------

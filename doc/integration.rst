@@ -117,45 +117,49 @@ inputs (``rx_tdata[146]``) in a trial of the check with drivers at the top.
 The FF view is then timed once more with the SDC's drivers and loads in
 front of its data pins, and every input must meet hold there.
 
-The views below come from the final layout of run layout-15, the database
-of release 1.1, with the SDC files that carry the driver (``make
-handoff-check THREADS=4`` in the run's clone at 2031ca8, 03:28 to 03:40).
-Every view reads back without a tool message, no port of the SS view
-misses its budget, and the check passes. The worst port of each group,
-with the netlist timed without drivers as above:
+The views below come from the final layout of run layout-17, the database
+of release 1.2, with the SDC files that carry the driver (``make
+handoff-check THREADS=4`` in the run's clone at 07086a8, whose flow and
+views are those of b69aedd, 03:19 to 03:32). Every view reads back without
+a tool message, no port of the SS view misses its budget, and the check
+passes. The worst port of each group, with the netlist timed without
+drivers as above:
 
 ================  ==========================  =========  ============
 ports, SS setup   worst port                  view (ps)  netlist (ps)
 ================  ==========================  =========  ============
-coherent inputs   ``coh_rsp_data[429]``       44.1       44.1
-coherent outputs  ``coh_snprsp_data[34]``     33.3       82.7
-stream inputs     ``rx_tdata[200]``           277.7      277.7
-stream outputs    ``tx_tkeep[6]``             147.4      196.7
-``tx_tready``     ``tx_tready``               168.6      168.6
-register inputs   ``cfg_bready``              989.9      1,018.5
-register outputs  ``cfg_rdata[26]``           1,062.5    1,118.1
-``clk_cfg_en``    ``clk_cfg_en``              325.7      325.7
-scan inputs       ``scan_in[11]``             359.0      359.0
-scan outputs      ``scan_out[9]``             310.9      360.2
+coherent inputs   ``coh_rsp_data[91]``        74.0       74.0
+coherent outputs  ``coh_snprsp_data[486]``    43.5       84.0
+stream inputs     ``rx_tdata[169]``           291.3      291.3
+stream outputs    ``tx_tkeep[5]``             166.5      207.0
+``rx_tready``     ``rx_tready``               333.0      373.5
+``tx_tready``     ``tx_tready``               80.5       80.5
+register inputs   ``cfg_rready``              892.2      934.5
+register outputs  ``cfg_rdata[29]``           1,004.7    1,071.1
+``clk_cfg_en``    ``clk_cfg_en``              372.2      372.2
+scan inputs       ``scan_in[6]``              304.5      304.5
+scan outputs      ``scan_out[5]``             287.7      328.2
 ================  ==========================  =========  ============
 
 ================  ==========================  =========  ============
 ports, FF hold    worst port                  view (ps)  netlist (ps)
 ================  ==========================  =========  ============
-coherent inputs   ``coh_rsp_data[189]``       10.2       10.2
-coherent outputs  ``coh_link_ready``          53.8       53.8
-stream inputs     ``rx_tdata[378]``           5.5        5.5
-stream outputs    ``tx_tdata[72]``            58.3       58.3
-``tx_tready``     ``tx_tready``               15.0       15.0
-register inputs   ``cfg_wdata[26]``           47.6       65.6
-register outputs  ``cfg_bvalid``              27.5       27.5
-``clk_cfg_en``    ``clk_cfg_en``              77.9       77.9
-scan inputs       ``scan_in[13]``             15.7       15.7
-scan outputs      ``scan_out[10]``            52.9       52.9
+coherent inputs   ``coh_rsp_tag[2]``          7.5        7.5
+coherent outputs  ``coh_rsp_credit``          47.0       47.0
+stream inputs     ``rx_tdata[339]``           1.8        1.8
+stream outputs    ``tx_tdata[229]``           58.7       58.7
+``rx_tready``     ``rx_tready``               80.5       80.5
+``tx_tready``     ``tx_tready``               17.2       17.2
+register inputs   ``cfg_awvalid``             62.2       86.3
+register outputs  ``cfg_arready``             34.1       34.1
+``clk_cfg_en``    ``clk_cfg_en``              53.2       53.2
+scan inputs       ``scan_in[12]``             2.2        2.2
+scan outputs      ``scan_out[8]``             51.4       51.4
 ================  ==========================  =========  ============
 
-Every ``clk_core`` output reads 49.3 to 49.4 ps less in the SS view than in
-the netlist, and the register port's 55.6 ps less. The netlist's SDC times
+On layout-17 every ``clk_core`` output reads about 40.5 ps less in the SS
+view than in the netlist, and the
+register port's 66.4 ps less. The netlist's SDC times
 an output against the reference register's late clock arrival, with no
 reconvergence credit to take back, while the check, like a top whose
 capturing register hangs on its own tree, takes that register's early
@@ -164,8 +168,8 @@ the register port), and on layout-7's views ``coh_snprsp_data[137]``
 missed its budget by 0.7 ps that way (+57.3 ps in the netlist). The setup
 ECO times every output with that spread taken off and gives the
 single-load cells of a path under 5 ps their faster twins
-(``flow/eco_setup.tcl``); on layout-15 the worst output had 27.08 ps at
-the top and it swapped nothing for outputs.
+(``flow/eco_setup.tcl``); on layout-17 the worst output had 39.76 ps at
+the top (``coh_snprsp_data[486]``) and it swapped nothing for outputs.
 
 Input drivers and hold
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -174,30 +178,28 @@ Release 1.0's SDC files had no ``set_driving_cell``, so their input edges
 were ideal. On its netlist ``scan_in[5]`` then missed hold at FF by 0.67 ps
 in ``func`` and 3.80 ps in ``shift`` (``scan_in[7]`` by 1.36 ps in
 ``shift``), where sign-off, with the BUFx4 driver, passed. The delivered
-SDC now carries that driver (run handoff-2). On release 1.1 every input
+SDC now carries that driver (run handoff-2). On release 1.2 every input
 meets hold at FF in both modes with the SDC's drivers. The worst input of
-each group at FF (run layout-15):
+each group at FF (run layout-17):
 
 =================  =========================  =========================  =========================
 inputs             netlist, ``func`` (ps)     netlist, ``shift`` (ps)    FF view with drivers (ps)
 =================  =========================  =========================  =========================
-coherent port      ``coh_rsp_data[189]``      ``coh_rsp_data[189]``      ``coh_rsp_data[189]``
-                   16.66                      11.44                      18.14
-receive stream     ``rx_tdata[378]`` 11.26    ``rx_tdata[378]`` 6.04     ``rx_tdata[378]`` 13.05
-``tx_tready``      21.20                      15.98                      22.89
-register port      ``cfg_wdata[26]`` 72.33    ``cfg_wdata[26]`` 6.76     ``cfg_wdata[26]`` 55.01
-``clk_cfg_en``     83.86                      78.63                      85.75
-scan               ``scan_in[13]`` 21.07      ``scan_in[13]`` 15.85      ``scan_in[13]`` 23.03
-resets             no hold check              ``rst_cfg_n`` 7.90         no hold check
+coherent port      ``coh_rsp_tag[2]`` 13.06   ``coh_rsp_tag[2]`` 8.51    ``coh_rsp_tag[2]`` 15.03
+receive stream     ``rx_tdata[339]`` 8.10     ``rx_tdata[339]`` 3.56     ``rx_tdata[339]`` 9.79
+``tx_tready``      --                         --                         24.71
+register port      ``cfg_awvalid`` 93.38      ``cfg_awvalid`` 6.25       ``cfg_awvalid`` 69.93
+``clk_cfg_en``     59.28                      54.73                      61.13
+scan               ``scan_in[12]`` 7.41       ``scan_in[12]`` 2.87       ``scan_in[12]`` 9.42
+resets             no hold check              ``rst_core_n`` 8.86        no hold check
 =================  =========================  =========================  =========================
 
 With ideal input edges, as the netlist is timed for the view comparison
-above, the worst input in ``func`` at FF is ``rx_tdata[378]`` at +5.5 ps,
+above, the worst input in ``func`` at FF is ``rx_tdata[339]`` at +1.8 ps,
 and no input misses; the check does not time ``shift`` with ideal edges.
 The worst
-hold of the whole netlist with the delivered SDC is sign-off's, +2.25 ps
-in ``func`` and +1.83 ps in ``shift`` at FF, and its worst setup at SS is
-sign-off's +0.88 ps.
+hold of the whole netlist with the delivered SDC is sign-off's, +1.32 ps
+in both modes at FF, and its worst setup at SS is sign-off's +8.38 ps.
 
 The register port's inputs read 18.0 ps less in the FF view than in the
 netlist, which takes reconvergence credit between the ``clk_cfg``
@@ -311,8 +313,8 @@ Outline and pins
 The die is 204.606 x 145.800 um (29,832 um2, 1.4033 to 1) and is the block's
 outline. Its core lies 2.16 um inside each edge (floorplan of run slots-1,
 the netlist with the older-first response slots, and of every later run;
-sign-off's figures for run layout-15, release 1.1). The floorplan, pins and
-macro places are release 1.0's.
+sign-off's figures for run layout-17, release 1.2). The floorplan, pins and
+macro places are release 1.0's, and the outline stays fixed for later RTL.
 Pins are on M4 to M7 and the block uses no layer above M7 for signals, so M8
 and M9 carry only the supply straps.
 
@@ -336,31 +338,32 @@ clock gate on ``clk_core`` that ``clk_cfg_en`` enables, so the block has one
 clock input. The port budgets count from the mean clock arrival at the port
 registers, and the integrator balances the agent's and the transport's clocks
 to that point. The insertion delay to that mean is in the table below, from
-``flow/clock_report.tcl`` on the final layout of run layout-15, release 1.1
-(extracted parasitics, one corner a session), with release 1.0's (run
-layout-10) beside it.
+``flow/clock_report.tcl`` on the final layout of run layout-17, release 1.2
+(extracted parasitics, one corner a session, ``make clock-reports``), with
+release 1.1's (run layout-15) beside it.
 
 =======================  ======  ===========  ================  ===========  ================
-``clk_core`` registers   corner  release 1.1  spread about the  release 1.0  spread about the
+``clk_core`` registers   corner  release 1.2  spread about the  release 1.1  spread about the
                                  mean (ps)    mean (ps)         mean (ps)    mean (ps)
 =======================  ======  ===========  ================  ===========  ================
-port registers (2,126)   SS      314.4        -28.8 to +34.9    438.7        -31.4 to +45.4
-port registers (2,126)   FF      185.8        -21.0 to +26.4    264.6        -22.9 to +25.0
-banks (11 macros)        SS      278.5        -47.9 to +47.2    443.7        -23.5 to +41.6
-banks (11 macros)        FF      158.3        -30.5 to +23.7    262.5        -20.2 to +27.3
+port registers           SS      312.4        -30.2 to +30.8    314.4        -28.8 to +34.9
+port registers           FF      184.1        -24.5 to +24.1    185.8        -21.0 to +26.4
+banks (11 macros)        SS      282.0        -13.7 to +63.7    278.5        -47.9 to +47.2
+banks (11 macros)        FF      162.5        -8.0 to +33.1     158.3        -30.5 to +23.7
 =======================  ======  ===========  ================  ===========  ================
 
-At SS the spread is wider than the 30 ps that the plan budgets at the port
-registers. Sign-off's port-skew check, which counts from the mean arrival of
-311.4 ps at SS (release 1.0: 443.4 ps), gives 37.9 ps at worst at SS and
-29.3 ps at FF, and passes against its 58.8 ps (5% of the period; release
-1.0: 40.7 ps at SS). The banks sit 35.9 ps before the port registers' mean
-at SS, since the SRAM view asks 50 ps of hold on every input.
+At SS the spread is a little wider than the 30 ps that the plan budgets at
+the port registers. Sign-off's port-skew check, which counts from the mean
+arrival of 310.4 ps at SS, gives 32.8 ps at worst at SS and 25.4 ps at FF,
+and passes against its 58.8 ps (5% of the period; release 1.1: 37.9 ps at
+SS). The banks sit 30.4 ps before the port registers' mean at SS, since the
+SRAM view asks 50 ps of hold on every input, and the latest bank is 33.3 ps
+after it.
 
 ``clk_cfg``'s 98 port registers, which the register port's budgets count
-from, sit at a mean of 322.4 ps at SS (-17.9 to +24.0 ps) and 195.6 ps at
-FF. Sign-off's figure for ``clk_cfg``, 374.8 ps at SS, is the mean of all
-306 of its registers, including those behind the register file's gates.
+from, sit at a mean of 396.1 ps at SS (-40.1 to +72.3 ps) and 228.1 ps at
+FF. Sign-off's figure for ``clk_cfg``, 429.4 ps at SS, is the mean of all
+299 of its registers, including those behind the register file's gates.
 
 Supplies
 --------
@@ -381,28 +384,27 @@ In functional mode ``scan_en`` must be held low.
 Spare cells
 -----------
 
-Releases 1.0 and 1.1 have no spare cells. The flow on the main branch puts
-them in the base layers for fixes in metal alone, and the first run with
-them (layout-16) reached a routed layout but stopped in the hold ECO, so
-no signed-off release carries them yet. On that routed layout there are
-994 spare cells in 59 clusters, and no placed cell is farther than 20 um
-from every spare of some cluster (``make check-spares``). The mix and the
-reasons for it are in the plan, section Spare cells.
+Release 1.2 has spare cells in its base layers for fixes in metal alone;
+releases 1.0 and 1.1 have none. On release 1.2's final layout (run
+layout-17) there are 966 spare cells in 58 clusters, 1.50% of the placed
+cells, and no placed cell is farther than 18.2 um from every spare of some
+cluster (``make check-spares``). The mix and the reasons for it are in the
+plan, section Spare cells.
 
 =========  ==================  ======================  =====================
 kind       cell                per cluster             clusters
 =========  ==================  ======================  =====================
 inv        ``INVx2``           2 (3 with the extra)    59
-buf        ``BUFx4``           1                       59
+buf        ``BUFx4``           1                       58
 nand2      ``NAND2x1``         2 (3)                   59
 nor2       ``NOR2x1``          2 (3)                   59
 aoi22      ``AOI22x1``         1 (2)                   59
-oai22      ``OAI22x1``         1                       59
+oai22      ``OAI22x1``         1                       58
 xnor2      ``XNOR2x1``         1 (2)                   59
-nand3      ``NAND3x1``         1                       59
+nand3      ``NAND3x1``         1                       58
 dff        ``DFFHQNx1``        1 (2)                   59
 loop       ``INVx1``           one for each flop       59
-tielo      ``TIELOx1``         1                       59
+tielo      ``TIELOx1``         1                       58
 =========  ==================  ======================  =====================
 
 All cells are the RVT flavour. Cluster ``spare_cNN`` holds instances named
@@ -412,15 +414,17 @@ every spare output is open. A spare flop's QN drives its own inverter
 ``spare_cNN_loop_I``, which drives its D, so that the flop holds its state
 on a timed path that never switches. Each spare flop shares the clock net
 of its nearest register, so it runs on that register's branch of
-``clk_core`` (15 of the 83 on free-running leaves and 68 behind a clock
-gate in run layout-16). The flops are on no scan chain. Every spare cell
+``clk_core`` (22 of the 80 on free-running leaves and 58 behind a clock
+gate in run layout-17). The flops are on no scan chain, and a change that
+uses one leaves it off the chains. Every spare cell
 and spare net carries ``dont_touch``.
 
-The 24 clusters with the extra mix stand where the line tracker, the
+The 22 clusters with the extra mix stand where the line tracker, the
 response parser and correlator, the register file and the coherent port's
 credit counters have their registers. The clusters are on a grid of
-24 um squares over the core, with eight more along the die's edges and in
-the bank row's pin channels (the layout picture shows them).
+24 um squares over the core, with seven more where cells were out of reach,
+along the die's edges and in the bank row's pin channels (the layout picture
+shows them).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

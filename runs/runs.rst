@@ -2,7 +2,7 @@ Runs
 ====
 
 One line for each run that decided something. ``runs/signoff.csv`` is
-written by ``signoff run --record`` (last: run layout-15), and sign-off's record
+written by ``signoff run --record`` (last: run layout-17), and sign-off's record
 check compares later runs with it. Stage is the last stage the
 run reached. Slack is at the slow corner (SS, 0.63 V, 100 C) in the ``func``
 mode with 5% derates and 35 ps setup uncertainty, on placement parasitics and
@@ -472,3 +472,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - 14,917.65 with the macros (synthesis)
      - wrap-1
+   * - layout-17
+     - be5eb94 (RTL of 69507f2, second hold session at global route, outline kept at RTL freeze), one make signoff from an empty build folder, 23:21 to 03:09
+     - SIGNOFF PASS (28 passed); own checks pass at 07086a8 on its files (the scan trace set unused spare flops aside); 0 markers, 615,873 um; no hold ECO needed; 966 spare cells
+     - +8.38
+     - 0
+     - +1.32 (FF, sign-off)
+     - 0
+     - 0
+     - 10,540 (sign-off)
+     - layout-17

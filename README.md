@@ -12,81 +12,83 @@ banks and one 256x32 line-record bank; no 256x128).
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run layout-15 (release 1.1) with its fill left out
+The picture shows the final layout of run layout-17 (release 1.2) with its fill left out
 (`make picture`): the eight line-buffer banks
 in four facing pairs across the middle, the connection and line-record banks in
 the south-west corner, the coherent port (red pins) on the north edge, the
 streams (blue) on the south edge and the register port, clocks and scan (green)
 on the west edge. Cells are coloured by unit (tracker red, coherent port orange,
-streams cyan, line buffer green, unnamed repair and logic cells grey).
+streams cyan, line buffer green, unnamed repair and logic cells grey), and each
+spare-cell cluster is drawn as a black box.
 
 ## Status
 
-The design is **signed off**. Release 1.1 (commit 2031ca8, tag `v1.1`) is
-the current hand-off (section Release 1.1); release 1.0 (ef2e33a, tag
-`v1.0`) is the one before it (section Release 1.0). Both have the same RTL
-(that of 2bb10e4) and testbench. Release 1.1 has a shallower clock tree
-that stops with its gates and fewer hold cells. Its flow repeats to the
-file through global route: two runs at 14 threads from empty build folders
-wrote databases with the same MD5 up to `5_1_grt.odb` (run repeat-1), and
-layout-15 gave layout-14's figures, but whether detailed routing, the ECO
-stages and the GDS repeat to the file has not been shown.
+The design is **signed off**. Release 1.2 (commit b69aedd, tag `v1.2`) is
+the current hand-off (section Release 1.2). It repairs four faults of the
+RTL against the interface specification that releases 1.0 and 1.1 carry
+(design review, section Verification from the documents, cases V1 to V4;
+the serious one lets a connection write or invalidate that races a request
+on its connection be answered OKAY while the request takes the old entry),
+and it has spare cells in its base layers for metal-only changes. Release
+1.1 (2031ca8, tag `v1.1`) and release 1.0 (ef2e33a, tag `v1.0`) have the
+RTL of 2bb10e4 and should not be built for new work.
 
-* The main branch has moved on from release 1.1 towards a release 1.2 with
-  spare cells in its base layers, a metal-only ECO stage and lower hold
-  margins (section Work towards release 1.2). Its one full run so far,
-  layout-16 at cab809f, routed cleanly but stopped in the hold ECO, so
-  the main branch's `make signoff` is not signed off. Build release 1.1
-  from its commit.
-* Run layout-15, one `make signoff THREADS=14` at 2031ca8 from an empty build
-  folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed; frozen,
-  antenna, rebuilt, levels, faults and record not applicable) in 3 h 10 min,
-  and the project's own checks, run beside it, all passed
-  (`runs/layout-15.rst`). It wrote `runs/signoff.csv`. It is the database of
-  release 1.1, and it made the same figures as run layout-14 at 9e61d91, on
-  another machine.
-* `signoff run signoff/mailbox_engine.toml --release` at 2031ca8 on
-  layout-15's files ended in `SIGNOFF PASS` (29 passed), and `make handoff-check`
-  passes on its views (section Release 1.1).
+* Run layout-17, one `make signoff THREADS=14` at be5eb94 from an empty
+  build folder in a fresh clone, ended in `SIGNOFF PASS` (28 groups passed;
+  frozen, antenna, rebuilt, levels, faults and record not applicable) in
+  3 h 48 min. Its scan trace counted the 80 unused spare flops as
+  registers that are not scan flops; the check was corrected at 07086a8,
+  and `make own-checks layout-checks` at that commit, on the run's files,
+  passed (`runs/layout-17.rst`). It wrote `runs/signoff.csv`.
+* `signoff run signoff/mailbox_engine.toml --release` at b69aedd on
+  layout-17's files, with the testbench's new tests, ended in `SIGNOFF
+  PASS` (29 passed), and `make handoff-check` passes on its views (section
+  Release 1.2).
+* Not yet shown: that the flow repeats to the file at every stage, GDS
+  included (only through global route, run repeat-1, on release 1.1's
+  flow), and a metal-only change on this base taken through its own
+  sign-off (section Release 1.2).
 
-The table gives the specification's targets for both releases. Release
-1.0's figures are those of run layout-9 at 2ffe1aa (layout-10 at ef2e33a
-gave the same after three swaps), release 1.1's those of run layout-15 at
-2031ca8.
+The table gives the specification's targets for the three releases.
+Release 1.0's figures are those of run layout-9 at 2ffe1aa (layout-10 at
+ef2e33a gave the same after three swaps), release 1.1's those of run
+layout-15 at 2031ca8 and release 1.2's those of run layout-17 at be5eb94.
 
-| target | specification | release 1.0 (layout-9) | release 1.1 (layout-15) |
-|---|---|---|---|
-| standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells | 50,873 after synthesis, 45,736 without buffers and ties; 63,865 placed cells (sign-off's count) |
-| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128` on the netlist and the final layout) | the same |
-| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met: +2.17 ps setup at SS (sign-off), +128.3 ps at TT, +194.8 ps at FF | met: +0.88 ps at SS (sign-off), +150.6 ps at TT, +210.0 ps at FF |
-| hold | no violation in either mode | met at every corner: func +2.15 ps, shift +0.42 ps at FF (sign-off) | met at every corner: func +2.25 ps, shift +1.83 ps at FF (sign-off) |
-| clock slew | 60 ps at clock pins at TT | 45.5 ps (sign-off) | 35.1 ps at register clock pins (sign-off); inside the tree up to 97.5 ps at TT (below) |
-| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off 40.7 ps at SS; own report -31.4 to +45.4 ps about a mean of 438.7 ps at SS | sign-off 37.9 ps at SS, 29.3 ps at FF; own report -28.8 to +34.9 ps about a mean of 314.4 ps at SS, -21.0 to +26.4 ps about 185.8 ps at FF; the plan's 30 ps is missed at SS |
-| outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.606 x 145.800 um (29,832 um2, 1.4033 to 1), 53.00% at the floorplan | the same |
-| global route | no overflow | 0, 33.56% of resources, 776,810 um | 0, 32.44% of resources, 748,599 um |
-| picker fairness | bounded wait | a marked line waits for at most 127 other picks; worst seen 120 read-backs and 2,012 cycles (bench-2); in the flood 94 and 475 (slots-1) | the same RTL and bench |
-| SLVT share | at most 32% of instances | 720 of 66,229 (1.1%) (`make check-slvt`) | 530 of 63,865 (0.8%) |
-| snoop to data response | at most 6 cycles | 4 cycles, worst over the sign-off bench runs | 4 cycles |
-| sustained rate | at most 4.0 cycles per line | 3.86 (sign-off bench) | 3.86 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 20 of 20 |
-| coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% |
-| scan | 16 chains, full scan | 16 chains of 933 to 934 flops with 405 lockup latches; the shift simulation passes on the final layout | 16 chains of 933 to 934 flops with 316 lockup latches; the shift simulation passes (194 s) |
-| static IR drop | within 3% per rail | 1.07% (7.5 mV) (sign-off `ir`) | 1.23% (8.6 mV) |
-| power | -- | 33.79 mW in the bench workload, 22.21 mW of it in the SRAMs, 11.58 mW outside them, 4.69 mW in the clock network (estimates: typical-only SRAM views) | 32.86 mW, 22.21 mW in the SRAMs, 10.66 mW outside them, 3.84 mW in the clock network |
-| routing | no router marker | 0 after iteration 5 of detailed routing (1 h 15 min at 14 threads), 644,854 um; sign-off `routing` passes | 0 after iteration 7 (2 h 2 min of iterations), 624,727 um; sign-off `routing` passes |
-| DRC, LVS, antennas | clean | sign-off `drc` and `lvs` pass; the kit has no antenna rules | the same |
-| run time | `make signoff` under 5 hours on 14 threads | 2 h 43 min from an empty build folder, sign-off and own checks included | 3 h 10 min |
+| target | specification | release 1.0 (layout-9) | release 1.1 (layout-15) | release 1.2 (layout-17) |
+|---|---|---|---|---|
+| standard cells | about 50,000 | 50,873 after synthesis (sign-off), 45,736 without buffers and ties; 66,229 placed cells | 50,873 after synthesis, 45,736 without buffers and ties; 63,865 placed cells (sign-off's count) | 51,579 after synthesis (repaired RTL); 64,323 placed cells, 966 of them spares |
+| SRAM macros | 11, no 256x128 | 11, no 256x128 (`make check-no256x128` on the netlist and the final layout) | the same | the same |
+| clk_core | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty | met: +2.17 ps setup at SS (sign-off), +128.3 ps at TT, +194.8 ps at FF | met: +0.88 ps at SS (sign-off), +150.6 ps at TT, +210.0 ps at FF | met: +8.38 ps at SS (sign-off), +159.9 ps at TT, +220.0 ps at FF |
+| hold | no violation in either mode | met at every corner: func +2.15 ps, shift +0.42 ps at FF (sign-off) | met at every corner: func +2.25 ps, shift +1.83 ps at FF (sign-off) | met at every corner: +1.32 ps at FF in both modes (sign-off) |
+| clock slew | 60 ps at clock pins at TT | 45.5 ps (sign-off) | 35.1 ps at register clock pins (sign-off); inside the tree up to 97.5 ps at TT (below) | 33.6 ps at register clock pins (sign-off); inside the tree not measured |
+| port-register skew | 30 ps about the mean in the plan; sign-off's bar 5% of the period (58.8 ps) | sign-off 40.7 ps at SS; own report -31.4 to +45.4 ps about a mean of 438.7 ps at SS | sign-off 37.9 ps at SS, 29.3 ps at FF; own report -28.8 to +34.9 ps about a mean of 314.4 ps at SS, -21.0 to +26.4 ps about 185.8 ps at FF; the plan's 30 ps is missed at SS | sign-off 32.8 ps at SS about a mean of 310.4 ps, 25.4 ps at FF; the plan's 30 ps is missed at SS |
+| outline | 1.4 to 1, 53% starting utilization, die at most 29,850 um2 | die 204.606 x 145.800 um (29,832 um2, 1.4033 to 1), 53.00% at the floorplan | the same | the same outline, kept from RTL freeze; 53.17% at the floorplan |
+| global route | no overflow | 0, 33.56% of resources, 776,810 um | 0, 32.44% of resources, 748,599 um | 0, 32.14% of resources, 744,395 um |
+| picker fairness | bounded wait | a marked line waits for at most 127 other picks; worst seen 120 read-backs and 2,012 cycles (bench-2); in the flood 94 and 475 (slots-1) | the same RTL and bench | the repaired pickers (lowest candidate above the last pick); bound of 127 other picks, order checked in every bench run |
+| SLVT share | at most 32% of instances | 720 of 66,229 (1.1%) (`make check-slvt`) | 530 of 63,865 (0.8%) | 552 of 64,323 (0.9%) |
+| snoop to data response | at most 6 cycles | 4 cycles, worst over the sign-off bench runs | 4 cycles | 4 cycles |
+| sustained rate | at most 4.0 cycles per line | 3.86 (sign-off bench) | 3.86 | 3.86 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% | 100% and 100% |
+| scan | 16 chains, full scan | 16 chains of 933 to 934 flops with 405 lockup latches; the shift simulation passes on the final layout | 16 chains of 933 to 934 flops with 316 lockup latches; the shift simulation passes (194 s) | 16 chains of 933 to 934 flops with 370 lockup latches, 80 unused spare flops outside them; the shift simulation passes (204 s) |
+| static IR drop | within 3% per rail | 1.07% (7.5 mV) (sign-off `ir`) | 1.23% (8.6 mV) | 0.86% (6.0 mV) |
+| power | -- | 33.79 mW in the bench workload, 22.21 mW of it in the SRAMs, 11.58 mW outside them, 4.69 mW in the clock network (estimates: typical-only SRAM views) | 32.86 mW, 22.21 mW in the SRAMs, 10.66 mW outside them, 3.84 mW in the clock network | 32.70 mW, 22.21 mW in the SRAMs, 10.49 mW outside them, 3.76 mW in the clock network |
+| routing | no router marker | 0 after iteration 5 of detailed routing (1 h 15 min at 14 threads), 644,854 um; sign-off `routing` passes | 0 after iteration 7 (2 h 2 min of iterations), 624,727 um; sign-off `routing` passes | 0 markers, 2 h 21 min of detailed routing, 615,873 um; sign-off `routing` passes |
+| DRC, LVS, antennas | clean | sign-off `drc` and `lvs` pass; the kit has no antenna rules | the same | the same |
+| run time | `make signoff` under 5 hours on 14 threads | 2 h 43 min from an empty build folder, sign-off and own checks included | 3 h 10 min | 3 h 48 min |
 
 The runs table and a record of each run are in `runs/`. Known weaknesses
-of release 1.1:
+of release 1.2:
 
-* Aims of the release that it misses (section Release 1.1): power outside
-  the SRAMs 8.0% under release 1.0's where 10% was asked, 5,415 func hold
-  cells where 4,000 was asked, 63,865 placed cells where 60,000 was asked,
-  the port registers' spread at SS over the plan's 30 ps, and clock pins
-  inside the tree over 60 ps at TT.
-* The clock-leaf step judges only nets with registers on them. Inside the
-  tree, 68 clock input pins read more than 60 ps at TT on the final layout
+* Aims that it misses (section Release 1.2): 4,484 func hold cells where
+  4,000 was asked, 63,357 placed cells other than spares where 60,000 was
+  asked, 10.49 mW outside the SRAMs where 10.42 mW was asked, and the port
+  registers' spread at SS (32.8 ps in sign-off) over the plan's 30 ps.
+* A spare flop that a metal-only change uses is on no scan chain, so the
+  scan check fails on that layout (its self-test case `spare_used`).
+* The clock-leaf step judges only nets with registers on them. Inside
+  release 1.1's tree, which release 1.2 builds the same way, 68 clock input
+  pins read more than 60 ps at TT on layout-15's final layout
   (40 buffer inputs, 27 gate clock pins and one bank's clock pin), the
   worst 97.5 ps at the clock pins of the register file's table-data gates
   and 96.5 ps at the root buffer's input, at the end of the wire from the
@@ -95,33 +97,31 @@ of release 1.1:
   which is not committed). Sign-off limits the register clock pins to
   60 ps at TT, which they meet, and the rest only by Liberty's 320 ps
   (design review, section Release 1.1 work, case R13).
-* Detailed routing takes 2 h 2 min against 1 h 15 min in release 1.0,
+* Detailed routing takes 2 h 21 min (layout-17) against 1 h 15 min in release 1.0,
   most likely because the tree builder gives 902 clock nets a
   double-spacing rule (design review, section Release 1.1 work, case
   R11; not tested).
-* The hold ECO's buffer step still routes, and its routing stopped on
-  DRT-1231 in every run that used it (layouts 5, 6 and 7); the cause of the
-  lost access points is not found. Release 1.1 did not need it (design
-  review, section Release 1.1 work, case R8).
-* The hold margins at global route (15 ps at the registers, 22 ps at the
-  macros, 42 ps at `u_command_port.command_read_data`) come from one
-  layout's routed slack (layout-6, release 1.0's tree), and the tree stage
-  repairs to 12 ps. On release 1.1's layout no pin under 20 ps at global
-  route lost more than 7.29 ps once routed (`make hold-delta`,
-  `runs/layout-15.rst`), so the global-route margins are larger than the
-  new tree needs; the tree stage's margin, which adds 4,289 of the 5,415
-  func hold cells, was not measured, and neither margin has been changed
-  (design review, section Release 1.1 work, case R12).
-* `clk_cfg`'s 98 port registers sit 8 ps after `clk_core`'s at SS, but the
-  228 registers behind the register file's gates, each of which now has a
-  subtree of its own, arrive up to 429.3 ps, and sign-off's mean of all
-  306 is 374.8 ps (`runs/layout-15.rst`).
+* Routing a routed layout again stops on DRT-1231: the hold ECO's buffer
+  step in layouts 5, 6, 7 and 16, and the metal-only stage on layout-16's
+  routed layout (run eco-metal-1), each on pins that no change touched.
+  The cause is not found (design review, section Release 1.2 work, case
+  R8). Release 1.2 did not need the buffer step, because global route now
+  judges hold a second time on a fresh route (case R14), but a metal-only
+  change must route, and none has yet been routed on release 1.2's base.
+* The hold margins (4 ps at the tree stage, 10 ps at global route) come
+  from release 1.1's routed deltas (run hold-2). On layout-17 the routed
+  layout kept +1.32 ps at FF, so the margin left at sign-off is small.
+* `clk_cfg`'s registers arrive after `clk_core`'s: at SS its 98 port
+  registers have a mean of 396.1 ps and all 299 of 429.4 ps, against
+  312.4 ps at `clk_core`'s port registers (`make clock-reports` on
+  layout-17).
 * Release 1.0's flow did not repeat to the cell at a fixed thread count
   (three layouts in five runs; `optimize_mirroring` in the session of the
   repairs, run repeat-1). Release 1.1's flow legalizes in sessions of its
   own; two runs of it wrote the same files through global route (run
   repeat-1), and layouts 14 and 15 gave the same figures to the last digit
-  on two machines. No final databases were compared by checksum.
+  on two machines. No final databases were compared by checksum; layout-17
+  records the MD5 of every stage file for the comparison.
 * The timing views are pessimistic where the block takes clock
   reconvergence credit that the top cannot: every output by the spread of
   its reference register's insertion (49.3 ps at SS, 55.6 ps on the
@@ -145,45 +145,96 @@ of release 1.1:
   `flow/eco_hold.sdc` for their mode handling, and `flow/eco_metal.tcl`
   repeats the retry rounds of `flow/eco.tcl` (about 20 lines).
 
-## Work towards release 1.2
+## Release 1.2
 
-These changes are on the main branch and have not been through a
-successful sign-off.
+Release 1.2 is commit b69aedd, tagged `v1.2`.
 
-* Spare cells (plan, section Spare cells): 59 clusters of a base mix of
-  14 cells, 24 of them with 7 more where the tracker, the parser and
+* Signed off by run layout-17: `make signoff THREADS=14` at be5eb94 from
+  an empty build folder in a fresh clone, 23:21:15 to 03:09:08, `SIGNOFF
+  PASS` with 28 groups passed. Every own check but the scan trace passed in
+  that run; the trace, corrected at 07086a8 to set unused spare flops
+  aside, passed with the rest in `make own-checks layout-checks` on the
+  same files (`runs/layout-17.rst`).
+* `signoff run signoff/mailbox_engine.toml --release` at b69aedd, on
+  layout-17's files with the testbench of b69aedd, 03:12 to 03:34 with
+  `-j 8`: `SIGNOFF PASS mailbox_engine: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults` (the record check compares the figures
+  with `runs/signoff.csv`, which layout-17 wrote).
+* Hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist with
+  and without supplies, SPEF and the SDC of each mode at each corner, with
+  the block's input drivers, built by `make handoff` from layout-17's final
+  database and read back by `make handoff-check THREADS=4`, which passes
+  (03:19 to 03:32; every input meets hold at FF in both modes with the
+  SDC's drivers, worst +2.87 ps at `scan_in[12]` in shift; integration
+  notes, section Views).
+* Documents for the integrator: the interface specification (which now
+  describes the RTL of 69507f2), the integration notes (outline, clocks
+  with layout-17's insertion, views, spare cells and metal-only changes)
+  and the rebank note, in `doc/`.
+* The layout picture above is layout-17's.
+
+To build it from a fresh clone: `git checkout b69aedd` (tag `v1.2` where
+tags are kept), `make test`, then `make signoff THREADS=14`, which took
+3 h 48 min on this machine's 15 cores (layout-17), 2 h 21 min of it in
+detailed routing; then `make handoff-check`. The figures are those of 14
+threads.
+
+Changes from release 1.1:
+
+* RTL (commit 69507f2; interface specification, Table commands, Where
+  requests meet, Order of read-backs and transmits, Requests): a
+  connection write or invalidate is refused while a request beat on its
+  connection is between its lookup and its stamp, and no lookup reads the
+  connection between the command's check and its write; both round-robin
+  pickers keep their last pick, with a second search from core 0 for the
+  wrap; a held beat is dropped once its held cycles reach the HOLD_LIMIT in
+  force; a record read loads TABLE_DATA0 alone. The testbench has a test
+  for each (`table_race`, `readback_order`, `transmit_order`,
+  `hold_limit_change`, `record_read`), each failing on the RTL of 2bb10e4,
+  and the model checks the pickers' order in every run (design review,
+  section Verification from the documents).
+* The outline stays the one fixed at RTL freeze; the repaired RTL fills
+  its core to 53.17% (plan, section Floorplan).
+* Spare cells (plan, section Spare cells): 58 clusters of a base mix of 14
+  cells, 22 of them with 7 more where the tracker, the parser and
   correlator, the register file and the credit counters sit, put down after
   global placement by `flow/spares.tcl`, protected by `dont_touch`, with
   each spare flop on its nearest register's clock net and holding its state
-  through its own inverter. On layout-16's routed layout they are 994 of
-  63,356 placed cells (1.57%) and every cell is within 18.8 um of a
-  complete cluster (`make check-spares`, also in CI with its own test).
+  through its own inverter. On layout-17 they are 966 of 64,323 placed cells
+  (1.50%) and every cell is within 18.2 um of a complete cluster (`make
+  check-spares`, also in CI with its own test).
 * A metal-only ECO stage (`make eco-metal`, `flow/eco_metal.tcl`, change
   lists in `tests/cases`, sign-off configuration
-  `signoff/mailbox_engine_eco.toml` with a frozen table; integration
-  notes, section Spare cells). Its guard refuses six kinds of list and is
-  run in CI; its routing and its sign-off have not yet run, because no
-  signed-off base with spares exists.
+  `signoff/mailbox_engine_eco.toml` with a frozen table; integration notes,
+  sections Spare cells and Metal-only changes). Its guard refuses six kinds
+  of list and is run in CI.
 * Hold margins from release 1.1's own deltas (run hold-2): the tree stage
-  at 4 ps and global route at 10 ps, which took the func hold cells at
-  global route from 5,415 to 4,173 on layout-15's tree and to 4,352 on
-  layout-16. The aim of 4,000 is missed in all three trials (best 4,047).
-* Run layout-16 (cab809f) stopped in the hold ECO: 29 SI pins missed hold
-  by up to 5.67 ps once routed. They missed already on a fresh global route
-  of global route's repaired database (-3.41 ps), where the repair's own
-  incremental estimate read +6.01 ps, a gap that the old 15 ps margin
-  covered and 10 ps does not. The buffer step's routing then stopped on
-  DRT-1231 in all three rounds, on pins that no new buffer stands beside
-  (design review, section Release 1.2 work, cases R8 and R14). The
-  metal-only stage, which adds no cell, stopped on the same pins on that
-  routed layout (run eco-metal-1), so DRT-1231 comes from routing the
-  layout again, not from new cells. Both are open.
-* Not yet shown: a base that rebuilds to the file at every stage (two runs
-  at one commit), and the metal-only rehearsal on a signed-off base.
+  at 4 ps and global route at 10 ps, and a second hold session at global
+  route on a fresh global route of the first one's database (design
+  review, case R14). On layout-17 that session found 187 endpoints under
+  the margin (-2.61 ps) that the first session's own route had read at
+  +7.50 ps or better, and the routed layout needed no hold buffers.
+
+Aims of the release against release 1.1:
+
+| aim | release 1.1 (layout-15) | layout-16 (cab809f, stopped) | release 1.2 (layout-17) |
+|---|---|---|---|
+| spare cells, 1 to 2% of placed cells, every cell within 20 um | none | 994 of 63,356 (1.57%), 18.8 um | met: 966 of 64,323 (1.50%), 18.2 um |
+| func hold cells at most 4,000 | 5,415 | 4,352 | missed: 4,484 (3,237 tree, 1,247 global route) |
+| placed cells other than spares at most 60,000 | 63,865 | 62,362 | missed: 63,357 |
+| power outside the SRAMs at most 10.42 mW | 10.66 mW | not signed off | missed: 10.49 mW |
+| setup at SS and hold at FF met in sign-off | +0.88 and +1.83 ps | hold missed after routing | met: +8.38 and +1.32 ps |
+| `make signoff` under 5 hours at 14 threads | 3 h 10 min | 4 h 41 min, failed | met: 3 h 48 min |
+| two runs at the release commit with the same MD5 at every stage | through global route only (repeat-1, release 1.1's flow) | -- | not shown: one run |
+| a metal-only change on the base through its own sign-off | -- | routing stopped (eco-metal-1) | not shown (below) |
+
+The cell and power aims are missed for the reasons given for release 1.1,
+and the repaired pickers add 888 cells (run wrap-1).
 
 ## Release 1.1
 
-Release 1.1 is commit 2031ca8, tagged `v1.1`.
+Release 1.1 is commit 2031ca8, tagged `v1.1`. Its RTL, that of 2bb10e4, has
+the four faults that release 1.2 repairs.
 
 * Signed off by run layout-15: `make signoff THREADS=14` at 2031ca8 from an
   empty build folder in a fresh clone, 00:16:55 to 03:26:37, `SIGNOFF PASS`
@@ -277,7 +328,8 @@ layout-15.
 
 ## Release 1.0
 
-Release 1.0 is commit ef2e33a, tagged `v1.0`.
+Release 1.0 is commit ef2e33a, tagged `v1.0`, with the RTL of 2bb10e4 as
+release 1.1.
 
 * Signed off by run layout-10: `make signoff THREADS=14` at ef2e33a, which
   began at the setup ECO in a copy of layout-9's build folder (every earlier
