@@ -755,9 +755,13 @@ measured but did not change.
        layout-16's routed layout (run eco-metal-1), so the stops come from
        routing that layout again, not from new cells. Clearing each named
        pin's net for another round does not end them. Layout-17 needed no
-       buffer ECO (case R14), so its routed base has not been routed again.
+       buffer ECO (case R14), but the metal-only rehearsal on its final
+       layout stopped the same way (run eco-metal-2: 1,529 and 1,478
+       router violations after two passes, then DRT-1231 on three untouched
+       scan-flop pins). Next: find what the router sees on a routed layout
+       read back, before any change.
      - run layout-16 (a replay of the ECO's placement in a session of
-       our own gave the same buffers); run eco-metal-1.
+       our own gave the same buffers); runs eco-metal-1 and eco-metal-2.
    * - R11
      - See release 1.1 work.
      - medium

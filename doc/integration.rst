@@ -443,8 +443,11 @@ line                            edit
 
 Names are written as the database writes them, escapes included.
 The stage's guard has been run on a placed database with spares (``make
-eco-metal-guard-test``, also in CI); its routing has not yet run on a
-routed base.
+eco-metal-guard-test``, also in CI). Its routing does not yet complete on
+release 1.2's final layout: a function-keeping rehearsal of two spare
+inverters stopped on DRT-1231, on pins that the change does not touch (run
+eco-metal-2), so a metal-only change cannot be delivered on this base
+until that is mended.
 ``make eco-metal ECO_CHANGES=tests/cases/NAME.eco ECO_BASE=FOLDER`` applies
 the list to ``FOLDER/6_final.odb`` and writes the ECO's own folder
 (``build/eco-NAME``) with its databases, netlist, parasitics and GDS. The

@@ -100,6 +100,8 @@ After the run, on its files:
 * ``tests/rebank_figures.sh`` on the ``--release`` run's bench logs and
   this layout: PASS (snoop 4 cycles in every run, 3.86 cycles a line).
 * ``make picture``: ``doc/layout.png``.
+* The metal-only rehearsal on the final layout, which stopped on DRT-1231
+  (run eco-metal-2).
 
 Not done: a second run at the same flow, for the MD5 comparison of every
 stage file, and ``make tree-breakdown``, so the clock pins inside the tree

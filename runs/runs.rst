@@ -482,3 +482,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 0
      - 10,540 (sign-off)
      - layout-17
+   * - eco-metal-2
+     - 07086a8 in layout-17's clone, make eco-metal of a function-keeping inverter pair on release 1.2's final layout
+     - metal-only ECO: guard passed, 5 nets to route; the router read 1,529 and 1,478 violations after its first two passes and stopped on DRT-1231 on three untouched scan-flop pins in round 1; round 2 stopped at the session's end; no ECO sign-off
+     - --
+     - --
+     - --
+     - --
+     - 1,478 (router, second pass)
+     - --
+     - eco-metal-2

@@ -46,8 +46,9 @@ RTL of 2bb10e4 and should not be built for new work.
   Release 1.2).
 * Not yet shown: that the flow repeats to the file at every stage, GDS
   included (only through global route, run repeat-1, on release 1.1's
-  flow), and a metal-only change on this base taken through its own
-  sign-off (section Release 1.2).
+  flow). A metal-only change on this base does not yet route: the
+  rehearsal's routing stopped on DRT-1231 (run eco-metal-2), so the spare
+  cells cannot yet be used in metal alone (section Release 1.2).
 
 The table gives the specification's targets for the three releases.
 Release 1.0's figures are those of run layout-9 at 2ffe1aa (layout-10 at
@@ -107,7 +108,10 @@ of release 1.2:
   The cause is not found (design review, section Release 1.2 work, case
   R8). Release 1.2 did not need the buffer step, because global route now
   judges hold a second time on a fresh route (case R14), but a metal-only
-  change must route, and none has yet been routed on release 1.2's base.
+  change must route, and the rehearsal on release 1.2's final layout
+  stopped the same way (run eco-metal-2: 1,478 router violations after two
+  passes on a layout that routing had left clean, then DRT-1231 on three
+  untouched scan-flop pins).
 * The hold margins (4 ps at the tree stage, 10 ps at global route) come
   from release 1.1's routed deltas (run hold-2). On layout-17 the routed
   layout kept +1.32 ps at FF, so the margin left at sign-off is small.
@@ -207,7 +211,8 @@ Changes from release 1.1:
   lists in `tests/cases`, sign-off configuration
   `signoff/mailbox_engine_eco.toml` with a frozen table; integration notes,
   sections Spare cells and Metal-only changes). Its guard refuses six kinds
-  of list and is run in CI.
+  of list and is run in CI. Its routing does not yet complete on this
+  base (run eco-metal-2).
 * Hold margins from release 1.1's own deltas (run hold-2): the tree stage
   at 4 ps and global route at 10 ps, and a second hold session at global
   route on a fresh global route of the first one's database (design
@@ -226,7 +231,7 @@ Aims of the release against release 1.1:
 | setup at SS and hold at FF met in sign-off | +0.88 and +1.83 ps | hold missed after routing | met: +8.38 and +1.32 ps |
 | `make signoff` under 5 hours at 14 threads | 3 h 10 min | 4 h 41 min, failed | met: 3 h 48 min |
 | two runs at the release commit with the same MD5 at every stage | through global route only (repeat-1, release 1.1's flow) | -- | not shown: one run |
-| a metal-only change on the base through its own sign-off | -- | routing stopped (eco-metal-1) | not shown (below) |
+| a metal-only change on the base through its own sign-off | -- | routing stopped (eco-metal-1) | missed: routing stopped on DRT-1231 (eco-metal-2) |
 
 The cell and power aims are missed for the reasons given for release 1.1,
 and the repaired pickers add 888 cells (run wrap-1).
