@@ -59,7 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=reset_core,counters_reset",
       "+test=reset_cfg",
       "+test=backpressure",
       "+test=errors,record_read,hold_limit_change",

@@ -2515,6 +2515,103 @@ module mailbox_engine_tb;
     wait_quiet(3000);
   endtask
 
+  // Each counter by name, against zero
+  task automatic expect_counters_zero(string when);
+    bit [31:0] value;
+    bit [1:0] response;
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_register(REG_REQUESTS + 12'(4 * k), value, response);
+      if (response != RESP_OKAY || value != 0)
+        bench_fail($sformatf("cycle %0d: %s reads %0d (%b) %s, expected 0 (interface, section Reset and start-up: rst_core_n clears the counters)",
+                             cycle, counter_name(k), value, response, when));
+    end
+  endtask
+
+  // rst_core_n with every counter non-zero and a beat held, so that
+  // HOLD_CYCLES is still counting when the pin falls. The counters must
+  // read 0 while the core domain is in reset and after it restarts.
+  task automatic test_counters_reset();
+    int connection;
+    int core;
+    int unprogrammed;
+    int stamps;
+    int baseline;
+    int drops;
+    bit [31:0] value;
+    bit [31:0] held_before;
+    bit [1:0] response;
+    connection = 213;
+    core = 84;
+    unprogrammed = 250;
+    start_engine(32'h0008_4400);
+    program_connection(connection, core, {random.next(), random.next()});
+    if (model.conn_valid[unprogrammed]) begin
+      write_register(REG_TABLE_INDEX, unprogrammed);
+      write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_INVALIDATE);
+      transport.unbind_connection(unprogrammed);
+    end
+
+    // Requests, responses and snoops
+    transport.send_request(connection);
+    wait_quiet(3000);
+
+    // A stale response, a stray grant and a beat for no connection
+    baseline = model.drops_for_core[core];
+    cores.answer_late(cycle, core, model.last_stamped[core] - 16'd1, model.last_stamped_connection[core]);
+    `WAIT_UNTIL(model.drops_for_core[core] > baseline, 2000, "drop of the stale response")
+    agent.inject_grant(cycle, GRANT_M_DATA, 63, random.line());
+    transport.send_raw(unprogrammed);
+    wait_quiet(3000);
+
+    // A beat dropped at the hold limit
+    cores.deaf[core] = 1;
+    stamps = model.stamp_count[core];
+    transport.send_request(connection);
+    wait_until_core_saw(core, stamps, 2000);
+    transport.core_busy[core] = 0;
+    write_register(REG_HOLD_LIMIT, 200);
+    drops = model.hold_drop_events;
+    transport.send_raw(connection);
+    `WAIT_UNTIL(model.hold_drop_events > drops, 1000, "drop of the held beat")
+    wait_quiet(3000);
+    check_counters();
+    check_register(REG_HOLD_FLAG);
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_register(REG_REQUESTS + 12'(4 * k), value, response);
+      if (value == 0)
+        bench_fail($sformatf("cycle %0d: %s reads 0 before rst_core_n, so its reset cannot be seen", cycle,
+                             counter_name(k)));
+    end
+
+    // Another beat held across the fall of rst_core_n
+    write_register(REG_HOLD_LIMIT, 3000);
+    read_register(REG_HOLD_CYCLES, held_before, response);
+    transport.send_raw(connection);
+    `WAIT_UNTIL(model.rx_queue.size() > 0 && model.rx_queue[0].held, 100, "the beat held")
+    wait_cycles(300);
+    read_register(REG_HOLD_CYCLES, value, response);
+    if (value <= held_before)
+      bench_fail($sformatf("cycle %0d: HOLD_CYCLES reads %0d with a beat held, %0d before it", cycle, value,
+                           held_before));
+    $display("cycle %0d: rst_core_n falls with HOLD_CYCLES at %0d and a beat held", cycle, value);
+
+    core_reset_begin();
+    stop_traffic();
+    wait_cycles(12);
+    check_status_field(3, 1, "core domain in reset");
+    expect_counters_zero("while rst_core_n is low");
+    check_counters();
+    check_register(REG_HOLD_FLAG);
+    core_reset_end();
+    `WAIT_UNTIL(model.ready, 3000, "start-up after the reset")
+    wait_quiet(3000);
+    expect_counters_zero("after the restart");
+    check_counters();
+    check_register(REG_HOLD_FLAG);
+    cores.deaf[core] = 0;
+    write_register(REG_HOLD_LIMIT, 32'h1000);
+  endtask
+
   initial begin
     string test_name;
     bit [63:0] seed;
@@ -2565,6 +2662,7 @@ module mailbox_engine_tb;
       "transmit_order": test_transmit_order();
       "hold_limit_change": test_hold_limit_change();
       "record_read": test_record_read();
+      "counters_reset": test_counters_reset();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -317,6 +317,9 @@ package mailbox_model_pkg;
       end
       foreach (counters[k])
         counters[k] = 0;
+      hold_flag_known = 1;
+      hold_flag_valid = 0;
+      hold_flag_connection = 0;
       hold_cycles_low = 0;
       hold_cycles_high = 0;
       startup_remaining = 0;

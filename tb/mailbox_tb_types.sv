@@ -70,6 +70,20 @@ package mailbox_tb_types;
   localparam int COUNT_SNOOPS = 7;
   localparam int COUNTERS = 8;
 
+  function automatic string counter_name(int index);
+    case (index)
+      COUNT_REQUESTS: return "REQUESTS";
+      COUNT_RESPONSES: return "RESPONSES";
+      COUNT_HOLD_CYCLES: return "HOLD_CYCLES";
+      COUNT_HOLD_DROPS: return "HOLD_DROPS";
+      COUNT_UNPROGRAMMED_DROPS: return "UNPROGRAMMED_DROPS";
+      COUNT_MISMATCH_DROPS: return "MISMATCH_DROPS";
+      COUNT_STRAY_GRANTS: return "STRAY_GRANTS";
+      COUNT_SNOOPS: return "SNOOPS";
+      default: return $sformatf("counter %0d", index);
+    endcase
+  endfunction
+
   // Link constants of the interface
   localparam int ENGINE_SNOOP_CREDITS = 4;
   localparam int ENGINE_RESPONSE_CREDITS = 2;
