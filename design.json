@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,counters_reset",
-      "+test=reset_cfg",
+      "+test=reset_cfg,command_reset",
       "+test=backpressure",
       "+test=errors,record_read,hold_limit_change",
       "+test=responses,readback_order,transmit_order",

@@ -183,6 +183,10 @@ module mailbox_engine_tb;
   localparam bit [2:0] COMMANDS_RACED[2] = '{COMMAND_CONNECTION_WRITE, COMMAND_CONNECTION_INVALIDATE};
   localparam int HOLD_DROP_BOUND = 48;
 
+  // Commands cut by rst_cfg_n
+  localparam bit [2:0] COMMANDS_CUT[4] = '{COMMAND_CONNECTION_READ, COMMAND_CONNECTION_WRITE,
+                                          COMMAND_CONNECTION_INVALIDATE, COMMAND_RECORD_WRITE};
+
   // Clock from the plusarg, and the clk_cfg phase
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -488,10 +492,14 @@ module mailbox_engine_tb;
 
   task automatic cfg_reset_begin();
     @(negedge clk_core);
+    cfg_reset_fall();
+  endtask
+
+  function automatic void cfg_reset_fall();
     rst_cfg_n = 1'b0;
     cfg_reset_pin = 1'b0;
     model.cfg_reset_assert(cycle);
-  endtask
+  endfunction
 
   task automatic cfg_reset_end();
     @(negedge clk_core);
@@ -2612,6 +2620,268 @@ module mailbox_engine_tb;
     write_register(REG_HOLD_LIMIT, 32'h1000);
   endtask
 
+  // Table state that a command cut by rst_cfg_n may leave: every valid bit,
+  // the entry or record that the command names, and the entry of
+  // connection 0, where the reset points TABLE_INDEX
+  typedef struct {
+    bit [255:0] valid;
+    bit [127:0] target;
+    bit [127:0] target_mask;
+    bit [127:0] entry_zero;
+  } table_state_t;
+
+  function automatic string command_name(bit [2:0] code);
+    case (code)
+      COMMAND_CONNECTION_WRITE: return "connection write";
+      COMMAND_CONNECTION_READ: return "connection read";
+      COMMAND_CONNECTION_INVALIDATE: return "connection invalidate";
+      COMMAND_RECORD_WRITE: return "record write";
+      COMMAND_RECORD_READ: return "record read";
+      default: return $sformatf("command %0d", code);
+    endcase
+  endfunction
+
+  function automatic bit is_record_command(bit [2:0] code);
+    return code == COMMAND_RECORD_WRITE || code == COMMAND_RECORD_READ;
+  endfunction
+
+  function automatic table_state_t model_table(bit [2:0] code, int target);
+    table_state_t state;
+    for (int k = 0; k < 256; k++)
+      state.valid[k] = model.conn_valid[k];
+    if (is_record_command(code)) begin
+      state.target = {96'd0, model.record[target]};
+      state.target_mask = {96'd0, model.record_mask[target]};
+    end else begin
+      state.target = model.conn_entry[target];
+      state.target_mask = model.conn_known[target] ? '1 : '0;
+    end
+    state.entry_zero = model.conn_entry[0];
+    return state;
+  endfunction
+
+  function automatic bit table_matches(table_state_t seen, table_state_t allowed);
+    return seen.valid == allowed.valid && (seen.target & allowed.target_mask) == (allowed.target & allowed.target_mask) &&
+           seen.entry_zero == allowed.entry_zero;
+  endfunction
+
+  // Where a table read back differs from an allowed state
+  function automatic string table_difference(table_state_t seen, table_state_t allowed, string target_name);
+    string text;
+    text = "";
+    for (int k = 0; k < 256; k++)
+      if (seen.valid[k] != allowed.valid[k])
+        text = {text, $sformatf(", connection %0d valid bit %0d", k, seen.valid[k])};
+    if ((seen.target & allowed.target_mask) != (allowed.target & allowed.target_mask))
+      text = {text, $sformatf(", %s reads %h for %h", target_name, seen.target, allowed.target)};
+    if (seen.entry_zero != allowed.entry_zero)
+      text = {text, $sformatf(", entry 0 reads %h for %h", seen.entry_zero, allowed.entry_zero)};
+    return text.substr(2, text.len() - 1);
+  endfunction
+
+  // Entry or record read back with a table command
+  task automatic read_table_entry(bit [2:0] code, int index, output bit [127:0] value);
+    bit [31:0] word;
+    bit [1:0] response;
+    value = 0;
+    write_register(REG_TABLE_INDEX, index);
+    write_register(REG_TABLE_COMMAND, code);
+    for (int k = 0; k < (code == COMMAND_RECORD_READ ? 1 : 4); k++) begin
+      read_register(REG_TABLE_DATA0 + 12'(4 * k), word, response);
+      value[32*k +: 32] = word;
+    end
+  endtask
+
+  // One table command with rst_cfg_n falling offset cycles after the cycle
+  // of its write handshake. The master presents the write in cycle present,
+  // at a clk_cfg edge, and the handshake is due 4 cycles later.
+  task automatic command_reset_case(bit [2:0] code, int target, bit [127:0] old_value, bit [127:0] new_value,
+                                    bit zero_programmed, bit [95:0] zero_client, int offset,
+                                    output bit answered, output bit completed);
+    longint present;
+    longint handshake;
+    longint fall;
+    int id;
+    bit [1:0] response;
+    bit [1:0] expected;
+    bit [31:0] word;
+    table_state_t old_state;
+    table_state_t new_state;
+    table_state_t seen;
+    bit same_as_before;
+    bit same_as_after;
+    string command_text;
+    string target_name;
+    string zero_state;
+    string outcome;
+
+    // Connection 0 programmed, or left unprogrammed with a known entry
+    if (!model.conn_known[0] || model.conn_entry[0] != {zero_client, 25'd0, 7'(core_for(0))} ||
+        (zero_programmed && !model.conn_valid[0]))
+      program_connection(0, core_for(0), zero_client);
+    if (!zero_programmed && model.conn_valid[0]) begin
+      write_register(REG_TABLE_INDEX, 0);
+      write_register(REG_TABLE_COMMAND, COMMAND_CONNECTION_INVALIDATE);
+      transport.unbind_connection(0);
+    end
+
+    // Target with its old value, and the command's operands
+    if (is_record_command(code)) begin
+      if (model.record[target] != old_value[31:0] || model.record_mask[target] != '1) begin
+        set_table(target, {model.table_data[3], model.table_data[2], model.table_data[1], old_value[31:0]});
+        write_register(REG_TABLE_COMMAND, COMMAND_RECORD_WRITE);
+      end
+      set_table(target, {model.table_data[3], model.table_data[2], model.table_data[1], new_value[31:0]});
+    end else begin
+      if (!model.conn_valid[target] || !model.conn_known[target] || model.conn_entry[target] != old_value)
+        program_connection(target, old_value[6:0], old_value[127:32]);
+      if (code == COMMAND_CONNECTION_WRITE)
+        set_table(target, new_value);
+      else if (model.table_index[7:0] != target[7:0])
+        write_register(REG_TABLE_INDEX, target);
+    end
+
+    old_state = model_table(code, target);
+    new_state = old_state;
+    case (code)
+      COMMAND_CONNECTION_WRITE: begin
+        new_state.valid[target] = 1;
+        new_state.target = new_value;
+        new_state.target_mask = '1;
+      end
+      COMMAND_CONNECTION_INVALIDATE:
+        new_state.valid[target] = 0;
+      COMMAND_RECORD_WRITE: begin
+        new_state.target = {96'd0, new_value[31:0]};
+        new_state.target_mask = {96'd0, 32'hFFFF_FFFF};
+      end
+      default: ;
+    endcase
+    target_name = $sformatf("entry %0d", target);
+    if (is_record_command(code))
+      target_name = $sformatf("record %0d", target);
+    zero_state = "programmed";
+    if (!zero_programmed)
+      zero_state = "unprogrammed";
+    command_text = $sformatf("%s of %0d with connection 0 %s, rst_cfg_n falling %0d cycles after the write handshake",
+                             command_name(code), target, zero_state, offset);
+
+    // Command and reset, each in its planned cycle
+    model.command_issued(code);
+    @(negedge clk_core);
+    present = cycle + (clk_cfg_en ? 1 : 2) + 8;
+    handshake = present + 4;
+    fall = handshake + offset;
+    if (fall < present)
+      bench_fail($sformatf("rst_cfg_n planned to fall before the write is presented: %s", command_text));
+    while (cycle < fall) begin
+      if (cycle == present - 1)
+        id = master.write(REG_TABLE_COMMAND, {29'd0, code}, 4'hF);
+      @(negedge clk_core);
+      if (cycle == present && !(cfg_awvalid && cfg_awaddr == REG_TABLE_COMMAND))
+        bench_fail($sformatf("cycle %0d: the TABLE_COMMAND write was not presented in the planned cycle", cycle));
+      if (cycle == handshake && !(cfg_awready && cfg_wready))
+        bench_fail($sformatf("cycle %0d: no write handshake in the planned cycle: %s", cycle, command_text));
+    end
+    answered = master.done.exists(id);
+    if (answered) begin
+      response = master.result_response[id];
+      expected = model.register_write(cycle, REG_TABLE_COMMAND, {29'd0, code}, 4'hF, response);
+      if (response != expected)
+        bench_fail($sformatf("cycle %0d: %s answered %b before the reset, expected %b", cycle, command_text,
+                             response, expected));
+    end
+    cfg_reset_fall();
+    wait_cycles(12);
+    cfg_reset_end();
+
+    // The table as read back, against the states before and after
+    for (int k = 0; k < 8; k++) begin
+      read_register(REG_CONN_VALID0 + 12'(4 * k), word, response);
+      seen.valid[32*k +: 32] = word;
+    end
+    read_table_entry(is_record_command(code) ? COMMAND_RECORD_READ : COMMAND_CONNECTION_READ, target, seen.target);
+    read_table_entry(COMMAND_CONNECTION_READ, 0, seen.entry_zero);
+    seen.target_mask = '1;
+    same_as_before = table_matches(seen, old_state);
+    same_as_after = table_matches(seen, new_state);
+    if (answered && !same_as_after)
+      bench_fail($sformatf("cycle %0d: %s, answered before the reset, left the table changed: %s", cycle,
+                           command_text, table_difference(seen, new_state, target_name)));
+    if (!same_as_before && !same_as_after)
+      bench_fail($sformatf("cycle %0d: %s left the table neither as before the command (%s) nor as after it (%s) (interface, section Reset and start-up: a table command that rst_cfg_n interrupts either completes or has no effect)",
+                           cycle, command_text, table_difference(seen, old_state, target_name),
+                           table_difference(seen, new_state, target_name)));
+    completed = answered || !same_as_before;
+    if (!answered)
+      model.command_cut(cycle, completed);
+    check_counters();
+    if (answered)
+      outcome = "answered first";
+    else if (completed)
+      outcome = "cut, table changed";
+    else
+      outcome = "cut, table unchanged";
+    $display("cycle %0d: command reset: %s: %s", cycle, command_text, outcome);
+  endtask
+
+  // Table commands cut by rst_cfg_n at every clk_core cycle from 4 before
+  // the write handshake to 20 after it, one trial per cycle, with connection
+  // 0 programmed and unprogrammed. Each trial must leave the table as it
+  // was before the command or as the command leaves it. Each sweep must cut
+  // some commands and let others answer before the reset, and a command
+  // that changes the table must be lost in some trials.
+  task automatic test_command_reset();
+    int target;
+    int record;
+    bit [95:0] zero_client;
+    bit [127:0] old_entry;
+    bit [127:0] new_entry;
+    bit [127:0] old_record;
+    bit [127:0] new_record;
+    bit answered;
+    bit completed;
+    int cut_cases;
+    int answered_cases;
+    int completed_cases;
+    int unchanged_cases;
+    target = 201;
+    record = 107;
+    start_engine(32'h000C_3300);
+    zero_client = {random.next(), random.next()} | 96'h1;
+    old_entry = {96'({random.next(), random.next()}), 25'd0, 7'(core_for(target))};
+    new_entry = {random.next(), random.next()} & ~128'h7F | 128'(core_for(target + 1));
+    old_record = {96'd0, 32'(random.next())};
+    new_record = {96'd0, 32'(random.next()) ^ 32'h8000_0001};
+    foreach (COMMANDS_CUT[pass]) begin
+      cut_cases = 0;
+      answered_cases = 0;
+      completed_cases = 0;
+      unchanged_cases = 0;
+      for (int offset = -4; offset <= 20; offset++)
+        for (int zero_programmed = 0; zero_programmed < 2; zero_programmed++) begin
+          if (is_record_command(COMMANDS_CUT[pass]))
+            command_reset_case(COMMANDS_CUT[pass], record, old_record, new_record, zero_programmed, zero_client,
+                               offset, answered, completed);
+          else
+            command_reset_case(COMMANDS_CUT[pass], target, old_entry, new_entry, zero_programmed, zero_client,
+                               offset, answered, completed);
+          cut_cases += !answered;
+          answered_cases += answered;
+          completed_cases += !answered && completed;
+          unchanged_cases += !completed;
+        end
+      $display("cycle %0d: %s and rst_cfg_n: %0d cut (%0d changed the table, %0d left it unchanged), %0d answered first",
+               cycle, command_name(COMMANDS_CUT[pass]), cut_cases, completed_cases, unchanged_cases, answered_cases);
+      if (cut_cases == 0 || answered_cases == 0)
+        bench_fail($sformatf("the sweep of the %s gave %0d cut and %0d answered commands, so it missed the command's response",
+                             command_name(COMMANDS_CUT[pass]), cut_cases, answered_cases));
+      if (COMMANDS_CUT[pass] != COMMAND_CONNECTION_READ && unchanged_cases == 0)
+        bench_fail($sformatf("the sweep of the %s never left the table unchanged, so it began after the command took effect",
+                             command_name(COMMANDS_CUT[pass])));
+    end
+  endtask
+
   initial begin
     string test_name;
     bit [63:0] seed;
@@ -2663,6 +2933,7 @@ module mailbox_engine_tb;
       "hold_limit_change": test_hold_limit_change();
       "record_read": test_record_read();
       "counters_reset": test_counters_reset();
+      "command_reset": test_command_reset();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -88,6 +88,18 @@ package mailbox_model_pkg;
     bit refused;
     bit refused_known;
 
+    // Table registers as the last TABLE_COMMAND write found them, and a
+    // command that rst_cfg_n cut before its response, kept until the bench
+    // has read back what it did
+    bit [31:0] issued_index;
+    bit [31:0] issued_data[4];
+    bit [31:0] issued_data_mask[4];
+    bit cut_waiting;
+    bit [2:0] cut_code;
+    bit [31:0] cut_index;
+    bit [31:0] cut_data[4];
+    bit [31:0] cut_data_mask[4];
+
     // A connection write or invalidate between its TABLE_COMMAND write and
     // the response. A beat on that connection meanwhile may see the entry
     // before or after it, so the beat waits here until the ports show which.
@@ -224,6 +236,7 @@ package mailbox_model_pkg;
       end
       refused = 0;
       refused_known = 1;
+      cut_waiting = 0;
       command_connection = -1;
       command_code = 0;
       command_done_early = 0;
@@ -355,6 +368,15 @@ package mailbox_model_pkg;
 
     function void cfg_reset_assert(longint cycle);
       cfg_in_reset = 1;
+      if (command_connection >= 0) begin
+        cut_waiting = 1;
+        cut_code = command_code;
+        cut_index = issued_index;
+        cut_data = issued_data;
+        cut_data_mask = issued_data_mask;
+        command_connection = -1;
+        command_done_early = 0;
+      end
       control = 0;
       window_register = 0;
       hold_limit = 32'h1000;
@@ -521,6 +543,9 @@ package mailbox_model_pkg;
     function void command_issued(bit [2:0] code);
       command_connection = table_index[7:0];
       command_code = code;
+      issued_index = table_index;
+      issued_data = table_data;
+      issued_data_mask = table_data_mask;
       command_done_early = 0;
       command_early_response = RESP_OKAY;
       stale_core = -1;
@@ -1212,6 +1237,38 @@ package mailbox_model_pkg;
       command_connection = -1;
       command_done_early = 0;
       return response;
+    endfunction
+
+    // A table command cut by rst_cfg_n before its response either completed
+    // in the core domain or had no effect. The bench reads the table back
+    // and tells which. The register reset has cleared TABLE_INDEX and
+    // TABLE_DATA, so the command is replayed on the values it was issued
+    // with, and the read result that it may load is dropped.
+    function void command_cut(longint cycle, bit completed);
+      bit [31:0] index;
+      bit [31:0] data[4];
+      bit [31:0] data_mask[4];
+      bit refused_before;
+      bit refused_known_before;
+      if (!cut_waiting)
+        bench_fail($sformatf("cycle %0d: the bench reports a cut table command, but rst_cfg_n cut none", cycle));
+      cut_waiting = 0;
+      if (!completed)
+        return;
+      index = table_index;
+      data = table_data;
+      data_mask = table_data_mask;
+      refused_before = refused;
+      refused_known_before = refused_known;
+      table_index = cut_index;
+      table_data = cut_data;
+      table_data_mask = cut_data_mask;
+      void'(table_command(cycle, cut_code));
+      table_index = index;
+      table_data = data;
+      table_data_mask = data_mask;
+      refused = refused_before;
+      refused_known = refused_known_before;
     endfunction
 
     function bit [1:0] table_command(longint cycle, bit [2:0] code);
