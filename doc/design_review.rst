@@ -785,7 +785,9 @@ These cases come from checking release 1.1's RTL at the ports against the
 Mailbox engine interface alone, on the default build (36 entries) and a
 48-entry build. Each was repaired in commit 69507f2, and each test below
 fails on the RTL of 2bb10e4 and passes on the repair. The outline case
-followed from the repair.
+followed from the repair. Cases V6 and V7 are holes in the testbench and
+not faults of the RTL: a one-line change of the RTL that every bench run
+passed, which the new test catches (run bench-4).
 
 .. list-table::
    :header-rows: 1
@@ -858,3 +860,27 @@ followed from the repair.
        fills it to 53.17%.
      - ``make check-floorplan`` in CI; sign-off's die goals. The flow's stop
        was seen with a limit of 53%.
+   * - V6
+     - No run held a beat before ``rst_core_n``, so ``HOLD_CYCLES`` was 0 at
+       every core reset that the bench applied, and a counter that kept its
+       count through the reset passed every run.
+     - low
+     - None in the RTL, which clears every counter. The testbench makes every
+       counter non-zero before a core reset, with a beat held as the pin
+       falls.
+     - ``counters_reset`` (in the ``reset_core`` run): each counter must read
+       0 by name during the reset and after the restart.
+   * - V7
+     - No run cut a table command with ``rst_cfg_n``. A command code register
+       reset to 1 (connection write) in place of 0 passed every run. With it,
+       a connection command cut in the cycle of its write handshake goes on
+       as a write of zeros to connection 0 and sets it valid, against the
+       rule that a cut command completes or has no effect.
+     - low
+     - None in the RTL, whose command code resets to 0, which the core domain
+       takes as no command.
+     - ``command_reset`` (in the ``reset_cfg`` run): a connection read, write
+       and invalidate and a record write, each cut in every ``clk_core``
+       cycle from 4 before its write handshake to 20 after it, with
+       connection 0 programmed and unprogrammed (200 trials). The table must
+       read back as before the command or as the command leaves it.

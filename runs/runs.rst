@@ -492,3 +492,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - 1,478 (router, second pass)
      - --
      - eco-metal-2
+   * - bench-4
+     - 88b033d, and scratch clones with the reset of ``count_hold_cycles`` removed and the command code reset to 1
+     - RTL bench, 12 runs; each change passes the bench of 4d8ef6f and fails the new ``counters_reset`` or ``command_reset`` test
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench-4

@@ -44,6 +44,15 @@ RTL of 2bb10e4 and should not be built for new work.
   layout-17's files, with the testbench's new tests, ended in `SIGNOFF
   PASS` (29 passed), and `make handoff-check` passes on its views (section
   Release 1.2).
+* The testbench after the release (commit 88b033d) has two more tests,
+  written from the interface specification, section Reset and start-up:
+  `counters_reset` makes every counter non-zero and holds a beat as
+  `rst_core_n` falls, and every counter must then read 0; `command_reset`
+  cuts table commands with `rst_cfg_n` in every cycle from 4 before their
+  write handshake to 20 after it, and the table must read back as before
+  the command or as after it. Each fails on a one-line change of the RTL
+  that the earlier bench passed (run bench-4; design review, cases V6 and
+  V7). The RTL is unchanged.
 * Not yet shown: that the flow repeats to the file at every stage, GDS
   included (only through global route, run repeat-1, on release 1.1's
   flow). A metal-only change on this base does not yet route: the
@@ -144,6 +153,13 @@ of release 1.2:
   and the time from a request beat to the `own` of its line at the
   coherent port, since the line-buffer write is inside the engine, where
   the bench does not look.
+* A record write cut by `rst_cfg_n` never reads the command code again, so
+  `command_reset`'s record sweep checks only that the command completes or
+  has no effect. `+test=command_reset` alone fails the bench's closing
+  check that a data response was measured, since it sends no traffic; the
+  bench runs it after `reset_cfg`. The model's handling of a cut command
+  assumes that no request beat on the same connection races it, and no test
+  makes that race (run bench-4).
 * `flow/scan_reorder.tcl` and `flow/scan_stitch.tcl` each carry their own
   copies of the small netlist-walking procedures, as do `flow/hold.tcl` and
   `flow/eco_hold.sdc` for their mode handling, and `flow/eco_metal.tcl`
