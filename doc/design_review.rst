@@ -773,10 +773,11 @@ measured but did not change.
        commit that agree by MD5 at every stage, ``6_final.gds`` included.
        Only the stages through global route were shown (run repeat-1).
      - medium
-     - Open: release 1.2 (layout-17 at be5eb94) has been built once. Its
-       stage MD5s are recorded for a second run at the same flow to compare
-       with.
-     - runs layout-16 and layout-17 (MD5 tables).
+     - Open for the GDS. Release 1.2's flow, run twice from an empty build
+       folder at 14 threads (layouts 17 and 18), wrote every stage file
+       through ``6_final.odb`` with the same MD5. The two ``6_final.gds``
+       differ, because the GDS headers carry the time of writing.
+     - runs layout-16, layout-17 and layout-18 (MD5 tables).
 
 Verification from the documents
 -------------------------------

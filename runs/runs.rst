@@ -502,3 +502,13 @@ clock tree. A dash means the stage that gives the figure was not reached.
      - --
      - --
      - bench-4
+   * - layout-18
+     - make finish at 4d8ef6f (release 1.2's flow) from an empty build folder, then make signoff at c5c7d11 (bench of run bench-4) on it, 01:14 to 05:03
+     - SIGNOFF PASS (28 passed), own checks pass; signoff --release at c5c7d11 SIGNOFF PASS (29 passed); every stage file through 6_final.odb has layout-17's MD5, the GDS differs in its write time
+     - +8.38
+     - 0
+     - +1.32 (FF, sign-off)
+     - 0
+     - 0
+     - 10,540 (sign-off)
+     - layout-18

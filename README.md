@@ -53,11 +53,18 @@ RTL of 2bb10e4 and should not be built for new work.
   the command or as after it. Each fails on a one-line change of the RTL
   that the earlier bench passed (run bench-4; design review, cases V6 and
   V7). The RTL is unchanged.
-* Not yet shown: that the flow repeats to the file at every stage, GDS
-  included (only through global route, run repeat-1, on release 1.1's
-  flow). A metal-only change on this base does not yet route: the
-  rehearsal's routing stopped on DRT-1231 (run eco-metal-2), so the spare
-  cells cannot yet be used in metal alone (section Release 1.2).
+* Run layout-18 built release 1.2's flow again from an empty build folder
+  at 14 threads, and every stage file through `6_final.odb` has
+  layout-17's MD5. On its files, with the testbench of c5c7d11 (the two
+  tests above), `make signoff THREADS=14` ended in `SIGNOFF PASS` (28
+  passed, every own check passing) and `signoff run --release` in
+  `SIGNOFF PASS` (29 passed); every bench run passes on the synthesized
+  and the final netlist. The figures are layout-17's.
+* Not yet shown: that the GDS repeats to the file. It carries the time at
+  which it was written, so two builds differ there (run layout-18). A
+  metal-only change on this base does not yet route: the rehearsal's
+  routing stopped on DRT-1231 (run eco-metal-2), so the spare cells cannot
+  yet be used in metal alone (section Release 1.2).
 
 The table gives the specification's targets for the three releases.
 Release 1.0's figures are those of run layout-9 at 2ffe1aa (layout-10 at
@@ -133,8 +140,9 @@ of release 1.2:
   repairs, run repeat-1). Release 1.1's flow legalizes in sessions of its
   own; two runs of it wrote the same files through global route (run
   repeat-1), and layouts 14 and 15 gave the same figures to the last digit
-  on two machines. No final databases were compared by checksum; layout-17
-  records the MD5 of every stage file for the comparison.
+  on two machines. Release 1.2's flow wrote the same stage files,
+  `6_final.odb` included, in layouts 17 and 18; their GDS files differ in
+  the write time of their headers, and their content was not compared.
 * The timing views are pessimistic where the block takes clock
   reconvergence credit that the top cannot: every output by the spread of
   its reference register's insertion (49.3 ps at SS, 55.6 ps on the
@@ -246,7 +254,7 @@ Aims of the release against release 1.1:
 | power outside the SRAMs at most 10.42 mW | 10.66 mW | not signed off | missed: 10.49 mW |
 | setup at SS and hold at FF met in sign-off | +0.88 and +1.83 ps | hold missed after routing | met: +8.38 and +1.32 ps |
 | `make signoff` under 5 hours at 14 threads | 3 h 10 min | 4 h 41 min, failed | met: 3 h 48 min |
-| two runs at the release commit with the same MD5 at every stage | through global route only (repeat-1, release 1.1's flow) | -- | not shown: one run |
+| two runs at the release commit with the same MD5 at every stage | through global route only (repeat-1, release 1.1's flow) | -- | met through `6_final.odb` (layout-18 against layout-17); the GDS differs in its write time |
 | a metal-only change on the base through its own sign-off | -- | routing stopped (eco-metal-1) | missed: routing stopped on DRT-1231 (eco-metal-2) |
 
 The cell and power aims are missed for the reasons given for release 1.1,
